@@ -1,0 +1,184 @@
+.. ============================================================================
+.. interface.rst : Matadi-SAS ports, registers and port behaviour
+.. ============================================================================
+
+=====================================
+Matadi-SAS Interface
+=====================================
+
+1 Ports
+=======
+
+The block's ports are listed below, grouped by interface. Every output comes
+straight from a register next to its pin, and every data and valid input is
+registered next to its pin. The ready inputs ``out_ready``, ``s_axi_bready``
+and ``s_axi_rready`` drive the load enables of their interface's output
+registers directly, because a registered ready would repeat or withdraw a
+transfer.
+
+====================  =====  =====  ==============  ==========================
+Port                  Dir    Bits   Clock           Function
+====================  =====  =====  ==============  ==========================
+``clk``               in     1                      Core clock, 115 MHz
+``rst_n``             in     1      async           Core reset, active low
+``in_data``           in     40     ``clk``         Input sample
+``in_valid``          in     1      ``clk``         Input sample valid
+``in_ready``          out    1      ``clk``         Input sample accepted
+``out_data``          out    40     ``clk``         Look sample
+``out_tag``           out    32     ``clk``         Look tag
+``out_valid``         out    1      ``clk``         Look sample valid
+``out_ready``         in     1      ``clk``         Look sample accepted
+``s_axi_aclk``        in     1                      AXI clock, 57.5 MHz
+``s_axi_aresetn``     in     1      async           AXI reset, active low
+``s_axi_awaddr``      in     8      ``s_axi_aclk``  Write address
+``s_axi_awvalid``     in     1      ``s_axi_aclk``  Write address valid
+``s_axi_awready``     out    1      ``s_axi_aclk``  Write address accepted
+``s_axi_wdata``       in     32     ``s_axi_aclk``  Write data
+``s_axi_wvalid``      in     1      ``s_axi_aclk``  Write data valid
+``s_axi_wready``      out    1      ``s_axi_aclk``  Write data accepted
+``s_axi_bresp``       out    2      ``s_axi_aclk``  Write response
+``s_axi_bvalid``      out    1      ``s_axi_aclk``  Write response valid
+``s_axi_bready``      in     1      ``s_axi_aclk``  Write response accepted
+``s_axi_araddr``      in     8      ``s_axi_aclk``  Read address
+``s_axi_arvalid``     in     1      ``s_axi_aclk``  Read address valid
+``s_axi_arready``     out    1      ``s_axi_aclk``  Read address accepted
+``s_axi_rdata``       out    32     ``s_axi_aclk``  Read data
+``s_axi_rresp``       out    2      ``s_axi_aclk``  Read response
+``s_axi_rvalid``      out    1      ``s_axi_aclk``  Read data valid
+``s_axi_rready``      in     1      ``s_axi_aclk``  Read data accepted
+``test_mode``         in     1      static          Scan and test mode
+``scan_en``           in     1      static          Scan shift enable
+``scan_in``           in     16     ``clk``         Scan chain inputs
+``scan_out``          out    16     ``clk``         Scan chain outputs
+``mbist_en``          in     1      ``clk``         Memory BIST request
+``mbist_done``        out    1      ``clk``         Memory BIST finished
+``mbist_fail``        out    1      ``clk``         Memory BIST miscompare
+====================  =====  =====  ==============  ==========================
+
+The AXI4-Lite port has no WSTRB or PROT signals. Every write writes all 32
+bits of its register. Scan chain 15 is clocked by ``s_axi_aclk`` and the
+other chains by ``clk``.
+
+2 Streams
+=========
+
+2.1 Input stream
+----------------
+
+A sample is accepted at a rising edge of ``clk`` where ``in_valid`` and
+``in_ready`` are both high. ``in_ready`` may fall without a transfer.
+``in_data`` is read only in cycles with ``in_valid`` high. The acceptance
+rules and the burst framing are those of the specification's sections 3.2
+and 3.3.
+
+2.2 Look output
+---------------
+
+A sample is transferred at a rising edge of ``clk`` where ``out_valid`` and
+``out_ready`` are both high. While ``out_valid`` is high and ``out_ready`` is
+low, ``out_data`` and ``out_tag`` hold their values. The order of the looks
+and the tag format are those of the specification's section 6.
+
+3 AXI4-Lite Transactions
+========================
+
+The port accepts one write and one read at a time. A write is accepted when
+both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and
+``s_axi_wready`` then rise together for one cycle. ``s_axi_arready`` rises
+for one cycle when ``s_axi_arvalid`` is high. The response follows once the
+core domain has taken the request.
+
+The responses are given in the following table.
+
+========================================  ====================================
+Case                                      Response
+========================================  ====================================
+Access to a register in section 4         OKAY
+Address bits 1:0 not zero                 SLVERR, no effect
+Address not in section 4                  SLVERR, no effect, read data 0
+Write to a read-only register             OKAY, no effect
+Write to QUEUE with the queue full        SLVERR, STATUS.OVERFLOW set
+Transaction accepted, then core reset     SLVERR, no effect
+========================================  ====================================
+
+4 Registers
+===========
+
+The registers lie in the core domain. Their byte offsets and fields are given
+below. All registers are 32 bits wide, and unlisted bits read as 0.
+
+=======  ========  ======  =======  ==========  ===============================
+Offset   Name      Bits    Access   Reset       Function
+=======  ========  ======  =======  ==========  ===============================
+0x00     CTRL      0       RW       0           ENABLE: accept input samples
+0x00     CTRL      1       RW       0           STRESS: operand isolation off
+0x04     STATUS    0       W1C      0           FRAMING: framing fault seen
+0x04     STATUS    1       W1C      0           OVERFLOW: push to a full queue
+0x04     STATUS    2       W1C      0           EXPONENT: look exponent over
+                                                127
+0x04     STATUS    6:4     RO       0           QUEUE_COUNT: entries pushed
+                                                and not released
+0x04     STATUS    8       RO       0           BUSY: a tile is in the engine
+0x08     TILES     7:0     RW       1           Tiles per burst, 0 means 256
+0x0C     QUEUE     31:16   RW       0           Centroid of the pushed entry
+0x0C     QUEUE     15:0    RW       0           Azimuth start of the pushed
+                                                entry
+0x10     BURSTS    7:0     RO       0           Burst number of the next
+                                                marker
+0x14     ID        31:0    RO       0x4D534101  Block identifier
+=======  ========  ======  =======  ==========  ===============================
+
+A write to QUEUE pushes one entry. A read of QUEUE returns the last entry
+pushed. A write of 1 to a STATUS bit clears it.
+
+5 Concurrent Requests
+=====================
+
+Where two requests can meet on one register, queue entry or port, the
+outcome is as given in the following table.
+
+===============================================  =============================
+Case                                             Outcome
+===============================================  =============================
+Write and read pending together                  The write is taken first, and
+                                                 the read returns the new
+                                                 value
+Queue push and release in one cycle, not full    Both take effect
+Queue push and release in one cycle, full        The push is refused
+Push to a full queue                             Refused with SLVERR, sticky
+                                                 STATUS.OVERFLOW
+Burst with no entry at its first window pass     The engine waits for the push
+STATUS write of 1 and a new fault in one cycle   The bit stays set
+TILES write during a burst                       Takes effect at the next
+                                                 marker
+CTRL.ENABLE cleared during a burst               ``in_ready`` falls, the burst
+                                                 resumes when it is set
+===============================================  =============================
+
+6 Resets and BIST at the Ports
+==============================
+
+The behaviour of each reset alone and of memory BIST, as seen at the ports,
+is given in the following table.
+
+======================  =====================================================
+Event                   Ports
+======================  =====================================================
+Core reset              ``in_ready`` and ``out_valid`` fall at once.
+                        ``s_axi_awready``, ``s_axi_wready`` and
+                        ``s_axi_arready`` fall at once. An accepted
+                        transaction is answered with SLVERR. After the
+                        release, ``in_ready`` stays low until CTRL.ENABLE is
+                        set, and registers hold their reset values.
+AXI reset               ``s_axi_*`` outputs fall at once, and a transaction in
+                        progress ends with no response. The streams go on,
+                        and the registers keep their values.
+BIST entry              ``in_ready`` and ``out_valid`` fall within three cycles
+                        of ``mbist_en``. The AXI port refuses new transfers
+                        and answers accepted ones with SLVERR.
+BIST exit               Acts as a core reset.
+======================  =====================================================
+
+The first transfer after a reset is allowed in the first cycle after the
+reset's release has passed its synchronizer, two rising edges of the
+domain's clock after the reset pin rises.

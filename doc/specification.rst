@@ -1,0 +1,469 @@
+.. ============================================================================
+.. specification.rst : Matadi-SAS block specification
+.. ============================================================================
+
+=====================================
+Matadi-SAS Sub-Look Splitter
+=====================================
+
+1 Design
+========
+
+Matadi-SAS splits every ScanSAR burst into four azimuth sub-looks. It sits
+between the range compressor and the multilook detector of a spaceborne SAR
+processor. Range-compressed samples arrive in tiles of 8 range bins by 256
+pulses. For each range bin the block runs a 256-point FFT along azimuth, cuts
+four 64-bin looks out of the burst spectrum around the Doppler centroid,
+weights and re-centres each look, and returns it to the time domain with a
+64-point inverse FFT. Finished looks leave on a valid/ready stream with a tag
+that lets the detector merge overlapping bursts.
+
+The block is one flat level, ``matadi``, in IHP SG13G2. The core clock runs at
+115 MHz and the register interface at 57.5 MHz. The block holds 14 single-port
+SRAM macros and about 31,000 standard cells.
+
+The numbered sections below are normative. Where a rule is given as an
+equation, the Python reference model in ``model/matadi_model.py`` computes
+exactly that equation, and the testbench compares the RTL with it bit for bit.
+The ports and registers are listed in the interface description, and the
+outline, power grid and tap positions in the floorplan description.
+
+2 Sample Format
+===============
+
+A sample is 40 bits wide at the input and at the output. The fields are
+listed in the following table.
+
+======  =========  ===========================================================
+Bits    Field      Meaning
+======  =========  ===========================================================
+39      MARK       Input: first sample of a burst. Output: first sample of a
+                   look.
+38:32   EXP        Unsigned block exponent E, 0 to 127.
+31:16   I          In-phase part, 16-bit two's complement.
+15:0    Q          Quadrature part, 16-bit two's complement.
+======  =========  ===========================================================
+
+The value of a sample is (I + jQ) x 2^E. At the input, E is the exponent of
+the range line (one pulse). At the output, E is the block exponent of the
+look.
+
+3 Input Framing
+===============
+
+3.1 Burst order
+---------------
+
+A burst is a sequence of tiles. A tile holds 8 range bins by 256 pulses, or
+2,048 samples. Within a burst the samples arrive tile by tile, then pulse 0 to
+255, then range bin 0 to 7 of the tile. The number of tiles in a burst is
+taken from the TILES register at the burst's marker (a value of 0 means 256
+tiles). A later write to TILES affects only the next burst.
+
+The exponent of pulse p in a tile is taken from the sample of range bin 0 of
+that pulse. The EXP fields of range bins 1 to 7 are not used.
+
+3.2 Acceptance
+--------------
+
+``in_ready`` is low during a core reset, during memory BIST and while
+CTRL.ENABLE is clear. After a core reset it stays low until software sets
+CTRL.ENABLE. Otherwise ``in_ready`` is high while a tile buffer is free to be
+filled. A sample is accepted in every cycle in which ``in_valid`` and
+``in_ready`` are both high at the rising edge of ``clk``.
+
+The corner turn discards accepted samples until the first sample with MARK
+set, which starts a burst. Each accepted marker increments an 8-bit burst
+number, which starts at 0 after a core reset, so the first burst after a reset
+is burst 0.
+
+3.3 Framing errors
+------------------
+
+Two framing faults are defined. Both set the sticky STATUS.FRAMING bit.
+
+* A marker that arrives before the burst's tile count is complete closes the
+  burst at its last complete tile. The partly filled tile is discarded, and
+  the marked sample is the first sample of the next burst.
+* A sample without a marker where the tile count has ended is discarded, as
+  are the samples after it up to the next marker. The burst itself is complete.
+
+A burst that is closed before its first tile is complete has no tiles. Its
+burst number is used up, and its queue entry is released unused (section 7).
+
+3.4 Tiles
+---------
+
+A tile occupies two 512x64 macros, two samples to a word, so the four
+corner-turn macros hold two tiles in ping-pong. Pulse p of range bin b is
+written into word p mod 128 of that range bin, in the upper half of the word
+(bits 63:32) for p < 128 and in the lower half for p >= 128, using the write
+bit mask. Words 0 to 63 lie in the first macro of the pair and words 64 to
+127 in the second, at macro address 64b + (p mod 64).
+
+A tile is handed to the transform engine when its last sample has been
+written. The engine reads it during the first pass of each of its eight range
+bins, and the buffer is free again once the first pass of range bin 7 has
+read its last word.
+
+The exponent store keeps the 7-bit exponent of every pulse of both tile
+buffers in registers, and the largest exponent of each tile, Emax, which is
+tracked as the tile fills.
+
+4 Forward Transform
+===================
+
+4.1 Arithmetic
+--------------
+
+All data inside the engine are 16-bit two's-complement I and Q pairs with a
+block exponent. The following operations are used throughout.
+
+Rounding shift right by r >= 1, for a component v:
+``rsh(v, r) = floor((v + 2^(r-1)) / 2^r)``, and 0 for r >= 16.
+
+Product with a Q14 coefficient c (16-bit, 1.0 = 16384):
+``mul(v, c) = floor((v x c + 2^13) / 2^14)``.
+A complex product with W = wr + j wi is
+``cmul(b, W) = mul2(br, wr, -bi, wi) + j mul2(br, wi, bi, wr)``,
+where ``mul2(a, c, b, d) = floor((a x c + b x d + 2^13) / 2^14)``, so that the
+two partial products are added before the single rounding.
+
+Redundant sign bits of a 16-bit component: the number of bits below bit 15
+that equal bit 15, counted from bit 14 downwards, so that 0 and -1 have 15.
+The headroom H of a block is the smallest redundant-sign count over all I and
+Q components written to it.
+
+4.2 Butterfly
+-------------
+
+Every pass uses one radix-2 decimation-in-time butterfly. With inputs a and b
+and twiddle W the outputs are
+
+``a' = a + cmul(b, W)`` and ``b' = a - cmul(b, W)``.
+
+A pass whose twiddles are all 1 adds and subtracts the inputs directly.
+
+4.3 Alignment and block scaling
+-------------------------------
+
+Every pass begins by aligning its input block so that it has exactly 2 bits of
+headroom, which is enough for one butterfly. With input exponent B and
+headroom H, the shift is s = H - 2, limited to s <= B so that the exponent
+never falls below 0.
+
+* For s > 0 every component is shifted left by s, and the exponent becomes
+  B - s.
+* For s < 0 every component becomes rsh(v, -s), and the exponent becomes
+  B - s.
+* For s = 0 the block is used as it is.
+
+After alignment every component lies in -8,192 to 8,192, and the butterfly
+output lies within 16 bits without saturation. The headroom of the outputs
+is counted while they are written, and the next pass's shift and exponent are
+computed in the single cycle between passes.
+
+The first pass reads the corner-turn tile. Its inputs are aligned sample by
+sample to the tile's largest exponent: the sample of pulse p becomes
+rsh(v, Emax - E(p) + 2) component by component, and the block exponent becomes
+Emax + 2.
+
+4.4 Pass structure
+------------------
+
+The 256-point FFT of range bin x[0..255] (pulses) is computed in natural input
+order and bit-reversed output order in 8 passes s = 0 to 7. In pass s the
+half span is h = 128 / 2^s. For each group g = 0 to 2^s - 1 and each
+k = 0 to h - 1 the butterfly combines positions 2gh + k and 2gh + k + h, with
+twiddle W = exp(-j 2 pi m / 256), where m is the 7-bit bit reverse of g.
+After pass 7, position p holds X[f], where f is the 8-bit bit reverse of p.
+
+Pass 0 has only the twiddle 1. After pass 0 the positions 0 to 127 and 128 to
+255 form two independent 128-point transforms, the even and the odd
+frequency bins. With two butterflies these run as two lanes in lockstep, at
+the same addresses.
+
+The twiddle is the pair (C(m), -S(m)), where
+``C(m) = round(16384 cos(2 pi m / 256))`` and
+``S(m) = round(16384 sin(2 pi m / 256))``, rounded half away from zero. The
+twiddle ROM holds C for m = 0 to 64 and derives every other value by symmetry,
+which gives the same values.
+
+The whole 256-point transform shares one block exponent and one headroom.
+After pass 7 the burst spectrum has exponent B_S and headroom H_S.
+
+4.5 Spectrum words
+------------------
+
+The spectrum is stored as 128 words. Word f, for f = 0 to 127, holds X[f] in
+its upper half and X[f + 128] in its lower half. These are the same bin of
+looks k and k + 2.
+
+5 Looks
+=======
+
+5.1 Look extraction
+-------------------
+
+The Doppler centroid c of the burst is an unsigned 16-bit fraction of the
+PRF. Its bin is ``cb = floor((c + 128) / 256) mod 256``. Look k, for k = 0 to 3,
+takes the 64 bins that start at ``s_k = (cb - 128 + 64k) mod 256``, so that the
+four looks tile the spectrum around the centroid and wrap at the PRF. Bin j
+of look k, for j = 0 to 63, is spectrum bin ``(s_k + j) mod 256``.
+
+Each bin is weighted by the real window weight
+``w[j] = round(16384 (0.54 - 0.46 cos(2 pi j / 64)))``, rounded half away from
+zero, and re-centred, so that bin j becomes position n = (j - 32) mod 64 of
+the look spectrum Y_k. Y_k[n] is therefore the weighted spectrum bin
+``s_k + ((n + 32) mod 64)``. The weight of the centre bin (j = 32) is 16384.
+
+5.2 Inverse transform
+---------------------
+
+Looks k and k + 2 are transformed in lockstep as two lanes, first looks 0 and
+2, then looks 1 and 3. Each look has its own block exponent from its first
+pass onwards.
+
+The 64-point inverse FFT is computed in bit-reversed input order and natural
+output order in 6 passes u = 0 to 5. Position q holds Y[n], where n is the
+6-bit bit reverse of q. Pass u combines positions q and q + 2^u for every q
+whose bit u is 0, with twiddle W = exp(+j 2 pi m / 256), m = (q mod 2^u) x
+2^(7 - u), that is, the pair (C(m), S(m)). After pass 5, position t holds
+sample t of the look.
+
+Pass 0 is the window pass. It reads the spectrum, applies the weights, and
+adds no pass of its own. In it the butterfly at positions 2i and 2i + 1
+combines Y[n] and Y[n + 32], where n is the 6-bit bit reverse of 2i. Its
+inputs are the aligned spectrum bins a of look bin j = n + 32 and b of look
+bin j = n, and its outputs are
+
+``a' = mul(a, w[n + 32]) + mul(b, w[n])`` and
+``b' = mul(a, w[n + 32]) - mul(b, w[n])``,
+
+where each mul applies to I and Q separately. The window pass aligns the
+spectrum with B_S and H_S as in section 4.3. The exponent after alignment is
+common to both lanes, and the headroom of each lane is counted separately.
+
+5.3 Look exponent
+-----------------
+
+The look's exponent E_k is the block exponent of its lane after pass 5. If
+E_k exceeds 127 the output EXP field is 127, the sample values are left as
+they are, and the sticky STATUS.EXPONENT bit is set. The exponent never falls
+below 0 (section 4.3).
+
+6 Output Stream
+===============
+
+Each range bin gives four looks of 64 samples each. They leave in the order
+look 0, 1, 2, 3, each with sample t = 0 to 63. MARK is set on sample 0 of
+every look. ``out_tag`` carries the look's tag with every sample, as the
+following table shows.
+
+=======  ============  ==================================================
+Bits     Field         Meaning
+=======  ============  ==================================================
+31:30    SEQ           Burst number modulo 4
+29:18    RANGE_BIN     Range bin within the burst, 8 x tile + range bin
+17:16    LOOK          Look index k
+15:0     AZIMUTH       Azimuth start of the burst, from its queue entry
+=======  ============  ==================================================
+
+A sample is transferred in every cycle in which ``out_valid`` and
+``out_ready`` are both high at the rising edge of ``clk``. ``out_valid`` never
+falls without a transfer, except at a core reset or on entry to memory BIST.
+A core reset can end a look before its last sample, and the next look then
+begins with MARK set.
+
+7 Bookkeeping Queue
+===================
+
+Software pushes one entry per burst by writing the QUEUE register: the
+Doppler centroid in bits 31:16 and the azimuth start in pulses in bits 15:0.
+The queue holds four entries. Entry i belongs to burst i mod 256, counting
+pushes and bursts from the core reset.
+
+A burst takes its entry at its first window pass and waits there until the
+entry has been pushed. Before it takes its entry, the entry of the previous
+burst is released if that has not happened yet, and the entries of any
+bursts without tiles in between are released unused. A burst's entry is also
+released once the looks of its last range bin have left the bank set L, when
+its last tile was complete at the count. The looks of a range bin carry their
+tag from the window pass to the output, so output backpressure at a burst
+boundary cannot mix two bursts' centroids or tags.
+
+A push to a full queue is refused: the AXI write returns SLVERR, the queue is
+unchanged, and the sticky STATUS.OVERFLOW bit is set. A push is judged full
+against the count before any release in the same cycle, so a push and a
+release in one cycle on a full queue refuse the push. On a queue that is not
+full, a push and a release in one cycle both take effect.
+
+8 Schedule and Throughput
+=========================
+
+8.1 Pass schedule
+-----------------
+
+The engine processes the range bins of a tile one at a time. For each it runs
+the 8 forward passes, then the window pass and 5 inverse passes of looks 0
+and 2, then those of looks 1 and 3. With two butterflies a forward pass takes
+64 cycles and an inverse pass 32 cycles. Every pass waits for the last write
+of the previous one, and the bank-read-to-write-back latency is at most 9
+cycles, including the one-cycle exponent update.
+
+The following table gives the cycles per range bin at a latency of 9.
+
+==========================================  ===============  ===============
+Work                                        2 butterflies    1 butterfly
+==========================================  ===============  ===============
+256-point FFT, 1,024 butterflies            512              1,024
+Four 64-point inverse FFTs, 768 butterflies 384              768
+Passes x latency                            20 x 9 = 180     20 x 9 = 180
+Total                                       1,076            1,972
+==========================================  ===============  ===============
+
+The specification's limit is 2,100 cycles per range bin. With one butterfly
+the lanes share it on alternate cycles, so the pass count stays 20.
+
+8.2 Bank plan
+-------------
+
+The eight 64x64 banks form set S (burst spectrum) and set L (look data), each
+of two pairs. A pass reads two words from one pair and writes two words to
+the other pair in every cycle, so no single-port bank is read and written in
+the same cycle. Within a pair the bank is the parity of the word address, so
+that the two words of every butterfly lie in different banks. The last
+forward pass writes spectrum word f to the bank given by bit 0 XOR bit 5 of f,
+so that the window pass reads bins f and f + 32 from different banks for any
+centroid. Looks 0 and 2 use one half of each set-L bank and looks 1 and 3 the
+other half.
+
+8.3 Look drain
+--------------
+
+The look buffer drains the four finished looks of a range bin from set L into
+one of the two 256x32 output macros, one sample per cycle, whenever that
+macro is free. The drain overlaps the next range bin's forward FFT, which
+uses only set S. A range bin's window pass starts only after all four looks of
+the previous range bin have left set L, because every inverse pass uses all
+four set-L banks in every cycle. The other output macro feeds the output
+stream at the same time, with samples read ahead so that the stream can run
+at one sample per cycle.
+
+9 Clocks, Resets and Modes
+==========================
+
+9.1 Clocks
+----------
+
+The block has two clocks, which the following table lists.
+
+===============  ==================  ==================  =================
+Clock            Functional, BIST    Scan shift          Source
+===============  ==================  ==================  =================
+``clk``          8.695 ns            40 ns               chip clock unit
+``s_axi_aclk``   17.39 ns            40 ns               ``clk`` / 2
+===============  ==================  ==================  =================
+
+The chip's clock unit divides ``s_axi_aclk`` from ``clk``, and the two rising
+edges are aligned at the ports. Paths between the two clocks are timed as
+synchronous paths, with 0.15 ns of hold margin beyond the uncertainty for the
+divider's phase. No synchronizer is used between them.
+
+9.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``s_axi_aresetn`` for ``s_axi_aclk``. Each is asserted asynchronously and
+released through a two-stage reset synchronizer in its own domain, and each
+also reaches the other domain through a synchronizer of its own.
+
+A core reset alone clears the corner turn, the exponent store's tile state,
+the engine, the queue, the look buffer and the registers, and drops
+``in_ready`` and ``out_valid``. Its copy in the AXI domain drops
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at once. A
+transaction that was accepted before the reset and not yet answered is
+answered with SLVERR, and no new transaction is accepted until the core reset
+has been released in both domains.
+
+An AXI reset alone ends any AXI transaction in progress without a response,
+and clears the AXI interface. Its copy in the core domain clears only the
+register file's request handshake. Processing, the queue and the register
+contents are untouched. A request that the core took before the reset has
+taken effect. Every AXI request is taken by the core exactly once.
+
+The chip must assert either reset alone only right after a rising edge of
+``s_axi_aclk``, and the release of each is synchronized. The resets' paths
+through the clear pins to the AXI outputs are timed as inputs of
+``s_axi_aclk``.
+
+9.3 Modes
+---------
+
+The three modes are set by test pins, as the following table shows.
+
+=========  ===========================================  =====================
+Mode       Test pins                                    Clocks
+=========  ===========================================  =====================
+func       test_mode = 0, scan_en = 0, mbist_en = 0     115 and 57.5 MHz
+shift      test_mode = 1, scan_en = 1                   both 25 MHz
+bist       test_mode = 0, scan_en = 0, mbist_en = 1     115 and 57.5 MHz
+=========  ===========================================  =====================
+
+Scan is full, with 16 chains. Chain 15 holds the AXI domain's registers and
+chains 0 to 14 the core domain's. Every clock gate has a test enable driven
+by ``test_mode``, and the reset synchronizers are bypassed while
+``test_mode`` is set.
+
+10 Memory BIST
+==============
+
+``mbist_en`` passes through a two-stage synchronizer. While its synchronized
+copy is set, the corner turn, engine, look buffer and queue are held in
+reset, with ``in_ready`` and ``out_valid`` low, every functional macro enable
+low and the AXI interface refusing transfers as in a core reset. The hold
+begins one cycle before A_BIST_EN rises and ends one cycle after it falls,
+and the controller makes no access in the cycle next to either change.
+Leaving BIST acts as a core reset, so the registers return to their reset
+values.
+
+The controller runs a March C- test on all 14 macros at once, with an all-0
+and an all-1 background: up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
+down (r1, w0), up (r0), over 512 addresses. The smaller macros take part
+only at the addresses they have. The test takes 10 x 512 = 5,120 accesses.
+``mbist_done`` rises when the test ends and stays high while ``mbist_en`` is
+high. ``mbist_fail`` is set on the first miscompare and stays set until
+``mbist_en`` falls.
+
+11 Power Stress
+===============
+
+CTRL.STRESS turns off operand isolation. The window multiplier then takes
+live operands in every cycle, and the engine keeps reading its pass's own
+source pair while it waits out the pass latency. Results outside a scheduled
+pass are discarded, so the output data are the same with the bit set or
+clear. The IR-drop load is the sustained workload run of the testbench with
+this bit set.
+
+12 Targets
+==========
+
+The specification's targets are listed in the following table. Timing is
+signed off at slow, 1.08 V, 125 C with 5% OCV, and hold also at fast,
+1.32 V, -40 C.
+
+=====================================  =======================================
+Target                                 Value
+=====================================  =======================================
+Core clock                             115 MHz, setup uncertainty 0.26 ns
+AXI4-Lite clock                        57.5 MHz, hold uncertainty 0.05 ns
+Input stream port delay                3.5 ns in and out
+Look output port delay                 4.3 ns in and out
+AXI4-Lite port delay                   9.5 ns in and out
+Static IR drop                         24 mV (2%) on VDD and on VSS
+Core-clock skew                        0.6 ns at most
+Hold buffers                           under 10% of cell area
+Cycles per range bin                   2,100 at most
+Size                                   about 31,000 cells and 14 macros
+Starting utilization                   53%
+=====================================  =======================================

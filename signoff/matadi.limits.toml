@@ -1,0 +1,91 @@
+# ==============================================================================
+# matadi.limits.toml : specification limits for the Matadi-SAS block
+# ==============================================================================
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 62000                      # ceiling, twice the planned 31,000 cells
+
+[limits]
+ir_drop_pct = 2.0                  # 24 mV of 1.2 V on VDD and on VSS
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func", "bist"]
+period_ns      = 8.695             # 115 MHz
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["s_axi_aclk"]
+modes          = ["func", "bist"]
+period_ns      = 17.39             # 57.5 MHz, divided from the core clock
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["clk", "s_axi_aclk"]
+modes          = ["shift"]
+period_ns      = 40.0              # scan shift at 25 MHz
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["*"]
+uncertainty_ns = [0.05, 0.26]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name   = ["clk", "s_axi_aclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name      = ["in_*"]               # input stream
+modes     = ["func", "bist"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = ["out_*"]              # look output
+modes     = ["func", "bist"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name      = ["s_axi_*"]            # AXI4-Lite
+modes     = ["func", "bist"]
+input_ns  = [0.0, 9.5]
+output_ns = [0.0, 9.5]
+
+[[timing.port]]
+name       = ["*"]                 # test and BIST pins at speed
+modes      = ["func", "bist"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]                 # every port in scan shift
+modes      = ["shift"]
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 30.0
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_cycles_per_bin"    # FIGURE cycles_per_bin of the workload run
+max    = 2100

@@ -1,0 +1,78 @@
+# ==============================================================================
+# matadi.toml : sign-off configuration of the Matadi-SAS block
+# ==============================================================================
+
+include = "signoff/matadi.limits.toml"
+design  = "design.json"
+patience = 3
+
+related_clocks = [["clk", "s_axi_aclk"]]
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the layout flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["func", "bist"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "s_axi_aresetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the resets reach the clear pins directly in scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mbist_en"]
+reason = "memory BIST request from the chip's test controller, synchronized by two flip-flops"

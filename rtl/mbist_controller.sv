@@ -1,0 +1,249 @@
+// =============================================================================
+// mbist_controller.sv : March C- memory test of all fourteen macros
+// =============================================================================
+
+module mbist_controller (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // synchronized test request and the functional hold
+  input  logic               request,
+  output logic               func_release,
+
+  // test port of every macro
+  output logic               bist_en,
+  output logic               tile_men,
+  output logic               bank_men,
+  output logic               out_men,
+  output logic               bist_wen,
+  output logic               bist_ren,
+  output logic [8:0]         bist_addr,
+  output logic               bist_value,
+
+  // raw macro outputs
+  input  logic [4*64-1:0]    tile_dout,
+  input  logic [8*64-1:0]    bank_dout,
+  input  logic [2*32-1:0]    out_dout,
+
+  output logic               mbist_done,
+  output logic               mbist_fail
+);
+
+  typedef enum logic [2:0] {
+    OFF    = 3'd0,
+    ENTER  = 3'd1,
+    SETTLE = 3'd2,
+    RUN    = 3'd3,
+    FINISH = 3'd4,
+    DONE   = 3'd5,
+    LEAVE  = 3'd6,
+    EXIT   = 3'd7
+  } state_t;
+
+  // compare groups of eight bits
+  localparam int TILE_GROUPS = 4 * 8;
+  localparam int BANK_GROUPS = 8 * 8;
+  localparam int OUT_GROUPS  = 2 * 4;
+
+  state_t     state;
+  logic [2:0] element;
+  logic [8:0] count;
+  logic       phase;
+  logic       two_ops;
+  logic       last_op;
+  logic       read_op;
+  logic [8:0] address;
+  logic       value;
+
+  logic       check;
+  logic       tile_check;
+  logic       bank_check;
+  logic       out_check;
+  logic       expect_value;
+  logic       compared;
+  logic [TILE_GROUPS-1:0] tile_miss;
+  logic [BANK_GROUPS-1:0] bank_miss;
+  logic [OUT_GROUPS-1:0]  out_miss;
+
+  // ===========================================================================
+  // March C- sequence
+  // ===========================================================================
+
+  // up w0 ; up r0 w1 ; up r1 w0 ; down r0 w1 ; down r1 w0 ; up r0
+  assign two_ops = (element != 3'd0) & (element != 3'd5);
+  assign read_op = (element != 3'd0) & ~phase;
+  assign value   = (element != 3'd0) & (~element[0] ^ phase);
+  assign address = (element == 3'd3 || element == 3'd4) ? ~count : count;
+  assign last_op = (element == 3'd5) & (count == 9'd511);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element <= 3'd0;
+      count   <= 9'd0;
+      phase   <= 1'b0;
+    end else if (state != RUN) begin
+      element <= 3'd0;
+      count   <= 9'd0;
+      phase   <= 1'b0;
+    end else if (two_ops && !phase) begin
+      phase <= 1'b1;
+    end else begin
+      phase <= 1'b0;
+      count <= count + 9'd1;
+      if (count == 9'd511) begin
+        element <= element + 3'd1;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Mode sequence
+  // ===========================================================================
+
+  // The hold starts a cycle before bist_en rises and ends a cycle after it
+  // falls. The macros see no access at the edge before, at and after the one
+  // that first samples a new bist_en.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state        <= OFF;
+      func_release <= 1'b0;
+      bist_en      <= 1'b0;
+    end else begin
+      case (state)
+        OFF: begin
+          func_release <= ~request;
+          if (request) begin
+            state <= ENTER;
+          end
+        end
+        ENTER: begin
+          bist_en <= request;
+          state   <= request ? SETTLE : LEAVE;
+        end
+        SETTLE: begin
+          state <= request ? RUN : LEAVE;
+        end
+        RUN: begin
+          if (!request) begin
+            state <= LEAVE;
+          end else if (last_op) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (!request) begin
+            state <= LEAVE;
+          end else if (!bist_ren && !check && !compared) begin
+            state <= DONE;
+          end
+        end
+        DONE: begin
+          if (!request) begin
+            state <= LEAVE;
+          end
+        end
+        LEAVE: begin
+          bist_en <= 1'b0;
+          state   <= EXIT;
+        end
+        EXIT: begin
+          func_release <= 1'b1;
+          state        <= OFF;
+        end
+        default: begin
+          state <= OFF;
+        end
+      endcase
+    end
+  end
+
+  // ===========================================================================
+  // Access registers
+  // ===========================================================================
+
+  // the small macros take part only at the addresses they have
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_men   <= 1'b0;
+      bank_men   <= 1'b0;
+      out_men    <= 1'b0;
+      bist_wen   <= 1'b0;
+      bist_ren   <= 1'b0;
+      bist_addr  <= 9'd0;
+      bist_value <= 1'b0;
+    end else begin
+      tile_men   <= (state == RUN) & request;
+      bank_men   <= (state == RUN) & request & (address[8:6] == 3'd0);
+      out_men    <= (state == RUN) & request & ~address[8];
+      bist_wen   <= (state == RUN) & request & ~read_op;
+      bist_ren   <= (state == RUN) & request & read_op;
+      bist_addr  <= address;
+      bist_value <= value;
+    end
+  end
+
+  // ===========================================================================
+  // Compare
+  // ===========================================================================
+
+  // data of a read are valid in the cycle after the access registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check        <= 1'b0;
+      tile_check   <= 1'b0;
+      bank_check   <= 1'b0;
+      out_check    <= 1'b0;
+      expect_value <= 1'b0;
+      compared     <= 1'b0;
+    end else begin
+      check        <= bist_ren;
+      tile_check   <= bist_ren & tile_men;
+      bank_check   <= bist_ren & bank_men;
+      out_check    <= bist_ren & out_men;
+      expect_value <= bist_value;
+      compared     <= check;
+    end
+  end
+
+  // A full word compare does not fit behind the macro's access time, so each
+  // group of eight bits is reduced into a register first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_miss <= '0;
+      bank_miss <= '0;
+      out_miss  <= '0;
+    end else begin
+      for (int g = 0; g < TILE_GROUPS; g++) begin
+        tile_miss[g] <= tile_check & (tile_dout[8 * g +: 8] != {8{expect_value}});
+      end
+      for (int g = 0; g < BANK_GROUPS; g++) begin
+        bank_miss[g] <= bank_check & (bank_dout[8 * g +: 8] != {8{expect_value}});
+      end
+      for (int g = 0; g < OUT_GROUPS; g++) begin
+        out_miss[g] <= out_check & (out_dout[8 * g +: 8] != {8{expect_value}});
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Result
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else if (!request) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+    end else begin
+      if (state == DONE) begin
+        mbist_done <= 1'b1;
+      end
+      if (tile_miss != '0 || bank_miss != '0 || out_miss != '0) begin
+        mbist_fail <= 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -96,6 +96,7 @@ module look_buffer (
   logic        transfer;
   logic        take_skid;
   logic        take_arrival;
+  logic        have_item;
   logic        push_arrival;
   logic        leaving_last;
   item_t       next_item;
@@ -353,14 +354,16 @@ module look_buffer (
   // Skid buffer and output register
   // ===========================================================================
 
-  // out_ready is the load enable of the output register
+  // The next item and its output word do not depend on out_ready, which only
+  // loads the output register, so the port keeps most of the cycle.
+  assign have_item    = (skid_count != 3'd0) | read_valid[2];
+  assign next_item    = (skid_count != 3'd0) ? skid[skid_head] : arrival;
   assign load         = ~out_valid | out_ready;
   assign transfer     = out_valid & out_ready;
-  assign take_skid   = load & (skid_count != 3'd0);
+  assign take_skid    = load & (skid_count != 3'd0);
   assign take_arrival = load & (skid_count == 3'd0) & read_valid[2];
   assign push_arrival = read_valid[2] & ~take_arrival;
-  assign next_item    = take_skid ? skid[skid_head] : arrival;
-  assign leaving_last = (take_skid | take_arrival) & next_item.last;
+  assign leaving_last = load & have_item & next_item.last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -393,9 +396,9 @@ module look_buffer (
       out_tag   <= '0;
     end else begin
       if (load) begin
-        out_valid <= take_skid | take_arrival;
+        out_valid <= have_item;
       end
-      if (take_skid || take_arrival) begin
+      if (load && have_item) begin
         out_data <= {next_item.first, exponent[next_item.macro][next_item.look], next_item.sample};
         out_tag  <= {sequence_number[next_item.macro], range_bin[next_item.macro], next_item.look,
                      azimuth[next_item.macro]};

@@ -185,8 +185,8 @@ module matadi #(
   );
 
   // The test hold resets the processing through a register of the controller,
-  // and scan keeps the pin reset on those registers.
-  assign rst_func_n      = test_mode ? rst_core_n : func_release;
+  // which scan bypasses to leave the pin reset in control.
+  assign rst_func_n      = rst_core_n & (func_release | test_mode);
   assign handshake_rst_n = rst_core_n & rst_axi_in_core_n;
 
   // ===========================================================================

@@ -20,7 +20,13 @@ module reset_sync (
     end
   end
 
-  // scan drives the raw reset straight through
-  assign synced_n = test_mode ? reset_n : stage[1];
+  // Scan drives the raw reset straight through. A multiplexer cell keeps the
+  // bypass from being built of gates that could pulse the clear.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[1]),
+    .A1 (reset_n),
+    .S  (test_mode),
+    .X  (synced_n)
+  );
 
 endmodule

@@ -288,8 +288,9 @@ module transform_engine #(
   // Queue entry
   // ===========================================================================
 
-  // The first tile of a burst always takes a new entry, even where the 8-bit burst number
-  // has come round to that of the last entry.
+  // The entry is taken once the previous looks have left set L, where the window pass
+  // could start. The first tile of a burst always takes a new entry, even where the
+  // 8-bit burst number has come round to that of the last entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_take       <= 1'b0;
@@ -310,7 +311,7 @@ module transform_engine #(
         entry_first_tile <= 1'b1;
       end
 
-      if (state == WAIT_WINDOW && entry_needed) begin
+      if (state == WAIT_WINDOW && entry_needed && !looks_valid) begin
         queue_take <= 1'b1;
       end
     end

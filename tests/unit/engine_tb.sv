@@ -274,6 +274,10 @@ module engine_tb #(
 
     forever begin
       @(posedge clk);
+      if (queue_take && looks_valid) begin
+        $display("ERROR cycle %0d: entry taken before the previous looks left set L", cycle);
+        errors++;
+      end
       if (queue_take && !queue_granted) begin
         repeat ($urandom_range(0, 1) == 0 ? $urandom_range(0, 3) : $urandom_range(200, 900)) begin
           @(posedge clk);

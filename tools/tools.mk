@@ -1,0 +1,35 @@
+# ==============================================================================
+# tools.mk : tool invocations of the flow
+# ==============================================================================
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+# ------------------------------------------------------------------------------
+# Synthesis: netlist, constraints, BUTTERFLIES, cell report, log
+# ------------------------------------------------------------------------------
+
+synthesize = $(GATESYN) tools/synth.tcl netlist=$(1) sdc=$(2) butterflies=$(3) threads=$(THREADS) \
+             stat=$(4) $(RTL_SOURCES) > $(5) 2>&1
+
+# ------------------------------------------------------------------------------
+# Layout stage: script, log, extra environment
+# ------------------------------------------------------------------------------
+
+layout = RESULTS=$(FLOW_DIR) REPORTS=$(REPORTS) NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) $(3) \
+         $(LAYPNR) -exit $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Picture: DEF, image, um per pixel, log
+# ------------------------------------------------------------------------------
+
+picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) \
+          $(OPENROAD) -exit -no_init flow/picture.tcl > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
+# Sign-off before routing: configuration, DEF, output folder, log
+# ------------------------------------------------------------------------------
+
+signoff_early = $(SIGNOFF) run $(1) --early $(2) --out $(3) > $(4) 2>&1

@@ -1,0 +1,146 @@
+# ==============================================================================
+# Makefile : synthesis and placement of the matadi block
+# ==============================================================================
+
+DESIGN_JSON ?= design.json
+BUTTERFLIES ?= 2
+THREADS     ?= 8
+FLOW_DIR    ?= build/flow
+FLOW_SDC    ?= constraints/func.sdc
+MODES       ?= func shift bist
+SIGNOFF_TOML ?= signoff/matadi.toml
+PICTURE_UM  ?= 4
+
+REPORTS     := $(FLOW_DIR)/reports
+LOGS        := $(FLOW_DIR)/logs
+STAMPS      := $(FLOW_DIR)/stamps
+RTL_SOURCES  = $(shell python3 flow/design_files.py $(DESIGN_JSON))
+RTL_FILES    = $(filter-out -I%,$(RTL_SOURCES))
+
+SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
+COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan scan pdn place picture ci-flow checks check-floorplan \
+        check-floorplan-bad signoff-early synth-sizes clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stage stamps: a stage reruns only when the content of its inputs changes
+# ------------------------------------------------------------------------------
+
+stamp = @python3 flow/stamp.py $@ $(1)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FILES) -BUTTERFLIES=$(BUTTERFLIES))
+
+$(STAMPS)/floorplan: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl $(COMMON_TCL))
+
+$(STAMPS)/scan: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scan_swap.tcl $(COMMON_TCL))
+
+$(STAMPS)/pdn: $(FLOW_DIR)/3_scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl flow/taps.tcl $(COMMON_TCL))
+
+$(STAMPS)/gpl: $(FLOW_DIR)/4_pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl $(COMMON_TCL))
+
+$(STAMPS)/stitch: $(FLOW_DIR)/5_gpl.odb FORCE
+	$(call stamp,$< flow/stitch.tcl $(COMMON_TCL))
+
+$(STAMPS)/dpl: $(FLOW_DIR)/5_stitch.odb FORCE
+	$(call stamp,$< flow/detail.tcl $(COMMON_TCL))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(LOGS) $(REPORTS)
+	$(call synthesize,$@,$(FLOW_SDC),$(BUTTERFLIES),$(REPORTS)/synth_cells.txt,$(LOGS)/1_synth.log)
+	@grep -h "FLOW-040" $(LOGS)/1_synth.log
+
+# Cell count and area at both settings of BUTTERFLIES.
+synth-sizes:
+	@mkdir -p $(FLOW_DIR)/sizes
+	$(foreach count,1 2,$(call synthesize,$(FLOW_DIR)/sizes/butterflies_$(count).v,$(FLOW_SDC),$(count),$(FLOW_DIR)/sizes/cells_$(count).txt,$(FLOW_DIR)/sizes/synth_$(count).log) && ) true
+	@grep -H "FLOW-040" $(FLOW_DIR)/sizes/synth_*.log
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+floorplan: $(FLOW_DIR)/3_scan.odb
+
+$(FLOW_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(call layout,flow/floorplan.tcl,$(LOGS)/2_floorplan.log)
+	@grep -h "^outline:" $(LOGS)/2_floorplan.log
+
+$(FLOW_DIR)/3_scan.odb: $(STAMPS)/scan
+	$(call layout,flow/scan_swap.tcl,$(LOGS)/3_scan.log)
+
+pdn: $(FLOW_DIR)/4_pdn.odb
+
+$(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn
+	$(call layout,flow/pdn.tcl,$(LOGS)/4_pdn.log)
+
+$(FLOW_DIR)/5_gpl.odb: $(STAMPS)/gpl
+	$(call layout,flow/place.tcl,$(LOGS)/5_gpl.log)
+
+$(FLOW_DIR)/5_stitch.odb: $(STAMPS)/stitch
+	$(call layout,flow/stitch.tcl,$(LOGS)/5_stitch.log)
+
+place: $(FLOW_DIR)/6_dpl.odb
+
+$(FLOW_DIR)/6_dpl.odb: $(STAMPS)/dpl
+	$(call layout,flow/detail.tcl,$(LOGS)/6_dpl.log)
+	@cat $(REPORTS)/place_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+picture: $(FLOW_DIR)/6_dpl.png
+
+$(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
+	$(call picture,$(FLOW_DIR)/6_dpl.def,$@,$(PICTURE_UM),$(LOGS)/picture.log)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# CI: the flow through detailed placement, then constraints in every mode,
+# macros, placement and supply, then the floorplan and scan targets.
+ci-flow: checks check-floorplan check-floorplan-bad
+
+checks: $(FLOW_DIR)/6_dpl.odb
+	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
+	$(call layout,flow/check_layout.tcl,$(LOGS)/check_layout.log,STAGE=6_dpl)
+	@cat $(REPORTS)/checks_6_dpl_*.txt
+
+check-floorplan: $(FLOW_DIR)/6_dpl.odb
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dpl.def --settings flow/settings.tcl
+
+# The check must fail on a settings file with a macro in R90.
+check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_r90.def --settings flow/settings.tcl \
+	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a macro in R90"; exit 1; \
+	else \
+	    grep -h "orientation" $(LOGS)/check_floorplan_bad.log; \
+	fi
+
+signoff-early: $(FLOW_DIR)/6_dpl.odb
+	$(call signoff_early,$(SIGNOFF_TOML),$(FLOW_DIR)/6_dpl.def,build/signoff_early,$(LOGS)/signoff_early.log)
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -262,8 +262,9 @@ proc spread_pins {names stretches edge fixed inward layer {set_back 0.0}} {
     set total 0.0
     foreach stretch $stretches { set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}] }
     set step [expr {$total / [llength $names]}]
-    set offset [expr {$step / 2.0}]
+    set position [expr {$step / 2.0}]
     foreach name $names {
+        set offset $position
         foreach stretch $stretches {
             lassign $stretch from to
             if {$offset <= $to - $from} break
@@ -276,7 +277,7 @@ proc spread_pins {names stretches edge fixed inward layer {set_back 0.0}} {
         } else {
             place_pin -pin_name $name -layer $layer -location [list $along $across] -pin_size [list $pin_width $pin_length]
         }
-        set offset [expr {$offset + $step}]
+        set position [expr {$position + $step}]
     }
 }
 

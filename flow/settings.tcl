@@ -11,8 +11,10 @@ set top           matadi
 set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
-set tech_lef      $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef      $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout uses the platform's LEF views, which sign-off reads too. Its
+# technology LEF names the TopMetal via rules differently from the kit's.
+set tech_lef      $platform_dir/lef/sg13g2_tech.lef
+set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 set macro_512x64  RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -20,7 +22,12 @@ set macro_64x64   RM_IHPSG13_1P_64x64_c2_bm_bist
 set macro_256x32  RM_IHPSG13_1P_256x32_c2_bm_bist
 set macros        [list $macro_512x64 $macro_64x64 $macro_256x32]
 
-set macro_lefs    [lmap macro $macros {string cat $kit/sg13g2_sram/lef/$macro.lef}]
+set macro_lefs    {}
+foreach macro $macros {
+    set lef $platform_dir/lef/$macro.lef
+    if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$macro.lef }
+    lappend macro_lefs $lef
+}
 set macro_libs    [lmap macro $macros {string cat $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
 
 set site          CoreSite
@@ -37,8 +44,8 @@ set notch_width_share 0.40
 set notch_height_share 0.45
 set core_margin       10.0
 
-# Frozen outline of the core in um, from the first synthesis of the RTL (doc,
-# floorplan section); empty values derive it from the netlist.
+# Frozen outline of the core in um, derived from the first synthesis of the
+# RTL as the floorplan description gives; empty values derive it anew.
 set core_width        1993.44
 set core_height       2192.40
 

@@ -237,7 +237,7 @@ def main():
     # Pin sides
     tolerance = 2.0
     sides = {
-        "left": (tcl_list(settings["left_pins"]), lambda x, y: abs(x - x0) <= tolerance and y <= notch_y),
+        "left": (tcl_list(settings["left_pins"]), lambda x, y: abs(x - x0) <= tolerance and y0 <= y <= y1),
         "notch": (tcl_list(settings["notch_pins"]), lambda x, y: abs(x - notch_x) <= tolerance and y >= notch_y),
         "bottom": (tcl_list(settings["bottom_pins"]), lambda x, y: abs(y - y0) <= tolerance and x <= x1),
     }
@@ -255,6 +255,8 @@ def main():
         x, y = pin["places"][0]
         if not sides[side][1](x, y):
             faults.append(f"pin {name}: at ({x:.2f}, {y:.2f}), not on the {side} edge")
+        if x > notch_x + tolerance and y > notch_y + tolerance:
+            faults.append(f"pin {name}: at ({x:.2f}, {y:.2f}), on the notch's outer edges")
         placed_sides[side] = placed_sides.get(side, 0) + 1
     figures["pins"] = placed_sides
 

@@ -6,6 +6,7 @@ GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
+CONVERT  ?= convert
 
 # ------------------------------------------------------------------------------
 # Synthesis: netlist, constraints, BUTTERFLIES, cell report, log
@@ -22,11 +23,14 @@ layout = RESULTS=$(FLOW_DIR) REPORTS=$(REPORTS) NETLIST=$(FLOW_DIR)/1_synth.v SD
          $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # ------------------------------------------------------------------------------
-# Picture: DEF, image, um per pixel, log
+# Picture: DEF, image, um per pixel, log, width in pixels
 # ------------------------------------------------------------------------------
 
+# openroad draws no cell smaller than a pixel, so the picture is drawn fine
+# and then scaled down by ImageMagick to a size fit for the repository.
 picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) \
-          $(OPENROAD) -exit -no_init flow/picture.tcl > $(4) 2>&1
+          $(OPENROAD) -exit -no_init flow/picture.tcl > $(4) 2>&1 && \
+          $(CONVERT) $(2) -resize $(5)x -colors 32 $(2)
 
 # ------------------------------------------------------------------------------
 # Sign-off before routing: configuration, DEF, output folder, log

@@ -9,7 +9,8 @@ FLOW_DIR    ?= build/flow
 FLOW_SDC    ?= constraints/func.sdc
 MODES       ?= func shift bist
 SIGNOFF_TOML ?= signoff/matadi.toml
-PICTURE_UM  ?= 4
+PICTURE_UM  ?= 2.5
+PICTURE_PX  ?= 700
 
 REPORTS     := $(FLOW_DIR)/reports
 LOGS        := $(FLOW_DIR)/logs
@@ -110,7 +111,7 @@ $(FLOW_DIR)/6_dpl.odb: $(STAMPS)/dpl
 picture: $(FLOW_DIR)/6_dpl.png
 
 $(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
-	$(call picture,$(FLOW_DIR)/6_dpl.def,$@,$(PICTURE_UM),$(LOGS)/picture.log)
+	$(call picture,$(FLOW_DIR)/6_dpl.def,$@,$(PICTURE_UM),$(LOGS)/picture.log,$(PICTURE_PX))
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,218 @@
+.. ============================================================================
+.. floorplan.rst : outline, macro placement, power grid and taps
+.. ============================================================================
+
+=========================
+Matadi-SAS Floorplan
+=========================
+
+1 Outline
+=========
+
+The block is an L: the bounding box less a notch in its upper-right corner,
+which takes 40% of the box's width and 45% of its height and holds the range
+compressor's output buffer. The die is a rectangle in the layout database.
+The notch carries a hard placement blockage and routing obstructions on
+every metal, and its rows are cut back to the notch's inner vertical edge.
+
+The outline was derived from the first synthesis of the RTL from the design
+description at BUTTERFLIES = 2 (run 3 of the run table), with every flip-flop
+counted at the area of its scan twin, and frozen. The synthesis of run 6 gives
+the same outline after snapping, and its figures are given in the following
+table.
+
+=========================================  ===================
+Quantity                                   Value
+=========================================  ===================
+Standard cells, scan flip-flops counted    793,562 um2
+Macros, 14 SRAMs                           1,103,300 um2
+Starting utilization over the L core       53%
+L core area needed                         3,578,985 um2
+Side of a square box                       2,089.17 um
+Arm height of the square box (45%)         940.1 um
+Arm height needed                          985.4 um
+Core height, set by the arm                2,189.69 um
+Core width from the area                   1,993.26 um
+Bottom band width needed                   1,968.96 um
+=========================================  ===================
+
+The arm must hold four 512x64 macros (191.34 um each), two channels of
+70 um, the 10 um gap between the two pairs and one channel towards the bottom
+band, 985.4 um in all. At 45% of the box's height this needs a core of
+2,189.7 um, more than the square box's 2,089 um, so the box is made taller
+and the width follows from the area. The bottom band must hold bank set S,
+the engine and bank set L side by side (2 x 784.48 um + 400 um), which the
+width from the area just exceeds.
+
+The frozen outline, snapped to the site grid (0.48 um by 3.78 um), is given
+in the following table. The flow settings hold the core size, so a later
+netlist is placed in the same outline, and the floorplan step prints the
+size that the netlist would give for comparison.
+
+=====================================  ===========================
+Item                                   Value
+=====================================  ===========================
+Die                                    2,013.60 x 2,215.08 um
+Core                                   1,993.44 x 2,192.40 um
+Core margin (left and bottom)          10.08 um and 11.34 um
+Notch on the die                       x >= 1,208.16, y >= 1,218.29
+Notch size                             805.44 x 996.79 um
+L core area                            3,566,653 um2
+Utilization at the floorplan           53.2%
+Utilization after placement            53.1% (run 6)
+=====================================  ===========================
+
+2 Macro Placement
+=================
+
+Every macro is placed in R0 or MX by a query on its master and instance
+name, in the order of the index in its name, at positions computed from the
+outline. The pins of these SRAMs lie on the bottom edge in R0 and on the top
+edge in MX, so two macros face each other across a channel when the lower
+one is mirrored. The spacing follows the values below.
+
+=====================================  ==========
+Spacing                                Value
+=====================================  ==========
+Channel between facing macros          70 um
+Gap between the backs of two pairs     10 um
+Keep-out around each macro             10 um
+Centre column between the bank sets    424.48 um
+=====================================  ==========
+
+The resulting placement is listed in the following table, with the lower
+left corner of each macro on the die.
+
+================================  ==============  ==================  ======
+Macro                             Region          Lower left (um)     Orient
+================================  ==============  ==================  ======
+``u_corner_turn.g_tile[0]``       arm, pair 1     10.08, 1,288.98     MX
+``u_corner_turn.g_tile[2]``       arm, pair 1     10.08, 1,550.32     R0
+``u_corner_turn.g_tile[1]``       arm, pair 2     10.08, 1,751.06     MX
+``u_corner_turn.g_tile[3]``       arm, pair 2     10.08, 2,012.40     R0
+``u_bank_s0``                     band, left      10.08, 498.96       MX
+``u_bank_s1``                     band, left      10.08, 633.32       R0
+``u_bank_s2``                     band, left      10.08, 707.68       MX
+``u_bank_s3``                     band, left      10.08, 842.04       R0
+``u_bank_l0``                     band, right     1,219.04, 498.96    MX
+``u_bank_l1``                     band, right     1,219.04, 633.32    R0
+``u_bank_l2``                     band, right     1,219.04, 707.68    MX
+``u_bank_l3``                     band, right     1,219.04, 842.04    R0
+``u_look_buffer.g_out[0]``        band, bottom    1,150.24, 11.34     MX
+``u_look_buffer.g_out[1]``        band, bottom    1,586.88, 11.34     MX
+================================  ==============  ==================  ======
+
+The corner-turn macros are paired by the read select: the corner turn reads
+either macros 0 and 1 or macros 2 and 3, so the select of each output word
+chooses between macros 0 and 2, or between 1 and 3. Each such pair faces one
+channel, which holds the select and the capture register. The upper pair is
+flush with the top edge and every macro is flush with the left edge. The
+bank sets sit flush with the left and right edges, centred between the look
+buffer's channel and the top of the bottom band, and the look buffer macros
+are flush with the bottom and right edges with their pins facing up.
+
+Cells of the butterflies and the window unit, which keep their modules in
+synthesis, get a padding of two sites on each side in placement.
+
+3 Pins
+======
+
+The signal pins are spread evenly over free stretches of their edges, in the
+order of name and bit, as the following table gives. Pins on the left and
+notch edges are on Metal3 and those on the bottom edge on Metal4, 1.0 um by
+0.2 um. No pin lies on the notch's outer edges.
+
+=====================================  =====  ==========================================
+Interface                              Pins   Stretch
+=====================================  =====  ==========================================
+Clocks, resets, AXI4-Lite, test        135    left edge, y 34 to 469 um (below bank
+                                              set S) and y 936 to 1,259 um (between
+                                              set S and the corner-turn macros)
+Input stream                           42     notch inner edge, y 1,250 to 2,184 um
+Look output                            74     bottom edge, x 826 to 1,118 um, left
+                                              of the look buffer macros
+=====================================  =====  ==========================================
+
+4 Power Grid
+============
+
+The grid is built before placement on the nets VDD and VSS. The layers are
+listed in the following table. Signals route on Metal2 to Metal5, and
+TopMetal1 and TopMetal2 carry supply only.
+
+==========  ==========  ===========  ============  ===================================
+Layer       Direction   Width        Pitch a net   Extent
+==========  ==========  ===========  ============  ===================================
+Metal1      horizontal  0.44 um      7.56 um       cell rails along every row
+Metal5      horizontal  2.0 um       20 um         over each macro, across its Metal4
+                                                   supply pins
+TopMetal1   vertical    6.0 um       60 um         whole L, to the die edge
+TopMetal2   horizontal  6.0 um       60 um         whole L, to the die edge
+==========  ==========  ===========  ============  ===================================
+
+The macro pins VDD! and VDDARRAY! join VDD and VSS! joins VSS. The rails
+connect to TopMetal1 by via stacks at every crossing, the Metal5 straps to the
+macros' Metal4 pins and to TopMetal1, and TopMetal1 to TopMetal2. The notch's
+obstructions keep every strap out of the notch.
+
+The strap sizes were derived from the budget of 24 mV (2%) on each rail at
+about 130 mA per rail, the estimate of 115 mW for the macros and 40 mW for
+the cells. The load is taken as uniform over the L core, 3.64e-8 A/um2. A
+strap of width w at a pitch p for its net acts as a sheet of R x p / w, which
+gives 0.145 ohm on TopMetal2 (0.0145 ohm per square) and 0.21 ohm on
+TopMetal1 (0.021 ohm per square), or 0.175 ohm as their geometric mean. The
+drop is estimated in the parts given in the following table.
+
+=================================================  ==================  ========
+Part                                               Formula             Drop
+=================================================  ==================  ========
+Spreading from one tap (26 mA), 30 um to 600 um    I R ln(r1/r0) / pi  4.3 mV
+Uniform load 1,230 um from the nearest tap         J R L^2 / 2         4.8 mV
+TopVia2 arrays near a tap (3 x 3 cuts, 2.2 ohm)    I R                 1.6 mV
+Metal1 rails between straps, and via stacks        J R L^2 / 2         0.1 mV
+Total per rail                                                         10.8 mV
+=================================================  ==================  ========
+
+The estimate leaves a factor of two to the budget. It covers the sign-off
+load, which adds each macro at 1.25 times its full-access power, at about
+153 mA and 12.7 mV. The Metal5 straps over a 512x64 macro carry about
+1.7 mA each, against the layer's limit of 4 mA for a 2 um strap. These are
+estimates of this section, not results of the sign-off drop analysis.
+
+5 Supply Taps
+=============
+
+The supply enters at five TopMetal2 taps per rail, three on the bottom edge
+and two on the left edge. Each tap is a 6 um square pin on a TopMetal2 strap
+of its net, and the flow stops if a tap misses its strap. The coordinates
+stand in the flow's tap settings, and the sign-off configuration is to list
+the same points as its supply sources. They are given in the following table
+in um on the die.
+
+======  ====================  ====================
+Tap     VDD                   VSS
+======  ====================  ====================
+B1      302.04, 26.34         302.04, 56.34
+B2      1,006.80, 26.34       1,006.80, 56.34
+B3      1,711.56, 26.34       1,711.56, 56.34
+L1      3.00, 746.34          3.00, 776.34
+L2      3.00, 1,766.34        3.00, 1,796.34
+======  ====================  ====================
+
+The bottom taps sit at 15%, 50% and 85% of the die's width. The left taps sit
+near 35% and 80% of its height, so that one feeds the bottom band and one
+the arm with the corner-turn macros.
+
+6 Scan
+======
+
+After the floorplan every flip-flop is replaced by its scan twin under its
+own name, with the scan enable on ``scan_en``. After the first global
+placement the flip-flops are stitched in 16 chains in a serpentine order over
+60 um bands of the die. Chain 15 holds the 101 flip-flops clocked from
+``s_axi_aclk`` and chains 0 to 14 the 7,224 flip-flops clocked from ``clk``,
+481 or 482 each (run 6). The clock domain of each flip-flop is traced from its
+clock pin through clock gates and buffers to the clock port. A chain never
+ends on the first stage of a synchronizer, which is a flip-flop of a reset or
+level synchronizer whose output feeds the next stage. The repair after
+stitching builds a buffer tree on ``scan_en``.

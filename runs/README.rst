@@ -1,0 +1,51 @@
+.. ============================================================================
+.. README.rst : table of the synthesis and placement runs
+.. ============================================================================
+
+=================
+Matadi-SAS Runs
+=================
+
+1 Run Table
+===========
+
+Every run below went through synthesis, floorplan, scan swap, power grid,
+global placement, scan stitching, repair and detailed placement, with 8
+threads. Timing is read at the slow corner (slow_1p08V_125C) with 5% OCV
+derates and the setup uncertainty of 0.26 ns, in the functional mode, with
+ideal clocks and parasitics estimated from placement. Hold is read with ideal
+clocks before any tree or hold repair, so it is a pre-tree figure only. No run
+was routed, so no run has a global-route overflow or a DRC count. The table
+gives each run's figures.
+
+===  ===========  ================  ========  ========  ========  ==========  =====  ==============
+Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
+===  ===========  ================  ========  ========  ========  ==========  =====  ==============
+1    tree         detailed place    -1.657    -2.625    -0.596    not routed  n/a    not recorded
+2    tree         detailed place    +0.601    0.000     -0.602    not routed  n/a    not recorded
+3    a2a9256      detailed place    -0.405    -0.405    -0.489    not routed  n/a    not recorded
+4    83da805      detailed place    -3.608    -17.754   -0.403    not routed  n/a    not recorded
+5    83da805      detailed place    +0.694    0.000     -0.454    not routed  n/a    not recorded
+6    83da805      detailed place    +0.646    0.000     -0.435    not routed  n/a    1,943,376
+===  ===========  ================  ========  ========  ========  ==========  =====  ==============
+
+The RTL column names the last commit of the RTL that the run synthesized.
+Runs 1 and 2 read the RTL files of the working tree, some not yet committed,
+from a list of their own before the design description existed. The area of
+run 6 is cells and macros after repair, and its utilization over the L is
+53.1%. The placer's routing estimate of run 6 put the top 5% of its bins at
+1.021 of capacity across and 0.978 upright.
+
+2 Run Records
+=============
+
+The following records give the runs that decided something.
+
+=====================  ==========================================================
+Record                 Decision
+=====================  ==========================================================
+``synth_1.rst``        cell count and area at BUTTERFLIES = 1 and 2
+``place_1.rst``        corner-turn macros paired by the read select (runs 1, 2)
+``place_4.rst``        no region for the exponent store (run 4)
+``place_6.rst``        placed timing by unit and the early sign-off (runs 3, 5, 6)
+=====================  ==========================================================

@@ -6,81 +6,80 @@
 # Common
 # ------------------------------------------------------------------------------
 
-set threads       8
-set top           matadi
-set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set threads                8
+set top                    matadi
+set kit                    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir           $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The layout uses the platform's LEF views, which sign-off reads too. Its
 # technology LEF names the TopMetal via rules differently from the kit's.
-set tech_lef      $platform_dir/lef/sg13g2_tech.lef
-set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
-set cell_lib      $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set tech_lef               $platform_dir/lef/sg13g2_tech.lef
+set cell_lef               $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib               $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-set macro_512x64  RM_IHPSG13_1P_512x64_c2_bm_bist
-set macro_64x64   RM_IHPSG13_1P_64x64_c2_bm_bist
-set macro_256x32  RM_IHPSG13_1P_256x32_c2_bm_bist
-set macros        [list $macro_512x64 $macro_64x64 $macro_256x32]
+set macro_512x64           RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_64x64            RM_IHPSG13_1P_64x64_c2_bm_bist
+set macro_256x32           RM_IHPSG13_1P_256x32_c2_bm_bist
+set macros                 [list $macro_512x64 $macro_64x64 $macro_256x32]
 
-set macro_lefs    {}
+set macro_lefs             {}
 foreach macro $macros {
     set lef $platform_dir/lef/$macro.lef
     if {![file exists $lef]} { set lef $kit/sg13g2_sram/lef/$macro.lef }
     lappend macro_lefs $lef
 }
-set macro_libs    [lmap macro $macros {string cat $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
+set macro_libs             [lmap macro $macros {string cat $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
 
-set site          CoreSite
-set signal_layers Metal2-Metal5
-set clock_layers  Metal2-Metal5
+set site                   CoreSite
+set signal_layers          Metal2-Metal5
+set clock_layers           Metal2-Metal5
 
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
 
 # Outline: an L, the box less a notch at the upper right.
-set utilization       0.53
-set notch_width_share 0.40
-set notch_height_share 0.45
-set core_margin       10.0
+set utilization            0.53
+set notch_width_share      0.40
+set notch_height_share     0.45
+set core_margin            10.0
 
 # Frozen outline of the core in um, derived from the first synthesis of the
 # RTL as the floorplan description gives; empty values derive it anew.
-set core_width        1993.44
-set core_height       2192.40
+set core_width             1993.44
+set core_height            2192.40
 
 # Macro spacing in um. A channel takes the pins of the macros on both of its
 # sides, their capture registers, write drivers and hold buffers.
-set channel           70.0
-set back_gap          10.0
-set side_channel      150.0
-set center_min_width  400.0
-set macro_halo        10.0
+set channel                70.0
+set back_gap               10.0
+set center_min_width       400.0
+set macro_halo             10.0
 
 # Macro instances by role, each list in index order.
-set tile_pattern      *u_corner_turn*
-set bank_s_pattern    *u_bank_s*
-set bank_l_pattern    *u_bank_l*
-set look_pattern      *u_look_buffer*
+set tile_pattern           *u_corner_turn*
+set bank_s_pattern         *u_bank_s*
+set bank_l_pattern         *u_bank_l*
+set look_pattern           *u_look_buffer*
 
 # Facing pairs, by index, lower pair first. The tile read selects choose
 # between macros 0 and 2 and between 1 and 3.
-set tile_pairs        {{0 2} {1 3}}
-set bank_pairs        {{0 1} {2 3}}
+set tile_pairs             {{0 2} {1 3}}
+set bank_pairs             {{0 1} {2 3}}
 
 # Multiplier padding in sites, by instance name.
-set multiplier_patterns {*u_butterfly* *u_window_unit*}
-set multiplier_padding  2
+set multiplier_patterns    {*u_butterfly* *u_window_unit*}
+set multiplier_padding     2
 
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-set pin_layer_vertical   Metal4
-set pin_layer_horizontal Metal3
-set pin_pitch            4.0
-set pin_length           1.0
-set pin_width            0.2
+set pin_layer_vertical     Metal4
+set pin_layer_horizontal   Metal3
+set pin_pitch              4.0
+set pin_length             1.0
+set pin_width              0.2
 
 set left_pins {
     clk rst_n s_axi_aclk s_axi_aresetn
@@ -89,38 +88,38 @@ set left_pins {
     s_axi_rdata* s_axi_rresp* s_axi_rvalid s_axi_rready
     test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail
 }
-set notch_pins  {in_data* in_valid in_ready}
-set bottom_pins {out_data* out_tag* out_valid out_ready}
+set notch_pins             {in_data* in_valid in_ready}
+set bottom_pins            {out_data* out_tag* out_valid out_ready}
 
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
 
-set power_net   VDD
-set ground_net  VSS
+set power_net              VDD
+set ground_net             VSS
 
-set rail_width          0.44
-set macro_strap_layer   Metal5
-set macro_strap_width   2.0
-set macro_strap_pitch   20.0
-set mesh_top1_width     6.0
-set mesh_top1_pitch     60.0
-set mesh_top2_width     6.0
-set mesh_top2_pitch     60.0
+set rail_width             0.44
+set macro_strap_layer      Metal5
+set macro_strap_width      2.0
+set macro_strap_pitch      20.0
+set mesh_top1_width        6.0
+set mesh_top1_pitch        60.0
+set mesh_top2_width        6.0
+set mesh_top2_pitch        60.0
 
 # Supply taps: squares of the strap width on TopMetal2 straps, at the
 # coordinates of flow/taps.tcl.
-set tap_size            6.0
+set tap_size               6.0
 
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
-set scan_chains        16
-set scan_axi_chain     15
-set scan_core_clock    clk
-set scan_axi_clock     s_axi_aclk
-set scan_sync_patterns {*u_reset_* *u_sync_* *reset_sync*}
+set scan_chains            16
+set scan_axi_chain         15
+set scan_core_clock        clk
+set scan_axi_clock         s_axi_aclk
+set scan_sync_patterns     {*u_reset_* *u_sync_* *reset_sync*}
 set scan_swap {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -132,5 +131,5 @@ set scan_swap {
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density     0.65
-set place_seed        1
+set place_density          0.65
+set place_seed             1

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 DESIGN_JSON ?= design.json
-BUTTERFLIES ?= 2
+BUTTERFLIES ?= 1
 THREADS     ?= 8
 FLOW_DIR    ?= build/flow
 FLOW_SDC    ?= constraints/func.sdc

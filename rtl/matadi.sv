@@ -3,7 +3,7 @@
 // =============================================================================
 
 module matadi #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module transform_engine #(
-  parameter int BUTTERFLIES = 2
+  parameter int BUTTERFLIES = 1
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -15,6 +15,10 @@ CONVERT  ?= convert
 synthesize = $(GATESYN) tools/synth.tcl netlist=$(1) sdc=$(2) butterflies=$(3) threads=$(THREADS) \
              stat=$(4) $(RTL_SOURCES) > $(5) 2>&1
 
+# Timing summary of synthesis logs: cells, registers, area and the estimated
+# miss of the clock, one line a log.
+synth_summary = grep -H "FLOW-040" $(1)
+
 # ------------------------------------------------------------------------------
 # Layout stage: script, log, extra environment
 # ------------------------------------------------------------------------------

@@ -30,7 +30,26 @@
   "more_resets": [
     {"port": "s_axi_aresetn", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "matadi_tb",
+    "files": ["tb/matadi_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 14,
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload",
+      "+test=ready_toggle",
+      "+test=backpressure",
+      "+test=centroid_sweep",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=framing",
+      "+test=bist",
+      "+test=exponent_queue"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/matadi_model.py",
   "macros": [

@@ -206,7 +206,7 @@ def case_workload():
     write_case("workload", [segment], "three bursts of two tiles, full-scale random")
 
 
-def case_ready_random():
+def case_ready_toggle():
     rng = np.random.default_rng(303)
     segment = Segment()
     for burst, tiles in enumerate((1, 1, 2)):
@@ -215,10 +215,10 @@ def case_ready_random():
         low = int(rng.integers(0, 120))
         for tile in range(tiles):
             segment.send(tile_words(rng, random_exponents(rng, low, low + 5), tile == 0))
-    write_case("ready_random", [segment], "three bursts, four tiles")
+    write_case("ready_toggle", [segment], "three bursts, four tiles")
 
 
-def case_ready_hold():
+def case_backpressure():
     rng = np.random.default_rng(404)
     segment = Segment()
     for burst, tiles in enumerate((1, 1, 2, 2)):
@@ -227,7 +227,7 @@ def case_ready_hold():
         low = int(rng.integers(0, 120))
         for tile in range(tiles):
             segment.send(tile_words(rng, random_exponents(rng, low, low + 3), tile == 0))
-    write_case("ready_hold", [segment], "four bursts, six tiles")
+    write_case("backpressure", [segment], "four bursts, six tiles")
 
 
 def sweep_bins(count):
@@ -314,8 +314,8 @@ def case_framing():
     second.send(tile_words(rng, random_exponents(rng, 50, 52), True)[:1000])
     second.checkpoint()
 
-    # burst 4: early marker on a tile boundary
-    second.tiles(3)
+    # burst 4: TILES of 0 means 256, early marker on a tile boundary
+    second.tiles(0)
     second.send(tile_words(rng, random_exponents(rng, 50, 52), True))
     second.checkpoint()
 
@@ -360,8 +360,8 @@ def case_exponent_queue():
 CASES = {
     "smoke":          case_smoke,
     "workload":       case_workload,
-    "ready_random":   case_ready_random,
-    "ready_hold":     case_ready_hold,
+    "ready_toggle":   case_ready_toggle,
+    "backpressure":   case_backpressure,
     "centroid_sweep": case_centroid_sweep,
     "core_reset":     case_core_reset,
     "axi_reset":      case_axi_reset,

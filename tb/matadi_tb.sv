@@ -1,0 +1,1256 @@
+// =============================================================================
+// matadi_tb.sv : self-checking top-level bench of the Matadi-SAS block
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module matadi_tb;
+
+  // ---------------------------------------------------------------------------
+  // Sizes and register map
+  // ---------------------------------------------------------------------------
+
+  localparam int PAR_MAX     = 4096;
+  localparam int IN_MAX      = 32768;
+  localparam int OUT_MAX     = 32768;
+  localparam int RB_MAX      = 4096;
+  localparam int ERROR_LIMIT = 8;
+
+  localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
+  localparam int SEGMENT_BASE  = 16;
+  localparam int SEGMENT_WORDS = 16;
+  localparam int OUT_SIGNATURE = 1;
+
+  localparam logic [7:0] REG_CTRL   = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_TILES  = 8'h08;
+  localparam logic [7:0] REG_QUEUE  = 8'h0C;
+  localparam logic [7:0] REG_BURSTS = 8'h10;
+  localparam logic [7:0] REG_ID     = 8'h14;
+
+  localparam logic [31:0] BLOCK_ID = 32'h4D53_4101;
+  localparam logic [31:0] ENABLE   = 32'h1;
+  localparam logic [31:0] STRESS   = 32'h2;
+  localparam logic [31:0] FRAMING  = 32'h1;
+  localparam logic [31:0] OVERFLOW = 32'h2;
+  localparam logic [31:0] EXPONENT = 32'h4;
+  localparam logic [31:0] STICKY   = 32'h7;
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Every drive lands one nanosecond after the edge that decides it, so no
+  // sampler at an edge depends on the order of processes in that time step.
+  localparam real DRIVE = 1.0;
+
+  localparam int READY_FREE   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  // ---------------------------------------------------------------------------
+  // Ports
+  // ---------------------------------------------------------------------------
+
+  logic        clk           = 1'b0;
+  logic        rst_n         = 1'b1;
+  logic [39:0] in_data       = '0;
+  logic        in_valid      = 1'b0;
+  wire         in_ready;
+  wire  [39:0] out_data;
+  wire  [31:0] out_tag;
+  wire         out_valid;
+  logic        out_ready     = 1'b0;
+  logic        s_axi_aclk    = 1'b0;
+  logic        s_axi_aresetn = 1'b1;
+  logic [7:0]  s_axi_awaddr  = '0;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata   = '0;
+  logic        s_axi_wvalid  = 1'b0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready  = 1'b0;
+  logic [7:0]  s_axi_araddr  = '0;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready  = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [15:0] scan_in       = '0;
+  wire  [15:0] scan_out;
+  logic        mbist_en      = 1'b0;
+  wire         mbist_done;
+  wire         mbist_fail;
+
+  matadi dut (.*);
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  // s_axi_aclk toggles on every rising edge of clk, so its rising edges fall
+  // in the same time step as every other rising edge of clk.
+  real     period_ns = 8.695;
+  realtime edge_time = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    forever begin
+      #(period_ns / 2.0);
+      edge_time  = $realtime;
+      clk        = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(period_ns / 2.0);
+      clk        = 1'b0;
+    end
+  end
+
+  longint cycle = 0;
+
+  // Moves to the drive point of the current cycle.
+  task automatic settle();
+    realtime since = $realtime - edge_time;
+    if (since < DRIVE) #(DRIVE - since);
+  endtask
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // ---------------------------------------------------------------------------
+  // Vectors
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] par     [0:PAR_MAX-1];
+  logic [51:0] in_mem  [0:IN_MAX-1];
+  logic [71:0] out_mem [0:OUT_MAX-1];
+
+  string test_name = "smoke";
+  string cases_dir = "tests/cases";
+
+  function automatic int seg_word(int segment, int index);
+    return int'(par[SEGMENT_BASE + SEGMENT_WORDS * segment + index]);
+  endfunction
+
+  function automatic int cp_word(int segment, int checkpoint, int index);
+    return int'(par[seg_word(segment, 8) + 8 * checkpoint + index]);
+  endfunction
+
+  function automatic logic [31:0] entry_word(int segment, int entry);
+    return par[seg_word(segment, 6) + entry];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Result reporting
+  // ---------------------------------------------------------------------------
+
+  int errors = 0;
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0t cycle %0d test %s: %s", $realtime, cycle, test_name, message);
+    $error("%s", message);
+    if (errors >= ERROR_LIMIT) finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Scenario state
+  // ---------------------------------------------------------------------------
+
+  bit          mon_active      = 1'b0;
+  int          mon_segment     = 0;
+  int          mon_base        = 0;
+  int          mon_count       = 0;
+  int          mon_kind        = 0;
+  int          out_idx         = 0;
+  logic [31:0] look_crc        = '1;
+  longint      rb_time [0:RB_MAX-1];
+  int          rb_count        = 0;
+
+  int          in_idx          = 0;
+  bit          abort           = 1'b0;
+  bit          stop_axi        = 1'b0;
+  bit          seg_running     = 1'b0;
+  bit          enable_expected = 1'b0;
+  bit          bist_hold       = 1'b0;
+  bit          in_gaps         = 1'b0;
+  logic [31:0] ctrl_expected   = '0;
+  logic [31:0] tiles_expected  = 32'd1;
+
+  int          push_next       = 0;
+  int          push_hold       = -1;
+  bit          pusher_on       = 1'b0;
+  bit          pusher_pause    = 1'b0;
+  bit          pusher_busy     = 1'b0;
+
+  int          out_ready_mode  = READY_FREE;
+  int          bready_mode     = READY_FREE;
+  int          rready_mode     = READY_FREE;
+
+  longint      cycle_limit     = 200000;
+
+  // ---------------------------------------------------------------------------
+  // Ready drivers
+  // ---------------------------------------------------------------------------
+
+  function automatic logic ready_value(int mode);
+    case (mode)
+      READY_FREE:   return 1'b1;
+      READY_RANDOM: return 1'($urandom_range(0, 1));
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    #(DRIVE);
+    out_ready = ready_value(out_ready_mode);
+  end
+
+  always @(posedge s_axi_aclk) begin
+    #(DRIVE);
+    s_axi_bready = ready_value(bready_mode);
+    s_axi_rready = ready_value(rready_mode);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output monitor
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [31:0] crc_step(logic [31:0] crc, logic [39:0] word);
+    for (int position = 39; position >= 0; position--) begin
+      logic feedback = crc[31] ^ word[position];
+      crc = {crc[30:0], 1'b0};
+      if (feedback) crc = crc ^ 32'h04C1_1DB7;
+    end
+    return crc;
+  endfunction
+
+  function automatic string describe(logic [31:0] tag, logic [39:0] data);
+    return $sformatf("seq %0d rb %0d look %0d az %0d mark %0d exp %0d i %0d q %0d",
+                     tag[31:30], tag[29:18], tag[17:16], tag[15:0], data[39], data[38:32],
+                     $signed(data[31:16]), $signed(data[15:0]));
+  endfunction
+
+  task automatic check_output();
+    logic [71:0] expected;
+    int          t;
+    if (!mon_active) begin
+      fail($sformatf("output with no scenario running: %s", describe(out_tag, out_data)));
+      return;
+    end
+    if (out_idx >= mon_count) begin
+      fail($sformatf("segment %0d output %0d beyond the %0d expected: %s",
+                     mon_segment, out_idx, mon_count, describe(out_tag, out_data)));
+      out_idx++;
+      return;
+    end
+    t = out_idx % 64;
+    if (mon_kind == OUT_SIGNATURE) begin
+      expected = out_mem[mon_base + out_idx / 64];
+      if (out_tag !== expected[71:40] || out_data[39] !== (t == 0))
+        fail($sformatf("segment %0d look %0d sample %0d: expected tag %08h, seen %s",
+                       mon_segment, out_idx / 64, t, expected[71:40], describe(out_tag, out_data)));
+      look_crc = crc_step((t == 0) ? 32'hFFFF_FFFF : look_crc, out_data);
+      if (t == 63 && look_crc !== expected[31:0])
+        fail($sformatf("segment %0d look %0d (%s): signature %08h, expected %08h",
+                       mon_segment, out_idx / 64, describe(out_tag, out_data), look_crc, expected[31:0]));
+    end else begin
+      expected = out_mem[mon_base + out_idx];
+      if ({out_tag, out_data} !== expected)
+        fail($sformatf("segment %0d output %0d: expected %s, seen %s", mon_segment, out_idx,
+                       describe(expected[71:40], expected[39:0]), describe(out_tag, out_data)));
+    end
+    if (out_tag[17:16] == 2'd0 && t == 0 && rb_count < RB_MAX) begin
+      rb_time[rb_count] = cycle;
+      rb_count++;
+    end
+    out_idx++;
+  endtask
+
+  logic        stall_prev = 1'b0;
+  logic [71:0] stall_word = '0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || mbist_en === 1'b1) begin
+      stall_prev = 1'b0;
+    end else begin
+      if (stall_prev) begin
+        if (out_valid !== 1'b1) fail("out_valid fell without a transfer");
+        else if ({out_tag, out_data} !== stall_word) fail("out_data or out_tag changed while stalled");
+      end
+      stall_prev = (out_valid === 1'b1 && out_ready !== 1'b1);
+      stall_word = {out_tag, out_data};
+    end
+    if (out_valid === 1'b1 && out_ready === 1'b1) check_output();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port rules in reset and BIST
+  // ---------------------------------------------------------------------------
+
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) if (checks_on) begin
+    if (rst_n !== 1'b1 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("core reset: in_ready %b out_valid %b", in_ready, out_valid));
+    if (bist_hold && (in_ready !== 1'b0 || out_valid !== 1'b0))
+      fail($sformatf("BIST: in_ready %b out_valid %b", in_ready, out_valid));
+    if (!enable_expected && in_ready !== 1'b0)
+      fail("in_ready high with CTRL.ENABLE clear");
+    if (mbist_en === 1'b1 && mbist_fail !== 1'b0)
+      fail("mbist_fail set");
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI protocol monitor
+  // ---------------------------------------------------------------------------
+
+  int          aw_pending = 0;
+  int          w_pending  = 0;
+  int          w_open     = 0;
+  int          r_open     = 0;
+  int          b_count    = 0;
+  int          r_count    = 0;
+  logic        b_stall    = 1'b0;
+  logic        r_stall    = 1'b0;
+  logic [1:0]  b_last     = '0;
+  logic [33:0] r_last     = '0;
+
+  bit trace_axi = 1'b0;
+
+  always @(posedge s_axi_aclk) if (trace_axi)
+    $display("%0t axi aw %b%b w %b%b b %b%b %b ar %b%b r %b%b %b %08h", $realtime, s_axi_awvalid, s_axi_awready,
+             s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid, s_axi_arready,
+             s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
+
+  always @(posedge s_axi_aclk) if (checks_on) begin
+    if (s_axi_aresetn !== 1'b1) begin
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0)
+        fail("AXI reset: a ready or valid output is high");
+      aw_pending = 0;
+      w_pending  = 0;
+      w_open     = 0;
+      r_open     = 0;
+      b_stall    = 1'b0;
+      r_stall    = 1'b0;
+    end else begin
+      if (rst_n !== 1'b1 || bist_hold) begin
+        if ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_wvalid && s_axi_wready === 1'b1) ||
+            (s_axi_arvalid && s_axi_arready === 1'b1))
+          fail(rst_n !== 1'b1 ? "AXI handshake during core reset" : "AXI handshake during BIST");
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_pending++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_pending++;
+      if (aw_pending > 0 && w_pending > 0) begin
+        aw_pending--;
+        w_pending--;
+        w_open++;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) r_open++;
+
+      if (b_stall && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_last))
+        fail("write response withdrawn or changed before s_axi_bready");
+      if (r_stall && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_last))
+        fail("read response withdrawn or changed before s_axi_rready");
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (w_open == 0) fail("write response with no write open");
+        else w_open--;
+        b_count++;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        if (r_open == 0) fail("read response with no read open");
+        else r_open--;
+        r_count++;
+      end
+      b_stall = (s_axi_bvalid === 1'b1 && !s_axi_bready);
+      r_stall = (s_axi_rvalid === 1'b1 && !s_axi_rready);
+      b_last  = s_axi_bresp;
+      r_last  = {s_axi_rresp, s_axi_rdata};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) if (cycle > cycle_limit) begin
+    fail($sformatf("watchdog: %0d cycles, %0d inputs and %0d outputs in segment %0d",
+                   cycle, in_idx, out_idx, mon_segment));
+    finish_run();
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI master
+  // ---------------------------------------------------------------------------
+
+  bit wr_lock = 1'b0;
+  bit rd_lock = 1'b0;
+
+  task automatic lock_write();
+    while (wr_lock) @(posedge s_axi_aclk);
+    wr_lock = 1'b1;
+  endtask
+
+  task automatic lock_read();
+    while (rd_lock) @(posedge s_axi_aclk);
+    rd_lock = 1'b1;
+  endtask
+
+  // Offers a write and waits for both halves to be taken; gives up on an AXI reset.
+  task automatic write_address(logic [7:0] addr, logic [31:0] data, output bit lost);
+    bit aw_done = 1'b0;
+    bit w_done  = 1'b0;
+    bit take_aw;
+    bit take_w;
+    lost = 1'b0;
+    settle();
+    s_axi_awaddr  = addr;
+    s_axi_wdata   = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    while (!(aw_done && w_done)) begin
+      @(posedge s_axi_aclk);
+      if (s_axi_aresetn !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      take_aw = s_axi_awvalid && s_axi_awready === 1'b1;
+      take_w  = s_axi_wvalid && s_axi_wready === 1'b1;
+      aw_done = aw_done || take_aw;
+      w_done  = w_done || take_w;
+      if (take_aw || take_w) begin
+        settle();
+        if (take_aw) s_axi_awvalid = 1'b0;
+        if (take_w) s_axi_wvalid = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic write_response(output logic [1:0] resp, output bit lost);
+    lost = 1'b0;
+    resp = 2'bxx;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (s_axi_aresetn !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        resp = s_axi_bresp;
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_address(logic [7:0] addr, output bit lost);
+    lost = 1'b0;
+    settle();
+    s_axi_araddr  = addr;
+    s_axi_arvalid = 1'b1;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (s_axi_aresetn !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        settle();
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_response(output logic [31:0] data, output logic [1:0] resp, output bit lost);
+    lost = 1'b0;
+    data = 'x;
+    resp = 2'bxx;
+    forever begin
+      @(posedge s_axi_aclk);
+      if (s_axi_aresetn !== 1'b1) begin
+        lost = 1'b1;
+        break;
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        break;
+      end
+    end
+  endtask
+
+  task automatic axi_write(logic [7:0] addr, logic [31:0] data, output logic [1:0] resp);
+    bit lost;
+    lock_write();
+    write_address(addr, data, lost);
+    if (!lost) write_response(resp, lost);
+    if (lost) resp = 2'bxx;
+    wr_lock = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [7:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    bit lost;
+    lock_read();
+    read_address(addr, lost);
+    if (!lost) read_response(data, resp, lost);
+    if (lost) begin
+      data = 'x;
+      resp = 2'bxx;
+    end
+    rd_lock = 1'b0;
+  endtask
+
+  task automatic write_expect(logic [7:0] addr, logic [31:0] data, logic [1:0] want);
+    logic [1:0] resp;
+    if (addr == REG_CTRL) begin
+      ctrl_expected = data & 32'h3;
+      if (data[0]) enable_expected = 1'b1;
+    end
+    axi_write(addr, data, resp);
+    if (resp !== want)
+      fail($sformatf("write %02h <= %08h: response %b, expected %b", addr, data, resp, want));
+  endtask
+
+  task automatic read_expect(logic [7:0] addr, logic [31:0] want, logic [31:0] mask = '1,
+                             logic [1:0] want_resp = OKAY);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    axi_read(addr, data, resp);
+    if (resp !== want_resp || (data & mask) !== (want & mask))
+      fail($sformatf("read %02h: %08h response %b, expected %08h (mask %08h) response %b",
+                     addr, data, resp, want, mask, want_resp));
+  endtask
+
+  task automatic wait_axi_idle();
+    while (wr_lock || rd_lock || pusher_busy) @(posedge s_axi_aclk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Queue pusher
+  // ---------------------------------------------------------------------------
+
+  task automatic pusher(int segment);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    while (pusher_on && !abort && push_next < seg_word(segment, 7)) begin
+      if (pusher_pause || stop_axi || (push_hold >= 0 && push_next >= push_hold)) begin
+        @(posedge s_axi_aclk);
+        continue;
+      end
+      pusher_busy = 1'b1;
+      axi_read(REG_STATUS, status, resp);
+      if (resp === OKAY && status[6:4] < 3'd4 && !abort) begin
+        axi_write(REG_QUEUE, entry_word(segment, push_next), resp);
+        if (resp !== OKAY && !abort)
+          fail($sformatf("push of entry %0d with %0d queued: response %b", push_next, status[6:4], resp));
+        push_next++;
+      end
+      pusher_busy = 1'b0;
+      repeat (4) @(posedge s_axi_aclk);
+    end
+    pusher_busy = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Checkpoints
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_outputs(int count, longint limit);
+    longint start = cycle;
+    while (out_idx < count && !abort) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("segment %0d: %0d of %0d outputs after %0d cycles", mon_segment, out_idx, count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic checkpoint(int segment, int index);
+    int          want_out = cp_word(segment, index, 1);
+    logic [31:0] flags    = cp_word(segment, index, 2);
+    int          released = cp_word(segment, index, 3);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    wait_outputs(want_out, 60000);
+    repeat (200) @(posedge clk);
+    if (abort) return;
+    if (out_idx != want_out)
+      fail($sformatf("segment %0d checkpoint %0d: %0d outputs, expected %0d", segment, index, out_idx, want_out));
+    pusher_pause = 1'b1;
+    while (pusher_busy) @(posedge s_axi_aclk);
+    axi_read(REG_STATUS, status, resp);
+    if (resp !== OKAY || status[2:0] !== flags[2:0] || status[6:4] !== 3'(push_next - released) ||
+        status[8] !== flags[8] || {status[31:9], status[7], status[3]} !== '0)
+      fail($sformatf("segment %0d checkpoint %0d at input %0d: STATUS %08h, expected sticky %03b queue %0d busy %b",
+                     segment, index, cp_word(segment, index, 0), status, flags[2:0], push_next - released, flags[8]));
+    read_expect(REG_BURSTS, cp_word(segment, index, 4));
+    read_expect(REG_TILES, cp_word(segment, index, 5));
+    read_expect(REG_CTRL, ctrl_expected);
+    if (status[2:0] != 3'b0) begin
+      write_expect(REG_STATUS, {29'b0, status[2:0]}, OKAY);
+      read_expect(REG_STATUS, 32'h0, STICKY);
+    end
+    pusher_pause = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Input driver
+  // ---------------------------------------------------------------------------
+
+  task automatic drive_sample(logic [39:0] word);
+    settle();
+    in_data  = word;
+    in_valid = 1'b1;
+    do @(posedge clk); while (in_ready !== 1'b1 && !abort);
+    settle();
+    in_valid = 1'b0;
+  endtask
+
+  task automatic send_input(int segment);
+    int          offset   = seg_word(segment, 0);
+    int          count    = seg_word(segment, 1);
+    int          repeats  = seg_word(segment, 2);
+    int          cp_count = seg_word(segment, 9);
+    int          cp_next  = 0;
+    int          index;
+    logic [51:0] word;
+    for (int pass = 0; pass < repeats; pass++) begin
+      for (int k = 0; k < count; k++) begin
+        index = pass * count + k;
+        while (cp_next < cp_count && cp_word(segment, cp_next, 0) == index) begin
+          checkpoint(segment, cp_next);
+          cp_next++;
+        end
+        if (abort) return;
+        word = in_mem[offset + k];
+        if (word[48]) begin
+          while (stop_axi && !abort) @(posedge clk);
+          if (abort) return;
+          write_expect(REG_TILES, {24'b0, word[47:40]}, OKAY);
+          tiles_expected = {24'b0, word[47:40]};
+        end
+        if (in_gaps && $urandom_range(0, 3) == 0) repeat ($urandom_range(1, 3)) @(posedge clk);
+        drive_sample(word[39:0]);
+        if (abort) return;
+        in_idx = index + 1;
+      end
+    end
+    while (cp_next < cp_count) begin
+      checkpoint(segment, cp_next);
+      cp_next++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Segments
+  // ---------------------------------------------------------------------------
+
+  task automatic start_segment(int segment, bit with_pusher = 1'b1);
+    mon_segment    = segment;
+    mon_base       = seg_word(segment, 3);
+    mon_count      = seg_word(segment, 4) * ((seg_word(segment, 5) == OUT_SIGNATURE) ? 64 : 1);
+    mon_kind       = seg_word(segment, 5);
+    out_idx        = 0;
+    in_idx         = 0;
+    abort          = 1'b0;
+    stop_axi       = 1'b0;
+    push_next      = 0;
+    push_hold      = -1;
+    pusher_pause   = 1'b0;
+    tiles_expected = 32'd1;
+    mon_active     = 1'b1;
+    write_expect(REG_CTRL, seg_word(segment, 12), OKAY);
+    pusher_on = with_pusher;
+    if (with_pusher) fork pusher(segment); join_none
+  endtask
+
+  task automatic run_segment(int segment, bit with_pusher = 1'b1);
+    seg_running = 1'b1;
+    start_segment(segment, with_pusher);
+    send_input(segment);
+    pusher_on   = 1'b0;
+    seg_running = 1'b0;
+  endtask
+
+  // Reaches the abort point of an aborted segment: its input index or output count.
+  task automatic wait_abort_point(int segment);
+    int abort_in  = seg_word(segment, 10);
+    int abort_out = seg_word(segment, 11);
+    if (abort_in != 0) wait (in_idx >= abort_in);
+    else wait_outputs(abort_out, 60000);
+    stop_axi = 1'b1;
+    wait_axi_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // Releases a reset right after an s_axi_aclk edge (phase 0) or right after
+  // the clk edge between two s_axi_aclk edges (phase 1).
+  task automatic release_point(int phase);
+    if (phase == 0) @(posedge s_axi_aclk);
+    else do @(posedge clk); while (s_axi_aclk !== 1'b0);
+    #1;
+  endtask
+
+  task automatic assert_core_reset();
+    #1;
+    rst_n           = 1'b0;
+    abort           = 1'b1;
+    mon_active      = 1'b0;
+    enable_expected = 1'b0;
+    #0.5;
+    if ({in_ready, out_valid, s_axi_awready, s_axi_wready, s_axi_arready} !== 5'b0)
+      fail($sformatf("core reset: in_ready %b out_valid %b awready %b wready %b arready %b not low at once",
+                     in_ready, out_valid, s_axi_awready, s_axi_wready, s_axi_arready));
+  endtask
+
+  task automatic assert_axi_reset();
+    #1;
+    s_axi_aresetn = 1'b0;
+    s_axi_awvalid =  1'b0;
+    s_axi_wvalid  =  1'b0;
+    s_axi_arvalid =  1'b0;
+    #0.5;
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+         s_axi_rvalid, s_axi_rresp, s_axi_rdata} !== '0)
+      fail("AXI reset: s_axi outputs not low at once");
+  endtask
+
+  task automatic check_reset_values();
+    read_expect(REG_STATUS, 32'h0);
+    read_expect(REG_TILES, 32'h1);
+    read_expect(REG_QUEUE, 32'h0);
+    read_expect(REG_BURSTS, 32'h0);
+    read_expect(REG_ID, BLOCK_ID);
+  endtask
+
+  // Core reset after an aborted segment, with an access right after it.
+  task automatic plain_core_reset(int phase);
+    @(posedge s_axi_aclk);
+    assert_core_reset();
+    wait (!seg_running);
+    repeat (6) @(posedge s_axi_aclk);
+    release_point(phase);
+    rst_n = 1'b1;
+    repeat (2) @(posedge s_axi_aclk);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------
+
+  task automatic test_plain();
+    run_segment(0);
+  endtask
+
+  task automatic test_workload();
+    longint first;
+    longint last;
+    run_segment(0);
+    first = rb_count / 6;
+    last  = rb_count - rb_count / 6 - 1;
+    if (last <= first) fail("too few range bins for the cycles-per-bin figure");
+    else begin
+      $display("range bins %0d to %0d: %0d cycles from first to last", first, last, rb_time[last] - rb_time[first]);
+      $display("FIGURE cycles_per_bin %0d", (rb_time[last] - rb_time[first] + (last - first) / 2) / (last - first));
+    end
+  endtask
+
+  // Offers a write and a read at the same edge.
+  task automatic write_read_together(logic [7:0] waddr, logic [31:0] wdata, logic [7:0] raddr,
+                                     output logic [31:0] rdata);
+    logic [1:0] wresp;
+    logic [1:0] rresp;
+    bit         lost;
+    lock_write();
+    lock_read();
+    if (waddr == REG_CTRL) ctrl_expected = wdata & 32'h3;
+    fork
+      begin
+        write_address(waddr, wdata, lost);
+        write_response(wresp, lost);
+      end
+      begin
+        read_address(raddr, lost);
+        read_response(rdata, rresp, lost);
+      end
+    join
+    if (wresp !== OKAY || rresp !== OKAY) fail($sformatf("write and read together: responses %b %b", wresp, rresp));
+    wr_lock = 1'b0;
+    rd_lock = 1'b0;
+  endtask
+
+  // Random register traffic that leaves the model's state alone.
+  bit traffic_on = 1'b0;
+
+  task automatic axi_traffic();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [31:0] value;
+    while (traffic_on) begin
+      case ($urandom_range(0, 9))
+        0: read_expect(REG_ID, BLOCK_ID);
+        1: read_expect(REG_CTRL, ctrl_expected);
+        2: write_expect(REG_CTRL, ENABLE | (ctrl_expected ^ STRESS), OKAY);
+        3: begin
+          write_expect(REG_ID, 32'h0, OKAY);
+          read_expect(REG_ID, BLOCK_ID);
+        end
+        4: read_expect(8'h40 + 8'($urandom_range(0, 40) * 4), 32'h0, '1, SLVERR);
+        5: write_expect(8'h18 + 8'($urandom_range(0, 50) * 4), 32'hFFFF_FFFF, SLVERR);
+        6: begin
+          axi_read(8'h06, data, resp);
+          if (resp !== SLVERR) fail($sformatf("unaligned read: response %b", resp));
+        end
+        7: write_expect(8'h09, 32'h5, SLVERR);
+        8: begin
+          value = ENABLE | (ctrl_expected ^ STRESS);
+          write_read_together(REG_CTRL, value, REG_CTRL, data);
+          if (data !== value) fail($sformatf("read beside a write of CTRL: %08h, expected %08h", data, value));
+        end
+        default: begin
+          write_expect(REG_BURSTS, 32'hFF, OKAY);
+          write_expect(REG_STATUS, 32'h0, OKAY);
+        end
+      endcase
+      repeat ($urandom_range(0, 5)) @(posedge s_axi_aclk);
+    end
+  endtask
+
+  // Clears CTRL.ENABLE in mid-burst; in_ready must stay low until it is set again.
+  task automatic enable_pause(int after, int cycles);
+    int         held;
+    logic [1:0] resp;
+    wait (in_idx >= after);
+    lock_write();
+    ctrl_expected = ctrl_expected & ~ENABLE;
+    write_address(REG_CTRL, ctrl_expected, held);
+    write_response(resp, held);
+    enable_expected = 1'b0;
+    if (resp !== OKAY) fail($sformatf("CTRL write clearing ENABLE: response %b", resp));
+    held = in_idx;
+    repeat (cycles) @(posedge clk);
+    if (in_idx != held) fail($sformatf("%0d samples taken with CTRL.ENABLE clear", in_idx - held));
+    wr_lock = 1'b0;
+    write_expect(REG_CTRL, ctrl_expected | ENABLE, OKAY);
+    $display("input paused by CTRL.ENABLE at sample %0d for %0d cycles", held, cycles);
+  endtask
+
+  task automatic test_ready_toggle();
+    out_ready_mode = READY_RANDOM;
+    bready_mode    = READY_RANDOM;
+    rready_mode    = READY_RANDOM;
+    in_gaps        = 1'b1;
+    traffic_on     = 1'b1;
+    fork
+      begin
+        wait (mon_active);
+        axi_traffic();
+      end
+      begin
+        run_segment(0);
+      end
+      begin
+        enable_pause(3000, 600);
+        wait (in_idx >= seg_word(0, 1));
+        traffic_on = 1'b0;
+      end
+    join
+    $display("write responses %0d, read responses %0d", b_count, r_count);
+  endtask
+
+  // Holds out_ready low and reports how many samples leave in the 900 cycles
+  // after the release, which shows how far the engine had filled the look
+  // buffer and set L while it waited.
+  task automatic hold_output(int after, int cycles);
+    int start;
+    wait_outputs(after, 60000);
+    out_ready_mode = READY_LOW;
+    repeat (cycles) @(posedge clk);
+    out_ready_mode = READY_FREE;
+    start = out_idx;
+    repeat (900) @(posedge clk);
+    $display("out_ready low for %5d cycles from output %5d: %4d samples in the 900 cycles after the release",
+             cycles, after, out_idx - start);
+  endtask
+
+  // The holds are set in range-bin periods, measured on the stream before the
+  // first hold. Those after the first step the release across the point where
+  // set L fills and the next range bin's window pass starts to wait for the drain.
+  real hold_periods [9] = '{1.2, 1.5, 1.8, 2.1, 2.4, 2.7, 3.0, 3.3, 3.8};
+
+  task automatic test_backpressure();
+    real period;
+    fork
+      run_segment(0);
+      begin
+        wait_outputs(6 * 256, 60000);
+        period = real'(rb_time[5] - rb_time[1]) / 4.0;
+        $display("range-bin period before the holds: %0.1f cycles", period);
+        hold_output(6 * 256 + 1, (period * 3.3 > 3500.0) ? int'(period * 3.3) : 3500);
+        for (int episode = 0; episode < 9; episode++)
+          hold_output((12 + 4 * episode) * 256 + 1, int'(period * hold_periods[episode]));
+      end
+    join
+  endtask
+
+  // One AXI transaction held in a given phase when a reset strikes:
+  // 1 offered and not taken, 2 taken and not answered, 3 answered and not accepted.
+  // Each returns in the time step of an s_axi_aclk edge. The response of a
+  // taken transaction is held by its ready until the test collects it.
+  task automatic offer_write(logic [7:0] addr, logic [31:0] data, int phase);
+    bit lost;
+    if (phase == 1) begin
+      settle();
+      s_axi_awaddr  = addr;
+      s_axi_wdata   = data;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      return;
+    end
+    bready_mode = READY_LOW;
+    write_address(addr, data, lost);
+    if (phase == 3) begin
+      do @(posedge s_axi_aclk); while (s_axi_bvalid !== 1'b1);
+      if (s_axi_bresp !== OKAY) fail($sformatf("write %02h answered %b before the reset", addr, s_axi_bresp));
+    end
+  endtask
+
+  task automatic offer_read(logic [7:0] addr, int phase);
+    bit lost;
+    if (phase == 1) begin
+      settle();
+      s_axi_araddr  = addr;
+      s_axi_arvalid = 1'b1;
+      return;
+    end
+    rready_mode = READY_LOW;
+    read_address(addr, lost);
+    if (phase == 3) do @(posedge s_axi_aclk); while (s_axi_rvalid !== 1'b1);
+  endtask
+
+  // Finishes a transaction that was open across a core reset.
+  task automatic finish_write(int phase, logic [1:0] want);
+    logic [1:0] resp;
+    bit         lost;
+    if (phase == 1) begin
+      write_address(s_axi_awaddr, s_axi_wdata, lost);
+    end
+    bready_mode = READY_FREE;
+    write_response(resp, lost);
+    if (resp !== want) fail($sformatf("write open across a core reset in phase %0d: response %b, expected %b",
+                                      phase, resp, want));
+  endtask
+
+  task automatic finish_read(int phase, logic [1:0] want, logic [31:0] want_data);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    bit          lost;
+    if (phase == 1) read_address(s_axi_araddr, lost);
+    rready_mode = READY_FREE;
+    read_response(data, resp, lost);
+    if (resp !== want || (want == OKAY && data !== want_data))
+      fail($sformatf("read open across a core reset in phase %0d: %08h response %b, expected %08h %b",
+                     phase, data, resp, want_data, want));
+  endtask
+
+  task automatic test_core_reset();
+    for (int event_index = 0; event_index < 6; event_index++) begin
+      int         phase         = event_index % 3 + 1;
+      bit         is_read       = event_index >= 3;
+      int         release_phase = event_index % 2;
+      logic [1:0] want          = (phase == 2) ? SLVERR : OKAY;
+      fork
+        run_segment(event_index);
+      join_none
+      wait (seg_running);
+      wait_abort_point(event_index);
+      lock_write();
+      lock_read();
+      @(posedge s_axi_aclk);
+      if (is_read) offer_read(REG_ID, phase);
+      else offer_write(REG_CTRL, ENABLE | STRESS, phase);
+      assert_core_reset();
+      if (!is_read && phase == 1) enable_expected = 1'b1;
+      wait (!seg_running);
+      repeat (6) @(posedge s_axi_aclk);
+      release_point(release_phase);
+      rst_n = 1'b1;
+      repeat (2) @(posedge s_axi_aclk);
+      if (is_read) begin
+        wr_lock = 1'b0;
+        fork
+          write_expect(REG_TILES, 32'h1, OKAY);
+          finish_read(phase, want, BLOCK_ID);
+        join
+        rd_lock = 1'b0;
+        read_expect(REG_CTRL, 32'h0);
+      end else begin
+        rd_lock = 1'b0;
+        fork
+          read_expect(REG_TILES, 32'h1);
+          finish_write(phase, want);
+        join
+        wr_lock = 1'b0;
+        read_expect(REG_CTRL, (phase == 1) ? (ENABLE | STRESS) : 32'h0);
+      end
+      check_reset_values();
+      $display("core reset with a %s in phase %0d, released at phase %0d, after %0d outputs: passed",
+               is_read ? "read" : "write", phase, release_phase, out_idx);
+    end
+    run_segment(6);
+  endtask
+
+  // AXI reset with a write and a read held in given phases; the later phase
+  // is reached first so that the reset strikes right after the other's edge.
+  task automatic axi_reset_event(logic [7:0] waddr, logic [31:0] wdata, int wphase,
+                                 logic [7:0] raddr, int rphase, int release_phase);
+    lock_write();
+    lock_read();
+    @(posedge s_axi_aclk);
+    if (rphase > wphase) begin
+      offer_read(raddr, rphase);
+      offer_write(waddr, wdata, wphase);
+    end else begin
+      offer_write(waddr, wdata, wphase);
+      offer_read(raddr, rphase);
+    end
+    assert_axi_reset();
+    bready_mode = READY_FREE;
+    rready_mode = READY_FREE;
+    repeat (5) @(posedge s_axi_aclk);
+    release_point(release_phase);
+    s_axi_aresetn = 1'b1;
+    repeat (2) @(posedge s_axi_aclk);
+    wr_lock = 1'b0;
+    rd_lock = 1'b0;
+  endtask
+
+  task automatic queue_state(output int count, output logic [31:0] last);
+    logic [31:0] status;
+    logic [1:0]  resp;
+    axi_read(REG_STATUS, status, resp);
+    count = int'(status[6:4]);
+    axi_read(REG_QUEUE, last, resp);
+  endtask
+
+  task automatic test_axi_reset();
+    int          count;
+    logic [31:0] last;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    fork
+      run_segment(0, 1'b0);
+      begin
+        wait (mon_active);
+        write_expect(REG_QUEUE, entry_word(0, 0), OKAY);
+        push_next = 1;
+        wait_outputs(256, 60000);
+
+        // write offered, read taken
+        axi_reset_event(REG_QUEUE, entry_word(0, 1), 1, REG_STATUS, 2, 0);
+        fork
+          write_expect(REG_QUEUE, entry_word(0, 1), OKAY);
+          read_expect(REG_STATUS, 32'h20, 32'h77);
+        join
+        push_next = 2;
+        read_expect(REG_QUEUE, entry_word(0, 1));
+
+        // write taken and not answered, read answered and held
+        axi_reset_event(REG_QUEUE, entry_word(0, 2), 2, REG_ID, 3, 1);
+        fork
+          write_expect(REG_CTRL, ENABLE | STRESS, OKAY);
+          queue_state(count, last);
+        join
+        if (last === entry_word(0, 2) && count == 3) begin
+          $display("push taken and not answered before the AXI reset: taken once");
+          push_next = 3;
+        end else if (last === entry_word(0, 1) && count == 2) begin
+          $display("push taken and not answered before the AXI reset: not taken, pushed again");
+          write_expect(REG_QUEUE, entry_word(0, 2), OKAY);
+          push_next = 3;
+        end else
+          fail($sformatf("push open across an AXI reset: queue count %0d, last entry %08h", count, last));
+        read_expect(REG_QUEUE, entry_word(0, 2));
+        read_expect(REG_STATUS, 32'h30, 32'h77);
+
+        // write answered and held, read offered
+        axi_reset_event(REG_QUEUE, entry_word(0, 3), 3, REG_TILES, 1, 0);
+        fork
+          read_expect(REG_STATUS, 32'h40, 32'h77);
+          write_expect(REG_CTRL, ENABLE, OKAY);
+        join
+        push_next = 4;
+        read_expect(REG_QUEUE, entry_word(0, 3));
+
+        // register write offered, register read answered and held
+        axi_reset_event(REG_CTRL, ENABLE | STRESS, 1, REG_CTRL, 3, 1);
+        fork
+          read_expect(REG_CTRL, ENABLE);
+          write_expect(REG_TILES, 32'h1, OKAY);
+        join
+        read_expect(REG_ID, BLOCK_ID);
+      end
+    join
+  endtask
+
+  task automatic test_framing();
+    fork
+      run_segment(0);
+    join_none
+    wait (seg_running);
+    wait_abort_point(0);
+    plain_core_reset(1);
+    run_segment(1);
+  endtask
+
+  task automatic test_bist();
+    longint      bist_cycles;
+    logic [1:0]  wresp;
+    logic [1:0]  rresp;
+    logic [31:0] data;
+    fork
+      run_segment(0);
+    join_none
+    wait (seg_running);
+    wait_abort_point(0);
+
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en = 1'b1;
+    repeat (4) @(posedge clk);
+    bist_hold = 1'b1;
+    fork
+      axi_write(REG_CTRL, STRESS, wresp);
+      axi_read(REG_ID, data, rresp);
+      begin
+        bist_cycles = cycle;
+        wait (mbist_done === 1'b1);
+        bist_cycles = cycle - bist_cycles;
+        repeat (100) @(posedge clk);
+        if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+          fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));
+        @(posedge s_axi_aclk);
+        settle();
+        mbist_en        = 1'b0;
+        bist_hold       = 1'b0;
+        abort           = 1'b1;
+        mon_active      = 1'b0;
+        enable_expected = 1'b0;
+      end
+    join
+    $display("BIST done after %0d cycles; write held over BIST answered %b, read answered %b",
+             bist_cycles, wresp, rresp);
+    if (!(wresp === OKAY || wresp === SLVERR) || !(rresp === SLVERR || (rresp === OKAY && data === BLOCK_ID)))
+      fail($sformatf("access held over BIST: write %b, read %08h %b", wresp, data, rresp));
+    wait (!seg_running);
+    read_expect(REG_CTRL, (wresp === OKAY) ? STRESS : 32'h0);
+    check_reset_values();
+    run_segment(1);
+  endtask
+
+  task automatic test_exponent_queue();
+    fork
+      run_segment(0, 1'b0);
+      begin
+        wait (mon_active);
+        for (int entry = 0; entry < 4; entry++) write_expect(REG_QUEUE, entry_word(0, entry), OKAY);
+        push_next = 4;
+        read_expect(REG_STATUS, 32'h40, 32'h177);
+        write_expect(REG_QUEUE, 32'hDEAD_BEEF, SLVERR);
+        read_expect(REG_STATUS, 32'h42, 32'h77);
+        read_expect(REG_QUEUE, entry_word(0, 3));
+        write_expect(REG_STATUS, OVERFLOW, OKAY);
+        read_expect(REG_STATUS, 32'h40, 32'h77);
+
+        push_hold = 4;
+        pusher_on = 1'b1;
+        fork pusher(0); join_none
+
+        wait (in_idx >= seg_word(0, 1));
+        wait_outputs(4 * 2048, 80000);
+        repeat (3000) @(posedge clk);
+        if (out_idx != 4 * 2048) fail($sformatf("burst 4 sent %0d samples before its entry", out_idx - 4 * 2048));
+        read_expect(REG_STATUS, 32'h100, 32'h177);
+        push_hold = -1;
+      end
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  task automatic load_case();
+    string base = {cases_dir, "/", test_name};
+    $readmemh({base, ".par.hex"}, par);
+    $readmemh({base, ".in.hex"}, in_mem);
+    $readmemh({base, ".out.hex"}, out_mem);
+    if (par[0] !== PAR_MAGIC) begin
+      fail($sformatf("no vectors for test %s in %s", test_name, cases_dir));
+      finish_run();
+    end
+  endtask
+
+  int seed = 1;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    trace_axi = $test$plusargs("trace_axi");
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    load_case();
+    case (test_name)
+      "centroid_sweep": cycle_limit = 1600000;
+      "backpressure":   cycle_limit = 400000;
+      default:          cycle_limit = 300000;
+    endcase
+
+    rst_n         = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (8) @(posedge s_axi_aclk);
+    #1;
+    rst_n         = 1'b1;
+    s_axi_aresetn = 1'b1;
+    checks_on     = 1'b1;
+    repeat (2) @(posedge s_axi_aclk);
+    read_expect(REG_ID, BLOCK_ID);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+
+    case (test_name)
+      "smoke":          test_plain();
+      "workload":       test_workload();
+      "centroid_sweep": test_plain();
+      "ready_toggle":   test_ready_toggle();
+      "backpressure":   test_backpressure();
+      "core_reset":     test_core_reset();
+      "axi_reset":      test_axi_reset();
+      "framing":        test_framing();
+      "bist":           test_bist();
+      "exponent_queue": test_exponent_queue();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (mon_active && out_idx != mon_count)
+      fail($sformatf("segment %0d ended with %0d of %0d outputs", mon_segment, out_idx, mon_count));
+    $display("test %s: %0d cycles", test_name, cycle);
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,303 @@
+.. ============================================================================
+.. verification.rst : Matadi-SAS verification plan and bench runs
+.. ============================================================================
+
+=====================================
+Matadi-SAS Verification
+=====================================
+
+1 Approach
+==========
+
+The block is checked against a bit-exact Python model at the level of
+transactions. The model takes the accepted input samples in order, the
+register writes between them and the queue entries, and gives the output
+stream of samples and tags, the framing faults, the look exponents that
+exceed 127 and the queue releases. It does not model cycles. The testbench
+owns all timing: it drives the ports, applies resets, BIST and backpressure
+at chosen moments, and compares what leaves the block with the model's
+stream.
+
+The model is ``model/matadi_model.py`` and follows the specification's
+sections 3 to 7 equation by equation. The vector generator
+``model/gen_cases.py`` builds each run's scenario from fixed seeds, runs the
+model over it and writes the vectors into ``tests/cases``. The bench is
+``tb/matadi_tb.sv``, with the top ``matadi_tb`` and the block instantiated
+once as ``dut``. It reads the vectors with ``$readmemh`` and selects its run
+with ``+test=NAME``.
+
+2 Reference Model
+=================
+
+2.1 Checks of the model
+-----------------------
+
+``tests/test_model.py`` checks the model in two ways. The forward transform
+and the looks are compared with NumPy's float FFT, and the arithmetic rules
+are checked on small cases worked by hand.
+
+The float comparison uses a relative rms error bound of 2^-8. Each stage of
+the transform rounds every component once or twice by at most half an LSB,
+which adds an rms error of about 0.41 LSB. After alignment the block peak
+lies between 4,096 and 8,192 LSB and random full-scale data keep an rms
+above 1,000 LSB, so the 14 stages of a look (8 forward, the window pass and
+5 inverse) add a relative rms error near 1.5e-3. The bound leaves a factor of
+2.5 over that estimate, while a wrong twiddle, order or look offset gives an
+error of order one. Two tests feed a wrong twiddle sign and a look shifted by
+one bin and require the comparison to reject them.
+
+The hand-worked cases cover the rounding shift, including shifts of 16 and
+more, the Q14 products, the redundant sign count and headroom, the
+alignment with its left shift, right shift and floor at exponent 0, the input
+alignment to the tile's largest exponent, the twiddle and window tables and
+their symmetries, the centroid bin and look starts, an impulse that gives a
+flat spectrum with known exponents, small data that hold the exponent at 0,
+and an exponent field that saturates at 127. Framing, queue release counts
+and tags are checked on short streams with early markers, long bursts,
+bursts without tiles and a TILES value of 0.
+
+The float comparison cannot see a rounding rule that is off by half an LSB,
+which the hand-worked cases do see. The suite was run once against a copy of
+the model whose rounding shift truncates instead of rounding. Seven tests
+failed, the three hand-worked arithmetic tests among them, and the float
+comparisons passed as expected.
+
+2.2 Readings of the specification
+---------------------------------
+
+Where the specification leaves a point open, the model and the bench take
+the readings in the following table. Each is the plainest reading of the
+text that is cited.
+
+=====================================  ======================================
+Point                                  Reading
+=====================================  ======================================
+Samples before the first marker        Discarded without a framing fault,
+after a core reset                     since section 3.2 discards them and
+                                       section 3.3 names only two faults.
+Marker on a tile boundary before the   An early marker. The burst closes at
+tile count                             that boundary and STATUS.FRAMING is
+                                       set.
+QUEUE read after a refused push        Returns the last accepted entry. A
+                                       refused push does not count when
+                                       entries are matched to bursts.
+Write response already presented       Kept with its OKAY until
+when a core reset strikes              ``s_axi_bready``, since a valid
+                                       response may not be withdrawn.
+STATUS.BUSY                            Set while a tile waits for its queue
+                                       entry, clear once every output of the
+                                       complete tiles has left.
+Access offered during BIST             Either OKAY after the exit, with the
+                                       write in effect, or SLVERR with no
+                                       effect. Both are accepted.
+=====================================  ======================================
+
+3 Vectors
+=========
+
+Each run has three files in ``tests/cases``, named after the run. Every file
+begins with a comment line saying that ``python3 model/gen_cases.py`` wrote
+it. The generator rewrites all of them with fixed seeds, and
+``tests/test_model.py`` regenerates four runs and compares them with the
+committed files byte for byte.
+
+The files are described in the following table.
+
+=================  ==========================================================
+File               Contents
+=================  ==========================================================
+``NAME.par.hex``   32-bit words. A header, one 16-word record per segment
+                   (input and output offsets and counts, repeat count,
+                   queue entries, checkpoints, abort point, CTRL value), the
+                   queue entries and the checkpoint records.
+``NAME.in.hex``    Input samples in accepted order. Bits 39:0 are the
+                   sample, bit 48 asks for a TILES write of bits 47:40 before
+                   the sample.
+``NAME.out.hex``   Expected outputs, the tag in bits 71:40 and the sample in
+                   bits 39:0, or for the centroid sweep one tag and one
+                   CRC-32 of the 64 samples per look.
+=================  ==========================================================
+
+A segment is a scenario that starts from a core reset. A segment that a
+reset or BIST cuts short is checked as a prefix of its expected stream. A
+checkpoint stops the input at a given sample, waits until every output of
+the complete tiles has left, and then checks STATUS (FRAMING and EXPONENT
+since the last checkpoint, OVERFLOW, QUEUE_COUNT and BUSY), BURSTS, TILES and
+CTRL against the model, and clears the sticky bits by writing ones.
+
+The centroid sweep sends one tile 64 times and compares each look's tag on
+every sample and a CRC-32 of its samples, which keeps its vectors to 40 kB.
+All other runs compare every sample and tag in full. The folder holds about
+2.7 MB.
+
+4 Bench
+=======
+
+The bench drives ``clk`` from ``+period_ns`` and ``s_axi_aclk`` at twice
+that period, toggled on every rising edge of ``clk`` so that the rising edges
+coincide. Every drive lands 1 ns after the edge that decides it. Both resets
+are asserted 1 to 2 ns after a rising edge of ``s_axi_aclk``, as the
+specification's section 9.2 requires of the chip, and released either right
+after an ``s_axi_aclk`` edge or right after the ``clk`` edge between two of
+them.
+
+The following checks are active in every run. Each prints ``BENCH FAIL``
+with the time, cycle and values, raises ``$error`` and ends the run.
+
+* Every transferred sample and tag against the model's stream, and no
+  sample beyond it.
+* ``out_data`` and ``out_tag`` held and ``out_valid`` kept while
+  ``out_ready`` is low, except at a core reset or BIST entry.
+* ``in_ready`` and ``out_valid`` low in core reset and BIST, and
+  ``in_ready`` low while CTRL.ENABLE is clear.
+* No address or data handshake on the AXI port in core reset or BIST, every
+  response matched to one open transaction, and a response neither
+  withdrawn nor changed before its ready.
+* Every ``s_axi_*`` output low in AXI reset.
+* A watchdog on the run's cycle count and on every wait for outputs.
+
+5 Runs
+======
+
+The ten runs are listed in the bench entry of ``design.json``. The following
+table gives what each checks, the specification's sections and the
+findings of the Matadi-SAS Design Review that it covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 16 10
+
+   * - Run
+     - Checks
+     - Sections
+     - Finding
+   * - ``test=smoke``
+     - One burst of one tile, compared sample by sample.
+     - 3, 4, 5, 6
+     -
+   * - ``test=workload``
+     - Three bursts of two tiles back to back with full-scale random data,
+       CTRL.STRESS set and free input and output. Prints ``FIGURE
+       cycles_per_bin``, the mean interval between the first look-0
+       samples of successive range bins over the middle two thirds of the
+       run.
+     - 8.1, 11
+     - DR-3
+   * - ``test=ready_toggle``
+     - ``out_ready``, ``s_axi_bready`` and ``s_axi_rready`` random in every
+       cycle, random input gaps, and random register traffic: reads of
+       ID and CTRL, CTRL writes toggling STRESS, writes to read-only
+       registers, unmapped and unaligned reads and writes with SLVERR, and a
+       write and a read of CTRL offered together. CTRL.ENABLE is cleared for
+       600 cycles in mid-burst. In the run of section 6, 1,291 write and
+       1,061 read responses were each matched once.
+     - 2.2, 3, 4 and 5 of the interface description
+     - DR-1
+   * - ``test=backpressure``
+     - Four bursts with their own centroids and azimuth starts. ``out_ready``
+       is held low across the boundary of bursts 0 and 1 for 3.3
+       range-bin periods (at least 3,500 cycles), then for 1.2 to 3.8
+       periods in nine steps, so that the release falls before, at and
+       after the point where set L fills and the next window pass waits.
+     - 6, 7, 8.3
+     - DR-2, DR-12
+   * - ``test=centroid_sweep``
+     - 64 one-tile bursts whose centroid bins are 69 n mod 256, covering
+       all 64 values of the bin modulo 64 and 64 distinct bins.
+     - 5.1, 8.2
+     - DR-3
+   * - ``test=core_reset``
+     - Six core resets in mid-traffic, with a write or a read offered and
+       not taken, taken and not answered (SLVERR required), or answered and
+       held, released at both clock phases. An access is offered in the
+       first cycle after each release, the registers are read at their
+       reset values, and a final segment of two bursts is compared with the
+       model.
+     - 9.2, 6 of the interface description
+     - DR-4, DR-6, DR-13
+   * - ``test=axi_reset``
+     - Four AXI resets during a stream of four bursts, each with a write and
+       a read in two different phases, released at both clock phases. A
+       write and a read are offered in the first cycle after each release.
+       Queue pushes across the reset are counted exactly once by
+       QUEUE_COUNT and the QUEUE read-back, CTRL and TILES keep their
+       values, and the stream is compared throughout.
+     - 7, 9.2
+     - DR-5, DR-14
+   * - ``test=framing``
+     - A core reset in mid-burst after junk samples before the marker, then
+       a TILES write in mid-burst, an early marker inside a tile, a long
+       burst with 300 unmarked samples, a burst without a complete tile, a
+       TILES value of 0 closed early on a tile boundary, and a normal burst.
+       FRAMING, QUEUE_COUNT, BURSTS and TILES are checked at seven
+       checkpoints and every tag is compared.
+     - 3.1, 3.2, 3.3, 7
+     - DR-6, DR-11
+   * - ``test=bist``
+     - BIST entry in mid-traffic with input offered and output ready.
+       ``in_ready`` and ``out_valid`` stay low from the fourth cycle, a
+       write and a read offered during BIST are not taken, ``mbist_done``
+       rises with ``mbist_fail`` low, and after the exit the registers hold
+       their reset values and a new burst matches the model.
+     - 10, 6 of the interface description
+     - DR-7, DR-15
+   * - ``test=exponent_queue``
+     - Four pushes fill the queue, a fifth gets SLVERR and sets
+       STATUS.OVERFLOW without changing QUEUE or the count. Bursts of
+       full-scale data at exponent 0 and 127, small data at exponent 0 and
+       random exponents from 0 to 127 check STATUS.EXPONENT per burst. The
+       fifth burst waits 3,000 cycles for its entry with BUSY set and no
+       output, and then completes.
+     - 4.3, 5.3, 7
+     -
+
+6 Results
+=========
+
+The runs below were made through the bench check of the sign-off
+configuration on the RTL at its default of one butterfly. All ten printed
+``BENCH PASS``. The table gives the cycles and the wall time of each run in
+that check.
+
+=======================  ==========  ========
+Run                      Cycles      Seconds
+=======================  ==========  ========
+``test=smoke``           18,710      0.19
+``test=workload``        97,612      0.83
+``test=ready_toggle``    67,374      0.58
+``test=backpressure``    108,546     0.99
+``test=centroid_sweep``  1,012,912   7.54
+``test=core_reset``      72,510      0.68
+``test=axi_reset``       66,052      0.51
+``test=framing``         101,484     1.01
+``test=bist``            30,348      0.41
+``test=exponent_queue``  95,048      0.96
+=======================  ==========  ========
+
+The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
+specification's figure for one butterfly. An earlier state of the RTL with
+two butterflies gave 1,076 in the same run. All ten runs also passed in the
+four-state simulator.
+
+The bench was seen to fail on bad vectors. With one I/Q bit of one expected
+sample flipped (``test=smoke``), one range-bin field of a tag flipped
+(``test=workload``), one look signature changed (``test=centroid_sweep``) and
+one checkpoint's FRAMING expectation cleared (``test=framing``), each run
+printed ``BENCH FAIL`` at the first difference.
+
+7 Not Covered
+=============
+
+The following points are not checked by any run.
+
+* A STATUS write of 1 in the same cycle as a new fault, and a queue push in
+  the same cycle as a release on a full queue. Neither moment can be placed
+  from the ports.
+* The wrap of the 8-bit burst number, which needs 256 bursts.
+* A transaction accepted just before BIST entry and answered with SLVERR.
+  The run offers its accesses after the hold has begun and accepts either
+  outcome for them after the exit.
+* The bench does not read the macros or any internal signal, so the
+  ``A_BIST_EN`` timing, the macro enables during BIST and the bank plan are
+  seen only through the data.
+* Scan shift and ``test_mode``.

@@ -6,6 +6,7 @@ GATESYN  ?= gatesyn
 LAYPNR   ?= laypnr
 OPENROAD ?= openroad
 SIGNOFF  ?= signoff
+EQCHECK  ?= eqcheck
 CONVERT  ?= convert
 
 # ------------------------------------------------------------------------------
@@ -41,3 +42,13 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) \
 # ------------------------------------------------------------------------------
 
 signoff_early = $(SIGNOFF) run $(1) --early $(2) --out $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
+# Equivalence: working folder, netlist in its folder in/
+# ------------------------------------------------------------------------------
+
+equivalence = python3 tools/equivalence.py --gatesyn $(GATESYN) --eqcheck $(EQCHECK) \
+              --design $(DESIGN_JSON) --job tools/equivalence.yaml.in \
+              --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref --folder $(1) --netlist $(2) \
+              --butterflies $(BUTTERFLIES) --threads $(EQUIVALENCE_THREADS) \
+              --wall $(EQUIVALENCE_WALL_S)

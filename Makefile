@@ -12,6 +12,10 @@ SIGNOFF_TOML ?= signoff/matadi.toml
 PICTURE_UM  ?= 2.5
 PICTURE_PX  ?= 700
 
+EQUIVALENCE_DIR     ?= build/eqcheck
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_WALL_S  ?= 600
+
 REPORTS     := $(FLOW_DIR)/reports
 LOGS        := $(FLOW_DIR)/logs
 STAMPS      := $(FLOW_DIR)/stamps
@@ -25,6 +29,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
+.PHONY: eqcheck eqcheck-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,8 +123,9 @@ $(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
 # ------------------------------------------------------------------------------
 
 # CI: the flow through detailed placement, then constraints in every mode,
-# macros, placement and supply, then the floorplan and scan targets.
-ci-flow: checks check-floorplan check-floorplan-bad
+# macros, placement and supply, then the floorplan and scan targets, then
+# the equivalence of the placed netlist with the RTL.
+ci-flow: checks check-floorplan check-floorplan-bad eqcheck eqcheck-bad
 
 checks: $(FLOW_DIR)/6_dpl.odb
 	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
@@ -136,6 +142,31 @@ check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
 	    echo "check_floorplan passed a macro in R90"; exit 1; \
 	else \
 	    grep -h "orientation" $(LOGS)/check_floorplan_bad.log; \
+	fi
+
+# The placed database is copied first, so that a flow run beside the check
+# cannot replace it halfway. The functional copy of the netlist lacks the
+# scan outputs, which the RTL ties low.
+eqcheck: $(FLOW_DIR)/6_dpl.odb
+	@rm -rf $(EQUIVALENCE_DIR)/in
+	@mkdir -p $(EQUIVALENCE_DIR)/in
+	cp $< $(EQUIVALENCE_DIR)/in/6_dpl.odb
+	$(call layout,flow/write_netlist.tcl,$(EQUIVALENCE_DIR)/write_netlist.log,STAGE_ODB=$(EQUIVALENCE_DIR)/in/6_dpl.odb \
+	    PLACED_NETLIST=$(EQUIVALENCE_DIR)/in/6_dpl.v FUNCTIONAL_NETLIST=$(EQUIVALENCE_DIR)/in/functional.v)
+	$(call equivalence,$(EQUIVALENCE_DIR),functional.v)
+
+# The check must find a copy of the netlist with its first NAND2 turned into
+# a NOR2 unequal, with exit 1. No answer (exit 2) fails here too.
+eqcheck-bad: eqcheck
+	@rm -rf $(EQUIVALENCE_DIR)/bad
+	@mkdir -p $(EQUIVALENCE_DIR)/bad/in
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIVALENCE_DIR)/in/functional.v \
+	    > $(EQUIVALENCE_DIR)/bad/in/functional.v
+	@cmp -s $(EQUIVALENCE_DIR)/in/functional.v $(EQUIVALENCE_DIR)/bad/in/functional.v && \
+	    { echo "eqcheck-bad: no NAND2 to change"; exit 1; } || true
+	@$(call equivalence,$(EQUIVALENCE_DIR)/bad,functional.v); status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "eqcheck-bad: exit $$status on the changed gate, 1 expected"; exit 1; \
 	fi
 
 signoff-early: $(FLOW_DIR)/6_dpl.odb

@@ -118,9 +118,10 @@ def main():
     print(f"equivalence: {report.get('claim') or report.get('why')}")
     counted = report.get("counted") or {}
     if counted:
-        print(f"equivalence: {counted.get('outputs_compared')} outputs and "
-              f"{counted.get('box_pins_compared')} macro pins compared, "
-              f"stores {counted.get('stores')} in RTL and netlist")
+        stores = counted.get("stores") or ["?", "?"]
+        print(f"equivalence: points {counted.get('outputs_compared')} outputs and "
+              f"{counted.get('box_pins_compared')} macro pins, stores {stores[0]} in the RTL "
+              f"and {stores[1]} in the netlist")
     if report.get("exit_code") != code:
         fail(f"report gives exit {report.get('exit_code')}, the checker {code}", code or 2)
     if code == 0 and verdict != "EQUIVALENT":

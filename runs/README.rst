@@ -48,4 +48,5 @@ Record                 Decision
 ``place_1.rst``        corner-turn macros paired by the read select (runs 1, 2)
 ``place_4.rst``        no region for the exponent store (run 4)
 ``place_6.rst``        placed timing by unit and the early sign-off (runs 3, 5, 6)
+``eqcheck_1.rst``      placed netlist equal to the RTL in the functional mode
 =====================  ==========================================================

@@ -279,6 +279,17 @@ specification's figure for one butterfly. An earlier state of the RTL with
 two butterflies gave 1,076 in the same run. All ten runs also passed in the
 four-state simulator.
 
+The coverage check of the sign-off configuration, run on these ten runs,
+reached 99.3% of the RTL's lines and 98.6% of its branches. The lines not
+reached lie in the memory test controller's miscompare path, which good
+memories never take.
+
+The mutant check could not judge any mutant. With no mutant on, every run
+fails on the RTL as synthesis reads it, because looks 1 to 3 of every range
+bin leave with EXP 0 while their I and Q values are right. The same runs pass
+on the RTL in both simulators, also from random initial states. This miss is
+listed in ``tb/pending``.
+
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped
 (``test=workload``), one look signature changed (``test=centroid_sweep``) and

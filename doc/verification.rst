@@ -287,8 +287,11 @@ memories never take.
 The mutant check could not judge any mutant. With no mutant on, every run
 fails on the RTL as synthesis reads it, because looks 1 to 3 of every range
 bin leave with EXP 0 while their I and Q values are right. The same runs pass
-on the RTL in both simulators, also from random initial states. This miss is
-listed in ``tb/pending``.
+on the RTL in both simulators, also from random initial states. A ten-line
+module with the engine's two writes of ``looks_exponent`` through indexed
+part-selects on the one-bit ``half`` shows the same loss when read by
+synthesis, which keeps only the write of look 0. This miss is listed in
+``tb/pending``.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped

@@ -279,7 +279,7 @@ module matadi_tb;
   logic [71:0] stall_word = '0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1 || mbist_en === 1'b1) begin
+    if (!checks_on || rst_n !== 1'b1 || mbist_en === 1'b1) begin
       stall_prev = 1'b0;
     end else begin
       if (stall_prev) begin
@@ -289,7 +289,7 @@ module matadi_tb;
       stall_prev = (out_valid === 1'b1 && out_ready !== 1'b1);
       stall_word = {out_tag, out_data};
     end
-    if (out_valid === 1'b1 && out_ready === 1'b1) check_output();
+    if (checks_on && out_valid === 1'b1 && out_ready === 1'b1) check_output();
   end
 
   // ---------------------------------------------------------------------------

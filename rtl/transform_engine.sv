@@ -908,8 +908,13 @@ module transform_engine #(
       looks_azimuth   <= '0;
       looks_last      <= 1'b0;
     end else if (pass_done && pass == PASS_LOOKS) begin
-      looks_exponent[8*half +: 8]       <= block_exponent[0];
-      looks_exponent[8*(half + 2) +: 8] <= block_exponent[1];
+      if (half) begin
+        looks_exponent[15:8]  <= block_exponent[0];
+        looks_exponent[31:24] <= block_exponent[1];
+      end else begin
+        looks_exponent[7:0]   <= block_exponent[0];
+        looks_exponent[23:16] <= block_exponent[1];
+      end
 
       if (half) begin
         looks_valid     <= 1'b1;

@@ -1,10 +1,11 @@
 # ==============================================================================
-# common.sdc : clocks, environment and port budgets shared by all modes
+# common.sdc : clocks, mode pins, environment and port budgets of all modes
 # ==============================================================================
 
-# The mode file sets clk_period, axi_period and port_share before sourcing this
-# file. port_share is empty at speed, where each interface has its own budget,
-# and a fraction of the period in scan shift, where every port gets that share.
+# The mode file sets clk_period, axi_period, port_share and case_values before
+# sourcing this file. port_share is empty at speed, where each interface has
+# its own budget, and a fraction of the period in scan shift, where every port
+# gets that share. case_values pairs each held mode pin with its value.
 
 source /opt/signoff/sdc.tcl
 
@@ -24,6 +25,17 @@ set_clock_uncertainty -setup 0.26 -from [get_clocks clk]        -to [get_clocks 
 set_clock_uncertainty -setup 0.26 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold  0.20 -from [get_clocks clk]        -to [get_clocks s_axi_aclk]
 set_clock_uncertainty -hold  0.20 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# Mode pins
+# ------------------------------------------------------------------------------
+
+# The case values come before the loads and the port budgets, which count from
+# the mean clock arrival of the registers that the mode leaves clocked.
+foreach {port value} $case_values {
+    # Mode pin held at the value of the mode file
+    set_case_analysis $value [get_ports $port]
+}
 
 # ------------------------------------------------------------------------------
 # Environment

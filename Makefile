@@ -27,7 +27,7 @@ COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place picture ci-flow checks check-floorplan \
+.PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
 .PHONY: eqcheck eqcheck-bad
 .DELETE_ON_ERROR:
@@ -61,6 +61,9 @@ $(STAMPS)/stitch: $(FLOW_DIR)/5_gpl.odb FORCE
 $(STAMPS)/dpl: $(FLOW_DIR)/5_stitch.odb FORCE
 	$(call stamp,$< flow/detail.tcl $(COMMON_TCL))
 
+$(STAMPS)/groute: $(FLOW_DIR)/6_dpl.odb FORCE
+	$(call stamp,$< flow/groute.tcl $(COMMON_TCL))
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -70,13 +73,13 @@ synth: $(FLOW_DIR)/1_synth.v
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call synthesize,$@,$(FLOW_SDC),$(BUTTERFLIES),$(REPORTS)/synth_cells.txt,$(LOGS)/1_synth.log)
-	@grep -h "FLOW-040" $(LOGS)/1_synth.log
+	@$(call synth_summary,$(LOGS)/1_synth.log)
 
 # Cell count and area at both settings of BUTTERFLIES.
 synth-sizes:
 	@mkdir -p $(FLOW_DIR)/sizes
 	$(foreach count,1 2,$(call synthesize,$(FLOW_DIR)/sizes/butterflies_$(count).v,$(FLOW_SDC),$(count),$(FLOW_DIR)/sizes/cells_$(count).txt,$(FLOW_DIR)/sizes/synth_$(count).log) && ) true
-	@grep -H "FLOW-040" $(FLOW_DIR)/sizes/synth_*.log
+	@$(call synth_summary,$(FLOW_DIR)/sizes/synth_*.log)
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -110,6 +113,16 @@ $(FLOW_DIR)/6_dpl.odb: $(STAMPS)/dpl
 	@cat $(REPORTS)/place_timing.rpt
 
 # ------------------------------------------------------------------------------
+# Global route of the placed design, as a judgement only
+# ------------------------------------------------------------------------------
+
+groute: $(REPORTS)/groute_6_dpl.txt
+
+$(REPORTS)/groute_6_dpl.txt: $(STAMPS)/groute
+	$(call layout,flow/groute.tcl,$(LOGS)/groute.log,STAGE=6_dpl)
+	@cat $@
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
@@ -135,14 +148,17 @@ checks: $(FLOW_DIR)/6_dpl.odb
 check-floorplan: $(FLOW_DIR)/6_dpl.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dpl.def --settings flow/settings.tcl
 
-# The check must fail on a settings file with a macro in R90.
+# The check must fail on a macro in R90 and on an exponent flop in the arm,
+# each with its own fault.
+FLOORPLAN_BAD := floorplan_r90:orientation floorplan_store_arm:exponent.store
+
 check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
-	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_r90.def --settings flow/settings.tcl \
-	    > $(LOGS)/check_floorplan_bad.log 2>&1; then \
-	    echo "check_floorplan passed a macro in R90"; exit 1; \
-	else \
-	    grep -h "orientation" $(LOGS)/check_floorplan_bad.log; \
-	fi
+	@$(foreach case,$(FLOORPLAN_BAD), \
+	    if python3 scripts/check_floorplan.py --def tests/cases/$(word 1,$(subst :, ,$(case))).def \
+	        --settings flow/settings.tcl > $(LOGS)/check_$(word 1,$(subst :, ,$(case))).log 2>&1; then \
+	        echo "check_floorplan passed $(word 1,$(subst :, ,$(case)))"; exit 1; \
+	    fi; \
+	    grep -h "FAULT.*$(word 2,$(subst :, ,$(case)))" $(LOGS)/check_$(word 1,$(subst :, ,$(case))).log || exit 1;) true
 
 # The placed database is copied first, so that a flow run beside the check
 # cannot replace it halfway. The functional copy of the netlist lacks the

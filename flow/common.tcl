@@ -40,3 +40,46 @@ proc dbu {microns} {
 proc um {dbu} {
     ord::dbu_to_microns $dbu
 }
+
+# Cells of a unit: those whose names match the pattern, and the combinational
+# cells whose outputs feed that unit alone, such as its multiplexers, which
+# flat synthesis leaves unnamed.
+proc unit_cells {pattern} {
+    set block [ord::get_db_block]
+    set members [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            dict set members [$inst getName] $inst
+            lappend queue $inst
+        }
+    }
+    while {[llength $queue]} {
+        set inst  [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[dict exists $members [$source getName]] || [$master isBlock] || [$master isSequential]} continue
+                set own 1
+                foreach output [$source getITerms] {
+                    if {![$output isOutputSignal]} continue
+                    set out_net [$output getNet]
+                    if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} { set own 0; break }
+                    foreach load [$out_net getITerms] {
+                        if {$load ne $output && ![dict exists $members [[$load getInst] getName]]} { set own 0; break }
+                    }
+                    if {!$own} break
+                }
+                if {$own} {
+                    dict set members [$source getName] $source
+                    lappend queue $source
+                }
+            }
+        }
+    }
+    dict values $members
+}

@@ -20,21 +20,57 @@ if {[llength $padded]} {
     set_placement_padding -instances $padded -left $multiplier_padding -right $multiplier_padding
 }
 
+# Cells that the repair puts into the exponent store's region join it. The
+# legalizer keeps other cells out of a region and would move them up to half
+# its width away from their nets.
+proc adopt_region_cells {name} {
+    set region [[ord::get_db_block] findRegion $name]
+    set adopted 0
+    foreach box [$region getBoundaries] {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $region addInst $inst
+                incr adopted
+            }
+        }
+    }
+    puts "detail: $adopted repair cells join the region $name"
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+# The cells' own slew limit of 2.5 ns lets a weak gate drive a long wire for
+# most of a cycle, so the repair works to the flow's tighter limit.
+set_max_transition $repair_max_slew [current_design]
+
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in the functional constraints, and would
-# keep all its thousands of loads without -case_ports.
-repair_design -case_ports
-repair_timing -setup
+# Case analysis on the mode pins would leave scan_en and test_mode with all
+# their thousands of loads, so it is lifted while the design rules are
+# repaired and set again for timing.
+foreach {port value} $::case_values { unset_case_analysis [get_ports $port] }
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+foreach {port value} $::case_values { set_case_analysis $value [get_ports $port] }
+
+repair_timing -setup -setup_margin $repair_setup_margin
 
 # ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
+adopt_region_cells exponent_store
+detailed_placement -report_file_name $reports/legalization.rpt
+estimate_parasitics -placement
+
+# Legalization moves the buffers of the repair off crowded rows, which
+# lengthens their wires, so a second repair follows on the legal placement.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+adopt_region_cells exponent_store
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_faults.rpt
 

@@ -54,8 +54,9 @@ set l_area_target [expr {($cell_area + $macro_area) / $utilization}]
 # the pairs and one channel towards the bottom band.
 set arm_height_min [expr {4 * $tile_height + 3 * $channel + $back_gap}]
 
-# The bottom band holds bank set S, the engine and bank set L side by side.
-set band_width_min [expr {2 * $bank_width + $center_min_width}]
+# The bottom band holds the column of both bank sets and, beside it, the
+# engine above the look buffer macros.
+set band_width_min [expr {$bank_width + $macro_halo + $engine_min_width}]
 
 # L core area of a square box of side s: s^2 (1 - notch_share), taken on the
 # core, whose margin the notch does not change.
@@ -109,6 +110,14 @@ puts [format "outline: cells %.0f um2, macros %.0f um2, L core %.0f um2, utiliza
     $cell_area $macro_area $l_area [expr {100.0 * ($cell_area + $macro_area) / $l_area}]]
 puts [format "outline: arm height %.2f um (at least %.2f), band width %.2f um (at least %.2f)" \
     [expr {$core_y1 - $inner_y}] $arm_height_min $width $band_width_min]
+
+# The arm's strip beside the corner-turn macros carries every bus between the
+# arm and the bottom band.
+set strip_width [expr {$inner_x - $core_x0 - $tile_width - $macro_halo}]
+puts [format "outline: arm strip %.2f um wide (at least %.2f)" $strip_width $strip_min_width]
+if {$strip_width < $strip_min_width} {
+    error "floorplan: the arm's strip is [format %.2f $strip_width] um wide, $strip_min_width um needed"
+}
 
 # ------------------------------------------------------------------------------
 # Tracks
@@ -170,10 +179,9 @@ proc macros_of {master pattern count} {
 
 # A facing pair: the lower macro mirrored (pins up), the upper one upright
 # (pins down), one channel between them.
-proc place_pair {lower upper x y height} {
-    global channel
+proc place_pair {lower upper x y height gap} {
     place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
-    set upper_y [expr {$y + $height + $channel}]
+    set upper_y [expr {$y + $height + $gap}]
     place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
     return [expr {$upper_y + $height}]
 }
@@ -192,7 +200,7 @@ set tile_top_y  [expr {$core_y1 - $pair_height}]
 set tile_low_y  [snap_row [expr {$tile_top_y - $back_gap - $pair_height}]]
 foreach pair $tile_pairs y [list $tile_low_y $tile_top_y] {
     lassign $pair lower upper
-    place_pair [lindex $tiles $lower] [lindex $tiles $upper] $core_x0 $y $tile_height
+    place_pair [lindex $tiles $lower] [lindex $tiles $upper] $core_x0 $y $tile_height $channel
 }
 
 # Look buffer macros: mirrored, flush with the bottom and right edges.
@@ -202,25 +210,62 @@ set look_x0 [expr {$look_x1 - $macro_halo * 2 - $look_width}]
 place_macro -macro_name [$look_1 getName] -location [list $look_x1 $core_y0] -orientation MX -exact
 place_macro -macro_name [$look_0 getName] -location [list $look_x0 $core_y0] -orientation MX -exact
 
-# Bank sets: S against the left edge, L against the right edge, both centred
-# between the look buffer's channel and the top of the bottom band.
-set set_height [expr {4 * $bank_height + 2 * $channel + $back_gap}]
-set band_low   [expr {$core_y0 + $look_height + $channel}]
-set set_y      [snap_row [expr {($band_low + $inner_y - $set_height) / 2.0}]]
-set upper_pair_y [expr {$set_y + 2 * $bank_height + $channel + $back_gap}]
-foreach {pattern x} [list $bank_s_pattern $core_x0 $bank_l_pattern [expr {$core_x1 - $bank_width}]] {
+# Bank sets: one column one channel from the right edge, flush with the notch
+# above it, set S in the upper two pairs, set L in the lower two towards the
+# look buffer. Every channel opens at both ends: to the left towards the
+# engine, which takes the middle of the band between the strip's outlet and
+# the column, and to the right into a channel along the edge that leads down
+# to the look buffer.
+set bank_pair_height [expr {2 * $bank_height + $bank_channel}]
+set column_height    [expr {4 * $bank_pair_height + 3 * $back_gap}]
+set column_x         [expr {floor(($core_x1 - $bank_width - $bank_channel - $core_x0) / $site_width) * $site_width + $core_x0}]
+set column_y         [expr {floor(($inner_y - $column_height - $core_y0) / $row_height) * $row_height + $core_y0}]
+set pair_y           $column_y
+foreach pattern [list $bank_l_pattern $bank_s_pattern] {
     set banks [macros_of $macro_64x64 $pattern 4]
-    foreach pair $bank_pairs y [list $set_y $upper_pair_y] {
+    foreach pair $bank_pairs {
         lassign $pair lower upper
-        place_pair [lindex $banks $lower] [lindex $banks $upper] $x $y $bank_height
+        place_pair [lindex $banks $lower] [lindex $banks $upper] $column_x $pair_y $bank_height $bank_channel
+        set pair_y [snap_row [expr {$pair_y + $bank_pair_height + $back_gap}]]
     }
 }
+set column_top [expr {$pair_y - $back_gap}]
+if {$column_y < $core_y0 + $look_height + $channel} {
+    error "floorplan: the bank column reaches into the look buffer's channel"
+}
+puts [format "outline: bank column y %.2f to %.2f um" $column_y $column_top]
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
 }
+
+# ------------------------------------------------------------------------------
+# Exponent store region
+# ------------------------------------------------------------------------------
+
+# The engine's alignment stage, the store's only reader, takes the tile words
+# where the arm's strip opens into the bottom band. The store takes the band's
+# upper left beside it, below the corner-turn macros, and leaves the strip's
+# outlet to the corner turn's buses. Placement fills the region with the
+# store's own cells.
+set store_area 0.0
+foreach inst [unit_cells $store_pattern] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set store_area [expr {$store_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set store_x1 [expr {$core_x0 + $tile_width}]
+set store_y1 $inner_y
+set store_y0 [snap_row [expr {$store_y1 - $store_area / ($store_density * ($store_x1 - $core_x0))}]]
+set store_region [odb::dbRegion_create $block exponent_store]
+$store_region setRegionType INCLUSIVE
+odb::dbBox_create $store_region [dbu $core_x0] [dbu $store_y0] [dbu $store_x1] [dbu $store_y1]
+puts [format "outline: exponent store %.0f um2 in x %.2f to %.2f, y %.2f to %.2f um" \
+    $store_area $core_x0 $store_x1 $store_y0 $store_y1]
 
 # ------------------------------------------------------------------------------
 # Keep-outs
@@ -282,12 +327,11 @@ proc spread_pins {names stretches edge fixed inward layer {set_back 0.0}} {
 }
 
 set clearance 20.0
-set set_top [expr {$upper_pair_y + 2 * $bank_height + $channel}]
 
-# Left edge, clear of bank set S.
+# Left edge, below the exponent store's region, which keeps out the logic of
+# these pins.
 spread_pins [ports_of $left_pins] [list \
-    [list [expr {$core_y0 + $clearance}] [expr {$set_y - $macro_halo - $clearance}]] \
-    [list [expr {$set_top + $macro_halo + $clearance}] [expr {$tile_low_y - $macro_halo - $clearance}]]] \
+    [list [expr {$core_y0 + $clearance}] [expr {$store_y0 - $clearance}]]] \
     vertical 0.0 1 $pin_layer_horizontal
 
 # Inner vertical edge of the notch, beside the corner-turn strip. The pins stand

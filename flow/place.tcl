@@ -26,10 +26,21 @@ if {[llength $padded]} {
 }
 
 # ------------------------------------------------------------------------------
+# Exponent store region
+# ------------------------------------------------------------------------------
+
+# The scan swap rebuilt the store's flops, so its cells join the region here.
+set store_region [$block findRegion exponent_store]
+if {$store_region eq "NULL"} { error "place: no region exponent_store in the floorplan" }
+set store_cells [unit_cells $store_pattern]
+foreach inst $store_cells { $store_region addInst $inst }
+puts "place: [llength $store_cells] cells in the exponent store's region"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 report_worst_slack -max

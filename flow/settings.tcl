@@ -44,16 +44,18 @@ set notch_width_share      0.40
 set notch_height_share     0.45
 set core_margin            10.0
 
-# Frozen outline of the core in um, derived from the first synthesis of the
-# RTL as the floorplan description gives; empty values derive it anew.
-set core_width             1993.44
+# Frozen outline of the core in um, derived from the synthesis at one
+# butterfly as the floorplan description gives; empty values derive it anew.
+set core_width             1869.60
 set core_height            2192.40
 
 # Macro spacing in um. A channel takes the pins of the macros on both of its
 # sides, their capture registers, write drivers and hold buffers.
 set channel                70.0
+set bank_channel           100.0
 set back_gap               10.0
-set center_min_width       400.0
+set engine_min_width       400.0
+set strip_min_width        300.0
 set macro_halo             10.0
 
 # Macro instances by role, each list in index order.
@@ -66,6 +68,10 @@ set look_pattern           *u_look_buffer*
 # between macros 0 and 2 and between 1 and 3.
 set tile_pairs             {{0 2} {1 3}}
 set bank_pairs             {{0 1} {2 3}}
+
+# Exponent store: its cells by name, and their share of its region's area.
+set store_pattern          u_exponents.*
+set store_density          0.55
 
 # Multiplier padding in sites, by instance name.
 set multiplier_patterns    {*u_butterfly* *u_window_unit*}
@@ -131,5 +137,30 @@ set scan_swap {
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density          0.65
+set place_density          0.55
 set place_seed             1
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# A slew limit of the flow in ns, at about 12% of the core clock's period,
+# margins on the limits in percent, and a setup margin in ns for what
+# legalization and routing add.
+set repair_max_slew        1.0
+set repair_slew_margin     10
+set repair_cap_margin      10
+set repair_setup_margin    0.10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Capacity held back on each layer. Metal2 and Metal3 keep room for the pins
+# of the cells, which makes the later detailed route faster.
+set route_adjustments {
+    Metal2    0.65
+    Metal3    0.50
+    Metal4    0.15
+    Metal5    0.15
+}

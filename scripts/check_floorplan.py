@@ -12,7 +12,7 @@ import sys
 UTILIZATION_BAND = (0.48, 0.60)
 SETTINGS = [
     "cell_lef", "macro_lefs", "utilization", "notch_width_share", "notch_height_share",
-    "macro_halo", "left_pins", "notch_pins", "bottom_pins", "signal_layers",
+    "macro_halo", "store_pattern", "left_pins", "notch_pins", "bottom_pins", "signal_layers",
     "scan_chains", "scan_axi_chain", "scan_axi_clock", "scan_core_clock",
     "scan_sync_patterns", "scan_swap", "power_net", "ground_net",
 ]
@@ -200,6 +200,8 @@ def main():
     macro_area = 0.0
     keepout_hits = 0
     notch_hits = 0
+    store_cells = 0
+    store_in_arm = []
     for name, component in design["components"].items():
         size = sizes.get(component["master"])
         if size is None:
@@ -218,6 +220,10 @@ def main():
         cx1, cy1 = cx0 + size[0], cy0 + size[1]
         if cx1 > notch_x and cy1 > notch_y:
             notch_hits += 1
+        if fnmatch.fnmatchcase(name.replace("\\", ""), settings["store_pattern"]):
+            store_cells += 1
+            if cy1 > notch_y:
+                store_in_arm.append(name)
         for box in boxes.values():
             if cx1 > box[0] - halo + 0.01 and cx0 < box[2] + halo - 0.01 and \
                cy1 > box[1] - halo + 0.01 and cy0 < box[3] + halo - 0.01:
@@ -233,6 +239,11 @@ def main():
         faults.append(f"keep-outs: {keepout_hits} cells within {halo} um of a macro")
     if notch_hits:
         faults.append(f"notch: {notch_hits} cells in the notch")
+
+    # Exponent store: every named cell in the bottom band, below the notch's edge
+    figures["exponent_store_cells"] = store_cells
+    if store_in_arm:
+        faults.append(f"exponent store: {len(store_in_arm)} cells above the bottom band, such as {store_in_arm[0]}")
 
     # Pin sides
     tolerance = 2.0

@@ -15,34 +15,37 @@ compressor's output buffer. The die is a rectangle in the layout database.
 The notch carries a hard placement blockage and routing obstructions on
 every metal, and its rows are cut back to the notch's inner vertical edge.
 
-The outline was derived from the first synthesis of the RTL from the design
-description at BUTTERFLIES = 2 (run 3 of the run table), with every flip-flop
-counted at the area of its scan twin, and frozen. The synthesis of run 6 gives
-the same outline after snapping, and its figures are given in the following
-table.
+The outline was derived from the synthesis at BUTTERFLIES = 1 (run 7 of the
+run table), with every flip-flop counted at the area of its scan twin, and
+frozen. Its figures are given in the following table.
 
 =========================================  ===================
 Quantity                                   Value
 =========================================  ===================
-Standard cells, scan flip-flops counted    793,562 um2
+Standard cells, scan flip-flops counted    675,880 um2
 Macros, 14 SRAMs                           1,103,300 um2
 Starting utilization over the L core       53%
-L core area needed                         3,578,985 um2
-Side of a square box                       2,089.17 um
-Arm height of the square box (45%)         940.1 um
+L core area needed                         3,356,943 um2
+Side of a square box                       2,023.32 um
+Arm height of the square box (45%)         910.5 um
 Arm height needed                          985.4 um
 Core height, set by the arm                2,189.69 um
-Core width from the area                   1,993.26 um
-Bottom band width needed                   1,968.96 um
+Core width from the area                   1,869.60 um
+Bottom band width needed                   1,194.48 um
+Arm strip beside the corner-turn macros    319.12 um (300 um needed)
 =========================================  ===================
 
 The arm must hold four 512x64 macros (191.34 um each), two channels of
 70 um, the 10 um gap between the two pairs and one channel towards the bottom
 band, 985.4 um in all. At 45% of the box's height this needs a core of
-2,189.7 um, more than the square box's 2,089 um, so the box is made taller
-and the width follows from the area. The bottom band must hold bank set S,
-the engine and bank set L side by side (2 x 784.48 um + 400 um), which the
-width from the area just exceeds.
+2,189.7 um, more than the square box's 2,023 um, so the box is made taller
+and the width follows from the area. The bottom band holds both bank sets in
+one column, so it needs only one bank's width, a keep-out and 400 um for the
+engine (1,194.48 um), and the width from the area binds. With the bank sets
+side by side the band would need 1,968.96 um, which at the arm's height gives
+49.9% utilization. The strip of the arm beside the corner-turn macros is the
+only route from the arm to the engine, and the floorplan stops if it is
+narrower than 300 um.
 
 The frozen outline, snapped to the site grid (0.48 um by 3.78 um), is given
 in the following table. The flow settings hold the core size, so a later
@@ -52,14 +55,14 @@ size that the netlist would give for comparison.
 =====================================  ===========================
 Item                                   Value
 =====================================  ===========================
-Die                                    2,013.60 x 2,215.08 um
-Core                                   1,993.44 x 2,192.40 um
+Die                                    1,889.76 x 2,215.08 um
+Core                                   1,869.60 x 2,192.40 um
 Core margin (left and bottom)          10.08 um and 11.34 um
-Notch on the die                       x >= 1,208.16, y >= 1,218.29
-Notch size                             805.44 x 996.79 um
-L core area                            3,566,653 um2
+Notch on the die                       x >= 1,133.86, y >= 1,218.29
+Notch size                             755.90 x 996.79 um
+L core area                            3,344,484 um2
 Utilization at the floorplan           53.2%
-Utilization after placement            53.1% (run 6)
+Utilization after placement            53.6% (run 16)
 =====================================  ===========================
 
 2 Macro Placement
@@ -74,10 +77,11 @@ one is mirrored. The spacing follows the values below.
 =====================================  ==========
 Spacing                                Value
 =====================================  ==========
-Channel between facing macros          70 um
+Channel between facing tile macros     70 um
+Channel between facing bank macros     100 um
 Gap between the backs of two pairs     10 um
 Keep-out around each macro             10 um
-Centre column between the bank sets    424.48 um
+Bank column to the right edge          100 um
 =====================================  ==========
 
 The resulting placement is listed in the following table, with the lower
@@ -90,32 +94,52 @@ Macro                             Region          Lower left (um)     Orient
 ``u_corner_turn.g_tile[2]``       arm, pair 1     10.08, 1,550.32     R0
 ``u_corner_turn.g_tile[1]``       arm, pair 2     10.08, 1,751.06     MX
 ``u_corner_turn.g_tile[3]``       arm, pair 2     10.08, 2,012.40     R0
-``u_bank_s0``                     band, left      10.08, 498.96       MX
-``u_bank_s1``                     band, left      10.08, 633.32       R0
-``u_bank_s2``                     band, left      10.08, 707.68       MX
-``u_bank_s3``                     band, left      10.08, 842.04       R0
-``u_bank_l0``                     band, right     1,219.04, 498.96    MX
-``u_bank_l1``                     band, right     1,219.04, 633.32    R0
-``u_bank_l2``                     band, right     1,219.04, 707.68    MX
-``u_bank_l3``                     band, right     1,219.04, 842.04    R0
-``u_look_buffer.g_out[0]``        band, bottom    1,150.24, 11.34     MX
-``u_look_buffer.g_out[1]``        band, bottom    1,586.88, 11.34     MX
+``u_bank_s2``                     band, column    995.04, 975.24      MX
+``u_bank_s3``                     band, column    995.04, 1,139.60    R0
+``u_bank_s0``                     band, column    995.04, 737.10      MX
+``u_bank_s1``                     band, column    995.04, 901.46      R0
+``u_bank_l2``                     band, column    995.04, 498.96      MX
+``u_bank_l3``                     band, column    995.04, 663.32      R0
+``u_bank_l0``                     band, column    995.04, 260.82      MX
+``u_bank_l1``                     band, column    995.04, 425.18      R0
+``u_look_buffer.g_out[0]``        band, bottom    1,026.40, 11.34     MX
+``u_look_buffer.g_out[1]``        band, bottom    1,463.04, 11.34     MX
 ================================  ==============  ==================  ======
 
 The corner-turn macros are paired by the read select: the corner turn reads
 either macros 0 and 1 or macros 2 and 3, so the select of each output word
 chooses between macros 0 and 2, or between 1 and 3. Each such pair faces one
 channel, which holds the select and the capture register. The upper pair is
-flush with the top edge and every macro is flush with the left edge. The
-bank sets sit flush with the left and right edges, centred between the look
-buffer's channel and the top of the bottom band, and the look buffer macros
-are flush with the bottom and right edges with their pins facing up.
+flush with the top edge and every macro is flush with the left edge.
+
+The bank sets follow the data flow of the band. The engine reads the tile
+words that come down the arm's strip, and reads and writes both bank sets,
+set S in the forward passes and set L in the inverse passes, and the look
+buffer drains set L into the output macros at the bottom edge. The eight
+banks therefore stand in one column under the notch, set S in the upper two
+pairs and set L in the lower two, next to the look buffer. The column is
+flush with the notch's lower edge and stands one bank channel from the right
+edge, so that every bank channel opens at both ends, to the left towards the
+engine and to the right into the channel along the edge, which leads down to
+the look buffer. The look buffer macros are flush with the bottom and right
+edges with their pins facing up. The engine takes the middle of the band,
+between the strip's outlet and the column.
 
 Cells of the butterflies and the window unit, which keep their modules in
 synthesis, get a padding of two sites on each side in placement.
 
-3 Pins
-======
+3 Regions and Pins
+==================
+
+The exponent store is held in an inclusive region at the upper left of the
+bottom band, below the corner-turn macros and beside the strip's outlet,
+where the engine's alignment stage, the store's only reader, takes the tile
+words. The region spans x 10.08 to 794.56 um and y 457.38 to 1,205.82 um,
+sized for the store's cells at 55% of its area. Its cells are the store's
+named flip-flops and clock gates and every combinational cell whose outputs
+feed only the store, such as its write and read multiplexers, 12,064 cells
+in run 16. Repair cells that land inside the region join it before
+legalization, 966 in run 16. No cell of the store lies in the arm.
 
 The signal pins are spread evenly over free stretches of their edges, in the
 order of name and bit, as the following table gives. Pins on the left and
@@ -125,12 +149,11 @@ notch edges are on Metal3 and those on the bottom edge on Metal4, 1.0 um by
 =====================================  =====  ==========================================
 Interface                              Pins   Stretch
 =====================================  =====  ==========================================
-Clocks, resets, AXI4-Lite, test        135    left edge, y 34 to 469 um (below bank
-                                              set S) and y 936 to 1,259 um (between
-                                              set S and the corner-turn macros)
-Input stream                           42     notch inner edge, y 1,250 to 2,184 um
-Look output                            74     bottom edge, x 826 to 1,118 um, left
-                                              of the look buffer macros
+Clocks, resets, AXI4-Lite, test        135    left edge, y 31 to 437 um, below the
+                                              exponent store's region
+Input stream                           42     notch inner edge, y 1,238 to 2,195 um
+Look output                            74     bottom edge, x 700 to 996 um, left of
+                                              the look buffer macros
 =====================================  =====  ==========================================
 
 4 Power Grid
@@ -157,7 +180,10 @@ obstructions keep every strap out of the notch.
 
 The strap sizes were derived from the budget of 24 mV (2%) on each rail at
 about 130 mA per rail, the estimate of 115 mW for the macros and 40 mW for
-the cells. The load is taken as uniform over the L core, 3.64e-8 A/um2. A
+the cells. The load is taken as uniform over the L core, 3.64e-8 A/um2. The
+estimate was made for the wider outline of run 6. The outline of run 7 is
+narrower and its taps are nearer to every point, so the estimate still bounds
+the drop. A
 strap of width w at a pitch p for its net acts as a sheet of R x p / w, which
 gives 0.145 ohm on TopMetal2 (0.0145 ohm per square) and 0.21 ohm on
 TopMetal1 (0.021 ohm per square), or 0.175 ohm as their geometric mean. The
@@ -192,16 +218,17 @@ in um on the die.
 ======  ====================  ====================
 Tap     VDD                   VSS
 ======  ====================  ====================
-B1      302.04, 26.34         302.04, 56.34
-B2      1,006.80, 26.34       1,006.80, 56.34
-B3      1,711.56, 26.34       1,711.56, 56.34
+B1      283.46, 26.34         283.46, 56.34
+B2      944.88, 26.34         944.88, 56.34
+B3      1,606.30, 26.34       1,606.30, 56.34
 L1      3.00, 746.34          3.00, 776.34
 L2      3.00, 1,766.34        3.00, 1,796.34
 ======  ====================  ====================
 
 The bottom taps sit at 15%, 50% and 85% of the die's width. The left taps sit
 near 35% and 80% of its height, so that one feeds the bottom band and one
-the arm with the corner-turn macros.
+the arm with the corner-turn macros. The die's height did not change with
+the outline of run 7, so the left taps kept their places.
 
 6 Scan
 ======
@@ -210,8 +237,8 @@ After the floorplan every flip-flop is replaced by its scan twin under its
 own name, with the scan enable on ``scan_en``. After the first global
 placement the flip-flops are stitched in 16 chains in a serpentine order over
 60 um bands of the die. Chain 15 holds the 101 flip-flops clocked from
-``s_axi_aclk`` and chains 0 to 14 the 7,224 flip-flops clocked from ``clk``,
-481 or 482 each (run 6). The clock domain of each flip-flop is traced from its
+``s_axi_aclk`` and chains 0 to 14 the 6,647 flip-flops clocked from ``clk``,
+443 or 444 each (run 16). The clock domain of each flip-flop is traced from its
 clock pin through clock gates and buffers to the clock port. A chain never
 ends on the first stage of a synchronizer, which is a flip-flop of a reset or
 level synchronizer whose output feeds the next stage. The repair after

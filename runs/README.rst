@@ -14,9 +14,12 @@ global placement, scan stitching, repair and detailed placement, with 8
 threads. Timing is read at the slow corner (slow_1p08V_125C) with 5% OCV
 derates and the setup uncertainty of 0.26 ns, in the functional mode, with
 ideal clocks and parasitics estimated from placement. Hold is read with ideal
-clocks before any tree or hold repair, so it is a pre-tree figure only. No run
-was routed, so no run has a global-route overflow or a DRC count. The table
-gives each run's figures.
+clocks before any tree or hold repair, so it is a pre-tree figure only. Runs
+7 to 16 were followed by a global route of the placed design as a judgement,
+not kept, whose overflow is given as gcell edges over capacity in the macro
+channels. No run was routed in detail, so no run has a DRC count. Runs 1 to
+6 were placed in the outline for two butterflies and runs 7 to 16 in the
+outline for one. The table gives each run's figures.
 
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
@@ -27,6 +30,16 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 4    83da805      detailed place    -3.608    -17.754   -0.403    not routed  n/a    not recorded
 5    83da805      detailed place    +0.694    0.000     -0.454    not routed  n/a    not recorded
 6    83da805      detailed place    +0.646    0.000     -0.435    not routed  n/a    1,943,376
+7    6496e11      global route      +0.574    0.000     -0.455    2,058       n/a    not recorded
+8    6496e11      global route      +0.733    0.000     -0.607    1,783       n/a    not recorded
+9    6496e11      global route      +0.606    0.000     -0.563    1,900       n/a    not recorded
+10   6496e11      global route      -1.795    -6.760    -0.438    2,123       n/a    not recorded
+11   6496e11      global route      +0.572    0.000     -0.549    1,849       n/a    not recorded
+12   6496e11      global route      +0.548    0.000     -0.575    1,720       n/a    not recorded
+13   6496e11      global route      +0.572    0.000     -0.635    1,739       n/a    not recorded
+14   6496e11      global route      +0.601    0.000     -0.607    1,612       n/a    not recorded
+15   6496e11      detailed place    -0.426    -2.529    -0.642    not routed  n/a    not recorded
+16   6496e11      global route      +0.605    0.000     -0.642    978         n/a    not recorded
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -34,7 +47,9 @@ Runs 1 and 2 read the RTL files of the working tree, some not yet committed,
 from a list of their own before the design description existed. The area of
 run 6 is cells and macros after repair, and its utilization over the L is
 53.1%. The placer's routing estimate of run 6 put the top 5% of its bins at
-1.021 of capacity across and 0.978 upright.
+1.021 of capacity across and 0.978 upright. The RTL of commit f4e6345 gives
+the same netlist as that of 6496e11, byte for byte, so run 16 also stands
+for it.
 
 2 Run Records
 =============
@@ -48,5 +63,11 @@ Record                 Decision
 ``place_1.rst``        corner-turn macros paired by the read select (runs 1, 2)
 ``place_4.rst``        no region for the exponent store (run 4)
 ``place_6.rst``        placed timing by unit and the early sign-off (runs 3, 5, 6)
+``place_7.rst``        outline at one butterfly, bank sets in one column (runs 7 to 14)
+``place_15.rst``       exponent store region and repair cells (runs 15, 16)
 ``eqcheck_1.rst``      placed netlist equal to the RTL in the functional mode
 =====================  ==========================================================
+
+The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
+PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
+passed in every mode and corner, and placement not applicable.

@@ -17,7 +17,7 @@ strip stays free for the corner turn's buses. Run 4 put the store's cells in
 an inclusive region over the band's stretch between the bank sets and the arm
 (y 916 to 1,206 um, the core's full width). A region over the whole band
 was refused, because the placer keeps other cells out of a region and the
-rest then had to fit in the arm (GPL-0301, 122% there).
+rest then had to fit in the arm, which the placer found filled to 122%.
 
 2 Result
 ========

@@ -33,8 +33,8 @@ outline also holds the setting of 1 at a lower utilization (about 50%).
 2 Notes
 =======
 
-The synthesis estimate missed the clock by 0.32 ns at 1 and 0.40 ns at 2
-(FLOW-040), on the path from ``s_axi_aresetn`` into the register file's
+The synthesis estimate missed the clock by 0.32 ns at 1 and 0.40 ns at 2,
+on the path from ``s_axi_aresetn`` into the register file's
 clear pins, which the constraints bound by one AXI period as an asynchronous
 release into a synchronizer. The estimate does not take that bound, and the
 placed timing of run 6 meets the bound with 7.5 ns to spare.

@@ -12,7 +12,7 @@ SIGNOFF_TOML ?= signoff/matadi.toml
 PICTURE_UM  ?= 2.5
 PICTURE_PX  ?= 700
 
-EQUIVALENCE_DIR     ?= build/eqcheck
+EQUIVALENCE_DIR     ?= build/equivalence
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_WALL_S  ?= 600
 
@@ -29,7 +29,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 .DELETE_ON_ERROR:
 
 all: place
@@ -138,7 +138,7 @@ $(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
 # CI: the flow through detailed placement, then constraints in every mode,
 # macros, placement and supply, then the floorplan and scan targets, then
 # the equivalence of the placed netlist with the RTL.
-ci-flow: checks check-floorplan check-floorplan-bad eqcheck eqcheck-bad
+ci-flow: checks check-floorplan check-floorplan-bad equivalence equivalence-bad
 
 checks: $(FLOW_DIR)/6_dpl.odb
 	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
@@ -163,7 +163,7 @@ check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
 # The placed database is copied first, so that a flow run beside the check
 # cannot replace it halfway. The functional copy of the netlist lacks the
 # scan outputs, which the RTL ties low.
-eqcheck: $(FLOW_DIR)/6_dpl.odb
+equivalence: $(FLOW_DIR)/6_dpl.odb
 	@rm -rf $(EQUIVALENCE_DIR)/in
 	@mkdir -p $(EQUIVALENCE_DIR)/in
 	cp $< $(EQUIVALENCE_DIR)/in/6_dpl.odb
@@ -173,16 +173,16 @@ eqcheck: $(FLOW_DIR)/6_dpl.odb
 
 # The check must find a copy of the netlist with its first NAND2 turned into
 # a NOR2 unequal, with exit 1. No answer (exit 2) fails here too.
-eqcheck-bad: eqcheck
+equivalence-bad: equivalence
 	@rm -rf $(EQUIVALENCE_DIR)/bad
 	@mkdir -p $(EQUIVALENCE_DIR)/bad/in
 	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIVALENCE_DIR)/in/functional.v \
 	    > $(EQUIVALENCE_DIR)/bad/in/functional.v
 	@cmp -s $(EQUIVALENCE_DIR)/in/functional.v $(EQUIVALENCE_DIR)/bad/in/functional.v && \
-	    { echo "eqcheck-bad: no NAND2 to change"; exit 1; } || true
+	    { echo "equivalence-bad: no NAND2 to change"; exit 1; } || true
 	@$(call equivalence,$(EQUIVALENCE_DIR)/bad,functional.v); status=$$?; \
 	if [ $$status -ne 1 ]; then \
-	    echo "eqcheck-bad: exit $$status on the changed gate, 1 expected"; exit 1; \
+	    echo "equivalence-bad: exit $$status on the changed gate, 1 expected"; exit 1; \
 	fi
 
 signoff-early: $(FLOW_DIR)/6_dpl.odb

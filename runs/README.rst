@@ -65,7 +65,7 @@ Record                 Decision
 ``place_6.rst``        placed timing by unit and the early sign-off (runs 3, 5, 6)
 ``place_7.rst``        outline at one butterfly, bank sets in one column (runs 7 to 14)
 ``place_15.rst``       exponent store region and repair cells (runs 15, 16)
-``eqcheck_1.rst``      placed netlist equal to the RTL in the functional mode
+``equivalence_1.rst``  placed netlist equal to the RTL in the functional mode
 =====================  ==========================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. eqcheck_1.rst : placed netlist proved equal to the RTL
+.. equivalence_1.rst : placed netlist proved equal to the RTL
 .. ============================================================================
 
 =====================================================
@@ -11,9 +11,9 @@ Run Record: Equivalence of the Placed Netlist and RTL
 
 The netlist of the detailed placement stage (``6_dpl``), after the scan swap,
 the stitching of the 16 chains, repair and detailed placement, was proved
-equal to the RTL in the functional mode by ``make eqcheck`` with 4 threads,
+equal to the RTL in the functional mode by ``make equivalence`` with 4 threads,
 on the databases of two successive flow runs. Each proof's certificate was
-accepted by the checker's own proof checker, and ``make eqcheck-bad`` passed
+accepted by the checker's own proof checker, and ``make equivalence-bad`` passed
 after each, as section 3 gives. The two checks are given in the following
 table, with the start of the SHA-256 sum of the functional netlist that each
 read.
@@ -82,7 +82,7 @@ a pass in 37 s.
 3 Bad Input
 ===========
 
-``make eqcheck-bad`` turned the first NAND2 of a copy of the functional
+``make equivalence-bad`` turned the first NAND2 of a copy of the functional
 netlist, instance ``_18981_`` in both netlists, into a NOR2 and ran the same
 check on it. Both times the check ended with exit 1, a difference, in the
 times of the table in section 1. The difference was first seen at pin A_MEN

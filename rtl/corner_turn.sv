@@ -40,6 +40,7 @@ module corner_turn (
   output logic [63:0]   tile_rd_data_1,
 
   // memory test
+  input  logic          rst_core_n,
   input  logic          bist_en,
   input  logic          bist_men,
   input  logic          bist_wen,
@@ -47,7 +48,9 @@ module corner_turn (
   input  logic [8:0]    bist_addr,
   input  logic [63:0]   bist_din,
   input  logic [63:0]   bist_bm,
-  output logic [4*64-1:0] tile_dout
+  input  logic          bist_check,
+  input  logic          bist_expect,
+  output logic [4*8-1:0] tile_miss
 );
 
   typedef enum logic [1:0] {
@@ -101,6 +104,9 @@ module corner_turn (
   logic [31:0] write_data;
   logic        write_upper;
   logic        read_pair;
+
+  // macro outputs
+  logic [255:0] tile_dout;
 
   // ===========================================================================
   // Pin registers
@@ -309,22 +315,28 @@ module corner_turn (
 
     assign read = tile_rd_en & (tile_rd_buffer == 1'(m / 2));
 
+    // The test compare takes the core reset, since the test hold keeps this
+    // unit's own reset low for the whole test.
     sram_512x64 u_tile (
-      .clk       (clk),
-      .men       (write_enable[m] | read),
-      .wen       (write_enable[m]),
-      .ren       (read),
-      .addr      (write_enable[m] ? write_address : tile_rd_addr),
-      .din       ({write_data, write_data}),
-      .bm        ({{32{write_upper}}, {32{~write_upper}}}),
-      .dout      (dout),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din),
-      .bist_bm   (bist_bm)
+      .clk         (clk),
+      .rst_n       (rst_core_n),
+      .men         (write_enable[m] | read),
+      .wen         (write_enable[m]),
+      .ren         (read),
+      .addr        (write_enable[m] ? write_address : tile_rd_addr),
+      .din         ({write_data, write_data}),
+      .bm          ({{32{write_upper}}, {32{~write_upper}}}),
+      .dout        (dout),
+      .bist_en     (bist_en),
+      .bist_men    (bist_men),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr),
+      .bist_din    (bist_din),
+      .bist_bm     (bist_bm),
+      .bist_check  (bist_check),
+      .bist_expect (bist_expect),
+      .bist_miss   (tile_miss[8*m +: 8])
     );
 
     assign tile_dout[64*m +: 64] = dout;

@@ -30,6 +30,7 @@ module look_buffer (
   input  logic          out_ready,
 
   // memory test
+  input  logic          rst_core_n,
   input  logic          bist_en,
   input  logic          bist_men,
   input  logic          bist_wen,
@@ -37,7 +38,9 @@ module look_buffer (
   input  logic [7:0]    bist_addr,
   input  logic [31:0]   bist_din,
   input  logic [31:0]   bist_bm,
-  output logic [2*32-1:0] out_dout
+  input  logic          bist_check,
+  input  logic          bist_expect,
+  output logic [2*4-1:0] out_miss
 );
 
   // reads in flight, in the skid buffer and in the output register
@@ -107,6 +110,7 @@ module look_buffer (
   logic [1:0]  macro_ren;
   logic [7:0]  macro_addr [2];
   logic [31:0] macro_din;
+  logic [63:0] out_dout;
 
   // ===========================================================================
   // Drain control
@@ -296,21 +300,27 @@ module look_buffer (
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_out
+    // The test compare takes the core reset, since the test hold keeps this
+    // unit's own reset low for the whole test.
     sram_256x32 u_out (
-      .clk       (clk),
-      .men       (macro_men[m]),
-      .wen       (macro_wen[m]),
-      .ren       (macro_ren[m]),
-      .addr      (macro_addr[m]),
-      .din       (macro_din),
-      .dout      (out_dout[32 * m +: 32]),
-      .bist_en   (bist_en),
-      .bist_men  (bist_men),
-      .bist_wen  (bist_wen),
-      .bist_ren  (bist_ren),
-      .bist_addr (bist_addr),
-      .bist_din  (bist_din),
-      .bist_bm   (bist_bm)
+      .clk         (clk),
+      .rst_n       (rst_core_n),
+      .men         (macro_men[m]),
+      .wen         (macro_wen[m]),
+      .ren         (macro_ren[m]),
+      .addr        (macro_addr[m]),
+      .din         (macro_din),
+      .dout        (out_dout[32 * m +: 32]),
+      .bist_en     (bist_en),
+      .bist_men    (bist_men),
+      .bist_wen    (bist_wen),
+      .bist_ren    (bist_ren),
+      .bist_addr   (bist_addr),
+      .bist_din    (bist_din),
+      .bist_bm     (bist_bm),
+      .bist_check  (bist_check),
+      .bist_expect (bist_expect),
+      .bist_miss   (out_miss[4 * m +: 4])
     );
 
     // macro outputs go straight into a register

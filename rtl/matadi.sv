@@ -68,8 +68,13 @@ module matadi #(
   logic         bist_ren;
   logic [8:0]   bist_addr;
   logic         bist_value;
-  logic [255:0] tile_dout;
-  logic [63:0]  out_dout;
+  logic         tile_check;
+  logic         bank_check;
+  logic         out_check;
+  logic         expect_value;
+  logic [31:0]  tile_miss;
+  logic [63:0]  bank_miss;
+  logic [7:0]   out_miss;
 
   // register requests and answers
   logic        write_request;
@@ -213,9 +218,13 @@ module matadi #(
     .bist_ren     (bist_ren),
     .bist_addr    (bist_addr),
     .bist_value   (bist_value),
-    .tile_dout    (tile_dout),
-    .bank_dout    (bank_dout),
-    .out_dout     (out_dout),
+    .tile_check   (tile_check),
+    .bank_check   (bank_check),
+    .out_check    (out_check),
+    .expect_value (expect_value),
+    .tile_miss    (tile_miss),
+    .bank_miss    (bank_miss),
+    .out_miss     (out_miss),
     .mbist_done   (mbist_done),
     .mbist_fail   (mbist_fail)
   );
@@ -336,6 +345,7 @@ module matadi #(
     .tile_rd_addr       (tile_rd_addr),
     .tile_rd_data_0     (tile_rd_data_0),
     .tile_rd_data_1     (tile_rd_data_1),
+    .rst_core_n         (rst_core_n),
     .bist_en            (bist_en),
     .bist_men           (tile_bist_men),
     .bist_wen           (bist_wen),
@@ -343,7 +353,9 @@ module matadi #(
     .bist_addr          (bist_addr),
     .bist_din           ({64{bist_value}}),
     .bist_bm            ({64{1'b1}}),
-    .tile_dout          (tile_dout)
+    .bist_check         (tile_check),
+    .bist_expect        (expect_value),
+    .tile_miss          (tile_miss)
   );
 
   exponent_store u_exponents (
@@ -423,139 +435,171 @@ module matadi #(
 
   // set S pairs are engine banks 0 to 3, set L pairs banks 4 to 7
   sram_64x64 u_bank_s0 (
-    .clk       (clk),
-    .men       (bank_men[0]),
-    .wen       (bank_wen[0]),
-    .ren       (bank_ren[0]),
-    .addr      (bank_addr[6*0 +: 6]),
-    .din       (bank_din[64*0 +: 64]),
-    .dout      (bank_dout[64*0 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[0]),
+    .wen         (bank_wen[0]),
+    .ren         (bank_ren[0]),
+    .addr        (bank_addr[6*0 +: 6]),
+    .din         (bank_din[64*0 +: 64]),
+    .dout        (bank_dout[64*0 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*0 +: 8])
   );
 
   sram_64x64 u_bank_s1 (
-    .clk       (clk),
-    .men       (bank_men[1]),
-    .wen       (bank_wen[1]),
-    .ren       (bank_ren[1]),
-    .addr      (bank_addr[6*1 +: 6]),
-    .din       (bank_din[64*1 +: 64]),
-    .dout      (bank_dout[64*1 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[1]),
+    .wen         (bank_wen[1]),
+    .ren         (bank_ren[1]),
+    .addr        (bank_addr[6*1 +: 6]),
+    .din         (bank_din[64*1 +: 64]),
+    .dout        (bank_dout[64*1 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*1 +: 8])
   );
 
   sram_64x64 u_bank_s2 (
-    .clk       (clk),
-    .men       (bank_men[2]),
-    .wen       (bank_wen[2]),
-    .ren       (bank_ren[2]),
-    .addr      (bank_addr[6*2 +: 6]),
-    .din       (bank_din[64*2 +: 64]),
-    .dout      (bank_dout[64*2 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[2]),
+    .wen         (bank_wen[2]),
+    .ren         (bank_ren[2]),
+    .addr        (bank_addr[6*2 +: 6]),
+    .din         (bank_din[64*2 +: 64]),
+    .dout        (bank_dout[64*2 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*2 +: 8])
   );
 
   sram_64x64 u_bank_s3 (
-    .clk       (clk),
-    .men       (bank_men[3]),
-    .wen       (bank_wen[3]),
-    .ren       (bank_ren[3]),
-    .addr      (bank_addr[6*3 +: 6]),
-    .din       (bank_din[64*3 +: 64]),
-    .dout      (bank_dout[64*3 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[3]),
+    .wen         (bank_wen[3]),
+    .ren         (bank_ren[3]),
+    .addr        (bank_addr[6*3 +: 6]),
+    .din         (bank_din[64*3 +: 64]),
+    .dout        (bank_dout[64*3 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*3 +: 8])
   );
 
   sram_64x64 u_bank_l0 (
-    .clk       (clk),
-    .men       (bank_men[4]),
-    .wen       (bank_wen[4]),
-    .ren       (bank_ren[4]),
-    .addr      (bank_addr[6*4 +: 6]),
-    .din       (bank_din[64*4 +: 64]),
-    .dout      (bank_dout[64*4 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[4]),
+    .wen         (bank_wen[4]),
+    .ren         (bank_ren[4]),
+    .addr        (bank_addr[6*4 +: 6]),
+    .din         (bank_din[64*4 +: 64]),
+    .dout        (bank_dout[64*4 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*4 +: 8])
   );
 
   sram_64x64 u_bank_l1 (
-    .clk       (clk),
-    .men       (bank_men[5]),
-    .wen       (bank_wen[5]),
-    .ren       (bank_ren[5]),
-    .addr      (bank_addr[6*5 +: 6]),
-    .din       (bank_din[64*5 +: 64]),
-    .dout      (bank_dout[64*5 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[5]),
+    .wen         (bank_wen[5]),
+    .ren         (bank_ren[5]),
+    .addr        (bank_addr[6*5 +: 6]),
+    .din         (bank_din[64*5 +: 64]),
+    .dout        (bank_dout[64*5 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*5 +: 8])
   );
 
   sram_64x64 u_bank_l2 (
-    .clk       (clk),
-    .men       (bank_men[6]),
-    .wen       (bank_wen[6]),
-    .ren       (bank_ren[6]),
-    .addr      (bank_addr[6*6 +: 6]),
-    .din       (bank_din[64*6 +: 64]),
-    .dout      (bank_dout[64*6 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[6]),
+    .wen         (bank_wen[6]),
+    .ren         (bank_ren[6]),
+    .addr        (bank_addr[6*6 +: 6]),
+    .din         (bank_din[64*6 +: 64]),
+    .dout        (bank_dout[64*6 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*6 +: 8])
   );
 
   sram_64x64 u_bank_l3 (
-    .clk       (clk),
-    .men       (bank_men[7]),
-    .wen       (bank_wen[7]),
-    .ren       (bank_ren[7]),
-    .addr      (bank_addr[6*7 +: 6]),
-    .din       (bank_din[64*7 +: 64]),
-    .dout      (bank_dout[64*7 +: 64]),
-    .bist_en   (bist_en),
-    .bist_men  (bank_bist_men),
-    .bist_wen  (bist_wen),
-    .bist_ren  (bist_ren),
-    .bist_addr (bist_addr[5:0]),
-    .bist_din  ({64{bist_value}}),
-    .bist_bm   ({64{1'b1}})
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .men         (bank_men[7]),
+    .wen         (bank_wen[7]),
+    .ren         (bank_ren[7]),
+    .addr        (bank_addr[6*7 +: 6]),
+    .din         (bank_din[64*7 +: 64]),
+    .dout        (bank_dout[64*7 +: 64]),
+    .bist_en     (bist_en),
+    .bist_men    (bank_bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .bist_addr   (bist_addr[5:0]),
+    .bist_din    ({64{bist_value}}),
+    .bist_bm     ({64{1'b1}}),
+    .bist_check  (bank_check),
+    .bist_expect (expect_value),
+    .bist_miss   (bank_miss[8*7 +: 8])
   );
   // ===========================================================================
   // Look buffer
@@ -581,6 +625,7 @@ module matadi #(
     .out_tag         (out_tag),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
+    .rst_core_n      (rst_core_n),
     .bist_en         (bist_en),
     .bist_men        (out_bist_men),
     .bist_wen        (bist_wen),
@@ -588,7 +633,9 @@ module matadi #(
     .bist_addr       (bist_addr[7:0]),
     .bist_din        ({32{bist_value}}),
     .bist_bm         ({32{1'b1}}),
-    .out_dout        (out_dout)
+    .bist_check      (out_check),
+    .bist_expect     (expect_value),
+    .out_miss        (out_miss)
   );
 
 endmodule

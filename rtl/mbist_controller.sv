@@ -20,10 +20,14 @@ module mbist_controller (
   output logic [8:0]         bist_addr,
   output logic               bist_value,
 
-  // raw macro outputs
-  input  logic [4*64-1:0]    tile_dout,
-  input  logic [8*64-1:0]    bank_dout,
-  input  logic [2*32-1:0]    out_dout,
+  // compare in every macro wrapper
+  output logic               tile_check,
+  output logic               bank_check,
+  output logic               out_check,
+  output logic               expect_value,
+  input  logic [4*8-1:0]     tile_miss,
+  input  logic [8*8-1:0]     bank_miss,
+  input  logic [2*4-1:0]     out_miss,
 
   output logic               mbist_done,
   output logic               mbist_fail
@@ -40,11 +44,6 @@ module mbist_controller (
     EXIT   = 3'd7
   } state_t;
 
-  // compare groups of eight bits
-  localparam int TILE_GROUPS = 4 * 8;
-  localparam int BANK_GROUPS = 8 * 8;
-  localparam int OUT_GROUPS  = 2 * 4;
-
   state_t     state;
   logic [2:0] element;
   logic [8:0] count;
@@ -56,14 +55,7 @@ module mbist_controller (
   logic       value;
 
   logic       check;
-  logic       tile_check;
-  logic       bank_check;
-  logic       out_check;
-  logic       expect_value;
   logic       compared;
-  logic [TILE_GROUPS-1:0] tile_miss;
-  logic [BANK_GROUPS-1:0] bank_miss;
-  logic [OUT_GROUPS-1:0]  out_miss;
 
   // ===========================================================================
   // March C- sequence
@@ -186,7 +178,10 @@ module mbist_controller (
   // Compare
   // ===========================================================================
 
-  // data of a read are valid in the cycle after the access registers
+  // Data of a read are valid in the cycle after the access registers. Each
+  // wrapper registers its own group misses in the cycle after that. The enable
+  // stays one per kind of macro, because a bank or output macro that is not read
+  // at an address holds its last word, which need not match the background.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check        <= 1'b0;
@@ -202,26 +197,6 @@ module mbist_controller (
       out_check    <= bist_ren & out_men;
       expect_value <= bist_value;
       compared     <= check;
-    end
-  end
-
-  // A full word compare does not fit behind the macro's access time, so each
-  // group of eight bits is reduced into a register first.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tile_miss <= '0;
-      bank_miss <= '0;
-      out_miss  <= '0;
-    end else begin
-      for (int g = 0; g < TILE_GROUPS; g++) begin
-        tile_miss[g] <= tile_check & (tile_dout[8 * g +: 8] != {8{expect_value}});
-      end
-      for (int g = 0; g < BANK_GROUPS; g++) begin
-        bank_miss[g] <= bank_check & (bank_dout[8 * g +: 8] != {8{expect_value}});
-      end
-      for (int g = 0; g < OUT_GROUPS; g++) begin
-        out_miss[g] <= out_check & (out_dout[8 * g +: 8] != {8{expect_value}});
-      end
     end
   end
 

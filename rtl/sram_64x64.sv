@@ -4,6 +4,7 @@
 
 module sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
 
   // functional port
   input  logic        men,
@@ -20,7 +21,12 @@ module sram_64x64 (
   input  logic        bist_ren,
   input  logic [5:0]  bist_addr,
   input  logic [63:0] bist_din,
-  input  logic [63:0] bist_bm
+  input  logic [63:0] bist_bm,
+
+  // test compare
+  input  logic        bist_check,
+  input  logic        bist_expect,
+  output logic [7:0]  bist_miss
 );
 
   // every functional write covers the whole word
@@ -43,5 +49,17 @@ module sram_64x64 (
     .A_BIST_BM   (bist_bm),
     .A_DLY       (1'b1)
   );
+
+  // A full word compare does not fit behind the macro's access time, so each
+  // group of eight bits is reduced into a register first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_miss <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        bist_miss[g] <= bist_check & (dout[8 * g +: 8] != {8{bist_expect}});
+      end
+    end
+  end
 
 endmodule

@@ -87,6 +87,9 @@ when a core reset strikes              ``s_axi_bready``, since a valid
 STATUS.BUSY                            Set while a tile waits for its queue
                                        entry, clear once every output of the
                                        complete tiles has left.
+``mbist_done`` outside BIST            Low whenever no BIST request has
+                                       been seen for 200 cycles, and not
+                                       high before 5,120 cycles of BIST.
 Access offered during BIST             Either OKAY after the exit, with the
                                        write in effect, or SLVERR with no
                                        effect. Both are accepted.
@@ -154,6 +157,7 @@ with the time, cycle and values, raises ``$error`` and ends the run.
   response matched to one open transaction, and a response neither
   withdrawn nor changed before its ready.
 * Every ``s_axi_*`` output low in AXI reset.
+* ``mbist_fail`` low throughout, and ``mbist_done`` low outside BIST.
 * A watchdog on the run's cycle count and on every wait for outputs.
 
 5 Runs
@@ -298,6 +302,21 @@ sample flipped (``test=smoke``), one range-bin field of a tag flipped
 (``test=workload``), one look signature changed (``test=centroid_sweep``) and
 one checkpoint's FRAMING expectation cleared (``test=framing``), each run
 printed ``BENCH FAIL`` at the first difference.
+
+Five single edits of a scratch copy of the RTL were also run, one at a time,
+against the runs that should see them. The following table lists them, and
+each run failed as expected.
+
+==========================================  =================================
+Edit                                        Run that failed
+==========================================  =================================
+``mbist_done`` set while no request         ``test=smoke``, ``test=bist``
+STATUS.BUSY read as 0                       ``test=exponent_queue``
+SLVERR on a core reset removed              ``test=core_reset``
+Unmarked sample after the count not a       ``test=framing``
+fault
+Push to a full queue not refused            ``test=exponent_queue``
+==========================================  =================================
 
 7 Not Covered
 =============

@@ -165,37 +165,39 @@ module matadi_tb;
   // Scenario state
   // ---------------------------------------------------------------------------
 
-  bit          mon_active      = 1'b0;
-  int          mon_segment     = 0;
-  int          mon_base        = 0;
-  int          mon_count       = 0;
-  int          mon_kind        = 0;
-  int          out_idx         = 0;
-  logic [31:0] look_crc        = '1;
+  bit          mon_active         = 1'b0;
+  int          mon_segment        = 0;
+  int          mon_base           = 0;
+  int          mon_count          = 0;
+  int          mon_kind           = 0;
+  int          out_idx            = 0;
+  logic [31:0] look_crc           = '1;
   longint      rb_time [0:RB_MAX-1];
-  int          rb_count        = 0;
+  int          rb_count           = 0;
 
-  int          in_idx          = 0;
-  bit          abort           = 1'b0;
-  bit          stop_axi        = 1'b0;
-  bit          seg_running     = 1'b0;
-  bit          enable_expected = 1'b0;
-  bit          bist_hold       = 1'b0;
-  bit          in_gaps         = 1'b0;
-  logic [31:0] ctrl_expected   = '0;
-  logic [31:0] tiles_expected  = 32'd1;
+  int          in_idx             = 0;
+  bit          abort              = 1'b0;
+  bit          stop_axi           = 1'b0;
+  bit          seg_running        = 1'b0;
+  bit          enable_expected    = 1'b0;
+  bit          bist_hold          = 1'b0;
+  bit          in_gaps            = 1'b0;
+  logic [31:0] ctrl_expected      = '0;
+  logic [31:0] tiles_expected     = 32'd1;
 
-  int          push_next       = 0;
-  int          push_hold       = -1;
-  bit          pusher_on       = 1'b0;
-  bit          pusher_pause    = 1'b0;
-  bit          pusher_busy     = 1'b0;
+  int          push_next          = 0;
+  int          push_hold          = -1;
+  bit          pusher_on          = 1'b0;
+  bit          pusher_pause       = 1'b0;
+  bit          pusher_busy        = 1'b0;
 
-  int          out_ready_mode  = READY_FREE;
-  int          bready_mode     = READY_FREE;
-  int          rready_mode     = READY_FREE;
+  int          out_ready_mode     = READY_FREE;
+  int          bready_mode        = READY_FREE;
+  int          rready_mode        = READY_FREE;
 
-  longint      cycle_limit     = 200000;
+  longint      cycle_limit        = 200000;
+  bit          checks_on          = 1'b0;
+  longint      bist_request_cycle = 0;
 
   // ---------------------------------------------------------------------------
   // Ready drivers
@@ -296,7 +298,7 @@ module matadi_tb;
   // Port rules in reset and BIST
   // ---------------------------------------------------------------------------
 
-  bit checks_on = 1'b0;
+  always @(posedge clk) if (mbist_en === 1'b1) bist_request_cycle <= cycle;
 
   always @(posedge clk) if (checks_on) begin
     if (rst_n !== 1'b1 && (in_ready !== 1'b0 || out_valid !== 1'b0))
@@ -305,8 +307,10 @@ module matadi_tb;
       fail($sformatf("BIST: in_ready %b out_valid %b", in_ready, out_valid));
     if (!enable_expected && in_ready !== 1'b0)
       fail("in_ready high with CTRL.ENABLE clear");
-    if (mbist_en === 1'b1 && mbist_fail !== 1'b0)
+    if (mbist_fail !== 1'b0)
       fail("mbist_fail set");
+    if (mbist_en !== 1'b1 && cycle - bist_request_cycle > 200 && mbist_done !== 1'b0)
+      fail("mbist_done high with no BIST request");
   end
 
   // ---------------------------------------------------------------------------
@@ -1140,6 +1144,7 @@ module matadi_tb;
         bist_cycles = cycle;
         wait (mbist_done === 1'b1);
         bist_cycles = cycle - bist_cycles;
+        if (bist_cycles < 5120) fail($sformatf("mbist_done after %0d cycles, under 5,120 accesses", bist_cycles));
         repeat (100) @(posedge clk);
         if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
           fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));

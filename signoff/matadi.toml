@@ -76,3 +76,24 @@ reason = "test_mode bypasses the reset synchronizers, so the resets reach the cl
 scheme = "synchroniser"
 from   = ["mbist_en"]
 reason = "memory BIST request from the chip's test controller, synchronized by two flip-flops"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The five TopMetal2 taps per rail of flow/taps.tcl are the only sources.
+[power]
+mode     = "func"
+workload = "test=workload"
+
+# Each macro at 1.25 times its largest access energy in the typical Liberty,
+# one access per 115 MHz cycle, on top of the simulated activity. The values
+# are printed by scripts/macro_power.py --toml.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 13.14
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 8.17
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 5.42
+
+sources.VDD = [["TopMetal2", 283.46, 26.34], ["TopMetal2", 944.88, 26.34], ["TopMetal2", 1606.30, 26.34],
+               ["TopMetal2", 3.00, 746.34], ["TopMetal2", 3.00, 1766.34]]
+sources.VSS = [["TopMetal2", 283.46, 56.34], ["TopMetal2", 944.88, 56.34], ["TopMetal2", 1606.30, 56.34],
+               ["TopMetal2", 3.00, 776.34], ["TopMetal2", 3.00, 1796.34]]

@@ -43,6 +43,7 @@
       "+test=ready_toggle",
       "+test=backpressure",
       "+test=centroid_sweep",
+      "+test=long_burst",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=framing",

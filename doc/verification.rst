@@ -163,7 +163,7 @@ with the time, cycle and values, raises ``$error`` and ends the run.
 5 Runs
 ======
 
-The ten runs are listed in the bench entry of ``design.json``. The following
+The eleven runs are listed in the bench entry of ``design.json``. The following
 table gives what each checks, the specification's sections and the
 findings of the Matadi-SAS Design Review that it covers.
 
@@ -210,6 +210,12 @@ findings of the Matadi-SAS Design Review that it covers.
        all 64 values of the bin modulo 64 and 64 distinct bins.
      - 5.1, 8.2
      - DR-3
+   * - ``test=long_burst``
+     - One burst of 17 tiles with a TILES value of 17 and a marker on its
+       first sample only, so that the tile count passes 16 and the range-bin
+       field reaches 135. Each look is compared by tag and CRC-32.
+     - 3.1, 6
+     -
    * - ``test=core_reset``
      - Six core resets in mid-traffic, with a write or a read offered and
        not taken, taken and not answered (SLVERR required), or answered and
@@ -259,43 +265,49 @@ findings of the Matadi-SAS Design Review that it covers.
 =========
 
 The runs below were made through the bench check of the sign-off
-configuration on the RTL at its default of one butterfly. All ten printed
-``BENCH PASS``. The table gives the cycles and the wall time of each run in
-that check.
+configuration on the RTL at its default of one butterfly. All eleven
+printed ``BENCH PASS`` in 15.1 seconds together. The table gives the cycles
+and the wall time of each run in that check.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
 =======================  ==========  ========
-``test=smoke``           18,710      0.19
-``test=workload``        97,612      0.83
-``test=ready_toggle``    67,374      0.58
-``test=backpressure``    108,546     0.99
-``test=centroid_sweep``  1,012,912   7.54
-``test=core_reset``      72,510      0.68
-``test=axi_reset``       66,052      0.51
-``test=framing``         101,484     1.01
-``test=bist``            30,348      0.41
-``test=exponent_queue``  95,048      0.96
+``test=smoke``           18,710      0.17
+``test=workload``        97,612      0.91
+``test=ready_toggle``    67,374      0.67
+``test=backpressure``    108,546     0.89
+``test=centroid_sweep``  1,012,912   7.93
+``test=long_burst``      271,152     2.00
+``test=core_reset``      72,510      0.56
+``test=axi_reset``       66,052      0.54
+``test=framing``         101,484     0.98
+``test=bist``            30,348      0.28
+``test=exponent_queue``  95,048      0.79
 =======================  ==========  ========
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
 specification's figure for one butterfly. An earlier state of the RTL with
-two butterflies gave 1,076 in the same run. All ten runs also passed in the
-four-state simulator.
+two butterflies gave 1,076 in the same run. The first ten runs also passed
+in the four-state simulator.
 
-The coverage check of the sign-off configuration, run on these ten runs,
+The coverage check of the sign-off configuration, run on the first ten runs,
 reached 99.3% of the RTL's lines and 98.6% of its branches. The lines not
 reached lie in the memory test controller's miscompare path, which good
 memories never take.
 
-The mutant check could not judge any mutant. With no mutant on, every run
-fails on the RTL as synthesis reads it, because looks 1 to 3 of every range
-bin leave with EXP 0 while their I and Q values are right. The same runs pass
-on the RTL in both simulators, also from random initial states. A ten-line
-module with the engine's two writes of ``looks_exponent`` through indexed
-part-selects on the one-bit ``half`` shows the same loss when read by
-synthesis, which keeps only the write of look 0. This miss is listed in
-``tb/pending``.
+An earlier state of the RTL failed every run as synthesis read it, because
+looks 1 to 3 left with EXP 0. After the RTL's fix, the mutant check of the
+sign-off configuration caught 18 of 20 mutants in control logic, which meets
+its bar, and 24 of 30 in the draw over all modules, two short of its bar of
+26. One survivor in control logic, a stuck bit 4 of the corner turn's tile
+index, led to the run ``test=long_burst``, which catches it. None of the six
+survivors of the draw over all modules changes a port in fault-free
+operation. Two lie in the memory test (the order of march element 4 and a
+macro's comparator), which good memories never show. Two are lost resets of
+registers that are rewritten before any use. One loads the pass-0 block
+exponent a cycle later, and one takes the look buffer's fill pointer as 0 in
+the drain condition, which in-order output never exercises. This miss is
+listed in ``tb/pending``.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped

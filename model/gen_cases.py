@@ -23,6 +23,7 @@ CHECKPOINT_WORDS = 8
 OUT_FULL        = 0
 OUT_SIGNATURE   = 1
 TILES_WRITE     = 1 << 48
+MARK_ONCE       = 1 << 49
 
 
 # ------------------------------------------------------------------------------
@@ -62,7 +63,8 @@ def centroid_for_bin(rng, cb):
 # ------------------------------------------------------------------------------
 
 class Segment:
-    def __init__(self, ctrl=model.CTRL_ENABLE, kind=OUT_FULL, repeat=1, abort_in=0, abort_out=0):
+    def __init__(self, ctrl=model.CTRL_ENABLE, kind=OUT_FULL, repeat=1, abort_in=0, abort_out=0,
+                 mark_once=False):
         self.items       = []
         self.entries     = []
         self.checkpoints = []
@@ -71,6 +73,7 @@ class Segment:
         self.repeat      = repeat
         self.abort_in    = abort_in
         self.abort_out   = abort_out
+        self.mark_once   = mark_once
         self.tiles_next  = None
 
     def tiles(self, value):
@@ -97,6 +100,9 @@ def evaluate(segment):
     for centroid, azimuth in segment.entries:
         block.push(centroid, azimuth)
     stream = segment.items * segment.repeat
+    if segment.mark_once:
+        unmarked = [(word & ~(1 << 39), tiles) for word, tiles in segment.items]
+        stream = segment.items + unmarked * (segment.repeat - 1)
     marks = sorted(set(segment.checkpoints))
     if not segment.aborted():
         marks = sorted(set(marks + [len(stream)]))
@@ -141,6 +147,8 @@ def write_case(name, segments, note):
 
         inputs = [(word | ((tiles & 0xFF) << 40) | TILES_WRITE) if tiles is not None else word
                   for word, tiles in segment.items]
+        if segment.mark_once:
+            inputs = [word | MARK_ONCE for word in inputs]
         in_key = hashlib.sha1(repr(inputs).encode()).hexdigest()
         if in_key not in in_blocks:
             in_blocks[in_key] = len(in_words)
@@ -243,6 +251,15 @@ def case_centroid_sweep(count=64):
     covered = sorted(cb % 64 for cb in sweep_bins(count))
     write_case("centroid_sweep", [segment],
                "%d one-tile bursts, centroid bin mod 64 covers %d values" % (count, len(set(covered))))
+
+
+def case_long_burst(tiles=17):
+    rng = np.random.default_rng(1111)
+    segment = Segment(kind=OUT_SIGNATURE, repeat=tiles, mark_once=True)
+    segment.push(centroid_for_bin(rng, 171), 0xA5A5)
+    segment.tiles(tiles)
+    segment.send(tile_words(rng, random_exponents(rng, 100, 104), True))
+    write_case("long_burst", [segment], "one burst of %d tiles, marker on the first only" % tiles)
 
 
 def case_core_reset():
@@ -363,6 +380,7 @@ CASES = {
     "ready_toggle":   case_ready_toggle,
     "backpressure":   case_backpressure,
     "centroid_sweep": case_centroid_sweep,
+    "long_burst":     case_long_burst,
     "core_reset":     case_core_reset,
     "axi_reset":      case_axi_reset,
     "framing":        case_framing,

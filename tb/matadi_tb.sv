@@ -636,6 +636,7 @@ module matadi_tb;
         end
         if (abort) return;
         word = in_mem[offset + k];
+        if (word[49] && pass > 0) word[39] = 1'b0;
         if (word[48]) begin
           while (stop_axi && !abort) @(posedge clk);
           if (abort) return;
@@ -1221,6 +1222,7 @@ module matadi_tb;
     load_case();
     case (test_name)
       "centroid_sweep": cycle_limit = 1600000;
+      "long_burst":     cycle_limit = 500000;
       "backpressure":   cycle_limit = 400000;
       default:          cycle_limit = 300000;
     endcase
@@ -1241,6 +1243,7 @@ module matadi_tb;
       "smoke":          test_plain();
       "workload":       test_workload();
       "centroid_sweep": test_plain();
+      "long_burst":     test_plain();
       "ready_toggle":   test_ready_toggle();
       "backpressure":   test_backpressure();
       "core_reset":     test_core_reset();

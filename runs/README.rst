@@ -15,10 +15,10 @@ threads. Timing is read at the slow corner (slow_1p08V_125C) with 5% OCV
 derates and the setup uncertainty of 0.26 ns, in the functional mode, with
 ideal clocks and parasitics estimated from placement. Hold is read with ideal
 clocks before any tree or hold repair, so it is a pre-tree figure only. Runs
-7 to 16 were followed by a global route of the placed design as a judgement,
+7 to 18 were followed by a global route of the placed design as a judgement,
 not kept, whose overflow is given as gcell edges over capacity in the macro
 channels. No run was routed in detail, so no run has a DRC count. Runs 1 to
-6 were placed in the outline for two butterflies and runs 7 to 16 in the
+6 were placed in the outline for two butterflies and runs 7 to 18 in the
 outline for one. The table gives each run's figures.
 
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
@@ -40,6 +40,8 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 14   6496e11      global route      +0.601    0.000     -0.607    1,612       n/a    not recorded
 15   6496e11      detailed place    -0.426    -2.529    -0.642    not routed  n/a    not recorded
 16   6496e11      global route      +0.605    0.000     -0.642    978         n/a    not recorded
+17   55b70d3      global route      +0.578    0.000     -0.682    1,180       n/a    not recorded
+18   55b70d3      global route      +0.578    0.000     -0.682    785         n/a    not recorded
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -49,7 +51,8 @@ run 6 is cells and macros after repair, and its utilization over the L is
 53.1%. The placer's routing estimate of run 6 put the top 5% of its bins at
 1.021 of capacity across and 0.978 upright. The RTL of commit f4e6345 gives
 the same netlist as that of 6496e11, byte for byte, so run 16 also stands
-for it.
+for it. Run 18 added a step before the repair that was not kept, and its
+netlist differs from that of run 17 by three tie cells.
 
 2 Run Records
 =============
@@ -65,6 +68,7 @@ Record                 Decision
 ``place_6.rst``        placed timing by unit and the early sign-off (runs 3, 5, 6)
 ``place_7.rst``        outline at one butterfly, bank sets in one column (runs 7 to 14)
 ``place_15.rst``       exponent store region and repair cells (runs 15, 16)
+``place_17.rst``       memory test compare in the macro wrappers (runs 17, 18)
 ``equivalence_1.rst``  placed netlist equal to the RTL in the functional mode
 =====================  ==========================================================
 

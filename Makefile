@@ -171,15 +171,17 @@ equivalence: $(FLOW_DIR)/6_dpl.odb
 	    PLACED_NETLIST=$(EQUIVALENCE_DIR)/in/6_dpl.v FUNCTIONAL_NETLIST=$(EQUIVALENCE_DIR)/in/functional.v)
 	$(call equivalence,$(EQUIVALENCE_DIR),functional.v)
 
-# The check must find a copy of the netlist with its first NAND2 turned into
-# a NOR2 unequal, with exit 1. No answer (exit 2) fails here too.
+# The check must find a copy of the netlist whose read-address ready register
+# loads a constant 0 unequal, with exit 1. The register keeps its RTL name, so
+# the change lands on the same place in every netlist, and it shows at a port
+# two AXI cycles after reset. No answer (exit 2) fails here too.
 equivalence-bad: equivalence
 	@rm -rf $(EQUIVALENCE_DIR)/bad
 	@mkdir -p $(EQUIVALENCE_DIR)/bad/in
-	sed '0,/ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQUIVALENCE_DIR)/in/functional.v \
+	sed '/u_axi\.s_axi_arready\$$_DFF/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(EQUIVALENCE_DIR)/in/functional.v \
 	    > $(EQUIVALENCE_DIR)/bad/in/functional.v
 	@cmp -s $(EQUIVALENCE_DIR)/in/functional.v $(EQUIVALENCE_DIR)/bad/in/functional.v && \
-	    { echo "equivalence-bad: no NAND2 to change"; exit 1; } || true
+	    { echo "equivalence-bad: no ready register to change"; exit 1; } || true
 	@$(call equivalence,$(EQUIVALENCE_DIR)/bad,functional.v); status=$$?; \
 	if [ $$status -ne 1 ]; then \
 	    echo "equivalence-bad: exit $$status on the changed gate, 1 expected"; exit 1; \

@@ -82,12 +82,20 @@ a pass in 37 s.
 3 Bad Input
 ===========
 
-``make equivalence-bad`` turned the first NAND2 of a copy of the functional
-netlist, instance ``_18981_`` in both netlists, into a NOR2 and ran the same
-check on it. Both times the check ended with exit 1, a difference, in the
-times of the table in section 1. The difference was first seen at pin A_MEN
-of the macro ``u_corner_turn.g_tile[3].u_tile.u_macro``, and the changed
-gate was named as the one change that mends it.
+``make equivalence-bad`` first turned the first NAND2 of a copy of the
+functional netlist, instance ``_18981_`` in both netlists, into a NOR2 and ran
+the same check on it. Both times the check ended with exit 1, a difference, in
+the times of the table in section 1. The difference was first seen at pin
+A_MEN of the macro ``u_corner_turn.g_tile[3].u_tile.u_macro``.
+
+That gate moved in the netlist of the BIST compare change, which put the first
+NAND2 into the look buffer's stream logic, thousands of cycles from any port.
+The check then gave no answer in its budget (exit 2) and the target failed.
+The target now ties the D input of the register ``u_axi.s_axi_arready`` to
+0 in the copy instead. The register keeps its RTL name in every netlist, and
+the change shows at a port two AXI cycles after reset. On the run-16 netlist
+the check ended with exit 1 in 47 s, with the difference at ``s_axi_arready``
+in frame 10 and that register named as the suspect.
 
 4 Not Covered
 =============

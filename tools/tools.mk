@@ -52,3 +52,20 @@ equivalence = python3 tools/equivalence.py --gatesyn $(GATESYN) --eqcheck $(EQCH
               --kit $(PDK_ROOT)/ihp-sg13g2/libs.ref --folder $(1) --netlist $(2) \
               --butterflies $(BUTTERFLIES) --threads $(EQUIVALENCE_THREADS) \
               --wall $(EQUIVALENCE_WALL_S)
+
+# ------------------------------------------------------------------------------
+# Simulation checks: four states, the kit's models without timing
+# ------------------------------------------------------------------------------
+
+POPPY ?= poppy
+
+# File list, top, plusargs, log, time-out in seconds
+simulate = timeout $(5) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL \
+           -f $(1) --top $(2) $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
+# Layout checks: a script on a given database
+# ------------------------------------------------------------------------------
+
+# Script, log, time-out in seconds, extra environment
+layout_check = $(4) timeout $(3) $(LAYPNR) -exit $(1) > $(2) 2>&1

@@ -1,0 +1,168 @@
+# ==============================================================================
+# checks.mk : scan, reset, BIST, area and clock checks of a build
+# ==============================================================================
+
+CHECKS_DIR            ?= build/own_checks
+CHECK_THREADS         ?= 4
+SIM_TIMEOUT_S         ?= 900
+LAYOUT_TIMEOUT_S      ?= 600
+
+PLACED_ODB            ?= $(FLOW_DIR)/6_dpl.odb
+CHECK_DEF             ?= $(FLOW_DIR)/6_dpl.def
+START_DEF             ?= $(FLOW_DIR)/3_scan.def
+SCAN_CHAIN_LIST       ?= $(REPORTS)/scan_chains.tsv
+
+NETLIST               ?= $(CHECKS_DIR)/in/6_dpl.v
+CHAINS                ?= $(CHECKS_DIR)/in/scan_chains.tsv
+SKEW_DATABASE         ?= $(CHECKS_DIR)/in/6_dpl.odb
+SKEW_SDC              ?= $(FLOW_SDC)
+SKEW_CORNERS          ?= slow fast
+
+SKEW_LIMIT_NS         ?= 0.6
+HOLD_LIMIT            ?= 0.10
+UTILIZATION_TARGET    ?= 0.53
+UTILIZATION_TOLERANCE ?= 0.005
+
+OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffers
+
+.PHONY: check-inputs own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# Runs a command that must fail on a bad input: the target fails if the
+# command passes, or if its log lacks the expected fault.
+# Command, log, check name, pattern of the fault
+expect_fault = if $(1) > $(2) 2>&1; then tail -n 40 $(2); echo "$(3)-bad: the bad input passed"; exit 1; fi; \
+               tail -n 40 $(2); grep -q "$(4)" $(2) || { echo "$(3)-bad: failed without the fault '$(4)'"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The layout files are copied first, so that a flow run beside the checks
+# cannot replace them halfway. The netlist is written from the copy.
+check-inputs:
+	@rm -rf $(CHECKS_DIR)/in
+	@mkdir -p $(CHECKS_DIR)/in
+	cp $(PLACED_ODB) $(SCAN_CHAIN_LIST) $(START_DEF) $(CHECKS_DIR)/in/
+	cp $(CHECK_DEF) $(CHECKS_DIR)/in/check.def
+	$(call layout,flow/write_netlist.tcl,$(CHECKS_DIR)/in/write_netlist.log,STAGE_ODB=$(CHECKS_DIR)/in/6_dpl.odb \
+	    PLACED_NETLIST=$(CHECKS_DIR)/in/6_dpl.v FUNCTIONAL_NETLIST=$(CHECKS_DIR)/in/functional.v)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+scan_shift: check-inputs
+	@rm -rf $(CHECKS_DIR)/scan_shift
+	python3 scripts/scan_shift.py prepare --netlist $(NETLIST) --chains $(CHAINS) --out $(CHECKS_DIR)/scan_shift
+	$(call simulate,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$$(cat $(CHECKS_DIR)/scan_shift/plusargs), \
+	    $(CHECKS_DIR)/scan_shift/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/scan_shift.py judge --log $(CHECKS_DIR)/scan_shift/sim.log \
+	    --expected $(CHECKS_DIR)/scan_shift/expected.json
+
+# The scan enable of one flop in chain 5 is tied low in a copy of the netlist.
+# The chain still traces, but the flop captures instead of shifting.
+scan_shift-bad: check-inputs
+	@rm -rf $(CHECKS_DIR)/scan_shift_bad
+	@mkdir -p $(CHECKS_DIR)/scan_shift_bad
+	python3 scripts/scan_shift.py plant --netlist $(NETLIST) --chains $(CHAINS) --chain 5 --position 200 \
+	    --out $(CHECKS_DIR)/scan_shift_bad/planted.v
+	python3 scripts/scan_shift.py prepare --netlist $(CHECKS_DIR)/scan_shift_bad/planted.v --chains $(CHAINS) \
+	    --out $(CHECKS_DIR)/scan_shift_bad
+	$(call simulate,$(CHECKS_DIR)/scan_shift_bad/files.f,scan_shift_tb,$$(cat $(CHECKS_DIR)/scan_shift_bad/plusargs), \
+	    $(CHECKS_DIR)/scan_shift_bad/sim.log,$(SIM_TIMEOUT_S))
+	@$(call expect_fault,python3 scripts/scan_shift.py judge --log $(CHECKS_DIR)/scan_shift_bad/sim.log \
+	    --expected $(CHECKS_DIR)/scan_shift_bad/expected.json,$(CHECKS_DIR)/scan_shift_bad/judge.log,scan_shift,^ *5 .*FAIL)
+
+# ------------------------------------------------------------------------------
+# Control outputs after reset, RTL and netlist
+# ------------------------------------------------------------------------------
+
+reset_x: check-inputs
+	@rm -rf $(CHECKS_DIR)/reset_x
+	python3 scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/rtl
+	$(call simulate,$(CHECKS_DIR)/reset_x/rtl/files.f,reset_x_tb,,$(CHECKS_DIR)/reset_x/rtl/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/rtl/sim.log
+	python3 scripts/reset_x.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/reset_x/netlist
+	$(call simulate,$(CHECKS_DIR)/reset_x/netlist/files.f,reset_x_tb,,$(CHECKS_DIR)/reset_x/netlist/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/netlist/sim.log
+
+# The cell that drives in_ready is cut off the port in a copy of the netlist.
+reset_x-bad: check-inputs
+	@rm -rf $(CHECKS_DIR)/reset_x_bad
+	@mkdir -p $(CHECKS_DIR)/reset_x_bad
+	python3 scripts/reset_x.py plant --netlist $(NETLIST) --port in_ready --out $(CHECKS_DIR)/reset_x_bad/planted.v
+	python3 scripts/reset_x.py prepare --netlist $(CHECKS_DIR)/reset_x_bad/planted.v --out $(CHECKS_DIR)/reset_x_bad
+	$(call simulate,$(CHECKS_DIR)/reset_x_bad/files.f,reset_x_tb,,$(CHECKS_DIR)/reset_x_bad/sim.log,$(SIM_TIMEOUT_S))
+	@$(call expect_fault,python3 scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x_bad/sim.log, \
+	    $(CHECKS_DIR)/reset_x_bad/judge.log,reset_x,^in_ready .*FAIL)
+
+# ------------------------------------------------------------------------------
+# Memory BIST on the netlist
+# ------------------------------------------------------------------------------
+
+bist_netlist: check-inputs
+	@rm -rf $(CHECKS_DIR)/bist_netlist
+	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist
+	$(call simulate,$(CHECKS_DIR)/bist_netlist/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/sim.log
+
+# A copy of the bench holds one read data bit of one macro at 1.
+bist_netlist-bad: check-inputs
+	@rm -rf $(CHECKS_DIR)/bist_netlist_bad
+	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/bist_netlist_tb.sv
+	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --bench $(CHECKS_DIR)/bist_netlist_bad/bist_netlist_tb.sv \
+	    --out $(CHECKS_DIR)/bist_netlist_bad
+	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist_bad/sim.log,$(SIM_TIMEOUT_S))
+	@$(call expect_fault,python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist_bad/sim.log, \
+	    $(CHECKS_DIR)/bist_netlist_bad/judge.log,bist_netlist,mbist_fail rose)
+
+# ------------------------------------------------------------------------------
+# Utilization over the L
+# ------------------------------------------------------------------------------
+
+# The specification's figure is the starting one, judged on the first DEF
+# that holds the scan flops. The checked DEF's figure is reported alone.
+utilization: check-inputs
+	python3 scripts/utilization.py --def $(CHECKS_DIR)/in/$(notdir $(START_DEF)) \
+	    --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE)
+	python3 scripts/utilization.py --def $(CHECKS_DIR)/in/check.def
+
+utilization-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fault,python3 scripts/utilization.py --def tests/cases/utilization_low.def \
+	    --target $(UTILIZATION_TARGET) --tolerance $(UTILIZATION_TOLERANCE), \
+	    $(CHECKS_DIR)/utilization_bad.log,utilization,FAIL utilization .* outside)
+
+# ------------------------------------------------------------------------------
+# Core-clock skew
+# ------------------------------------------------------------------------------
+
+# Both corners run even when the first fails, so that each is reported.
+clock_skew: check-inputs
+	@mkdir -p $(CHECKS_DIR)/clock_skew
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	    $(call layout_check,scripts/clock_skew.tcl,$(CHECKS_DIR)/clock_skew/$$corner.log,$(LAYOUT_TIMEOUT_S), \
+	        DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) CORNER=$$corner SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)) || status=1; \
+	    grep -h "^clock_skew:" $(CHECKS_DIR)/clock_skew/$$corner.log || echo "clock_skew: FAIL no report at $$corner"; \
+	done; exit $$status
+
+# The placed database has no clock tree, which the check must refuse.
+clock_skew-bad: check-inputs
+	@mkdir -p $(CHECKS_DIR)/clock_skew_bad
+	@$(call expect_fault,$(call layout_check,scripts/clock_skew.tcl,$(CHECKS_DIR)/clock_skew_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$(CHECKS_DIR)/in/6_dpl.odb CHECK_SDC=$(SKEW_SDC) CORNER=slow SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)), \
+	    $(CHECKS_DIR)/clock_skew_bad/slow.log,clock_skew,FAIL no clock tree)
+
+# ------------------------------------------------------------------------------
+# Hold buffer area
+# ------------------------------------------------------------------------------
+
+hold_buffers: check-inputs
+	python3 scripts/hold_buffers.py --def $(CHECKS_DIR)/in/check.def --limit $(HOLD_LIMIT)
+
+hold_buffers-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fault,python3 scripts/hold_buffers.py --def tests/cases/hold_heavy.def --limit $(HOLD_LIMIT), \
+	    $(CHECKS_DIR)/hold_buffers_bad.log,hold_buffers,FAIL hold buffers take)
+
+own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))

@@ -26,10 +26,11 @@ SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
-.PHONY: equivalence equivalence-bad
+.PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -186,6 +187,10 @@ equivalence-bad: equivalence
 	if [ $$status -ne 1 ]; then \
 	    echo "equivalence-bad: exit $$status on the changed gate, 1 expected"; exit 1; \
 	fi
+
+# The scan, reset, BIST, utilization, skew and hold buffer checks of the
+# current build. The skew check fails until a clock tree has been built.
+own-checks: $(OWN_CHECKS)
 
 signoff-early: $(FLOW_DIR)/6_dpl.odb
 	$(call signoff_early,$(SIGNOFF_TOML),$(FLOW_DIR)/6_dpl.def,build/signoff_early,$(LOGS)/signoff_early.log)

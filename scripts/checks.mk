@@ -25,6 +25,9 @@ UTILIZATION_TOLERANCE ?= 0.005
 
 OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffers
 
+# The including Makefile keeps its own default goal.
+INCLUDER_GOAL := $(.DEFAULT_GOAL)
+
 .PHONY: check-inputs own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # Runs a command that must fail on a bad input: the target fails if the
@@ -166,3 +169,5 @@ hold_buffers-bad:
 	    $(CHECKS_DIR)/hold_buffers_bad.log,hold_buffers,FAIL hold buffers take)
 
 own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
+
+.DEFAULT_GOAL := $(INCLUDER_GOAL)

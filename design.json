@@ -36,7 +36,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 16,
     "plusargs": [
       "+test=smoke",
       "+test=workload",

@@ -287,8 +287,8 @@ Run                      Cycles      Seconds
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
 specification's figure for one butterfly. An earlier state of the RTL with
-two butterflies gave 1,076 in the same run. The first ten runs also passed
-in the four-state simulator.
+two butterflies gave 1,076 in the same run. All eleven runs also passed in
+the four-state simulator.
 
 The coverage check of the sign-off configuration, run on the first ten runs,
 reached 99.3% of the RTL's lines and 98.6% of its branches. The lines not
@@ -297,17 +297,18 @@ memories never take.
 
 An earlier state of the RTL failed every run as synthesis read it, because
 looks 1 to 3 left with EXP 0. After the RTL's fix, the mutant check of the
-sign-off configuration caught 18 of 20 mutants in control logic, which meets
-its bar, and 24 of 30 in the draw over all modules, two short of its bar of
-26. One survivor in control logic, a stuck bit 4 of the corner turn's tile
-index, led to the run ``test=long_burst``, which catches it. None of the six
-survivors of the draw over all modules changes a port in fault-free
-operation. Two lie in the memory test (the order of march element 4 and a
-macro's comparator), which good memories never show. Two are lost resets of
-registers that are rewritten before any use. One loads the pass-0 block
-exponent a cycle later, and one takes the look buffer's fill pointer as 0 in
-the drain condition, which in-order output never exercises. This miss is
-listed in ``tb/pending``.
+sign-off configuration, run on all eleven runs, caught 19 of 20 mutants in
+control logic, which meets its bar, and 24 of 30 in the draw over all
+modules, two short of its bar of 26. One earlier survivor in control logic,
+a stuck bit 4 of the corner turn's tile index, led to the run
+``test=long_burst``, which catches it. None of the six survivors of the draw
+over all modules changes the data at a port in fault-free operation. Two lie
+in the memory test (the order of march element 4 and a macro's comparator),
+which good memories never show. Two are lost resets of registers that are
+rewritten before any use. One loads the pass-0 block exponent a cycle later,
+and one takes the look buffer's fill pointer as 0 in the drain condition,
+which with looks leaving in order can only delay a drain under backpressure.
+This miss is listed in ``tb/pending``.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped

@@ -16,24 +16,14 @@ LOOKS         = 4
 TILE_BINS     = 8
 TILE_PULSES   = 256
 TILE_SAMPLES  = TILE_BINS * TILE_PULSES
-TILE_OUTPUTS  = 8 * 4 * 64
-QUEUE_DEPTH   = 4
+TILE_OUTPUTS  = TILE_BINS * LOOKS * LOOK_SIZE
 EXP_FIELD_MAX = 127
 COEF_ONE      = 16384
 
 CTRL_ENABLE     = 0x1
 CTRL_STRESS     = 0x2
 STATUS_FRAMING  = 0x1
-STATUS_OVERFLOW = 0x2
 STATUS_EXPONENT = 0x4
-BLOCK_ID        = 0x4D534101
-
-REG_CTRL   = 0x00
-REG_STATUS = 0x04
-REG_TILES  = 0x08
-REG_QUEUE  = 0x0C
-REG_BURSTS = 0x10
-REG_ID     = 0x14
 
 
 # ------------------------------------------------------------------------------
@@ -270,7 +260,6 @@ class Burst:
         self.tiles    = []
         self.partial  = []
         self.complete = False
-        self.closed   = False
 
 
 class Matadi:
@@ -313,7 +302,6 @@ class Matadi:
             if burst is not None and not burst.complete:
                 self.fault(index)
             if burst is not None:
-                burst.closed = True
                 burst.partial = []
             burst = Burst(self.markers, self.tiles_reg or 256)
             self.markers += 1

@@ -31,9 +31,7 @@ module matadi_tb;
   localparam logic [31:0] BLOCK_ID = 32'h4D53_4101;
   localparam logic [31:0] ENABLE   = 32'h1;
   localparam logic [31:0] STRESS   = 32'h2;
-  localparam logic [31:0] FRAMING  = 32'h1;
   localparam logic [31:0] OVERFLOW = 32'h2;
-  localparam logic [31:0] EXPONENT = 32'h4;
   localparam logic [31:0] STICKY   = 32'h7;
 
   localparam logic [1:0] OKAY   = 2'b00;

@@ -36,10 +36,9 @@ functional mode.
 ``rst_n`` and ``s_axi_aresetn`` are active low and may be asserted and
 released independently. Each is released inside the block through a
 two-stage synchronizer in each clock domain. The chip must assert either
-reset alone only right after a rising edge of ``s_axi_aclk``, within the
-input delay budget of the AXI4-Lite port, so that the AXI ready signals fall
-well before the next AXI clock edge. Both resets are timed as inputs of
-``s_axi_aclk``.
+reset alone only right after a rising edge of ``s_axi_aclk``, and within
+6.0 ns of that edge, so that the AXI ready signals fall 9.5 ns before the
+next AXI clock edge. Both resets are timed as inputs of ``s_axi_aclk``.
 
 After a core reset, software must write TILES and push the queue entries
 before it sets CTRL.ENABLE. Input samples are refused until then.

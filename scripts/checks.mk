@@ -23,7 +23,7 @@ HOLD_LIMIT            ?= 0.10
 UTILIZATION_TARGET    ?= 0.53
 UTILIZATION_TOLERANCE ?= 0.005
 
-OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffers
+OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffers reset_path
 
 # The including Makefile keeps its own default goal.
 INCLUDER_GOAL := $(.DEFAULT_GOAL)
@@ -171,3 +171,22 @@ hold_buffers-bad:
 own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
 
 .DEFAULT_GOAL := $(INCLUDER_GOAL)
+
+# ------------------------------------------------------------------------------
+# Reset assertion to the AXI outputs
+# ------------------------------------------------------------------------------
+
+# The path runs through clear pins, which sign-off timing does not follow.
+# The placed design misses it, so the check is seen failing on real data.
+reset_path: check-inputs
+	@mkdir -p $(CHECKS_DIR)/reset_path
+	@status=0; $(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path/slow.log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC)) || status=1; \
+	grep -h "^reset_path:" $(CHECKS_DIR)/reset_path/slow.log || echo "reset_path: FAIL no report"; exit $$status
+
+# A reset asserted 16 ns after the AXI edge must miss the AXI output budget.
+reset_path-bad: check-inputs
+	@mkdir -p $(CHECKS_DIR)/reset_path_bad
+	@$(call expect_fault,$(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) LATE_RESET_NS=16.0), \
+	    $(CHECKS_DIR)/reset_path_bad/slow.log,reset_path,FAIL rst_n)

@@ -45,14 +45,23 @@ proc um {dbu} {
 # cells whose outputs feed that unit alone, such as its multiplexers, which
 # flat synthesis leaves unnamed.
 proc unit_cells {pattern} {
-    set block [ord::get_db_block]
+    set seeds {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend seeds $inst }
+    }
+    own_cells $seeds
+}
+
+# The seeds and every cell whose outputs feed only the seeds and the cells
+# already taken, followed back through the fan-in. Macros among the seeds
+# count as loads but are not returned. Flip-flops join only with sequential
+# set, and their own scan loop does not count against them.
+proc own_cells {seeds {sequential 0}} {
     set members [dict create]
     set queue {}
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            dict set members [$inst getName] $inst
-            lappend queue $inst
-        }
+    foreach inst $seeds {
+        dict set members [$inst getName] $inst
+        lappend queue $inst
     }
     while {[llength $queue]} {
         set inst  [lindex $queue end]
@@ -63,14 +72,17 @@ proc unit_cells {pattern} {
                 if {![$driver isOutputSignal]} continue
                 set source [$driver getInst]
                 set master [$source getMaster]
-                if {[dict exists $members [$source getName]] || [$master isBlock] || [$master isSequential]} continue
+                if {[dict exists $members [$source getName]] || [$master isBlock]} continue
+                if {[$master isSequential] && !$sequential} continue
                 set own 1
                 foreach output [$source getITerms] {
                     if {![$output isOutputSignal]} continue
                     set out_net [$output getNet]
                     if {$out_net eq "NULL" || [llength [$out_net getBTerms]]} { set own 0; break }
                     foreach load [$out_net getITerms] {
-                        if {$load ne $output && ![dict exists $members [[$load getInst] getName]]} { set own 0; break }
+                        set load_inst [$load getInst]
+                        if {$load_inst eq $source} continue
+                        if {![dict exists $members [$load_inst getName]]} { set own 0; break }
                     }
                     if {!$own} break
                 }
@@ -81,5 +93,8 @@ proc unit_cells {pattern} {
             }
         }
     }
-    dict values $members
+    lmap inst [dict values $members] {
+        if {[[$inst getMaster] isBlock]} continue
+        set inst
+    }
 }

@@ -20,9 +20,9 @@ if {[llength $padded]} {
     set_placement_padding -instances $padded -left $multiplier_padding -right $multiplier_padding
 }
 
-# Cells that the repair puts into the exponent store's region join it. The
-# legalizer keeps other cells out of a region and would move them up to half
-# its width away from their nets.
+# Cells that the repair puts into a region, the exponent store's or a bank
+# channel's, join it. The legalizer keeps other cells out of a region and
+# would move them up to half its width away from their nets.
 proc adopt_region_cells {name} {
     set region [[ord::get_db_block] findRegion $name]
     set adopted 0
@@ -62,7 +62,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # Detailed placement
 # ------------------------------------------------------------------------------
 
-adopt_region_cells exponent_store
+foreach region [$block getRegions] { adopt_region_cells [$region getName] }
 detailed_placement -report_file_name $reports/legalization.rpt
 estimate_parasitics -placement
 
@@ -70,7 +70,7 @@ estimate_parasitics -placement
 # lengthens their wires, so a second repair follows on the legal placement.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
-adopt_region_cells exponent_store
+foreach region [$block getRegions] { adopt_region_cells [$region getName] }
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_faults.rpt
 

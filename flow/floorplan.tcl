@@ -125,11 +125,9 @@ if {$strip_width < $strip_min_width} {
 
 # Tracks follow the cells' own grid, 0.48 um across and 0.42 um up, on Metal1
 # to Metal5. The kit's LEF pitches would leave pins off track.
-make_tracks Metal1    -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal2    -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal3    -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal4    -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks Metal5    -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
 make_tracks TopMetal1
 make_tracks TopMetal2
 
@@ -178,11 +176,17 @@ proc macros_of {master pattern count} {
 }
 
 # A facing pair: the lower macro mirrored (pins up), the upper one upright
-# (pins down), one channel between them.
-proc place_pair {lower upper x y height gap} {
+# (pins down), one channel between them. The rows of the channel inside the
+# keep-outs are recorded as {name x0 y0 x1 y1} in um.
+set pair_channels {}
+proc place_pair {name lower upper x y height gap} {
+    global pair_channels macro_halo
     place_macro -macro_name [$lower getName] -location [list $x $y] -orientation MX -exact
     set upper_y [expr {$y + $height + $gap}]
     place_macro -macro_name [$upper getName] -location [list $x $upper_y] -orientation R0 -exact
+    set width [um [[$lower getMaster] getWidth]]
+    lappend pair_channels [list $name $x [expr {$y + $height + $macro_halo}] \
+        [expr {$x + $width}] [expr {$upper_y - $macro_halo}]]
     return [expr {$upper_y + $height}]
 }
 
@@ -198,9 +202,9 @@ set tiles [macros_of $macro_512x64 $tile_pattern 4]
 set pair_height [expr {2 * $tile_height + $channel}]
 set tile_top_y  [expr {$core_y1 - $pair_height}]
 set tile_low_y  [snap_row [expr {$tile_top_y - $back_gap - $pair_height}]]
-foreach pair $tile_pairs y [list $tile_low_y $tile_top_y] {
+foreach pair $tile_pairs y [list $tile_low_y $tile_top_y] index {0 1} {
     lassign $pair lower upper
-    place_pair [lindex $tiles $lower] [lindex $tiles $upper] $core_x0 $y $tile_height $channel
+    place_pair tile_channel_$index [lindex $tiles $lower] [lindex $tiles $upper] $core_x0 $y $tile_height $channel
 }
 
 # Look buffer macros: mirrored, flush with the bottom and right edges.
@@ -221,11 +225,13 @@ set column_height    [expr {4 * $bank_pair_height + 3 * $back_gap}]
 set column_x         [expr {floor(($core_x1 - $bank_width - $bank_channel - $core_x0) / $site_width) * $site_width + $core_x0}]
 set column_y         [expr {floor(($inner_y - $column_height - $core_y0) / $row_height) * $row_height + $core_y0}]
 set pair_y           $column_y
+set index            0
 foreach pattern [list $bank_l_pattern $bank_s_pattern] {
     set banks [macros_of $macro_64x64 $pattern 4]
     foreach pair $bank_pairs {
         lassign $pair lower upper
-        place_pair [lindex $banks $lower] [lindex $banks $upper] $column_x $pair_y $bank_height $bank_channel
+        place_pair bank_channel_$index [lindex $banks $lower] [lindex $banks $upper] $column_x $pair_y $bank_height $bank_channel
+        incr index
         set pair_y [snap_row [expr {$pair_y + $bank_pair_height + $back_gap}]]
     }
 }
@@ -268,6 +274,21 @@ puts [format "outline: exponent store %.0f um2 in x %.2f to %.2f, y %.2f to %.2f
     $store_area $core_x0 $store_x1 $store_y0 $store_y1]
 
 # ------------------------------------------------------------------------------
+# Channel regions
+# ------------------------------------------------------------------------------
+
+# A macro blocks Metal1 to Metal4, so every wire of a channel between facing
+# macros leaves it at one of its two ends. Each channel therefore holds only
+# the cells that serve its own pair, and placement fills its region with them.
+foreach channel $pair_channels {
+    lassign $channel name x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    puts [format "outline: region %s in x %.2f to %.2f, y %.2f to %.2f um" $name $x0 $x1 $y0 $y1]
+}
+
+# ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
 
@@ -301,9 +322,12 @@ proc ports_of {patterns} {
 }
 
 # Spread the ports evenly over the free stretches {from to} of one edge. The
-# pin shape lies wholly on the L's side of the edge.
+# pin shape lies wholly on the L's side of the edge. Each pin is centred on a
+# track of its layer and its edges lie on the manufacturing grid, or the
+# router leaves the pins off grid and their wires short.
 proc spread_pins {names stretches edge fixed inward layer {set_back 0.0}} {
-    global pin_length pin_width
+    global pin_length pin_width track_pitch_x track_pitch_y manufacturing_grid
+    set pitch [expr {$edge eq "vertical" ? $track_pitch_y : $track_pitch_x}]
     set total 0.0
     foreach stretch $stretches { set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}] }
     set step [expr {$total / [llength $names]}]
@@ -315,8 +339,12 @@ proc spread_pins {names stretches edge fixed inward layer {set_back 0.0}} {
             if {$offset <= $to - $from} break
             set offset [expr {$offset - ($to - $from)}]
         }
-        set along [expr {$from + $offset}]
+        set along  [expr {round(($from + $offset) / $pitch) * $pitch}]
         set across [expr {$fixed + $inward * ($pin_length / 2.0 + $set_back)}]
+        set across [expr {round($across / $manufacturing_grid) * $manufacturing_grid}]
+        if {$inward < 0 && $across + $pin_length / 2.0 > $fixed - $set_back} {
+            set across [expr {$across - $manufacturing_grid}]
+        }
         if {$edge eq "vertical"} {
             place_pin -pin_name $name -layer $layer -location [list $across $along] -pin_size [list $pin_length $pin_width]
         } else {

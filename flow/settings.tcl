@@ -81,6 +81,12 @@ set multiplier_padding     2
 # Pins
 # ------------------------------------------------------------------------------
 
+# Track pitches of Metal1 to Metal5 on the cells' grid, and the kit's
+# manufacturing grid, in um.
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+set manufacturing_grid     0.005
+
 set pin_layer_vertical     Metal4
 set pin_layer_horizontal   Metal3
 set pin_pitch              4.0
@@ -139,6 +145,9 @@ set scan_swap {
 
 set place_density          0.55
 set place_seed             1
+
+# Gap in um between a tie cell and its one load.
+set tie_separation         1.0
 
 # ------------------------------------------------------------------------------
 # Repair

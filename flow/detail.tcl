@@ -50,9 +50,10 @@ set_max_transition $repair_max_slew [current_design]
 estimate_parasitics -placement
 
 # Case analysis on the mode pins would leave scan_en and test_mode with all
-# their thousands of loads, so it is lifted while the design rules are
-# repaired and set again for timing.
+# their thousands of loads, so it is lifted while the ports get their buffers
+# and the design rules are repaired, and set again for timing.
 foreach {port value} $::case_values { unset_case_analysis [get_ports $port] }
+buffer_ports -inputs -outputs
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 foreach {port value} $::case_values { set_case_analysis $value [get_ports $port] }
 

@@ -44,6 +44,13 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) \
 signoff_early = $(SIGNOFF) run $(1) --early $(2) --out $(3) > $(4) 2>&1
 
 # ------------------------------------------------------------------------------
+# Sign-off of the final layout: configuration, [groups,] output folder, log
+# ------------------------------------------------------------------------------
+
+signoff_full   = $(SIGNOFF) run $(1) --out $(2) > $(3) 2>&1
+signoff_groups = $(SIGNOFF) run $(1) --only $(2) --out $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
 # Equivalence: working folder, netlist in its folder in/
 # ------------------------------------------------------------------------------
 

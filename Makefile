@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis and placement of the matadi block
+# Makefile : synthesis, layout and sign-off of the matadi block
 # ==============================================================================
 
 DESIGN_JSON ?= design.json
@@ -11,6 +11,10 @@ MODES       ?= func shift bist
 SIGNOFF_TOML ?= signoff/matadi.toml
 PICTURE_UM  ?= 2.5
 PICTURE_PX  ?= 700
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+SIGNOFF_DIR ?= build/signoff_full
+TIMING_DIR  ?= build/signoff_timing
+HANDOFF_DIR ?= build/handoff
 
 EQUIVALENCE_DIR     ?= build/equivalence
 EQUIVALENCE_THREADS ?= 4
@@ -30,6 +34,7 @@ include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
+.PHONY: cts grt route final gds signoff signoff-timing picture-final handoff
 .PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
 
@@ -64,6 +69,21 @@ $(STAMPS)/dpl: $(FLOW_DIR)/5_stitch.odb FORCE
 
 $(STAMPS)/groute: $(FLOW_DIR)/6_dpl.odb FORCE
 	$(call stamp,$< flow/groute.tcl $(COMMON_TCL))
+
+$(STAMPS)/cts: $(FLOW_DIR)/6_dpl.odb FORCE
+	$(call stamp,$< flow/cts.tcl $(COMMON_TCL))
+
+$(STAMPS)/grt: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,$< flow/grt.tcl $(COMMON_TCL))
+
+$(STAMPS)/route: $(FLOW_DIR)/6_grt.odb FORCE
+	$(call stamp,$< flow/route.tcl $(COMMON_TCL))
+
+$(STAMPS)/final: $(FLOW_DIR)/7_route.odb FORCE
+	$(call stamp,$< flow/final.tcl $(COMMON_TCL))
+
+$(STAMPS)/gds: $(FLOW_DIR)/8_final.odb FORCE
+	$(call stamp,$(FLOW_DIR)/8_final.def flow/gds.py flow/settings.tcl)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -114,6 +134,62 @@ $(FLOW_DIR)/6_dpl.odb: $(STAMPS)/dpl
 	@cat $(REPORTS)/place_timing.rpt
 
 # ------------------------------------------------------------------------------
+# Clock trees, routing and the final database
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_DIR)/5_cts.odb
+
+$(FLOW_DIR)/5_cts.odb: $(STAMPS)/cts
+	$(call layout,flow/cts.tcl,$(LOGS)/5_cts.log)
+	@cat $(REPORTS)/cts_timing.rpt
+
+grt: $(FLOW_DIR)/6_grt.odb
+
+$(FLOW_DIR)/6_grt.odb: $(STAMPS)/grt
+	$(call layout,flow/grt.tcl,$(LOGS)/6_grt.log)
+	@cat $(REPORTS)/overflow_6_grt.txt $(REPORTS)/grt_timing.rpt
+
+route: $(FLOW_DIR)/7_route.odb
+
+$(FLOW_DIR)/7_route.odb: $(STAMPS)/route
+	$(call layout,flow/route.tcl,$(LOGS)/7_route.log)
+
+final: $(FLOW_DIR)/8_final.odb
+
+$(FLOW_DIR)/8_final.odb: $(STAMPS)/final
+	$(call layout,flow/final.tcl,$(LOGS)/8_final.log)
+	@cat $(REPORTS)/final_checks.txt $(REPORTS)/final_timing.rpt
+
+# ------------------------------------------------------------------------------
+# GDS: the final DEF merged with the kit's cell and macro layouts
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF      = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS       = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS   = $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_REF)/sg13g2_sram/lef/$(macro).lef))
+GDS_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+GDS_CELLS    = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+gds: $(FLOW_DIR)/8_final.gds
+
+$(FLOW_DIR)/8_final.gds: $(STAMPS)/gds
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW_DIR)/8_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top matadi --out $@ > $(LOGS)/8_gds.log 2>&1
+	@tail -1 $(LOGS)/8_gds.log
+
+# ------------------------------------------------------------------------------
+# Sign-off of the final layout
+# ------------------------------------------------------------------------------
+
+# The full run takes long; the timing run serves between layouts.
+signoff: $(FLOW_DIR)/8_final.gds
+	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
+
+signoff-timing: $(FLOW_DIR)/8_final.odb
+	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
+
+# ------------------------------------------------------------------------------
 # Global route of the placed design, as a judgement only
 # ------------------------------------------------------------------------------
 
@@ -131,6 +207,11 @@ picture: $(FLOW_DIR)/6_dpl.png
 
 $(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
 	$(call picture,$(FLOW_DIR)/6_dpl.def,$@,$(PICTURE_UM),$(LOGS)/picture.log,$(PICTURE_PX))
+
+picture-final: $(FLOW_DIR)/8_final.png
+
+$(FLOW_DIR)/8_final.png: $(FLOW_DIR)/8_final.odb
+	$(call picture,$(FLOW_DIR)/8_final.def,$@,$(PICTURE_UM),$(LOGS)/picture_final.log,$(PICTURE_PX))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -197,5 +278,7 @@ signoff-early: $(FLOW_DIR)/6_dpl.odb
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+comma := ,
 
 FORCE:

@@ -27,6 +27,104 @@ proc load_stage {odb} {
     source $platform_dir/setRC.tcl
 }
 
+# Both corners, for the stages from the clock tree on.
+proc read_corner_libraries {} {
+    global tech_lef cell_lef macro_lefs cell_lib macro_libs cell_lib_fast macro_libs_fast
+    define_corners slow fast
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib [list $cell_lib {*}$macro_libs] { read_liberty -corner slow $lib }
+    foreach lib [list $cell_lib_fast {*}$macro_libs_fast] { read_liberty -corner fast $lib }
+}
+
+# A stage behind the clock tree. The port budgets of the mode file then count
+# from the registers' mean clock arrival.
+proc load_tree_stage {odb} {
+    global platform_dir
+    read_corner_libraries
+    read_db $odb
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    source $platform_dir/setRC.tcl
+}
+
+# Hold at both corners. The mode pins' case analysis is lifted, so that the
+# paths of scan shift and of the memory test's enable, which the functional
+# mode holds still, are repaired too. Hold does not depend on the period.
+proc repair_hold {} {
+    global repair_hold_margin hold_buffer_percent
+    foreach {port value} $::case_values { unset_case_analysis [get_ports $port] }
+    repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
+    foreach {port value} $::case_values { set_case_analysis $value [get_ports $port] }
+}
+
+# Timing of a stage at each corner, the clock trees and the hold buffers.
+proc report_stage {name} {
+    global reports
+    set handle [open $reports/${name}_timing.rpt w]
+    puts $handle "worst_slack_max [sta::format_time [sta::worst_slack_cmd max] 3]"
+    puts $handle "tns_max         [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+    puts $handle "worst_slack_min [sta::format_time [sta::worst_slack_cmd min] 3]"
+    puts $handle "tns_min         [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        foreach side {max min} {
+            with_output_to_variable text {
+                report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end -digits 3
+            }
+            set worst ""
+            foreach {match slack} [regexp -all -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text] {
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            puts $handle [format "%-7s %-4s worst %s" $corner $side $worst]
+        }
+    }
+
+    set hold_count 0
+    set hold_area  0.0
+    set cell_area  0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill* [$master getName]]} continue
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match hold* [$inst getName]]} {
+            incr hold_count
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
+    puts $handle [format "cell_area       %.0f" $cell_area]
+    puts $handle [format "hold_buffers    %d, %.0f um2, %.2f%% of cell area" $hold_count $hold_area \
+        [expr {100.0 * $hold_area / $cell_area}]]
+    foreach clock [all_clocks] {
+        set clock_name [get_name $clock]
+        foreach corner [lmap scene [sta::scenes] { $scene name }] {
+            puts $handle [format "mean_arrival    %-10s %-5s %.3f" $clock_name $corner [mean_clock_arrival $clock_name $corner]]
+        }
+    }
+    close $handle
+
+    report_clock_latency > $reports/${name}_clock_latency.rpt
+    report_clock_skew > $reports/${name}_clock_skew.rpt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/${name}_paths_max.rpt
+    report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/${name}_paths_min.rpt
+}
+
+# Count of the overflowing gcell edges in a congestion report.
+proc report_overflow {congestion summary} {
+    set count 0
+    if {[file exists $congestion]} {
+        set handle [open $congestion]
+        set count [regexp -all {violation type:} [read $handle]]
+        close $handle
+    }
+    set handle [open $summary w]
+    puts $handle "overflow_edges  $count"
+    close $handle
+    puts "overflow: $count gcell edges"
+}
+
 proc save_stage {name} {
     global results
     write_db  $results/$name.odb

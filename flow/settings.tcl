@@ -30,6 +30,10 @@ foreach macro $macros {
 }
 set macro_libs             [lmap macro $macros {string cat $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib}]
 
+# Hold is also repaired at the fast corner, from the clock tree on.
+set cell_lib_fast          $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_libs_fast        [lmap macro $macros {string cat $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib}]
+
 set site                   CoreSite
 set signal_layers          Metal2-Metal5
 set clock_layers           Metal2-Metal5
@@ -173,3 +177,54 @@ set route_adjustments {
     Metal4    0.15
     Metal5    0.15
 }
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Leaves drive eight sinks at most, the fanout limit of the cells' Liberty.
+set cts_cluster_size       8
+set cts_max_skew           0.30
+set cts_ndr                root_only
+set macro_clock_pin_names  {A_CLK A_BIST_CLK}
+
+# Buffers ahead of the AXI clock's tree bring its mean arrival to the core
+# clock's, within the tolerance in ns; the step in um spaces them along the
+# left edge.
+set axi_clock_port         s_axi_aclk
+set balance_buffer         sg13g2_buf_2
+set balance_tolerance      0.04
+set balance_buffers_max    40
+set balance_step_x         6.0
+
+# Hold margin in ns, for the macros' inputs above all, and the cap on hold
+# buffers in percent of the cells.
+set repair_hold_margin     0.10
+set hold_buffer_percent    10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Setup margin in ns of the repair on global routes, and the margin in percent
+# below the antenna ratios.
+set route_setup_margin     0.05
+
+# Margins in percent on slew and load in the repair on global routes. The
+# extraction at the slow corner reads loads up to 11% above the estimate.
+set route_slew_margin      20
+set route_cap_margin       20
+set diode_cell             sg13g2_antennanp
+set antenna_ratio_margin   10
+set route_top_layer        Metal5
+set route_iterations       64
+
+# ------------------------------------------------------------------------------
+# Final
+# ------------------------------------------------------------------------------
+
+# Margins in ns of the repair on extracted parasitics.
+set final_setup_margin     0.05
+set final_hold_margin      0.05
+
+set fill_cells             {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,156 @@
+# ==============================================================================
+# cts.tcl : clock trees, port budgets and repair at both corners
+# ==============================================================================
+
+source flow/common.tcl
+
+read_corner_libraries
+read_db $results/6_dpl.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# The regions have done their work in placement. Kept, they would hold the
+# tree's buffers outside the exponent store and the channels, up to 400 um
+# from the registers they clock.
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] { $region removeInst $inst }
+    odb::dbRegion_destroy $region
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The builder would give the macros a tree of their own, which it clocks about
+# 1 ns ahead of the registers. Their clock pins are taken off the clock before
+# the trees are built and put on the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clock_pin_names {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend macro_clock_pins $iterm }
+    }
+}
+foreach iterm $macro_clock_pins { $iterm disconnect }
+puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
+
+estimate_parasitics -placement
+
+clock_tree_synthesis \
+    -sink_clustering_size $cts_cluster_size \
+    -max_skew             $cts_max_skew \
+    -apply_ndr            $cts_ndr
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin joins the nearest leaf buffer of the register tree that
+# still has room under the fanout limit.
+proc leaf_buffers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend leaves [list $inst [$iterm getNet]] }
+        }
+    }
+    return $leaves
+}
+
+set leaves [leaf_buffers]
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf inst net
+        if {[llength [$net getITerms]] > $cts_cluster_size} continue
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "cts: no leaf buffer with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    $iterm connect $best
+    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$best getName] [um $best_distance]]
+}
+
+# ------------------------------------------------------------------------------
+# Balance of the two clocks
+# ------------------------------------------------------------------------------
+
+# The two clocks are synchronous, with their edges aligned at the ports, so the
+# registers of both must see the same latency. The AXI clock's tree is short,
+# and buffers ahead of its root delay it to the core clock's mean arrival at
+# the slow corner.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The AXI tree hangs its leaves on the port, more than the fanout limit, so
+# they are first shared out among buffers of their own.
+set axi_port_net [[$block findBTerm $axi_clock_port] getNet]
+set leaves [lmap iterm [$axi_port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+for {set first 0} {[llength $leaves] > $cts_cluster_size && $first < [llength $leaves]} {incr first $cts_cluster_size} {
+    insert_buffer -buffer_cell $balance_buffer -buffer_name axi_clock_split -net_name axi_clock_split \
+        -load_pins [get_pins [lrange $leaves $first [expr {$first + $cts_cluster_size - 1}]]]
+}
+
+set port_box [[lindex [[$block findBTerm $axi_clock_port] getBPins] 0] getBBox]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+for {set count 0} {$count < $balance_buffers_max} {incr count} {
+    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $axi_clock_port slow]}]
+    if {$gap < $balance_tolerance} break
+    set buffer [insert_buffer -net [$axi_port_net getName] -buffer_cell $balance_buffer \
+        -buffer_name axi_clock_delay -net_name axi_clock_delay \
+        -location [list [expr {[um $port_x] + $balance_step_x * ($count + 1)}] [um $port_y]]]
+    estimate_parasitics -placement
+}
+set_dont_touch [get_cells {axi_clock_delay* axi_clock_split*}]
+puts [format "cts: %d buffers ahead of the %s tree, gap %.3f ns at the slow corner" $count $axi_clock_port $gap]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Repair at both corners
+# ------------------------------------------------------------------------------
+
+detailed_placement
+estimate_parasitics -placement
+
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $repair_setup_margin
+repair_hold
+
+detailed_placement
+check_placement -verbose -report_file_name $reports/placement_faults_cts.rpt
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+report_stage cts
+
+save_stage 5_cts

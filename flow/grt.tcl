@@ -52,7 +52,7 @@ detailed_placement
 # Global route
 # ------------------------------------------------------------------------------
 
-foreach {layer share} $route_adjustments {
+foreach {layer share} $route_stage_adjustments {
     set_global_routing_layer_adjustment $layer $share
 }
 

@@ -206,6 +206,18 @@ set hold_buffer_percent    10
 # Routing
 # ------------------------------------------------------------------------------
 
+# Capacity held back in the global route of the routing stage. The placement's
+# judgement above keeps its own values, so that its runs compare. With those,
+# the route after the tree overflowed 428 gcell edges, all with free tracks,
+# mostly beside the arm's left edge and the bank column; these leave 24, and
+# the detailed route takes seconds either way.
+set route_stage_adjustments {
+    Metal2    0.40
+    Metal3    0.40
+    Metal4    0.10
+    Metal5    0.10
+}
+
 # Setup margin in ns of the repair on global routes, and the margin in percent
 # below the antenna ratios.
 set route_setup_margin     0.05

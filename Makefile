@@ -179,6 +179,19 @@ $(FLOW_DIR)/8_final.gds: $(STAMPS)/gds
 	@tail -1 $(LOGS)/8_gds.log
 
 # ------------------------------------------------------------------------------
+# Handoff: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# ------------------------------------------------------------------------------
+
+HANDOFF_CORNERS ?= slow typ fast
+
+handoff: $(FLOW_DIR)/8_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call layout,flow/handoff.tcl,$(LOGS)/handoff_$(corner).log,CORNER=$(corner) HANDOFF=$(HANDOFF_DIR)) && ) true
+	cp $(FLOW_DIR)/8_final.gds $(HANDOFF_DIR)/matadi.gds
+	cp $(FLOW_DIR)/8_final.spef $(HANDOFF_DIR)/matadi.spef
+	@ls $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------------------
 # Sign-off of the final layout
 # ------------------------------------------------------------------------------
 

@@ -14,8 +14,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/flow/8_final.def"
+gds   = "build/flow/8_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

@@ -72,10 +72,10 @@ from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the resets reach the clear pins directly in scan shift"
 
-[[crossing]]
-scheme = "synchroniser"
-from   = ["mbist_en"]
-reason = "memory BIST request from the chip's test controller, synchronized by two flip-flops"
+# mbist_en has no entry. Case analysis holds it in the functional and BIST
+# modes and the SDC times it against clk at its port budget, so no crossing
+# starts from it. Its two-stage synchronizer serves a chip test controller
+# on another clock.
 
 # ------------------------------------------------------------------------------
 # Power

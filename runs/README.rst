@@ -17,9 +17,13 @@ ideal clocks and parasitics estimated from placement. Hold is read with ideal
 clocks before any tree or hold repair, so it is a pre-tree figure only. Runs
 7 to 18 were followed by a global route of the placed design as a judgement,
 not kept, whose overflow is given as gcell edges over capacity in the macro
-channels. No run was routed in detail, so no run has a DRC count. Runs 1 to
-6 were placed in the outline for two butterflies and runs 7 to 18 in the
-outline for one. The table gives each run's figures.
+channels. Runs 19 to 22 were judged the same way. Runs 1 to 6 were placed in
+the outline for two butterflies and runs 7 to 26 in the outline for one.
+Runs 23 to 26 were taken on through the clock trees and the route. For these,
+WNS and TNS are read after the route on extracted parasitics with propagated
+clocks, hold is read at the fast corner after hold repair, the overflow is
+that of the routing stage's global route over the whole core, and DRC is the
+count of the router's markers. The table gives each run's figures.
 
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)
@@ -42,6 +46,14 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 16   6496e11      global route      +0.605    0.000     -0.642    978         n/a    not recorded
 17   55b70d3      global route      +0.578    0.000     -0.682    1,180       n/a    not recorded
 18   55b70d3      global route      +0.578    0.000     -0.682    785         n/a    not recorded
+19   55b70d3      global route      +0.691    0.000     -0.538    129         n/a    not recorded
+20   55b70d3      global route      +0.592    0.000     -0.542    114         n/a    not recorded
+21   55b70d3      global route      +0.684    0.000     -0.491    0           n/a    not recorded
+22   55b70d3      global route      +0.664    0.000     -0.436    1           n/a    not recorded
+23   55b70d3      detailed route    not read  not read  not read  not read    641    not recorded
+24   55b70d3      GDS               +0.036    0.000     +0.059    182         0      not recorded
+25   55b70d3      GDS               +0.059    0.000     +0.087    428         0      1,913,773
+26   55b70d3      GDS               +0.111    0.000     +0.089    24          0      1,914,409
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -52,7 +64,9 @@ run 6 is cells and macros after repair, and its utilization over the L is
 1.021 of capacity across and 0.978 upright. The RTL of commit f4e6345 gives
 the same netlist as that of 6496e11, byte for byte, so run 16 also stands
 for it. Run 18 added a step before the repair that was not kept, and its
-netlist differs from that of run 17 by three tie cells.
+netlist differs from that of run 17 by three tie cells. Run 23 routed the
+placement of run 21, and its markers all lie at ports. The area of runs 25
+and 26 is cells without fill and macros after the repair on extracted wires.
 
 2 Run Records
 =============
@@ -69,9 +83,15 @@ Record                 Decision
 ``place_7.rst``        outline at one butterfly, bank sets in one column (runs 7 to 14)
 ``place_15.rst``       exponent store region and repair cells (runs 15, 16)
 ``place_17.rst``       memory test compare in the macro wrappers (runs 17, 18)
+``place_19.rst``       channel regions and one tie cell a load (runs 19 to 22)
+``route_23.rst``       clock trees, route, GDS and full sign-off (runs 23 to 26)
 ``equivalence_1.rst``  placed netlist equal to the RTL in the functional mode
 =====================  ==========================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
+
+The file ``signoff.csv`` holds the main figures of run 26, written by the
+sign-off command's partial run with ``--record`` of the groups bench, size,
+placement, routing, power and slack, for its record check.

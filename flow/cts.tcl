@@ -117,9 +117,9 @@ set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
 for {set count 0} {$count < $balance_buffers_max} {incr count} {
     set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival $axi_clock_port slow]}]
     if {$gap < $balance_tolerance} break
-    set buffer [insert_buffer -net [$axi_port_net getName] -buffer_cell $balance_buffer \
+    insert_buffer -net [$axi_port_net getName] -buffer_cell $balance_buffer \
         -buffer_name axi_clock_delay -net_name axi_clock_delay \
-        -location [list [expr {[um $port_x] + $balance_step_x * ($count + 1)}] [um $port_y]]]
+        -location [list [expr {[um $port_x] + $balance_step_x * ($count + 1)}] [um $port_y]]
     estimate_parasitics -placement
 }
 set_dont_touch [get_cells {axi_clock_delay* axi_clock_split*}]

@@ -223,12 +223,13 @@ entry matched no crossing, because both at-speed modes hold ``mbist_en`` by
 case analysis and the shift mode is not searched. The layout does not change
 this. Commit 26e3fdc, made after the run, drops the entry from the sign-off
 configuration, and a partial run of the crossings check on the layout of run
-26 then passed 6 of 6 items. The record check failed because ``runs/signoff.csv`` held no
-row. The figures were then written by a partial run with ``--record`` of the
-groups bench, size, placement, routing, power and slack, and the full run was
-not repeated, so the record miss is listed in ``signoff/pending``. The
-mutants check stays open on the row of ``tb/pending``. The two lists of open
-items must become one before the command runs on the repository itself.
+26 then passed 6 of 6 items. The record check failed because
+``runs/signoff.csv`` held no row. The figures were then written by a partial
+run with ``--record`` of the groups bench, size, placement, routing, power
+and slack, and a second partial run of those groups with the record check
+passed 11 of 11 items. The full run was not repeated. The mutants check stays
+open on the row of ``tb/pending``. The two lists of open items must become
+one before the command runs on the repository itself.
 
 The global route of the routing stage still leaves 24 gcell edges over the
 adjusted capacity, 35 after the repair's incremental route, which the

@@ -308,7 +308,7 @@ which good memories never show. Two are lost resets of registers that are
 rewritten before any use. One loads the pass-0 block exponent a cycle later,
 and one takes the look buffer's fill pointer as 0 in the drain condition,
 which with looks leaving in order can only delay a drain under backpressure.
-This miss is listed in ``tb/pending``.
+This miss is listed in ``signoff/pending``.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped

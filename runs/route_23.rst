@@ -228,8 +228,9 @@ configuration, and a partial run of the crossings check on the layout of run
 run with ``--record`` of the groups bench, size, placement, routing, power
 and slack, and a second partial run of those groups with the record check
 passed 11 of 11 items. The full run was not repeated. The mutants check stays
-open on the row of ``tb/pending``. The two lists of open items must become
-one before the command runs on the repository itself.
+open on its row. The two lists of open items were joined into
+``signoff/pending`` after this run, so that the command runs on the
+repository itself.
 
 The global route of the routing stage still leaves 24 gcell edges over the
 adjusted capacity, 35 after the repair's incremental route, which the

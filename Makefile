@@ -196,8 +196,11 @@ handoff: $(FLOW_DIR)/8_final.gds
 # ------------------------------------------------------------------------------
 
 # The full run takes long; the timing run serves between layouts.
+# The command judges the final layout, and the project's own checks then run
+# on the same database, its netlist and its DEF.
 signoff: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
+	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
@@ -282,8 +285,9 @@ equivalence-bad: equivalence
 	    echo "equivalence-bad: exit $$status on the changed gate, 1 expected"; exit 1; \
 	fi
 
-# The scan, reset, BIST, utilization, skew and hold buffer checks of the
-# current build. The skew check fails until a clock tree has been built.
+# The scan, reset, BIST, utilization, skew, hold buffer and reset path checks
+# of the current build, on the placed design unless told otherwise. The skew
+# check fails until a clock tree has been built.
 own-checks: $(OWN_CHECKS)
 
 signoff-early: $(FLOW_DIR)/6_dpl.odb

@@ -128,7 +128,7 @@ the verification plan.
        ``s_axi_aclk``.
      - ``test=core_reset``. Open: with timing through clear pins enabled,
        the path from ``rst_n`` to ``s_axi_awready`` misses the AXI output
-       budget by 0.92 ns at placement (section 3)
+       budget by 1.29 ns in the final layout (section 3)
    * - DR-14
      - An AXI reset clears the core's handshake state asynchronously but the
        AXI request only at the next AXI edge, so the core edge between them
@@ -166,11 +166,11 @@ The fix of DR-13 rests on the time at which the chip asserts ``rst_n``. The
 specification's at-speed budget for the test and reset pins is 40% of the
 clock period, which is 6.96 ns after the ``s_axi_aclk`` edge. The ready
 registers are cleared through the reset synchronizer of the AXI domain, and
-the clear reaches ``s_axi_awready`` 1.59 ns after the pin, at 8.55 ns. The
+the clear reaches ``s_axi_awready`` 1.96 ns after the pin, at 8.92 ns. The
 AXI output budget of 9.5 ns requires it by 7.63 ns, so the master can still
-sample the ready high. This was read at placement with ideal clocks at the
-slow corner, in a timing session with arcs through clear pins enabled, which
-the sign-off timing leaves disabled. The block meets the requirement if the
-chip asserts ``rst_n`` within 6.0 ns of the edge, which the integration
-notes require, but the specification's budget is not met and the point stays
-open.
+sample the ready high. This was read by ``make reset_path`` on the final
+layout with its extracted wires, at the slow corner, in a timing session with
+arcs through clear pins enabled, which the sign-off timing leaves disabled.
+The block meets the requirement if the chip asserts ``rst_n`` within 5.5 ns
+of the edge, which the integration notes require, but the specification's
+budget is not met and the point stays open.

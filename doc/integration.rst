@@ -37,7 +37,7 @@ functional mode.
 released independently. Each is released inside the block through a
 two-stage synchronizer in each clock domain. The chip must assert either
 reset alone only right after a rising edge of ``s_axi_aclk``, and within
-6.0 ns of that edge, so that the AXI ready signals fall 9.5 ns before the
+5.5 ns of that edge, so that the AXI ready signals fall 9.5 ns before the
 next AXI clock edge. Both resets are timed as inputs of ``s_axi_aclk``.
 
 After a core reset, software must write TILES and push the queue entries

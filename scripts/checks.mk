@@ -12,9 +12,9 @@ CHECK_DEF             ?= $(FLOW_DIR)/6_dpl.def
 START_DEF             ?= $(FLOW_DIR)/3_scan.def
 SCAN_CHAIN_LIST       ?= $(REPORTS)/scan_chains.tsv
 
-NETLIST               ?= $(CHECKS_DIR)/in/6_dpl.v
+NETLIST               ?= $(CHECKS_DIR)/in/layout.v
 CHAINS                ?= $(CHECKS_DIR)/in/scan_chains.tsv
-SKEW_DATABASE         ?= $(CHECKS_DIR)/in/6_dpl.odb
+SKEW_DATABASE         ?= $(CHECKS_DIR)/in/layout.odb
 SKEW_SDC              ?= $(FLOW_SDC)
 SKEW_CORNERS          ?= slow fast
 
@@ -45,10 +45,12 @@ expect_fault = if $(1) > $(2) 2>&1; then tail -n 40 $(2); echo "$(3)-bad: the ba
 check-inputs:
 	@rm -rf $(CHECKS_DIR)/in
 	@mkdir -p $(CHECKS_DIR)/in
-	cp $(PLACED_ODB) $(SCAN_CHAIN_LIST) $(START_DEF) $(CHECKS_DIR)/in/
+	cp $(SCAN_CHAIN_LIST) $(START_DEF) $(CHECKS_DIR)/in/
+	cp $(PLACED_ODB) $(CHECKS_DIR)/in/layout.odb
+	cp $(FLOW_DIR)/6_dpl.odb $(CHECKS_DIR)/in/placed.odb
 	cp $(CHECK_DEF) $(CHECKS_DIR)/in/check.def
-	$(call layout,flow/write_netlist.tcl,$(CHECKS_DIR)/in/write_netlist.log,STAGE_ODB=$(CHECKS_DIR)/in/6_dpl.odb \
-	    PLACED_NETLIST=$(CHECKS_DIR)/in/6_dpl.v FUNCTIONAL_NETLIST=$(CHECKS_DIR)/in/functional.v)
+	$(call layout,flow/write_netlist.tcl,$(CHECKS_DIR)/in/write_netlist.log,STAGE_ODB=$(CHECKS_DIR)/in/layout.odb \
+	    PLACED_NETLIST=$(CHECKS_DIR)/in/layout.v FUNCTIONAL_NETLIST=$(CHECKS_DIR)/in/functional.v)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -153,7 +155,7 @@ clock_skew: check-inputs
 clock_skew-bad: check-inputs
 	@mkdir -p $(CHECKS_DIR)/clock_skew_bad
 	@$(call expect_fault,$(call layout_check,scripts/clock_skew.tcl,$(CHECKS_DIR)/clock_skew_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
-	    DATABASE=$(CHECKS_DIR)/in/6_dpl.odb CHECK_SDC=$(SKEW_SDC) CORNER=slow SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)), \
+	    DATABASE=$(CHECKS_DIR)/in/placed.odb CHECK_SDC=$(SKEW_SDC) CORNER=slow SKEW_LIMIT_NS=$(SKEW_LIMIT_NS)), \
 	    $(CHECKS_DIR)/clock_skew_bad/slow.log,clock_skew,FAIL no clock tree)
 
 # ------------------------------------------------------------------------------
@@ -181,7 +183,7 @@ own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
 reset_path: check-inputs
 	@mkdir -p $(CHECKS_DIR)/reset_path
 	@status=0; $(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path/slow.log,$(LAYOUT_TIMEOUT_S), \
-	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC)) || status=1; \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(basename $(PLACED_ODB)).spef) || status=1; \
 	grep -h "^reset_path:" $(CHECKS_DIR)/reset_path/slow.log || echo "reset_path: FAIL no report"; exit $$status
 
 # A reset asserted 16 ns after the AXI edge must miss the AXI output budget.

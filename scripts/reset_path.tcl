@@ -43,7 +43,11 @@ if {[info exists ::env(LATE_RESET_NS)]} {
 # Sign-off timing stops at clear pins. The assertion of a reset reaches the
 # AXI ready registers through their clear pins, so those arcs are opened here.
 set ::sta_preset_clear_arcs_enabled 1
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Paths from each reset to the AXI outputs

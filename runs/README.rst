@@ -86,6 +86,8 @@ Record                 Decision
 ``place_19.rst``       channel regions and one tie cell a load (runs 19 to 22)
 ``route_23.rst``       clock trees, route, GDS and full sign-off (runs 23 to 26)
 ``equivalence_1.rst``  placed netlist equal to the RTL in the functional mode
+``own_checks_1.rst``   own checks of the placed design and their bad inputs
+``own_checks_2.rst``   own checks of the final layout of run 26
 =====================  ==========================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF

@@ -467,3 +467,11 @@ Cycles per range bin                   2,100 at most
 Size                                   about 31,000 cells and 14 macros
 Starting utilization                   53%
 =====================================  =======================================
+
+13 Freeze
+=========
+
+The RTL that implements this specification was frozen at commit 55b70d3,
+with the outline and the supply tap positions of the floorplan description.
+A later change of the RTL needs a reason from a report, a review or a
+failing test, and the same review as a change of the architecture.

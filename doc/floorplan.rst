@@ -141,6 +141,18 @@ feed only the store, such as its write and read multiplexers, 12,064 cells
 in run 16. Repair cells that land inside the region join it before
 legalization, 966 in run 16. No cell of the store lies in the arm.
 
+Each of the six macro channels, four between bank pairs and two between
+tile pairs, holds a region of its own for the cells that serve its pair
+alone: the wrappers with their BIST compare registers, the registers that
+capture the read data with their read select, and the registers and gates
+that drive only the pair's address and enables, traced back from the macro
+pins. Repair cells that land in a region join it. Without the regions the
+placer filled the channels with engine logic, and the mouths of the bank
+channels, the only way out past the macros' blocked Metal1 to Metal4,
+overflowed by up to 500 gcell edges (runs 16 to 18). With them the macro
+channels route with no overflow (run 21). Every load of a constant gets its
+own tie cell, so that no tie net is buffered across the die.
+
 The signal pins are spread evenly over free stretches of their edges, in the
 order of name and bit, as the following table gives. Pins on the left and
 notch edges are on Metal3 and those on the bottom edge on Metal4, 1.0 um by
@@ -230,7 +242,20 @@ near 35% and 80% of its height, so that one feeds the bottom band and one
 the arm with the corner-turn macros. The die's height did not change with
 the outline of run 7, so the left taps kept their places.
 
-6 Scan
+6 Clock Trees
+=============
+
+Both clocks are built with at most eight sinks a leaf buffer, the fanout
+limit of the kit's Liberty. The placement regions are released before the
+tree is built, so that its buffers stand beside their registers. The 28
+macro clock pins are taken off the clock nets before the tree and hung on
+leaf buffers of the register tree afterwards, so that every macro is clocked
+with the registers that feed and capture it. The tree of ``s_axi_aclk`` is
+delayed to the mean arrival of ``clk``, since the paths between the two
+clocks are timed as synchronous paths. The figures of run 26 are given in
+the route record of the runs folder.
+
+7 Scan
 ======
 
 After the floorplan every flip-flop is replaced by its scan twin under its

@@ -88,6 +88,7 @@ Record                 Decision
 ``equivalence_1.rst``  placed netlist equal to the RTL in the functional mode
 ``own_checks_1.rst``   own checks of the placed design and their bad inputs
 ``own_checks_2.rst``   own checks of the final layout of run 26
+``ir_1.rst``           static drop and tap currents of run 26 at the IR load
 =====================  ==========================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF

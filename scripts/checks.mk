@@ -28,7 +28,7 @@ OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffer
 # The including Makefile keeps its own default goal.
 INCLUDER_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: check-inputs own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+.PHONY: check-inputs ir-report own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
 # Runs a command that must fail on a bad input: the target fails if the
 # command passes, or if its log lacks the expected fault.
@@ -192,3 +192,12 @@ reset_path-bad: check-inputs
 	@$(call expect_fault,$(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
 	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) LATE_RESET_NS=16.0), \
 	    $(CHECKS_DIR)/reset_path_bad/slow.log,reset_path,FAIL rst_n)
+
+# ------------------------------------------------------------------------------
+# Static drop by tap
+# ------------------------------------------------------------------------------
+
+# The current through each supply tap and the drop near it, from the drop
+# files of the last full sign-off run.
+ir-report:
+	python3 scripts/ir_report.py --ir $(SIGNOFF_DIR)/ir --taps flow/taps.tcl

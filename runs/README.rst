@@ -89,6 +89,7 @@ Record                 Decision
 ``own_checks_1.rst``   own checks of the placed design and their bad inputs
 ``own_checks_2.rst``   own checks of the final layout of run 26
 ``ir_1.rst``           static drop and tap currents of run 26 at the IR load
+``signoff_2.rst``      full sign-off of the committed state, SIGNOFF OPEN
 =====================  ==========================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
@@ -96,5 +97,5 @@ PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
 The file ``signoff.csv`` holds the main figures of run 26, written by the
-sign-off command's partial run with ``--record`` of the groups bench, size,
-placement, routing, power and slack, for its record check.
+full sign-off run of record ``signoff_2.rst`` with ``--record``, for the
+record check of later runs.

@@ -313,14 +313,14 @@ cycles, including the one-cycle exponent update.
 
 The following table gives the cycles per range bin at a latency of 9.
 
-==========================================  ===============  ===============
-Work                                        2 butterflies    1 butterfly
-==========================================  ===============  ===============
-256-point FFT, 1,024 butterflies            512              1,024
-Four 64-point inverse FFTs, 768 butterflies 384              768
-Passes x latency                            20 x 9 = 180     20 x 9 = 180
-Total                                       1,076            1,972
-==========================================  ===============  ===============
+==============================================  ===============  ===============
+Work                                            2 butterflies    1 butterfly
+==============================================  ===============  ===============
+256-point FFT, 1,024 butterflies                512              1,024
+Four 64-point inverse FFTs, 768 butterflies     384              768
+Passes x latency                                20 x 9 = 180     20 x 9 = 180
+Total                                           1,076            1,972
+==============================================  ===============  ===============
 
 The specification's limit is 2,100 cycles per range bin. With one butterfly
 the lanes share it on alternate cycles, so the pass count stays 20.

@@ -13,6 +13,7 @@ from sim_files import fail, kit_models, matches, need_file, plain, read_log, rea
 
 CHECK         = "scan_shift"
 CHAINS        = 16
+SHIFT_NS      = 40.0
 PATTERN_BITS  = 64
 EXTRA_CYCLES  = 8
 CHAIN_COLUMNS = ["chain", "position", "instance", "domain", "x_um", "y_um"]
@@ -134,10 +135,11 @@ def judge(arguments):
         expected = json.load(handle)
     lines = read_log(CHECK, arguments.log)
     found = matches(CHECK, lines, r"chain (\d+) length (-?\d+) compared (\d+) mismatches (\d+)", CHAINS)
+    clocks = matches(CHECK, lines, r"shift clocks clk (\d+\.\d+) ns s_axi_aclk (\d+\.\d+) ns", 1)[0].groups()
     verdicts = matches(CHECK, lines, r"SCAN_SHIFT (PASS|FAIL) .*", 1)
 
     faults = 0
-    print(f"{'chain':>5}  {'domain':<11} {'listed':>6} {'shifted':>7}  result")
+    report = [f"{CHECK}: {arguments.log}", f"{'chain':>5}  {'domain':<11} {'listed':>6} {'shifted':>7}  result"]
     for match in found:
         chain, length, compared, mismatches = (int(value) for value in match.groups())
         entry = expected["chains"][str(chain)]
@@ -145,12 +147,31 @@ def judge(arguments):
         faults += not good
         note = "pass" if good else f"FAIL, {compared} bits compared, {mismatches} wrong"
         shifted = str(length) if length >= 0 else "none"
-        print(f"{chain:>5}  {entry['domain']:<11} {entry['length']:>6} {shifted:>7}  {note}")
+        report.append(f"{chain:>5}  {entry['domain']:<11} {entry['length']:>6} {shifted:>7}  {note}")
+
+    # Shift cycles of one load, set by the longest chain
+    lengths = [entry["length"] for entry in expected["chains"].values()]
+    clk_ns, axi_ns = float(clocks[0]), float(clocks[1])
+    report.append(f"{sum(lengths)} scan flops, longest chain {max(lengths)}, shortest {min(lengths)}")
+    report.append(f"shift clocks clk {clk_ns:.3f} ns and s_axi_aclk {axi_ns:.3f} ns, "
+                  f"{max(lengths)} shift cycles a load, {max(lengths) * clk_ns / 1000:.2f} us")
+
+    problems = []
     if sorted(int(match.group(1)) for match in found) != list(range(CHAINS)):
-        fail(CHECK, "the log does not report every chain once")
+        problems.append("the log does not report every chain once")
+    if clk_ns != SHIFT_NS or axi_ns != SHIFT_NS:
+        problems.append(f"shift clocks not at {SHIFT_NS} ns")
     if faults or verdicts[0].group(1) != "PASS":
-        fail(CHECK, f"{faults} of {CHAINS} chains do not shift the pattern at their length")
-    print(f"{CHECK}: PASS {CHAINS} chains shift the pattern at their listed length")
+        problems.append(f"{faults} of {CHAINS} chains do not shift the pattern at their listed length")
+    report.append(f"{CHECK}: FAIL {', '.join(problems)}" if problems else
+                  f"{CHECK}: PASS {CHAINS} chains shift the pattern at their listed length")
+
+    print("\n".join(report))
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+    if problems:
+        raise SystemExit(1)
 
 
 def main():
@@ -174,6 +195,7 @@ def main():
     verdict = commands.add_parser("judge")
     verdict.add_argument("--log", required=True)
     verdict.add_argument("--expected", required=True)
+    verdict.add_argument("--summary")
 
     arguments = parser.parse_args()
     {"prepare": prepare, "plant": plant, "judge": judge}[arguments.command](arguments)

@@ -140,6 +140,7 @@ module scan_shift_tb;
                mismatches[chain]);
       if (length < 0 || compared[chain] != PATTERN_BITS || mismatches[chain] != 0) failures++;
     end
+    $display("shift clocks clk %.3f ns s_axi_aclk %.3f ns", SHIFT_PERIOD, SHIFT_PERIOD);
     if (failures == 0) $display("SCAN_SHIFT PASS %0d cycles", cycles);
     else $display("SCAN_SHIFT FAIL %0d chains", failures);
     $finish;

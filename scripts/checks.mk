@@ -62,7 +62,7 @@ scan_shift: check-inputs
 	$(call simulate,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$$(cat $(CHECKS_DIR)/scan_shift/plusargs), \
 	    $(CHECKS_DIR)/scan_shift/sim.log,$(SIM_TIMEOUT_S))
 	python3 scripts/scan_shift.py judge --log $(CHECKS_DIR)/scan_shift/sim.log \
-	    --expected $(CHECKS_DIR)/scan_shift/expected.json
+	    --expected $(CHECKS_DIR)/scan_shift/expected.json --summary $(CHECKS_DIR)/scan_shift/summary.txt
 
 # The scan enable of one flop in chain 5 is tied low in a copy of the netlist.
 # The chain still traces, but the flop captures instead of shifting.

@@ -21,44 +21,75 @@ def prepare(arguments):
 
 
 def plant(arguments):
-    """Copy of the bench that holds one read data bit of the first macro at 1."""
+    """Copy of the bench that holds one read data bit of a macro, by default the first, at a value."""
     macros = sorted(name for name, (master, _) in read_netlist(CHECK, arguments.netlist).items()
-                    if master.startswith("RM_IHPSG13_"))
+                    if master.startswith("RM_IHPSG13_") and arguments.macro in ("", name))
     if not macros:
-        fail(CHECK, f"no macro in {arguments.netlist}")
+        fail(CHECK, f"no macro {arguments.macro} in {arguments.netlist}")
     with open(need_file(CHECK, arguments.bench)) as handle:
         text = handle.read()
     end = text.rfind("endmodule")
     if end < 0:
         fail(CHECK, f"no endmodule in {arguments.bench}")
-    force = f"  initial force dut.\\{macros[0]} .A_DOUT[{arguments.bit}] = 1'b1;\n\n"
+    force = f"  initial force dut.\\{macros[0]} .A_DOUT[{arguments.bit}] = 1'b{arguments.value};\n\n"
     os.makedirs(os.path.dirname(arguments.out), exist_ok=True)
     with open(arguments.out, "w") as handle:
         handle.write(text[:end] + force + text[end:])
-    print(f"{CHECK}: A_DOUT[{arguments.bit}] of {macros[0]} stuck at 1 in {arguments.out}")
+    print(f"{CHECK}: A_DOUT[{arguments.bit}] of {macros[0]} stuck at {arguments.value} in {arguments.out}")
 
 
 def judge(arguments):
     lines = read_log(CHECK, arguments.log)
+    setting = matches(CHECK, lines, r"bist clock_ns (\d+\.\d+) expect_fail (\d+)", 1)[0].groups()
     found = matches(CHECK, lines,
-                    r"bist done_cycles (-?\d+) bound (\d+) fail_cycles (-?\d+) unknown (\d+) done_at_end (\S+)", 1)
+                    r"bist done_cycles (-?\d+) bound (\d+) fail_cycles (-?\d+) unknown (\d+) "
+                    r"done_at_end (\S+) fail_at_end (\S+)", 1)
+    leaving = matches(CHECK, lines, r"bist exit_cycles (-?\d+) bound (\d+)", 1)[0].groups()
     verdict = matches(CHECK, lines, r"BIST_NETLIST (PASS|FAIL).*", 1)[0].group(1)
-    done, bound, failed, unknown, done_at_end = found[0].groups()
+    period, bench_expects = float(setting[0]), int(setting[1])
+    done, bound, failed, unknown, done_at_end, fail_at_end = found[0].groups()
     done, bound, failed, unknown = int(done), int(bound), int(failed), int(unknown)
+    cleared, exit_bound = int(leaving[0]), int(leaving[1])
+    run = "fault run" if arguments.expect_fail else "clean run"
 
-    print(f"mbist_done after {done} cycles of mbist_en, bound {bound}")
-    print(f"mbist_fail {'rose after ' + str(failed) + ' cycles' if failed >= 0 else 'stayed low'}")
-    print(f"unknown result samples {unknown}, mbist_done at the end {done_at_end}")
+    report = [f"{CHECK}: {run} on {arguments.log}"]
+    if done >= 0:
+        report.append(f"mbist_done after {done} cycles of mbist_en, bound {bound}, "
+                      f"{done * period / 1000:.2f} us at {period:.3f} ns")
+    else:
+        report.append(f"mbist_done did not rise within the bound of {bound} cycles")
+    report.append(f"mbist_fail {'rose after ' + str(failed) + ' cycles' if failed >= 0 else 'stayed low'}, "
+                  f"at the end {fail_at_end}")
+    report.append(f"unknown result samples {unknown}, mbist_done at the end {done_at_end}")
+    report.append(f"mbist_done and mbist_fail low {cleared} cycles after mbist_en fell, bound {exit_bound}"
+                  if cleared >= 0 else f"mbist_done or mbist_fail still high {exit_bound} cycles after mbist_en fell")
+
     faults = []
+    if bench_expects != arguments.expect_fail:
+        faults.append(f"bench run with expect_fail {bench_expects}")
     if done < 0 or done > bound:
         faults.append("mbist_done late or missing")
-    if failed >= 0:
+    if arguments.expect_fail:
+        if failed < 0:
+            faults.append("mbist_fail stayed low")
+        elif fail_at_end != "1":
+            faults.append("mbist_fail not held")
+    elif failed >= 0:
         faults.append("mbist_fail rose")
     if unknown or done_at_end != "1":
         faults.append("result unknown or not held")
-    if faults or verdict != "PASS":
-        fail(CHECK, ", ".join(faults) or "bench verdict FAIL")
-    print(f"{CHECK}: PASS")
+    if cleared < 0:
+        faults.append("result not cleared on exit")
+    if not faults and verdict != "PASS":
+        faults.append("bench verdict FAIL")
+    report.append(f"{CHECK}: FAIL {', '.join(faults)}" if faults else f"{CHECK}: PASS {run}")
+
+    print("\n".join(report))
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            handle.write("\n".join(report) + "\n")
+    if faults:
+        raise SystemExit(1)
 
 
 def main():
@@ -74,11 +105,15 @@ def main():
     bad = commands.add_parser("plant")
     bad.add_argument("--netlist", required=True)
     bad.add_argument("--bench", default="tb/bist_netlist_tb.sv")
+    bad.add_argument("--macro", default="")
     bad.add_argument("--bit", type=int, default=5)
+    bad.add_argument("--value", type=int, choices=(0, 1), default=1)
     bad.add_argument("--out", required=True)
 
     verdict = commands.add_parser("judge")
     verdict.add_argument("--log", required=True)
+    verdict.add_argument("--expect-fail", type=int, choices=(0, 1), default=0)
+    verdict.add_argument("--summary")
 
     arguments = parser.parse_args()
     {"prepare": prepare, "plant": plant, "judge": judge}[arguments.command](arguments)

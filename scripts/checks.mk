@@ -17,6 +17,8 @@ CHAINS                ?= $(CHECKS_DIR)/in/scan_chains.tsv
 SKEW_DATABASE         ?= $(CHECKS_DIR)/in/layout.odb
 SKEW_SDC              ?= $(FLOW_SDC)
 SKEW_CORNERS          ?= slow fast
+BIST_FAULT_MACRO      ?= u_corner_turn.g_tile[2].u_tile.u_macro
+BIST_FAULT_BIT        ?= 40
 
 SKEW_LIMIT_NS         ?= 0.6
 HOLD_LIMIT            ?= 0.10
@@ -105,13 +107,27 @@ reset_x-bad: check-inputs
 # Memory BIST on the netlist
 # ------------------------------------------------------------------------------
 
+# The clean run must end with mbist_fail low. The fault run holds one read
+# data bit of one tile macro at 0, which the first r1 element must find: it
+# must end with mbist_done and mbist_fail high.
 bist_netlist: check-inputs
 	@rm -rf $(CHECKS_DIR)/bist_netlist
 	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist
 	$(call simulate,$(CHECKS_DIR)/bist_netlist/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist/sim.log,$(SIM_TIMEOUT_S))
-	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/sim.log
+	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/sim.log \
+	    --summary $(CHECKS_DIR)/bist_netlist/summary.txt
+	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --macro '$(BIST_FAULT_MACRO)' --bit $(BIST_FAULT_BIT) \
+	    --value 0 --out $(CHECKS_DIR)/bist_netlist/fault/bist_netlist_tb.sv
+	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --bench $(CHECKS_DIR)/bist_netlist/fault/bist_netlist_tb.sv \
+	    --out $(CHECKS_DIR)/bist_netlist/fault
+	$(call simulate,$(CHECKS_DIR)/bist_netlist/fault/files.f,bist_netlist_tb,+expect_fail=1, \
+	    $(CHECKS_DIR)/bist_netlist/fault/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/fault/sim.log --expect-fail 1 \
+	    --summary $(CHECKS_DIR)/bist_netlist/fault/summary.txt
 
-# A copy of the bench holds one read data bit of one macro at 1.
+# A copy of the bench holds one read data bit of one macro at 1, which the
+# clean run must refuse. The unchanged bench, run as a fault run, must be
+# refused for the missing miscompare.
 bist_netlist-bad: check-inputs
 	@rm -rf $(CHECKS_DIR)/bist_netlist_bad
 	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/bist_netlist_tb.sv
@@ -119,7 +135,12 @@ bist_netlist-bad: check-inputs
 	    --out $(CHECKS_DIR)/bist_netlist_bad
 	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist_bad/sim.log,$(SIM_TIMEOUT_S))
 	@$(call expect_fault,python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist_bad/sim.log, \
-	    $(CHECKS_DIR)/bist_netlist_bad/judge.log,bist_netlist,mbist_fail rose)
+	    $(CHECKS_DIR)/bist_netlist_bad/judge.log,bist_netlist,FAIL .*mbist_fail rose)
+	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/no_fault
+	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/no_fault/files.f,bist_netlist_tb,+expect_fail=1, \
+	    $(CHECKS_DIR)/bist_netlist_bad/no_fault/sim.log,$(SIM_TIMEOUT_S))
+	@$(call expect_fault,python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist_bad/no_fault/sim.log \
+	    --expect-fail 1,$(CHECKS_DIR)/bist_netlist_bad/no_fault/judge.log,bist_netlist,FAIL .*mbist_fail stayed low)
 
 # ------------------------------------------------------------------------------
 # Utilization over the L

@@ -14,6 +14,7 @@ module bist_netlist_tb;
   // read, compare and result registers behind the last access.
   localparam int  SYNC_CYCLES  = 16;
   localparam int  HOLD_CYCLES  = 200;
+  localparam int  EXIT_CYCLES  = 8;
   localparam int  WATCHDOG_NS  = 200_000;
 
   // ---------------------------------------------------------------------------
@@ -79,6 +80,8 @@ module bist_netlist_tb;
   int  start_cycle = -1;
   int  done_cycle  = -1;
   int  fail_cycle  = -1;
+  int  leave_cycle = -1;
+  int  clear_cycle = -1;
   int  unknown     = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -89,15 +92,27 @@ module bist_netlist_tb;
       if (done_cycle < 0 && mbist_done === 1'b1) done_cycle = cycle;
       if (fail_cycle < 0 && mbist_fail === 1'b1) fail_cycle = cycle;
     end
+    if (leave_cycle >= 0 && clear_cycle < 0 && mbist_done === 1'b0 && mbist_fail === 1'b0)
+      clear_cycle = cycle;
   end
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
+  // A run with a planted macro fault is started with +expect_fail=1 and
+  // passes only if mbist_fail rises and holds.
   initial begin
+    int  expect_fail;
     int  elapsed;
+    int  cleared;
+    bit  fail_end;
+    bit  done_end;
+    bit  result_good;
     bit  passed;
+
+    expect_fail = 0;
+    void'($value$plusargs("expect_fail=%d", expect_fail));
 
     repeat (RESET_CYCLES) @(posedge clk);
     @(posedge s_axi_aclk);
@@ -106,6 +121,7 @@ module bist_netlist_tb;
     s_axi_aresetn = 1'b1;
     repeat (20) @(posedge clk);
 
+    // Entry
     @(posedge s_axi_aclk);
     #1;
     mbist_en    = 1'b1;
@@ -113,13 +129,28 @@ module bist_netlist_tb;
 
     while (done_cycle < 0 && cycle - start_cycle < ACCESSES + 4 * SYNC_CYCLES) @(posedge clk);
     repeat (HOLD_CYCLES) @(posedge clk);
+    @(negedge clk);
+    done_end = mbist_done === 1'b1;
+    fail_end = mbist_fail === 1'b1;
 
-    elapsed = done_cycle < 0 ? -1 : done_cycle - start_cycle;
-    passed  = done_cycle >= 0 && elapsed >= ACCESSES && elapsed <= ACCESSES + SYNC_CYCLES &&
-              fail_cycle < 0 && unknown == 0 && mbist_done === 1'b1;
-    $display("bist done_cycles %0d bound %0d fail_cycles %0d unknown %0d done_at_end %b",
+    // Exit
+    @(posedge s_axi_aclk);
+    #1;
+    mbist_en    = 1'b0;
+    leave_cycle = cycle;
+    while (clear_cycle < 0 && cycle - leave_cycle < EXIT_CYCLES) @(posedge clk);
+    @(negedge clk);
+
+    elapsed     = done_cycle < 0 ? -1 : done_cycle - start_cycle;
+    cleared     = clear_cycle < 0 ? -1 : clear_cycle - leave_cycle;
+    result_good = expect_fail ? fail_cycle >= 0 && fail_end : fail_cycle < 0;
+    passed      = done_cycle >= 0 && elapsed >= ACCESSES && elapsed <= ACCESSES + SYNC_CYCLES &&
+                  result_good && unknown == 0 && done_end && cleared >= 0;
+    $display("bist clock_ns %.3f expect_fail %0d", CLK_PERIOD, expect_fail);
+    $display("bist done_cycles %0d bound %0d fail_cycles %0d unknown %0d done_at_end %b fail_at_end %b",
              elapsed, ACCESSES + SYNC_CYCLES, fail_cycle < 0 ? -1 : fail_cycle - start_cycle,
-             unknown, mbist_done);
+             unknown, done_end, fail_end);
+    $display("bist exit_cycles %0d bound %0d", cleared, EXIT_CYCLES);
     if (passed) $display("BIST_NETLIST PASS");
     else $display("BIST_NETLIST FAIL");
     $finish;

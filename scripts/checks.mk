@@ -218,7 +218,37 @@ reset_path-bad: check-inputs
 # Static drop by tap
 # ------------------------------------------------------------------------------
 
-# The current through each supply tap and the drop near it, from the drop
-# files of the last full sign-off run.
+IR_PICTURE_DIR ?= $(SIGNOFF_DIR)/ir_pictures
+IR_SLOW_CORNER ?= slow_1p08V_125C
+IR_SLOW_DIR    ?= build/ir_slow
+IR_THREADS     ?= 4
+
+.PHONY: ir-slow ir-report-bad
+
+# The current through each supply tap, the worst drop on each rail and a map
+# of each rail's drop, from the output folder of the last full sign-off run.
 ir-report:
-	python3 scripts/ir_report.py --ir $(SIGNOFF_DIR)/ir --taps flow/taps.tcl
+	python3 scripts/ir_report.py --run $(SIGNOFF_DIR) --taps flow/taps.tcl --pictures $(IR_PICTURE_DIR)
+
+# The same load at the slow corner, for comparison only. A run-time copy of
+# the sign-off configuration sets the power corner, and only power and ir run.
+# The report follows even when that run fails, so that its figures are seen.
+ir-slow:
+	@rm -rf $(IR_SLOW_DIR)
+	@mkdir -p $(IR_SLOW_DIR)
+	sed '/^\[power\]$$/a corner   = "$(IR_SLOW_CORNER)"' $(SIGNOFF_TOML) > $(IR_SLOW_DIR)/matadi.toml
+	grep -q '^corner   = "$(IR_SLOW_CORNER)"' $(IR_SLOW_DIR)/matadi.toml
+	@status=0; $(SIGNOFF) run $(IR_SLOW_DIR)/matadi.toml --only power,ir -j $(IR_THREADS) --out $(IR_SLOW_DIR)/run \
+	    > $(IR_SLOW_DIR)/signoff.log 2>&1 || status=1; tail -n 1 $(IR_SLOW_DIR)/signoff.log; \
+	python3 scripts/ir_report.py --run $(IR_SLOW_DIR)/run --taps flow/taps.tcl --pictures $(IR_SLOW_DIR)/pictures \
+	    || status=1; exit $$status
+
+# A run folder whose VDD voltages end in a cut line, and a folder that is absent
+ir-report-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_fault,python3 scripts/ir_report.py --run tests/cases/ir_report_bad --taps flow/taps.tcl, \
+	    $(CHECKS_DIR)/ir_report_bad.log,ir_report,FAIL .*VDD.voltage.csv line 4)
+	@$(call expect_fault,python3 scripts/ir_report.py --run $(CHECKS_DIR)/ir_report_absent --taps flow/taps.tcl, \
+	    $(CHECKS_DIR)/ir_report_absent.log,ir_report,FAIL .*report.json: missing)
+
+own-checks-bad: ir-report-bad

@@ -10,40 +10,180 @@ Matadi-SAS Integration Notes
 ============================
 
 Matadi-SAS sits between the range compressor and the multilook detector. The
-range compressor's output buffer takes the notch in the upper-right corner of
-the block's L-shaped outline, so the input stream enters on the notch's inner
-vertical edge. The look output leaves on the bottom edge toward the detector,
-and the AXI4-Lite port, clocks, resets and test pins use the left edge. The
-outline, pin sides and tap positions are given in the floorplan description.
+block is an L, a die of 1,889.76 um by 2,215.08 um less a notch of 755.90 um
+by 996.79 um in its upper-right corner (x >= 1,133.86 um, y >= 1,218.29 um on
+the die). The notch takes the range compressor's output buffer, so the input
+stream enters on the notch's inner vertical edge. The look output leaves on
+the bottom edge toward the detector, and the AXI4-Lite port, clocks, resets
+and test pins use the left edge. The outline and its derivation are given in
+the floorplan description.
 
-2 Clocks
+2 Pins
+======
+
+The signal pins are spread evenly over one stretch of their edge, in the
+order of the flow's pin lists and, within a bus, in bit order from bit 0.
+Pins on the left and notch edges are on Metal3 and those on the bottom edge
+on Metal4, each 1.0 um by 0.2 um. No pin lies on the notch's outer edges.
+The sides and the order are given in the following table.
+
+==========================  =====  =========================  ===================================
+Edge                        Pins   Stretch                    Order
+==========================  =====  =========================  ===================================
+Left, x = 0                 135    y 31 to 437 um, upward     ``clk``, ``rst_n``, ``s_axi_aclk``,
+                                                              ``s_axi_aresetn``, the AXI4-Lite
+                                                              signals in the order of the
+                                                              interface description,
+                                                              ``test_mode``, ``scan_en``,
+                                                              ``scan_in``, ``scan_out``,
+                                                              ``mbist_en``, ``mbist_done``,
+                                                              ``mbist_fail``
+Notch inner, x = 1,133.86   42     y 1,238 to 2,195 um,       ``in_data``, ``in_valid``,
+                                   upward                     ``in_ready``
+Bottom, y = 0               74     x 700 to 996 um,           ``out_data``, ``out_tag``,
+                                   rightward                  ``out_valid``, ``out_ready``
+==========================  =====  =========================  ===================================
+
+The left stretch ends below the exponent store's placement region, and the
+bottom stretch ends left of the look buffer macros, so that each pin lies
+next to the logic that it serves.
+
+3 Clocks
 ========
 
 The chip must deliver ``clk`` and ``s_axi_aclk`` from one clock unit, with
-``s_axi_aclk`` divided by two from ``clk`` and the rising edges aligned at the
-block's ports. The paths between the two clocks are timed as synchronous
-paths, and they keep 0.15 ns of hold margin beyond the 0.05 ns hold
-uncertainty. The chip must therefore hold the skew between the two clock
-ports, at every corner, within 0.15 ns. There is no synchronizer between the
-two domains, so clocks from independent sources are not allowed.
+``s_axi_aclk`` divided by two from ``clk`` and the rising edges of the two
+clocks aligned at the block's ports. The paths between the two clocks are
+timed as synchronous paths, with 0.15 ns of hold margin beyond the common
+0.05 ns hold uncertainty for the divider's phase. The chip must therefore
+hold the skew between the two clock ports within 0.15 ns at every corner.
+There is no synchronizer between the two domains, so clocks from independent
+sources are not allowed. Inside the block, the tree of ``s_axi_aclk`` is
+delayed to the mean arrival of the ``clk`` tree, so the alignment at the
+ports carries through to the registers.
 
-In scan shift both clocks run at 25 MHz. In memory BIST the clocks run as in
-functional mode.
+The clock periods in each mode are given in the following table.
 
-3 Resets
+=========  ==============  ================  ==========================
+Mode       ``clk``         ``s_axi_aclk``    Phase at the ports
+=========  ==============  ================  ==========================
+func       8.695 ns        17.39 ns          rising edges aligned
+bist       8.695 ns        17.39 ns          rising edges aligned
+shift      40 ns           40 ns             rising edges aligned
+=========  ==============  ================  ==========================
+
+4 Resets
 ========
 
 ``rst_n`` and ``s_axi_aresetn`` are active low and may be asserted and
-released independently. Each is released inside the block through a
-two-stage synchronizer in each clock domain. The chip must assert either
-reset alone only right after a rising edge of ``s_axi_aclk``, and within
-5.5 ns of that edge, so that the AXI ready signals fall 9.5 ns before the
-next AXI clock edge. Both resets are timed as inputs of ``s_axi_aclk``.
+released independently. Each is asserted asynchronously and released inside
+the block through a two-stage synchronizer in each clock domain. The chip
+must assert either reset alone only right after a rising edge of
+``s_axi_aclk``, and ``rst_n`` within 5.5 ns of that edge, as the
+specification's section 9.2 requires. The constraints set the input delay
+of ``rst_n`` to that figure against ``s_axi_aclk``, so that its path through
+the clear pins to the AXI ready outputs is timed within the AXI output budget
+of the same period. ``s_axi_aresetn`` is timed with the AXI input budget
+(section 7).
+
+In scan shift, ``test_mode`` bypasses the reset synchronizers and both reset
+pins reach the clear pins directly, so both resets must be held high while
+the chains shift.
 
 After a core reset, software must write TILES and push the queue entries
 before it sets CTRL.ENABLE. Input samples are refused until then.
 
-4 Software Sequence
+5 Supply Taps
+=============
+
+The supply enters from the chip grid at five taps per rail on TopMetal2,
+three on the bottom edge and two on the left edge. Each tap is a 6 um square
+pin on a TopMetal2 strap of its net. The chip grid must connect to every tap.
+The tap centres are given in the following table in um on the die.
+
+======  ====================  ====================
+Tap     VDD                   VSS
+======  ====================  ====================
+B1      283.46, 26.34         283.46, 56.34
+B2      944.88, 26.34         944.88, 56.34
+B3      1,606.30, 26.34       1,606.30, 56.34
+L1      3.00, 746.34          3.00, 776.34
+L2      3.00, 1,766.34        3.00, 1,796.34
+======  ====================  ====================
+
+The current that each tap carries at the IR load is given in the table of
+tap currents of the static drop record of the final layout in the runs
+folder. The IR-drop limit of 24 mV (2%) on each rail is the block's own
+share of the chip's drop budget. The drop in the chip grid up to the taps
+adds to it and must be budgeted at the chip level.
+
+6 Work Left to the Chip
+=======================
+
+The block's GDS holds no metal fill, and its rows are filled with plain fill
+cells only. The block's sign-off does not run the kit's density rules, so
+metal fill and the density check must be done at the chip level.
+
+The notch belongs to the range compressor's buffer. In the block's layout
+database the notch carries routing obstructions on Metal1 to TopMetal2 and
+a placement blockage, and the power grid stops at its edges. The die and the
+abstract view are rectangles, and the abstract view's obstructions cover the
+whole rectangle on every metal, the notch included. A chip that places the
+buffer in the notch must therefore treat the notch as free area of the chip
+and not take the obstructions of the abstract view over it. Wires of the
+buffer must stay inside the notch, because the block may route on every
+metal up to the notch's edges.
+
+7 Timing Conditions
+===================
+
+The block was timed with the conditions below, which the chip must meet or
+better. Timing is signed off at slow, 1.08 V, 125 C, and hold also at fast,
+1.32 V, -40 C, with the derates of the table. The environment is given in
+the following table.
+
+================================  ==================================================
+Condition                         Value
+================================  ==================================================
+Setup uncertainty                 0.26 ns on every clock and between the clocks
+Hold uncertainty                  0.05 ns, and 0.20 ns between the two clocks
+Derates                           0.95 early and 1.05 late, cell and net delays
+Clock ports, driving cell         ``sg13g2_buf_8``
+Other inputs, driving cell        ``sg13g2_buf_4``
+Load on every output              30 fF
+================================  ==================================================
+
+Every port budget is a maximum external delay measured from the rising edge
+of its clock, and the minimum external delay is 0 ns on every port. The
+budgets count from the mean arrival of that clock at the block's registers,
+so the block's own insertion delay is not part of them. In scan shift every
+port gets 25% of the 40 ns period, 10 ns. The budgets at speed are given in
+the following table.
+
+===========================================  ==============  =========  =========
+Ports                                        Clock           Input      Output
+===========================================  ==============  =========  =========
+``in_data``, ``in_valid``, ``in_ready``      ``clk``         3.5 ns     3.5 ns
+``out_data``, ``out_tag``, ``out_valid``,    ``clk``         4.3 ns     4.3 ns
+``out_ready``
+AXI4-Lite signals, ``s_axi_aresetn``         ``s_axi_aclk``  9.5 ns     9.5 ns
+``rst_n``                                    ``s_axi_aclk``  5.5 ns
+``test_mode``, ``scan_en``, ``mbist_en``,    ``clk``         3.478 ns   3.478 ns
+``mbist_done``, ``mbist_fail``,
+``scan_in`` and ``scan_out`` 0 to 14
+``scan_in[15]``, ``scan_out[15]``            ``s_axi_aclk``  5.5 ns     5.5 ns
+===========================================  ==============  =========  =========
+
+The budget of 3.478 ns is 40% of the core clock period. The path from
+``s_axi_aresetn`` to the core domain's synchronizer is bounded by one AXI
+period and has no hold check, because a release late in the AXI period can
+fall on either side of the core edge. The mode pins are held by
+case analysis in each mode (``test_mode``, ``scan_en`` and ``mbist_en`` at 0
+in func, ``mbist_en`` at 1 in bist, ``test_mode`` and ``scan_en`` at 1 in
+shift). No mode holds ``test_mode`` at 1 with ``scan_en`` at 0, so the
+capture cycle of a scan test is not timed.
+
+8 Software Sequence
 ===================
 
 The normal sequence for a stream of bursts is as follows.
@@ -58,29 +198,59 @@ The normal sequence for a stream of bursts is as follows.
 A burst whose entry has not been pushed waits at its first window pass, and
 the input stream then stalls once both tile buffers are full.
 
-5 Test
+9 Test
 ======
 
-``test_mode`` selects scan and bypasses the reset synchronizers. Scan has 16
-chains, from ``scan_in[i]`` to ``scan_out[i]``. Chain 15 is clocked by
-``s_axi_aclk`` and the others by ``clk``. Scan shift runs with
-``test_mode`` and ``scan_en`` high at 25 MHz.
+9.1 Scan
+--------
 
-Memory BIST is started by raising ``mbist_en`` with ``test_mode`` low. The
-block holds its functional logic in reset and refuses AXI transfers while BIST
-runs. ``mbist_done`` rises after 5,120 accesses and a few cycles of
-synchronization, and ``mbist_fail`` reports a miscompare. Lowering
-``mbist_en`` ends BIST and acts as a core reset.
+Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. A
+chain shifts while ``test_mode`` and ``scan_en`` are high, with both clocks
+at 40 ns and their rising edges aligned and both resets held high. Chain 15
+is clocked by ``s_axi_aclk`` and the others by ``clk``. The chains are given
+in the following table, from the run record Scan and Memory BIST on the
+Final Netlist, section 2, where every chain shifted its pattern at this
+length.
 
-Scan observes none of the functional macro inputs, and BIST uses the macros'
-second port, so the logic that drives the functional macro inputs is tested
-by neither.
+=========  ==============  ============
+Chains     Clock           Scan flops
+=========  ==============  ============
+0 to 6     ``clk``         443
+7          ``clk``         444
+8 to 13    ``clk``         443
+14         ``clk``         444
+15         ``s_axi_aclk``  101
+=========  ==============  ============
 
-6 Power
-=======
+The chains hold 6,748 scan flops. A load or unload takes 444 shift cycles,
+17.76 us at 40 ns. Scan observes none of the functional macro inputs, and
+BIST uses the macros' second port, so the logic that drives the functional
+macro inputs is tested by neither.
 
-Supply enters from the chip grid at five TopMetal2 taps per rail, three on
-the bottom edge and two on the left edge. The IR-drop limit of 24 mV (2%)
-on each rail is the block's own share of the chip's drop budget. The drop in
-the chip grid up to the taps adds to it and must be budgeted at the chip
-level.
+9.2 Memory BIST
+---------------
+
+BIST runs with the clocks as in functional mode, both resets released and
+``test_mode`` and ``scan_en`` low. The sequence at the ports is as follows.
+
+1. Raise ``mbist_en``. It passes through a two-stage synchronizer, after
+   which the block holds its functional logic in reset, drops ``in_ready``
+   and ``out_valid`` and refuses AXI transfers.
+2. Wait for ``mbist_done``. It rises after the 5,130th rising edge of
+   ``clk`` that follows the rise of ``mbist_en`` (44.61 us), and stays high
+   while ``mbist_en`` is high.
+3. Read ``mbist_fail`` while ``mbist_done`` is high. It is set at the first
+   miscompare and held until ``mbist_en`` falls, and the test runs to its
+   end after a miscompare.
+4. Lower ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall after the
+   third rising edge of ``clk`` that follows. Leaving BIST acts as a core reset, so the registers return
+   to their reset values and software must start again with the sequence
+   of section 8.
+
+The 5,130 cycles are the 5,120 accesses of the March C- test, the two
+synchronizer stages, three cycles before the first access and five cycles of
+read, compare and result registers after the last. The cycle counts were
+read on the final netlist with the kit's functional SRAM models (run record
+Scan and Memory BIST on the Final Netlist, section 3). In the same record a
+read data bit held at 0 in one tile macro set ``mbist_fail`` after 1,545
+cycles, and ``mbist_done`` still rose after 5,130.

@@ -113,8 +113,7 @@ bist_netlist-bad  the unchanged bench run as a fault run        fault run refuse
 
 ``make -k own-checks`` on the same layout, in ``build/dft_dev/own``, passed
 six of its seven checks. The reset path check failed, as the following
-line shows. Its miss is that of the reset path, which this record does not
-treat.
+line shows. That path is outside this record.
 
 .. code-block:: text
 
@@ -129,4 +128,4 @@ compare registers in the wrappers were not planted. The scan bench shifts
 and does not capture, and chain 15 was shifted together with the core
 chains, not alone. The exit was checked on ``mbist_done`` and
 ``mbist_fail`` only. The return of the functional logic after the exit is
-covered by the RTL bench's BIST run, not on the netlist.
+checked in the RTL bench's BIST run, and not on the netlist.

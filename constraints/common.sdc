@@ -67,13 +67,15 @@ if {$port_share ne ""} {
     set look_ns   [expr {$port_share * $clk_period}]
     set axi_ns    [expr {$port_share * $axi_period}]
     set core_ns   [expr {$port_share * $clk_period}]
+    set chain_ns  [expr {$port_share * $axi_period}]
     set reset_ns  [expr {$port_share * $axi_period}]
 } else {
     set stream_ns 3.5
     set look_ns   4.3
     set axi_ns    9.5
     set core_ns   [expr {0.40 * $clk_period}]
-    set reset_ns  [expr {0.40 * $axi_period}]
+    set chain_ns  [expr {0.40 * $axi_period}]
+    set reset_ns  5.5
 }
 
 # ------------------------------------------------------------------------------
@@ -107,6 +109,9 @@ budget_outputs s_axi_aclk $axi_ns [get_ports {s_axi_arready s_axi_rdata[*] s_axi
 # Both resets are asserted only just after a rising edge of s_axi_aclk and
 # released synchronously, so they are timed from that clock into the clear
 # pins of the reset synchronizers, the only registers that they reach at speed.
+# At speed, rst_n is asserted at most 5.5 ns after the AXI edge (specification,
+# section 9.2); that leaves its clear path to the AXI ready outputs the rest
+# of the AXI period. The AXI reset keeps the interface budget of 9.5 ns.
 budget_inputs s_axi_aclk $axi_ns   [get_ports s_axi_aresetn]
 budget_inputs s_axi_aclk $reset_ns [get_ports rst_n]
 
@@ -134,5 +139,5 @@ budget_inputs  clk $core_ns [get_ports [lmap chain $core_chains {string cat scan
 budget_outputs clk $core_ns [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
 
 # Chain 15 holds the AXI domain's registers.
-budget_inputs  s_axi_aclk $reset_ns [get_ports {scan_in[15]}]
-budget_outputs s_axi_aclk $reset_ns [get_ports {scan_out[15]}]
+budget_inputs  s_axi_aclk $chain_ns [get_ports {scan_in[15]}]
+budget_outputs s_axi_aclk $chain_ns [get_ports {scan_out[15]}]

@@ -393,9 +393,10 @@ contents are untouched. A request that the core took before the reset has
 taken effect. Every AXI request is taken by the core exactly once.
 
 The chip must assert either reset alone only right after a rising edge of
-``s_axi_aclk``, and the release of each is synchronized. The resets' paths
-through the clear pins to the AXI outputs are timed as inputs of
-``s_axi_aclk``.
+``s_axi_aclk``, and the release of each is synchronized. ``rst_n`` must be
+asserted within 5.5 ns of that edge. Its path through the clear pins to the
+AXI ready outputs is timed as an input of ``s_axi_aclk`` with that delay, so
+the ready outputs fall within the AXI output budget of the same period.
 
 9.3 Modes
 ---------

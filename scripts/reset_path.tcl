@@ -35,10 +35,14 @@ if {[string match *.odb $database]} {
 read_sdc $sdc
 source $platform_dir/setRC.tcl
 
-# A planted late assertion, for the check's own bad input.
+# The chip asserts rst_n at most 5.5 ns after the AXI edge (specification,
+# section 9.2). A planted late assertion is the check's own bad input.
+set assertion_ns 5.5
 if {[info exists ::env(LATE_RESET_NS)]} {
-    set_input_delay -clock s_axi_aclk -max $::env(LATE_RESET_NS) [get_ports rst_n]
+    set assertion_ns $::env(LATE_RESET_NS)
 }
+set_input_delay {*}[at_mean_arrival s_axi_aclk] -max $assertion_ns [get_ports rst_n]
+puts "reset_path: rst_n asserted $assertion_ns ns after the s_axi_aclk edge"
 
 # Sign-off timing stops at clear pins. The assertion of a reset reaches the
 # AXI ready registers through their clear pins, so those arcs are opened here.

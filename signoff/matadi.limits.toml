@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 62000                      # ceiling, twice the planned 31,000 cells
+cells = 31000                      # planned size; synthesis may reach 1.5 times
 
 [limits]
 ir_drop_pct = 2.0                  # 24 mV of 1.2 V on VDD and on VSS
@@ -12,6 +12,20 @@ ir_drop_pct = 2.0                  # 24 mV of 1.2 V on VDD and on VSS
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
+
+# Supply taps from the chip grid, fixed at RTL freeze: three on the bottom
+# edge and two on the left edge for each rail, {layer, x, y} in um.
+[power]
+sources.VDD = [["TopMetal2",  283.46,   26.34],
+               ["TopMetal2",  944.88,   26.34],
+               ["TopMetal2", 1606.30,   26.34],
+               ["TopMetal2",    3.00,  746.34],
+               ["TopMetal2",    3.00, 1766.34]]
+sources.VSS = [["TopMetal2",  283.46,   56.34],
+               ["TopMetal2",  944.88,   56.34],
+               ["TopMetal2", 1606.30,   56.34],
+               ["TopMetal2",    3.00,  776.34],
+               ["TopMetal2",    3.00, 1796.34]]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -65,6 +79,13 @@ modes     = ["func", "bist"]
 input_ns  = [0.0, 9.5]
 output_ns = [0.0, 9.5]
 
+# The core reset is asserted from a rising edge of s_axi_aclk, and its
+# assertion must reach the AXI ready outputs within the same AXI period.
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func", "bist"]
+input_pct = [0.0, 30.0]
+
 [[timing.port]]
 name       = ["*"]                 # test and BIST pins at speed
 modes      = ["func", "bist"]
@@ -89,3 +110,7 @@ load_ff = 30.0
 [[goal]]
 figure = "bench_cycles_per_bin"    # FIGURE cycles_per_bin of the workload run
 max    = 2100
+
+[[goal]]
+figure = "die_area_um2"            # frozen L outline, 1,889.76 x 2,215.08 um box
+max    = 4186000

@@ -81,7 +81,8 @@ reason = "test_mode bypasses the reset synchronizers, so the resets reach the cl
 # Power
 # ------------------------------------------------------------------------------
 
-# The five TopMetal2 taps per rail of flow/taps.tcl are the only sources.
+# The supply sources are the ten TopMetal2 taps of the locked limits, which
+# flow/taps.tcl repeats for the layout.
 [power]
 mode     = "func"
 workload = "test=workload"
@@ -92,8 +93,3 @@ workload = "test=workload"
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 13.14
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 8.17
 macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 5.42
-
-sources.VDD = [["TopMetal2", 283.46, 26.34], ["TopMetal2", 944.88, 26.34], ["TopMetal2", 1606.30, 26.34],
-               ["TopMetal2", 3.00, 746.34], ["TopMetal2", 3.00, 1766.34]]
-sources.VSS = [["TopMetal2", 283.46, 56.34], ["TopMetal2", 944.88, 56.34], ["TopMetal2", 1606.30, 56.34],
-               ["TopMetal2", 3.00, 776.34], ["TopMetal2", 3.00, 1796.34]]

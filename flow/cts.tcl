@@ -133,6 +133,33 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Reset branches
+# ------------------------------------------------------------------------------
+
+# rst_n clears both domains' reset synchronizers. The core clock's needs delay
+# for its removal check (0.20 ns of hold uncertainty between the clocks), while
+# the AXI clock's copy clears the AXI ready outputs and must do so within the
+# AXI period of the assertion. Hold buffers on a shared net would delay both,
+# so the core synchronizer gets a branch of its own and the AXI branch is
+# closed to repair.
+proc reset_sync_pins {prefix} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first $prefix [$inst getName]] != 0} continue
+        if {[$inst findITerm RESET_B] eq "NULL"} continue
+        lappend pins [$inst getName]/RESET_B
+    }
+    if {[llength $pins] != 2} { error "reset branch: [llength $pins] pins for $prefix, 2 expected" }
+    return [get_pins $pins]
+}
+
+insert_buffer -buffer_cell $reset_branch_buffer -buffer_name core_reset_branch -net_name core_reset_branch \
+    -load_pins [reset_sync_pins $core_reset_sync]
+set axi_reset_net [get_nets -of_objects [lindex [reset_sync_pins $axi_reset_sync] 0]]
+set_dont_touch $axi_reset_net
+puts "cts: core reset branch split off, [get_full_name $axi_reset_net] closed to repair"
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
 

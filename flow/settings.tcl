@@ -197,6 +197,12 @@ set balance_tolerance      0.04
 set balance_buffers_max    40
 set balance_step_x         6.0
 
+# Reset synchronizers of rst_n: the core clock's, which gets a branch of its
+# own for hold buffers, and the AXI clock's, whose branch is kept short.
+set core_reset_sync        u_reset_core.stage
+set axi_reset_sync         u_reset_core_in_axi.stage
+set reset_branch_buffer    sg13g2_buf_2
+
 # Hold margin in ns, for the macros' inputs above all, and the cap on hold
 # buffers in percent of the cells.
 set repair_hold_margin     0.10

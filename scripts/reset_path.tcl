@@ -33,6 +33,7 @@ if {[string match *.odb $database]} {
     read_def $database
 }
 read_sdc $sdc
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # The chip asserts rst_n at most 5.5 ns after the AXI edge (specification,

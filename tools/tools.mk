@@ -24,7 +24,7 @@ synth_summary = grep -H "FLOW-040" $(1)
 # Layout stage: script, log, extra environment
 # ------------------------------------------------------------------------------
 
-layout = RESULTS=$(FLOW_DIR) REPORTS=$(REPORTS) NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) $(3) \
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl RESULTS=$(FLOW_DIR) REPORTS=$(REPORTS) NETLIST=$(FLOW_DIR)/1_synth.v SDC=$(FLOW_SDC) $(3) \
          $(LAYPNR) -exit $(1) > $(2) 2>&1
 
 # ------------------------------------------------------------------------------
@@ -75,4 +75,4 @@ simulate = timeout $(5) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -DFUN
 # ------------------------------------------------------------------------------
 
 # Script, log, time-out in seconds, extra environment
-layout_check = $(4) timeout $(3) $(LAYPNR) -exit $(1) > $(2) 2>&1
+layout_check = LAYOUT_HOOKS=tools/layout_hooks.tcl $(4) timeout $(3) $(LAYPNR) -exit $(1) > $(2) 2>&1

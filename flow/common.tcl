@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -16,12 +16,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The last misses after routing, such as the recovery of the core reset's
 # synchronizer from rst_n, are mended on the extracted wires, rerouted and
 # extracted again. Hold keeps a smaller margin here than before the route.
-set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
-repair_routed_timing \
-    -setup_margin $final_setup_margin \
-    -hold_margin  $final_hold_margin \
-    -design_args  [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin] \
-    -route_args   [list -top_routing_layer $route_top_layer]
+load_extraction_rules $platform_dir/IHP_rcx_patterns.rules
+repair_extracted $final_setup_margin $final_hold_margin \
+    [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin] \
+    [list -top_routing_layer $route_top_layer]
 
 # ------------------------------------------------------------------------------
 # Fill
@@ -47,7 +45,7 @@ proc router_markers {report} {
 
 set markers [router_markers $reports/final_drc.rpt]
 if {$markers > 0} {
-    finish_route
+    clear_router_markers
     set markers [router_markers $reports/final_drc.rpt]
 }
 puts "final: $markers router markers"

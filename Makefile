@@ -179,17 +179,124 @@ $(FLOW_DIR)/8_final.gds: $(STAMPS)/gds
 	@tail -1 $(LOGS)/8_gds.log
 
 # ------------------------------------------------------------------------------
-# Handoff: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+# Handoff: GDS, LEF, Liberty, netlist, SPEF and SDC of the final layout
 # ------------------------------------------------------------------------------
 
-HANDOFF_CORNERS ?= slow typ fast
+HANDOFF_CORNERS      ?= slow typ fast
+HANDOFF_WORK          = $(HANDOFF_DIR)/work
+HANDOFF_LOGS          = $(HANDOFF_WORK)/logs
+COMPARE_DIR           = $(HANDOFF_DIR)/compare
+COMPARE_CORNERS      ?= slow fast
 
-handoff: $(FLOW_DIR)/8_final.gds
-	@mkdir -p $(HANDOFF_DIR)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call layout,flow/handoff.tcl,$(LOGS)/handoff_$(corner).log,CORNER=$(corner) HANDOFF=$(HANDOFF_DIR)) && ) true
+# Largest difference in ps between a port figure of a view and of flat timing.
+# The views' tables read at the 30 fF load lose up to 3 ps against flat timing.
+COMPARE_TOLERANCE_PS ?= 5
+
+handoff_view = $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/$(1).log,HANDOFF=$(HANDOFF_DIR) $(2))
+
+.PHONY: handoff-views handoff-check handoff-check-bad handoff-compare handoff-compare-bad \
+        handoff-compare-drivers handoff-lef handoff-lef-bad
+
+handoff: handoff-views
+	$(MAKE) handoff-check
+
+# The database and the GDS are copied first, so that a layout run beside the
+# handoff cannot replace them halfway. Each corner's parasitics and each mode
+# and corner's Liberty are written in a session of their own.
+handoff-views: $(FLOW_DIR)/8_final.gds
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_LOGS)
+	cp $(FLOW_DIR)/8_final.odb $(HANDOFF_WORK)/matadi.odb
 	cp $(FLOW_DIR)/8_final.gds $(HANDOFF_DIR)/matadi.gds
-	cp $(FLOW_DIR)/8_final.spef $(HANDOFF_DIR)/matadi.spef
+	$(call handoff_view,abstract,VIEW=abstract CORNER=slow)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,parasitics_$(corner),VIEW=parasitics CORNER=$(corner)) && ) true
+	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_view,liberty_$(mode)_$(corner),VIEW=liberty MODE=$(mode) CORNER=$(corner)) && )) true
+	$(foreach mode,$(MODES),$(call handoff_view,sdc_$(mode),VIEW=sdc MODE=$(mode) CORNER=slow) && ) true
 	@ls $(HANDOFF_DIR)
+
+handoff-check: handoff-compare handoff-lef
+
+handoff-check-bad: handoff-compare-bad handoff-lef-bad
+
+# ------------------------------------------------------------------------------
+# Handoff: Liberty against flat timing
+# ------------------------------------------------------------------------------
+
+# Each mode and corner is timed twice with the same constraints, on the flat
+# layout with the handoff's SPEF and on a top around the Liberty view, and the
+# port figures of the two are compared.
+# Mode file, corner, figures name, log folder, extra environment
+compare_session = $(call layout_check,scripts/liberty_compare.tcl,$(4)/$(3).log,$(LAYOUT_TIMEOUT_S), \
+                  CORNER=$(2) CHECK_SDC=$(1) FIGURES=$(4)/$(3).txt $(5))
+compare_flat    = $(call compare_session,$(1),$(2),$(3),$(4),DATABASE=$(HANDOFF_WORK)/matadi.odb \
+                  SPEF=$(HANDOFF_DIR)/matadi_$(2).spef)
+compare_view    = $(call compare_session,$(1),$(2),$(3),$(4),LIBERTY=$(5) WRAPPER=$(COMPARE_DIR)/wrapper.v)
+compare_judge   = python3 scripts/liberty_compare.py compare --flat $(1) --view $(2) --label $(3) \
+                  --tolerance-ps $(COMPARE_TOLERANCE_PS)
+
+$(COMPARE_DIR)/wrapper.v: FORCE
+	@mkdir -p $(COMPARE_DIR)
+	python3 scripts/liberty_compare.py wrapper --netlist $(HANDOFF_DIR)/matadi.v --module matadi \
+	    --top matadi_view --out $@
+
+# The views' own conditions: every port without a driver, so that both
+# sessions see the same transitions at the ports.
+handoff-compare: $(COMPARE_DIR)/wrapper.v
+	@status=0; for mode in $(MODES); do for corner in $(COMPARE_CORNERS); do \
+	    sdc=$(HANDOFF_WORK)/views_$$mode.sdc; name=$${mode}_$${corner}; \
+	    $(call compare_flat,$$sdc,$$corner,flat_$$name,$(COMPARE_DIR)) || status=1; \
+	    $(call compare_view,$$sdc,$$corner,view_$$name,$(COMPARE_DIR),$(HANDOFF_DIR)/matadi_$$name.lib) || status=1; \
+	    $(call compare_judge,$(COMPARE_DIR)/flat_$$name.txt,$(COMPARE_DIR)/view_$$name.txt,$$mode/$$corner) \
+	        > $(COMPARE_DIR)/$$name.txt || status=1; \
+	    grep -v "^FAULT" $(COMPARE_DIR)/$$name.txt; grep -m 5 "^FAULT" $(COMPARE_DIR)/$$name.txt; \
+	done; done; exit $$status
+
+# The sign-off's drivers at the ports, the clocks' too. The top then times
+# the driver of the clock port into the view's lumped pin capacitance.
+handoff-compare-drivers: $(COMPARE_DIR)/wrapper.v
+	@status=0; for mode in $(MODES); do for corner in $(COMPARE_CORNERS); do \
+	    sdc=constraints/$$mode.sdc; name=drivers_$${mode}_$${corner}; \
+	    $(call compare_flat,$$sdc,$$corner,flat_$$name,$(COMPARE_DIR)) || status=1; \
+	    $(call compare_view,$$sdc,$$corner,view_$$name,$(COMPARE_DIR),$(HANDOFF_DIR)/matadi_$${mode}_$$corner.lib) || status=1; \
+	    $(call compare_judge,$(COMPARE_DIR)/flat_$$name.txt,$(COMPARE_DIR)/view_$$name.txt,$$mode/$$corner) \
+	        > $(COMPARE_DIR)/$$name.txt || status=1; \
+	    grep -v "^FAULT" $(COMPARE_DIR)/$$name.txt; grep -m 5 "^FAULT" $(COMPARE_DIR)/$$name.txt; \
+	done; done; exit $$status
+
+# A copy of the functional slow Liberty with the setup of in_valid 50 ps
+# larger must fail on that arc.
+handoff-compare-bad: $(COMPARE_DIR)/wrapper.v
+	@mkdir -p $(COMPARE_DIR)/bad
+	python3 scripts/liberty_compare.py plant --liberty $(HANDOFF_DIR)/matadi_func_slow.lib --pin in_valid \
+	    --timing-type setup_rising --shift-ns 0.05 --out $(COMPARE_DIR)/bad/matadi_func_slow.lib
+	$(call compare_flat,$(HANDOFF_WORK)/views_func.sdc,slow,flat,$(COMPARE_DIR)/bad)
+	$(call compare_view,$(HANDOFF_WORK)/views_func.sdc,slow,view,$(COMPARE_DIR)/bad,$(COMPARE_DIR)/bad/matadi_func_slow.lib)
+	@$(call expect_fault,$(call compare_judge,$(COMPARE_DIR)/bad/flat.txt,$(COMPARE_DIR)/bad/view.txt,func/slow), \
+	    $(COMPARE_DIR)/bad/judge.log,handoff-compare,^FAULT func/slow in_valid clk setup)
+
+# ------------------------------------------------------------------------------
+# Handoff: LEF against the layout and the floorplan
+# ------------------------------------------------------------------------------
+
+check_lef = python3 scripts/check_lef.py --lef $(1) --def $(HANDOFF_WORK)/matadi.def --settings flow/settings.tcl \
+            --taps flow/taps.tcl --limits signoff/matadi.limits.toml
+
+handoff-lef:
+	$(call check_lef,$(HANDOFF_DIR)/matadi.lef)
+
+# The abstract as the router writes it, a box blocked on every layer, must
+# fail on its outline; a copy of the LEF without the first left VDD tap must
+# fail on that tap.
+handoff-lef-bad:
+	@mkdir -p $(HANDOFF_WORK)/bad
+	@$(call expect_fault,$(call check_lef,$(HANDOFF_WORK)/abstract.lef),$(HANDOFF_WORK)/bad/abstract.log, \
+	    handoff-lef,FAULT outline)
+	sed '/^  PIN VDD$$/,/^  END VDD$$/ { /RECT  *0 743.34 /d }' $(HANDOFF_DIR)/matadi.lef > $(HANDOFF_WORK)/bad/no_tap.lef
+	@cmp -s $(HANDOFF_DIR)/matadi.lef $(HANDOFF_WORK)/bad/no_tap.lef && \
+	    { echo "handoff-lef-bad: no tap to remove"; exit 1; } || true
+	@$(call expect_fault,$(call check_lef,$(HANDOFF_WORK)/bad/no_tap.lef),$(HANDOFF_WORK)/bad/no_tap.log, \
+	    handoff-lef,FAULT tap VDD)
 
 # ------------------------------------------------------------------------------
 # Sign-off of the final layout

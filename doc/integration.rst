@@ -254,3 +254,51 @@ read on the final netlist with the kit's functional SRAM models (run record
 Scan and Memory BIST on the Final Netlist, section 3). In the same record a
 read data bit held at 0 in one tile macro set ``mbist_fail`` after 1,545
 cycles, and ``mbist_done`` still rose after 5,130.
+
+10 Hand-off Views
+=================
+
+``make handoff`` writes the views into ``build/handoff`` from copies of the
+final database and GDS, and then runs the comparison of the Liberty views
+with flat timing and the check of the LEF. The views are listed in the
+following table.
+
+==============================  ===============================================
+File                            Use
+==============================  ===============================================
+``matadi.gds``                  layout for the chip's GDS merge
+``matadi.lef``                  abstract for placement and routing of the chip
+``matadi.v``                    gate netlist, fill cells left out
+``matadi_CORNER.spef``          parasitics of the block at slow, typ and fast
+``matadi_MODE_CORNER.lib``      timing view for func, shift and bist at slow,
+                                typ and fast
+``matadi_MODE.sdc``             the block's constraints of each mode, with the
+                                port budgets resolved on this layout
+==============================  ===============================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C). The slow and fast SPEF files carry the capacitance 12% above and
+below the nominal extraction, and each Liberty view was timed on its
+corner's SPEF.
+
+The chip must read the view of the mode that it times. The functional and
+BIST views hold the same arcs, and the shift view differs in the recovery of
+``rst_n`` and ``s_axi_aresetn``, which bypass the reset synchronizers in
+scan shift. The views were written without driving cells at the ports. Their
+clock-to-output arcs are nominal and take the chip's 5% derates, while their
+setup and hold arcs already hold them, so the chip must not derate checks.
+The bound from ``s_axi_aresetn`` into the core clock is not in the views,
+and the chip's constraints must repeat it.
+
+The LEF gives the L as an OVERLAP polygon on the box of 1,889.76 by
+2,215.08 um. Metal1 to Metal5 are obstructed over the L, and TopMetal1 and
+TopMetal2 only on the supply straps. The ten supply taps are the pins VDD and
+VSS, and each pin on the notch's edge has its band open to the edge on
+Metal3.
+
+The views matched flat timing within 3 ps at slow and fast in every mode,
+with no driver at the ports (run record Handoff Views and Their Checks). With
+a ``sg13g2_buf_8`` driving ``clk`` the views read the ``clk`` arcs up to
+16 ps apart from flat timing, because the block's 73 fF of wire from ``clk``
+to its first buffer stands as a lumped pin capacitance. The chip must allow
+16 ps on every arc related to ``clk``.

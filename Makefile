@@ -314,6 +314,36 @@ signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
 
 # ------------------------------------------------------------------------------
+# Stricter antenna deck on the final GDS
+# ------------------------------------------------------------------------------
+
+# The deck is derived from the kit's at run time. It sees long wires that only
+# a higher metal joins to their driver, which sign-off's antenna check and the
+# kit's deck let pass. A metal ratio up to 220 against the limit of 200 may
+# stand, as the kit's notes allow.
+ANTENNA_DIR     ?= build/antenna
+ANTENNA_THREADS ?= 4
+KLAYOUT         ?= klayout
+STDCELL_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# GDS, top cell, folder
+strict_antenna = sh scripts/strict_antenna.sh $(ANTENNA_DIR) && rm -rf $(3) && mkdir -p $(3) && \
+                 $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+                     -rd report=$(abspath $(3))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(3)/deck.log 2>&1
+
+antenna-strict: $(FLOW_DIR)/8_final.gds
+	$(call strict_antenna,$<,matadi,$(ANTENNA_DIR)/final)
+	python3 scripts/antenna_report.py --report $(ANTENNA_DIR)/final/antenna.lyrdb | tee $(ANTENNA_DIR)/final/verdict.txt
+
+# An inverter whose input carries a 400 um Metal2 strip with no diode must
+# fail with Ant.b markers from Metal2 up.
+antenna-strict-bad:
+	$(KLAYOUT_PYTHON) scripts/antenna_bad.py --cells $(STDCELL_GDS) --out $(ANTENNA_DIR)/bad/bad.gds
+	$(call strict_antenna,$(ANTENNA_DIR)/bad/bad.gds,antenna_bad,$(ANTENNA_DIR)/bad/run)
+	@$(call expect_fault,python3 scripts/antenna_report.py --report $(ANTENNA_DIR)/bad/run/antenna.lyrdb, \
+	    $(ANTENNA_DIR)/bad/run/verdict.txt,antenna-strict,^Ant.b_Metal2 .* 0 )
+
+# ------------------------------------------------------------------------------
 # Global route of the placed design, as a judgement only
 # ------------------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import os
 import re
@@ -91,9 +92,12 @@ def read_load(run):
     match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", total[0]) if total else None
     if not match:
         raise InputError(f"{path}: unparsed power total {total}")
-    gds = [(name, digest) for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    layout = [(name, digest) for name, digest in report.get("inputs", {}).items()
+              if name.endswith((".def", ".odb", ".gds"))]
+    if not layout:
+        raise InputError(f"{path}: no layout among the inputs")
     return {"power_mw": power_mw, "workload": match.group(1), "mode": match.group(2),
-            "corner": match.group(3), "gds": gds}
+            "corner": match.group(3), "layout": layout}
 
 
 def read_supply(path):
@@ -217,9 +221,10 @@ def draw_map(path, points, drops, taps, extent):
     for _, x, y in taps:
         column = min(int(x * scale), width - 1)
         row = min(max(height - 1 - int(y * scale), 0), height - 1)
-        top, left = max(row - 4, 0), max(column - 4, 0)
-        picture[top:row + 5, left:column + 5] = (0, 0, 0)
-        picture[top + 1:row + 4, left + 1:column + 4] = (255, 255, 255)
+        top = min(max(row - 4, 0), height - 9)
+        left = min(max(column - 4, 0), width - 9)
+        picture[top:top + 9, left:left + 9] = (0, 0, 0)
+        picture[top + 1:top + 8, left + 1:left + 8] = (255, 255, 255)
 
     # Scale bar, 0 at the bottom to SCALE_MV at the top, ticks every TICK_MV
     bar = image[:, width + GAP_WIDTH:]
@@ -248,10 +253,15 @@ def main():
     load = read_load(args.run)
     supply = read_supply(os.path.join(args.run, "ir", "VDD.log"))
     drawn_ma = load["power_mw"] / supply
-    if not load["gds"]:
-        raise InputError(f"{args.run}/report.json: no GDS among the inputs")
-    for name, digest in load["gds"]:
+    # The run's inputs are hashed as it ends, so a layout rebuilt during the
+    # run is named there. The copy that the run read is hashed here as well.
+    read = os.path.join(args.run, "layout", "final.def")
+    read_digest = hashlib.sha256(open(read, "rb").read()).hexdigest() if os.path.isfile(read) else None
+    for name, digest in load["layout"]:
         print(f"ir_report: run {args.run}, layout {name} sha256 {digest[:12]}")
+        if read_digest and name.endswith(".def") and digest != read_digest:
+            print(f"ir_report: note: the run read {read}, sha256 {read_digest[:12]}, "
+                  f"so {name} changed during the run")
     print(f"ir_report: load {load['power_mw']:.2f} mW on {load['workload']}, mode {load['mode']}, "
           f"corner {load['corner']}, supply {supply:.3f} V, {drawn_ma:.2f} mA")
 

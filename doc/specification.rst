@@ -446,6 +446,62 @@ pass are discarded, so the output data are the same with the bit set or
 clear. The IR-drop load is the sustained workload run of the testbench with
 this bit set.
 
+11.1 Static drop at the IR load
+-------------------------------
+
+The static drop at the IR load is computed by the power and ir checks of the
+sign-off command on the final layout, with the supply entering only at the
+five TopMetal2 taps of each rail. The sign-off figure is taken at the typical
+corner (typ_1p20V_25C). The sign-off configuration sets no power corner, so
+the command takes the kit's typical one. Its supply is the nominal 1.2 V
+against which the limit of 24 mV is stated, and the macro loads were derived
+from the typical Liberty. A run with the same configuration and load at the
+slow corner (slow_1p08V_125C) is given beside it for comparison only. The
+macro loads are fixed powers, so at 1.08 V they draw 11% more current, and the
+slow corner gives the larger drop although its cells draw less. The slow
+figures keep the macro loads of the typical Liberty, so they are estimates.
+
+The following table gives the current through each tap and the worst drop on
+each rail. The figures come from runs of the power and ir checks alone on the
+final layout whose DEF has the SHA-256 digest bdf1b98332e1, at commit 0510d14,
+read by ``make ir-report`` and ``make ir-slow``, as the run record Tap
+Currents and Drop Maps at Two Corners gives.
+
+====================  ==================  ==================  ==========  ==========
+Tap or figure         VDD, typical        VSS, typical        VDD, slow   VSS, slow
+                      (sign-off)          (sign-off)
+====================  ==================  ==================  ==========  ==========
+B1                    20.19 mA            22.06 mA            21.68 mA    23.70 mA
+B2                    28.08 mA            30.08 mA            30.39 mA    32.55 mA
+B3                    31.84 mA            34.57 mA            34.71 mA    37.67 mA
+L1                    21.21 mA            19.13 mA            23.01 mA    20.77 mA
+L2                    37.24 mA            32.72 mA            40.58 mA    35.67 mA
+All five taps         138.56 mA           138.56 mA           150.37 mA   150.36 mA
+Load                  166.27 mW           166.27 mW           162.39 mW   162.39 mW
+Worst drop            10.18 mV            10.70 mV            11.18 mV    11.67 mV
+Share of the supply   0.848%              0.892%              1.035%      1.080%
+====================  ==================  ==================  ==========  ==========
+
+The worst drop on VDD lies at the bank macro ``u_bank_s3`` at the top of the
+bank column, and on VSS at the corner-turn macro of tile 3 at the top of the
+arm. Both are the macros furthest from the taps. Tap L2 carries the largest
+current on VDD, 27% of it, because it is the nearest tap to the arm and its
+four corner-turn macros. At the sign-off corner the drop leaves 13.3 mV of the
+limit on VSS, the worse rail.
+
+The drop maps below give the worst drop in each 8 um square of the die, on VDD
+and then on VSS at the sign-off corner. The colour runs from dark blue at 0 to
+yellow at 24 mV, the limit, as the bar at the right shows with a mark every
+4 mV. Grey squares hold no cell pin of the rail. They are the macros, whose
+supply pins show as single points, and the notch. The white squares are the
+taps.
+
+.. image:: ../runs/img/ir_vdd.png
+   :width: 300
+
+.. image:: ../runs/img/ir_vss.png
+   :width: 300
+
 12 Targets
 ==========
 

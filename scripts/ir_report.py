@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# ir_report.py : static drop, tap currents and drop maps of a run
+# ir_report.py : static drop, tap currents and drop maps
 # ==============================================================================
 
 import argparse

@@ -215,7 +215,7 @@ handoff-views: $(FLOW_DIR)/8_final.gds
 	$(foreach mode,$(MODES),$(call handoff_view,sdc_$(mode),VIEW=sdc MODE=$(mode) CORNER=slow) && ) true
 	@ls $(HANDOFF_DIR)
 
-handoff-check: handoff-compare handoff-lef
+handoff-check: handoff-compare handoff-compare-drivers handoff-lef
 
 handoff-check-bad: handoff-compare-bad handoff-lef-bad
 

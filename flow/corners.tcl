@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source $::env(LAYOUT_HOOKS)
 
 set corner_libraries [dict create \
     slow [list $cell_lib {*}$macro_libs] \

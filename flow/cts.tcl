@@ -50,6 +50,23 @@ clock_tree_synthesis \
     -apply_ndr            $cts_ndr
 
 # ------------------------------------------------------------------------------
+# Core clock port
+# ------------------------------------------------------------------------------
+
+# The tree's root stands near the middle of its sinks, about 700 um from the
+# port. A buffer inside the core edge at the port drives that wire instead,
+# since a timing view can only show it as pin capacitance at the port.
+set core_box [$block getCoreArea]
+set port_box [[lindex [[$block findBTerm $core_clock_port] getBPins] 0] getBBox]
+set inset    [dbu 2.0]
+set buffer_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin] + $inset), [$core_box xMax] - $inset)}]
+set buffer_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin] + $inset), [$core_box yMax] - $inset)}]
+insert_buffer -net $core_clock_port -buffer_cell $clock_port_buffer \
+    -buffer_name core_clock_port_buffer -net_name core_clock_port_net \
+    -location [list [um $buffer_x] [um $buffer_y]]
+set_dont_touch [get_cells core_clock_port_buffer*]
+
+# ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
 

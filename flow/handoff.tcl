@@ -33,7 +33,7 @@ proc lef_um {dbu} {
 # The rules hold the nominal model only. Each corner's file takes the
 # nominal extraction with its capacitance unit scaled.
 if {$view eq "parasitics"} {
-    set_extraction_rules_file $platform_dir/IHP_rcx_patterns.rules
+    load_extraction_rules $platform_dir/IHP_rcx_patterns.rules
     extract_parasitics
     write_spef $work/nominal_$corner.spef
 

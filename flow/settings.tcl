@@ -188,6 +188,11 @@ set cts_max_skew           0.30
 set cts_ndr                root_only
 set macro_clock_pin_names  {A_CLK A_BIST_CLK}
 
+# A buffer at the core clock's port takes the long wire to the tree's root,
+# so that the port sees one pin and the block's timing views hold the wire.
+set core_clock_port        clk
+set clock_port_buffer      sg13g2_buf_16
+
 # Buffers ahead of the AXI clock's tree bring its mean arrival to the core
 # clock's, within the tolerance in ns; the step in um spaces them along the
 # left edge.

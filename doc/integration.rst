@@ -111,9 +111,10 @@ L1      3.00, 746.34          3.00, 776.34
 L2      3.00, 1,766.34        3.00, 1,796.34
 ======  ====================  ====================
 
-The current that each tap carries at the IR load is given in the table of
-tap currents of the static drop record of the final layout in the runs
-folder. The IR-drop limit of 24 mV (2%) on each rail is the block's own
+The current that each tap carries at the IR load, and the worst drop on each
+rail, are given in the specification (section 11.1) and in the run record
+Tap Currents and Drop Maps at Two Corners. Each rail carries about 139 mA at
+the typical corner, and tap L2 carries the most, about 37 mA on VDD. The IR-drop limit of 24 mV (2%) on each rail is the block's own
 share of the chip's drop budget. The drop in the chip grid up to the taps
 adds to it and must be budgeted at the chip level.
 
@@ -126,13 +127,11 @@ metal fill and the density check must be done at the chip level.
 
 The notch belongs to the range compressor's buffer. In the block's layout
 database the notch carries routing obstructions on Metal1 to TopMetal2 and
-a placement blockage, and the power grid stops at its edges. The die and the
-abstract view are rectangles, and the abstract view's obstructions cover the
-whole rectangle on every metal, the notch included. A chip that places the
-buffer in the notch must therefore treat the notch as free area of the chip
-and not take the obstructions of the abstract view over it. Wires of the
-buffer must stay inside the notch, because the block may route on every
-metal up to the notch's edges.
+a placement blockage, and the power grid stops at its edges. The abstract view
+gives the L as its outline and leaves the notch free on every layer, apart
+from a Metal3 band from each pin on the notch's inner edges to that edge.
+Wires of the buffer must stay inside the notch and clear of those bands,
+because the block routes on every metal up to the notch's edges.
 
 7 Timing Conditions
 ===================
@@ -296,9 +295,8 @@ TopMetal2 only on the supply straps. The ten supply taps are the pins VDD and
 VSS, and each pin on the notch's edge has its band open to the edge on
 Metal3.
 
-The views matched flat timing within 3 ps at slow and fast in every mode,
-with no driver at the ports (run record Handoff Views and Their Checks). With
-a ``sg13g2_buf_8`` driving ``clk`` the views read the ``clk`` arcs up to
-16 ps apart from flat timing, because the block's 73 fF of wire from ``clk``
-to its first buffer stands as a lumped pin capacitance. The chip must allow
-16 ps on every arc related to ``clk``.
+The views match flat timing within 5 ps at slow and fast in every mode,
+both with no driver at the ports and with the drivers of the constraints,
+the clocks' included (run records Handoff Views and Their Checks, and the
+closure record of the final layout). A buffer at the ``clk`` port drives
+the wire to the clock tree's root, so the port itself carries one pin.

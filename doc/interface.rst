@@ -79,6 +79,12 @@ A sample is transferred at a rising edge of ``clk`` where ``out_valid`` and
 low, ``out_data`` and ``out_tag`` hold their values. The order of the looks
 and the tag format are those of the specification's section 6.
 
+Each range bin fills one output macro, and the two macros take turns
+(specification, section 8.3). When the next range bin has been drained into
+the other macro while ``out_ready`` was low, its first sample follows the
+last sample of the held range bin with at most one cycle of ``out_valid``
+low.
+
 3 AXI4-Lite Transactions
 ========================
 
@@ -174,10 +180,25 @@ AXI reset               ``s_axi_*`` outputs fall at once, and a transaction in
                         progress ends with no response. The streams go on,
                         and the registers keep their values.
 BIST entry              ``in_ready`` and ``out_valid`` fall within three cycles
-                        of ``mbist_en``. The AXI port refuses new transfers
+                        of ``mbist_en``, also while a sample is held by
+                        ``out_ready``. The AXI port refuses new transfers
                         and answers accepted ones with SLVERR.
-BIST exit               Acts as a core reset.
+BIST end                ``mbist_done`` rises at the 5,130th rising edge of
+                        ``clk``, counting the first edge at which ``mbist_en``
+                        is high as the first, and ``mbist_fail`` stays low
+                        with good macros.
+Core reset in BIST      ``mbist_done`` and ``mbist_fail`` fall at once. With
+                        ``mbist_en`` still high the test starts again, and
+                        ``mbist_done`` rises at the 5,132nd edge counted from
+                        the first edge at which ``rst_n`` is high. The two
+                        extra edges are those of the core reset synchronizer.
+BIST exit               Acts as a core reset, also before ``mbist_done``
+                        has risen. The macros then hold part of a test
+                        background, which is never seen at the ports.
 ======================  =====================================================
+
+``out_data`` and ``out_tag`` read 0 during a core reset and while BIST holds
+the processing.
 
 The first transfer after a reset is allowed in the first cycle after the
 reset's release has passed its synchronizer, two rising edges of the

@@ -342,13 +342,16 @@ other half.
 --------------
 
 The look buffer drains the four finished looks of a range bin from set L into
-one of the two 256x32 output macros, one sample per cycle, whenever that
-macro is free. The drain overlaps the next range bin's forward FFT, which
-uses only set S. A range bin's window pass starts only after all four looks of
-the previous range bin have left set L, because every inverse pass uses all
-four set-L banks in every cycle. The other output macro feeds the output
-stream at the same time, with samples read ahead so that the stream can run
-at one sample per cycle.
+one of the two 256x32 output macros, one sample per cycle, whenever that macro
+is free. The two macros are filled in turn. A macro is free once the last
+sample of the range bin that it held has been presented on ``out_data``, and
+the finished looks start to drain as soon as the macro that they fill is free,
+even while the other macro is held by ``out_ready``. The drain overlaps the
+next range bin's forward FFT, which uses only set S. A range bin's window pass
+starts only after all four looks of the previous range bin have left set L,
+because every inverse pass uses all four set-L banks in every cycle. The other
+output macro feeds the output stream at the same time, with samples read ahead
+so that the stream can run at one sample per cycle.
 
 9 Clocks, Resets and Modes
 ==========================

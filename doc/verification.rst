@@ -151,8 +151,9 @@ with the time, cycle and values, raises ``$error`` and ends the run.
   sample beyond it.
 * ``out_data`` and ``out_tag`` held and ``out_valid`` kept while
   ``out_ready`` is low, except at a core reset or BIST entry.
-* ``in_ready`` and ``out_valid`` low in core reset and BIST, and
-  ``in_ready`` low while CTRL.ENABLE is clear.
+* ``in_ready`` and ``out_valid`` low in core reset and BIST, ``out_data``
+  and ``out_tag`` at 0 there, and ``in_ready`` low while CTRL.ENABLE is
+  clear.
 * No address or data handshake on the AXI port in core reset or BIST, every
   response matched to one open transaction, and a response neither
   withdrawn nor changed before its ready.
@@ -203,6 +204,9 @@ findings of the Matadi-SAS Design Review that it covers.
        range-bin periods (at least 3,500 cycles), then for 1.2 to 3.8
        periods in nine steps, so that the release falls before, at and
        after the point where set L fills and the next window pass waits.
+       After each release the next range bin, drained into the other
+       output macro during the hold, must follow the held one with at most
+       one idle cycle.
      - 6, 7, 8.3
      - DR-2, DR-12
    * - ``test=centroid_sweep``
@@ -244,11 +248,17 @@ findings of the Matadi-SAS Design Review that it covers.
      - 3.1, 3.2, 3.3, 7
      - DR-6, DR-11
    * - ``test=bist``
-     - BIST entry in mid-traffic with input offered and output ready.
-       ``in_ready`` and ``out_valid`` stay low from the fourth cycle, a
-       write and a read offered during BIST are not taken, ``mbist_done``
-       rises with ``mbist_fail`` low, and after the exit the registers hold
-       their reset values and a new burst matches the model.
+     - Three BIST entries. The first comes in mid-traffic with input
+       offered and output ready. ``in_ready`` and ``out_valid`` stay low
+       from the fourth cycle, a write and a read offered during BIST are not
+       taken, ``mbist_done`` rises exactly at the 5,130th edge with
+       ``mbist_fail`` low, and after the exit the registers hold their reset
+       values and a new burst matches the model. The second comes while a
+       look is held by ``out_ready`` and the engine works on the burst's
+       last tile. A core reset strikes 2,000 cycles into the test, and
+       ``mbist_done`` must rise exactly two edges later than from
+       ``mbist_en``. The third is left in the middle of march element 4,
+       after which the burst runs again in full and matches the model.
      - 10, 6 of the interface description
      - DR-7, DR-15
    * - ``test=exponent_queue``
@@ -265,50 +275,56 @@ findings of the Matadi-SAS Design Review that it covers.
 =========
 
 The runs below were made through the bench check of the sign-off
-configuration on the RTL at its default of one butterfly. All eleven
-printed ``BENCH PASS`` in 15.1 seconds together. The table gives the cycles
-and the wall time of each run in that check.
+configuration on the RTL at its default of one butterfly, with the bench of
+the mutant run record. All eleven printed ``BENCH PASS`` in 15.2 seconds
+together, as the check reports. The table gives the cycles and the wall time
+of each run in that check.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
 =======================  ==========  ========
 ``test=smoke``           18,710      0.17
-``test=workload``        97,612      0.91
-``test=ready_toggle``    67,374      0.67
-``test=backpressure``    108,546     0.89
-``test=centroid_sweep``  1,012,912   7.93
-``test=long_burst``      271,152     2.00
-``test=core_reset``      72,510      0.56
-``test=axi_reset``       66,052      0.54
-``test=framing``         101,484     0.98
-``test=bist``            30,348      0.28
-``test=exponent_queue``  95,048      0.79
+``test=workload``        97,612      0.78
+``test=ready_toggle``    67,374      0.57
+``test=backpressure``    108,546     0.86
+``test=centroid_sweep``  1,012,912   7.70
+``test=long_burst``      271,152     2.15
+``test=core_reset``      72,510      0.64
+``test=axi_reset``       66,052      0.58
+``test=framing``         101,484     0.74
+``test=bist``            50,134      0.30
+``test=exponent_queue``  95,048      0.94
 =======================  ==========  ========
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
 specification's figure for one butterfly. An earlier state of the RTL with
-two butterflies gave 1,076 in the same run. All eleven runs also passed in
-the four-state simulator.
+two butterflies gave 1,076 in the same run. All eleven runs of the same
+bench also passed in the four-state simulator.
 
-The coverage check of the sign-off configuration, run on the first ten runs,
-reached 99.3% of the RTL's lines and 98.6% of its branches. The lines not
-reached lie in the memory test controller's miscompare path, which good
-memories never take.
+The coverage check of the sign-off configuration, run on all eleven runs,
+reached 99.5% of the RTL's lines (1,119 of 1,125) and 98.8% of its branches
+(514 of 520). The lines not reached lie in the memory test controller's
+miscompare path, which good memories never take.
 
 An earlier state of the RTL failed every run as synthesis read it, because
 looks 1 to 3 left with EXP 0. After the RTL's fix, the mutant check of the
-sign-off configuration, run on all eleven runs, caught 19 of 20 mutants in
-control logic, which meets its bar, and 24 of 30 in the draw over all
-modules, two short of its bar of 26. One earlier survivor in control logic,
-a stuck bit 4 of the corner turn's tile index, led to the run
-``test=long_burst``, which catches it. None of the six survivors of the draw
-over all modules changes the data at a port in fault-free operation. Two lie
-in the memory test (the order of march element 4 and a macro's comparator),
-which good memories never show. Two are lost resets of registers that are
-rewritten before any use. One loads the pass-0 block exponent a cycle later,
-and one takes the look buffer's fill pointer as 0 in the drain condition,
-which with looks leaving in order can only delay a drain under backpressure.
-This miss is listed in ``signoff/pending``.
+sign-off configuration caught 19 of 20 mutants in control logic, which meets
+its bar, and 24 of 30 in the draw over all modules, two short of its bar of
+26. One earlier survivor in control logic, a stuck bit 4 of the corner
+turn's tile index, led to the run ``test=long_burst``, which catches it.
+
+Two of the six survivors of the draw over all modules were then caught by
+new checks, so that the draw stands at 26 of 30 and meets its bar. The lost
+reset of the ``mbist_en`` synchronizer is caught by the exact rise of
+``mbist_done`` after a core reset in BIST (``test=bist``). The fill pointer
+taken as 0 in the drain condition is caught by the gap between range bins
+after each hold (``test=backpressure``). The four that remain change no port
+in any run, which the mutant run record shows cycle by cycle. The order of
+march element 4 and the comparator of bank S1 show only with a failing
+macro. The bench may not reach inside the block, and the macro models are
+those that the sign-off configuration names. The lost reset of the engine's ``tile_last_held`` and the
+pass-0 block exponent loaded a cycle later leave registers that are
+rewritten or loaded again before any use.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped
@@ -344,6 +360,9 @@ The following points are not checked by any run.
   The run offers its accesses after the hold has begun and accepts either
   outcome for them after the exit.
 * The bench does not read the macros or any internal signal, so the
-  ``A_BIST_EN`` timing, the macro enables during BIST and the bank plan are
-  seen only through the data.
+  ``A_BIST_EN`` timing, the macro enables during BIST, the order of the
+  march elements, the bank plan and the contents that an interrupted test
+  leaves in the macros are seen only through the data and ``mbist_done``.
+* A miscompare in BIST. No run injects a memory fault, so ``mbist_fail`` is
+  only seen to stay low.
 * Scan shift and ``test_mode``.

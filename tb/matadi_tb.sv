@@ -14,7 +14,12 @@ module matadi_tb;
   localparam int IN_MAX      = 32768;
   localparam int OUT_MAX     = 32768;
   localparam int RB_MAX      = 4096;
+  localparam int BIN_SAMPLES = 256;
   localparam int ERROR_LIMIT = 8;
+
+  // mbist_done rises at the 5,130th edge from the first that sees mbist_en
+  // high, and the bench sees it at the next one.
+  localparam int BIST_DONE_CYCLES = 5131;
 
   localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
   localparam int SEGMENT_BASE  = 16;
@@ -171,6 +176,7 @@ module matadi_tb;
   int          out_idx            = 0;
   logic [31:0] look_crc           = '1;
   longint      rb_time [0:RB_MAX-1];
+  longint      out_time [0:OUT_MAX-1];
   int          rb_count           = 0;
 
   int          in_idx             = 0;
@@ -268,6 +274,7 @@ module matadi_tb;
         fail($sformatf("segment %0d output %0d: expected %s, seen %s", mon_segment, out_idx,
                        describe(expected[71:40], expected[39:0]), describe(out_tag, out_data)));
     end
+    if (out_idx < OUT_MAX) out_time[out_idx] = cycle;
     if (out_tag[17:16] == 2'd0 && t == 0 && rb_count < RB_MAX) begin
       rb_time[rb_count] = cycle;
       rb_count++;
@@ -303,6 +310,8 @@ module matadi_tb;
       fail($sformatf("core reset: in_ready %b out_valid %b", in_ready, out_valid));
     if (bist_hold && (in_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("BIST: in_ready %b out_valid %b", in_ready, out_valid));
+    if ((rst_n !== 1'b1 || bist_hold) && {out_data, out_tag} !== '0)
+      fail($sformatf("out_data %h out_tag %h not cleared in core reset or BIST", out_data, out_tag));
     if (!enable_expected && in_ready !== 1'b0)
       fail("in_ready high with CTRL.ENABLE clear");
     if (mbist_fail !== 1'b0)
@@ -877,17 +886,26 @@ module matadi_tb;
 
   // Holds out_ready low and reports how many samples leave in the 900 cycles
   // after the release, which shows how far the engine had filled the look
-  // buffer and set L while it waited.
+  // buffer and set L while it waited. The next range bin was drained into the
+  // other macro during the hold, so it must follow the held one after at most
+  // one idle cycle.
   task automatic hold_output(int after, int cycles);
     int start;
+    int boundary;
     wait_outputs(after, 60000);
     out_ready_mode = READY_LOW;
     repeat (cycles) @(posedge clk);
     out_ready_mode = READY_FREE;
-    start = out_idx;
+    start    = out_idx;
+    boundary = (after / BIN_SAMPLES + 1) * BIN_SAMPLES;
     repeat (900) @(posedge clk);
     $display("out_ready low for %5d cycles from output %5d: %4d samples in the 900 cycles after the release",
              cycles, after, out_idx - start);
+    if (out_idx <= boundary)
+      fail($sformatf("hold from output %0d: output %0d not sent 900 cycles after the release", after, boundary));
+    else if (out_time[boundary] - out_time[boundary - 1] > 2)
+      fail($sformatf("hold from output %0d: range bin at output %0d sent %0d cycles after the one before",
+                     after, boundary, out_time[boundary] - out_time[boundary - 1]));
   endtask
 
   // The holds are set in range-bin periods, measured on the stream before the
@@ -1120,8 +1138,30 @@ module matadi_tb;
     run_segment(1);
   endtask
 
+  // Counts clk edges from the drive point until mbist_done is seen high.
+  task automatic wait_bist_done(longint want, string start);
+    longint edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (mbist_done !== 1'b1 && edges <= want + 1000);
+    $display("mbist_done seen %0d cycles after %s", edges, start);
+    if (edges != want) fail($sformatf("mbist_done seen %0d cycles after %s, expected %0d", edges, start, want));
+  endtask
+
+  task automatic leave_bist();
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en        = 1'b0;
+    bist_hold       = 1'b0;
+    abort           = 1'b1;
+    mon_active      = 1'b0;
+    enable_expected = 1'b0;
+  endtask
+
   task automatic test_bist();
-    longint      bist_cycles;
     logic [1:0]  wresp;
     logic [1:0]  rresp;
     logic [31:0] data;
@@ -1134,34 +1174,79 @@ module matadi_tb;
     @(posedge s_axi_aclk);
     settle();
     mbist_en = 1'b1;
-    repeat (4) @(posedge clk);
-    bist_hold = 1'b1;
     fork
-      axi_write(REG_CTRL, STRESS, wresp);
-      axi_read(REG_ID, data, rresp);
       begin
-        bist_cycles = cycle;
-        wait (mbist_done === 1'b1);
-        bist_cycles = cycle - bist_cycles;
-        if (bist_cycles < 5120) fail($sformatf("mbist_done after %0d cycles, under 5,120 accesses", bist_cycles));
+        repeat (4) @(posedge clk);
+        bist_hold = 1'b1;
+        fork
+          axi_write(REG_CTRL, STRESS, wresp);
+          axi_read(REG_ID, data, rresp);
+        join
+      end
+      begin
+        wait_bist_done(BIST_DONE_CYCLES, "the rise of mbist_en");
         repeat (100) @(posedge clk);
-        if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
-          fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));
-        @(posedge s_axi_aclk);
-        settle();
-        mbist_en        = 1'b0;
-        bist_hold       = 1'b0;
-        abort           = 1'b1;
-        mon_active      = 1'b0;
-        enable_expected = 1'b0;
+        leave_bist();
       end
     join
-    $display("BIST done after %0d cycles; write held over BIST answered %b, read answered %b",
-             bist_cycles, wresp, rresp);
+    $display("write held over BIST answered %b, read answered %b", wresp, rresp);
     if (!(wresp === OKAY || wresp === SLVERR) || !(rresp === SLVERR || (rresp === OKAY && data === BLOCK_ID)))
       fail($sformatf("access held over BIST: write %b, read %08h %b", wresp, data, rresp));
     wait (!seg_running);
     read_expect(REG_CTRL, (wresp === OKAY) ? STRESS : 32'h0);
+    check_reset_values();
+
+    // Second entry while a look is held by out_ready and the engine still
+    // works on the burst's last tile, then a core reset in mid-test. The reset
+    // clears the synchronized request, so the test starts again two cycles
+    // later than from a rise of mbist_en.
+    fork
+      run_segment(1);
+    join_none
+    wait (seg_running);
+    wait_outputs(2 * BIN_SAMPLES + 1, 60000);
+    out_ready_mode = READY_LOW;
+    repeat (50) @(posedge clk);
+    if (out_valid !== 1'b1) fail("no look held by out_ready before the second BIST entry");
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en = 1'b1;
+    repeat (4) @(posedge clk);
+    bist_hold      = 1'b1;
+    abort          = 1'b1;
+    mon_active     = 1'b0;
+    out_ready_mode = READY_FREE;
+    repeat (2000) @(posedge clk);
+    @(posedge s_axi_aclk);
+    #1;
+    rst_n           = 1'b0;
+    enable_expected = 1'b0;
+    repeat (6) @(posedge s_axi_aclk);
+    release_point(0);
+    rst_n = 1'b1;
+    wait_bist_done(BIST_DONE_CYCLES + 2, "the release of a core reset in BIST");
+    repeat (100) @(posedge clk);
+    leave_bist();
+    wait (!seg_running);
+    repeat (4) @(posedge s_axi_aclk);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+
+    // Third entry, left in the middle of march element 4 (accesses 3,585 to
+    // 4,608). Leaving acts as a core reset, so the burst then runs again in
+    // full on macros that hold a part-written background.
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en = 1'b1;
+    repeat (4) @(posedge clk);
+    bist_hold = 1'b1;
+    repeat (4100) @(posedge clk);
+    if (mbist_done !== 1'b0) fail("mbist_done high before the test has ended");
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en  = 1'b0;
+    bist_hold = 1'b0;
+    repeat (4) @(posedge s_axi_aclk);
     check_reset_values();
     run_segment(1);
   endtask

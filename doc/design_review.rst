@@ -126,9 +126,8 @@ the verification plan.
      - The chip asserts either reset alone only right after an
        ``s_axi_aclk`` rising edge, and the reset inputs are timed against
        ``s_axi_aclk``.
-     - ``test=core_reset``. Open: with timing through clear pins enabled,
-       the path from ``rst_n`` to ``s_axi_awready`` misses the AXI output
-       budget by 1.29 ns in the final layout (section 3)
+     - ``test=core_reset``, and ``make reset_path`` on the final layout:
+       met by 0.321 ns at the 5.5 ns assertion time (section 3)
    * - DR-14
      - An AXI reset clears the core's handshake state asynchronously but the
        AXI request only at the next AXI edge, so the core edge between them
@@ -159,18 +158,25 @@ cells' -40 C, and sign-off times hold with it as shipped. The macro power
 added for the IR load comes on top of the simulated macro activity, so that
 load is somewhat harsher than the requirement.
 
-3 Open Points
-=============
+3 Reset Assertion Time
+======================
 
 The fix of DR-13 rests on the time at which the chip asserts ``rst_n``. The
-specification's at-speed budget for the test and reset pins is 40% of the
-clock period, which is 6.96 ns after the ``s_axi_aclk`` edge. The ready
-registers are cleared through the reset synchronizer of the AXI domain, and
-the clear reaches ``s_axi_awready`` 1.96 ns after the pin, at 8.92 ns. The
-AXI output budget of 9.5 ns requires it by 7.63 ns, so the master can still
-sample the ready high. This was read by ``make reset_path`` on the final
-layout with its extracted wires, at the slow corner, in a timing session with
-arcs through clear pins enabled, which the sign-off timing leaves disabled.
-The block meets the requirement if the chip asserts ``rst_n`` within 5.5 ns
-of the edge, which the integration notes require, but the specification's
-budget is not met and the point stays open.
+specification (section 9.2) requires the assertion within 5.5 ns of the
+``s_axi_aclk`` edge, and the constraints of the functional and BIST modes
+give ``rst_n`` that input delay. The AXI ready registers are cleared through
+the reset synchronizer of the AXI domain, and the clear must reach
+``s_axi_awready`` by 7.63 ns, which the AXI output budget of 9.5 ns and the
+setup uncertainty leave.
+
+With the earlier budget of 40% of the AXI period (6.96 ns), the path missed
+by 1.291 ns. At 5.5 ns it still missed by 0.181 ns, because hold repair had
+put 0.59 ns of delay cells on the net that fed the synchronizers of both
+domains, although only the core clock's needs delay for its removal check.
+The layout flow now gives the core clock's synchronizer a branch of its own
+ahead of hold repair, and keeps the AXI branch free of repair. The clear
+then reaches ``s_axi_awready`` 1.81 ns after the pin, and ``make
+reset_path`` passes by 0.321 ns on the final layout with its extracted
+wires, at the slow corner, in a timing session with arcs through clear pins
+enabled, which the sign-off timing leaves disabled. The removal check of the
+AXI domain's synchronizer keeps +0.089 ns at the fast corner.

@@ -140,26 +140,93 @@ pushed. A write of 1 to a STATUS bit clears it.
 5 Concurrent Requests
 =====================
 
-Where two requests can meet on one register, queue entry or port, the
-outcome is as given in the following table.
+5.1 Timing of register effects
+------------------------------
 
-===============================================  =============================
-Case                                             Outcome
-===============================================  =============================
-Write and read pending together                  The write is taken first, and
-                                                 the read returns the new
-                                                 value
-Queue push and release in one cycle, not full    Both take effect
-Queue push and release in one cycle, full        The push is refused
-Push to a full queue                             Refused with SLVERR, sticky
-                                                 STATUS.OVERFLOW
-Burst with no entry at its first window pass     The engine waits for the push
-STATUS write of 1 and a new fault in one cycle   The bit stays set
-TILES write during a burst                       Takes effect at the next
-                                                 marker
-CTRL.ENABLE cleared during a burst               ``in_ready`` falls, the burst
-                                                 resumes when it is set
-===============================================  =============================
+A request is taken by the core at the rising edge of ``clk`` that follows the
+``s_axi_aclk`` edge of its handshake, which is the ``clk`` edge between two
+``s_axi_aclk`` edges. A write and a read taken at the same edge are served
+one after the other, the write first. Events inside the block reach the
+registers at the edges given in the following table, counted in rising edges
+of ``clk``.
+
+==========================  ===================================================
+Event                       Edge at which it takes effect
+==========================  ===================================================
+Register write              First edge after the handshake edge
+CTRL.ENABLE cleared         ``in_ready`` is low from the second edge after the
+                            write takes effect
+Framing fault               Second edge after the faulting sample is accepted
+Look exponent over 127      With ``out_ready`` high, 264 edges before the
+                            transfer of the first sample of its range bin
+Queue release               With ``out_ready`` high, 5 edges before the
+                            transfer of the first sample of the burst's last
+                            range bin
+==========================  ===================================================
+
+The last two hold while the range bin's output macro starts to stream as soon
+as it is full, which is the case with ``out_ready`` high throughout.
+
+5.2 Outcomes
+------------
+
+Where two requests can meet on one register, queue entry, macro or port, the
+outcome is given in the following table, with the run of the testbench that
+shows it. Macro conflicts that the design rules out are seen only through the
+data that the run compares.
+
+==========================================  ================================  ========================
+Case                                        Outcome                           Run
+==========================================  ================================  ========================
+Write and read of one register taken at     The write first, the read         ``test=ready_toggle``
+one edge (CTRL, QUEUE, STATUS)              returns the new value             (CTRL),
+                                                                              ``test=exponent_queue``
+                                                                              (QUEUE, STATUS)
+Read of QUEUE at the edge of a refused      Returns the last accepted entry   ``test=exponent_queue``
+push
+Push to a full queue                        Refused with SLVERR, queue        ``test=exponent_queue``
+                                            unchanged, STATUS.OVERFLOW set
+Push and release at one edge, queue full    The push is refused, since full   ``test=exponent_queue``
+                                            is judged before the release
+Push and release at one edge, queue not     Both take effect                  ``test=exponent_queue``
+full
+STATUS.FRAMING clear and a framing fault    The bit stays set                 ``test=framing``
+at one edge
+STATUS.EXPONENT clear and a look exponent   The bit stays set                 ``test=exponent_queue``
+fault at one edge
+STATUS.OVERFLOW clear and a refused push    Cannot meet, since both are       none needed
+                                            writes and the port takes one
+                                            write at a time
+Burst with no entry at its first window     The engine waits for the push,    ``test=exponent_queue``
+pass                                        with STATUS.BUSY set
+Push at the edge where a waiting burst      The burst takes the entry at the  not shown
+looks for its entry                         next edge
+TILES write during a burst                  Takes effect at the next marker   ``test=framing``
+TILES write taking effect at the edge       Applies to the next burst         not shown
+after a marker is accepted
+CTRL.ENABLE cleared during a burst          Samples taken while ``in_ready``  ``test=ready_toggle``
+                                            is high are kept, the burst
+                                            resumes when ENABLE is set
+BIST entry while ``out_ready`` holds a      ``out_valid`` falls without a     ``test=bist``
+sample                                      transfer, and the look is cut
+                                            short
+Core reset during BIST                      The test starts again (section    ``test=bist``
+                                            6)
+Access offered during BIST                  Refused until the exit, then      ``test=bist``
+                                            either OKAY with its effect or
+                                            SLVERR without
+Core reset with a transaction accepted      SLVERR, no effect                 ``test=core_reset``
+AXI reset with a transaction in progress    No response, and the core takes   ``test=axi_reset``
+                                            the request at most once
+Corner turn writing one tile buffer while   No conflict, since a buffer is    ``test=workload``
+the engine reads the other                  refilled only after the first
+                                            pass of range bin 7 has read it
+Drain and stream on one output macro        Ruled out, since a macro is       ``test=backpressure``
+                                            filled only once it is free
+Engine read and write of one bank           Ruled out by the bank plan        every run
+BIST and functional access to one macro     Ruled out, since the processing   ``test=bist``
+                                            is held in reset during BIST
+==========================================  ================================  ========================
 
 6 Resets and BIST at the Ports
 ==============================

@@ -193,9 +193,11 @@ findings of the Matadi-SAS Design Review that it covers.
        cycle, random input gaps, and random register traffic: reads of
        ID and CTRL, CTRL writes toggling STRESS, writes to read-only
        registers, unmapped and unaligned reads and writes with SLVERR, and a
-       write and a read of CTRL offered together. CTRL.ENABLE is cleared for
-       600 cycles in mid-burst. In the run of section 6, 1,291 write and
-       1,061 read responses were each matched once.
+       write and a read of CTRL offered together, which must be taken at
+       the same edge. CTRL.ENABLE is cleared for 600 cycles in mid-burst, and
+       ``in_ready`` must be low from the second edge after the write takes
+       effect. In the run of section 6, 1,291 write and 1,061 read responses
+       were each matched once.
      - 2.2, 3, 4 and 5 of the interface description
      - DR-1
    * - ``test=backpressure``
@@ -244,7 +246,10 @@ findings of the Matadi-SAS Design Review that it covers.
        burst with 300 unmarked samples, a burst without a complete tile, a
        TILES value of 0 closed early on a tile boundary, and a normal burst.
        FRAMING, QUEUE_COUNT, BURSTS and TILES are checked at seven
-       checkpoints and every tag is compared.
+       checkpoints and every tag is compared. At the end, ten early markers
+       are stepped one cycle at a time across a STATUS write that clears
+       FRAMING. FRAMING is checked against the edges of the two, and one
+       marker is recorded at the edge of the clear.
      - 3.1, 3.2, 3.3, 7
      - DR-6, DR-11
    * - ``test=bist``
@@ -262,38 +267,47 @@ findings of the Matadi-SAS Design Review that it covers.
      - 10, 6 of the interface description
      - DR-7, DR-15
    * - ``test=exponent_queue``
-     - Four pushes fill the queue, a fifth gets SLVERR and sets
-       STATUS.OVERFLOW without changing QUEUE or the count. Bursts of
+     - Four pushes fill the queue, the last with a read of QUEUE taken at
+       the same edge. A fifth gets SLVERR and sets STATUS.OVERFLOW without
+       changing QUEUE or the count, again beside a read of QUEUE, and the
+       clear of OVERFLOW is taken beside a read of STATUS. A push aimed at
+       the release of burst 0 on the full queue must be refused. Bursts of
        full-scale data at exponent 0 and 127, small data at exponent 0 and
-       random exponents from 0 to 127 check STATUS.EXPONENT per burst. The
-       fifth burst waits 3,000 cycles for its entry with BUSY set and no
-       output, and then completes.
-     - 4.3, 5.3, 7
+       random exponents from 0 to 127 check STATUS.EXPONENT per burst. In
+       the burst at exponent 127, started one cycle late, five clears of
+       EXPONENT are aimed two edges before, at and after the faults of range
+       bins 1 to 5, two of them at the edge of a fault. The fifth burst
+       waits 3,000 cycles for its entry with BUSY set and no output, and
+       then completes, and a push aimed at its release, with one entry
+       queued, must take effect.
+     - 4.3, 5.3, 7, 5 of the interface description
      -
 
 6 Results
 =========
 
 The runs below were made through the bench check of the sign-off
-configuration on the RTL at its default of one butterfly, with the bench of
-the mutant run record. All eleven printed ``BENCH PASS`` in 15.2 seconds
-together, as the check reports. The table gives the cycles and the wall time
-of each run in that check.
+configuration on the RTL at its default of one butterfly, with the bench
+that also gives the concurrent cases of the interface description. All
+eleven printed ``BENCH PASS``, and the check reports 15.2 seconds of
+simulation for them together. The table gives the cycles and the wall time
+of each run in that check. The machine carried other jobs at the time, so
+the wall times add up to more than the check's figure.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
 =======================  ==========  ========
-``test=smoke``           18,710      0.17
-``test=workload``        97,612      0.78
-``test=ready_toggle``    67,374      0.57
-``test=backpressure``    108,546     0.86
-``test=centroid_sweep``  1,012,912   7.70
-``test=long_burst``      271,152     2.15
-``test=core_reset``      72,510      0.64
-``test=axi_reset``       66,052      0.58
-``test=framing``         101,484     0.74
-``test=bist``            50,134      0.30
-``test=exponent_queue``  95,048      0.94
+``test=smoke``           18,710      0.26
+``test=workload``        97,612      1.03
+``test=ready_toggle``    67,374      0.85
+``test=backpressure``    108,546     1.09
+``test=centroid_sweep``  1,012,912   8.67
+``test=long_burst``      271,152     2.58
+``test=core_reset``      72,510      1.03
+``test=axi_reset``       66,052      0.90
+``test=framing``         101,704     1.10
+``test=bist``            50,134      0.40
+``test=exponent_queue``  95,048      0.98
 =======================  ==========  ========
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
@@ -332,9 +346,9 @@ sample flipped (``test=smoke``), one range-bin field of a tag flipped
 one checkpoint's FRAMING expectation cleared (``test=framing``), each run
 printed ``BENCH FAIL`` at the first difference.
 
-Five single edits of a scratch copy of the RTL were also run, one at a time,
-against the runs that should see them. The following table lists them, and
-each run failed as expected.
+Eight single edits of a scratch copy of the RTL were also run, one at a
+time, against the runs that should see them. The following table lists them,
+and each run failed as expected.
 
 ==========================================  =================================
 Edit                                        Run that failed
@@ -345,6 +359,12 @@ SLVERR on a core reset removed              ``test=core_reset``
 Unmarked sample after the count not a       ``test=framing``
 fault
 Push to a full queue not refused            ``test=exponent_queue``
+A STATUS clear wins over a new framing      ``test=framing``
+fault at the same edge
+A STATUS clear wins over a new exponent     ``test=exponent_queue``
+fault at the same edge
+Queue full judged after a release in the    ``test=exponent_queue``
+same cycle
 ==========================================  =================================
 
 7 Not Covered
@@ -352,9 +372,13 @@ Push to a full queue not refused            ``test=exponent_queue``
 
 The following points are not checked by any run.
 
-* A STATUS write of 1 in the same cycle as a new fault, and a queue push in
-  the same cycle as a release on a full queue. Neither moment can be placed
-  from the ports.
+* A push at the edge where a waiting burst looks for its entry, and a TILES
+  write that takes effect at the edge after a marker is accepted. Both
+  outcomes are given in the interface description and neither is placed by
+  a run.
+* The exponent fault and the queue release are placed from the first
+  sample of their range bin with ``out_ready`` high. Neither is placed
+  under backpressure.
 * The wrap of the 8-bit burst number, which needs 256 bursts.
 * A transaction accepted just before BIST entry and answered with SLVERR.
   The run offers its accesses after the hold has begun and accepts either

@@ -34,9 +34,15 @@ The lines of the two reports are these.
    after   pass control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 3 set aside)
    after   fail pending/*: nothing fails under the pending row matadi:mutants: remove the row
 
-The check as a whole still fails after the change, only because the row
-``matadi:mutants`` of ``signoff/pending`` now covers nothing that fails. The
-row is left for its owner to remove.
+The check as a whole still failed after the change, only because the row
+``matadi:mutants`` of ``signoff/pending`` then covered nothing that failed.
+A third run, after the row had left the list and the checks of the
+concurrent cases of the interface description had been added to the bench,
+passed with the same tallies in 413 s.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 413 s
 
 2 Method
 ========
@@ -143,7 +149,9 @@ The bench check of the sign-off configuration passed all eleven runs in
 15.2 seconds together, against 15.1 before. The run ``test=bist`` grew from
 30,348 to 50,134 cycles and 0.30 seconds. The coverage check reached 99.5% of
 the lines and 98.8% of the branches on all eleven runs, and all eleven runs
-passed in the four-state simulator.
+passed in the four-state simulator. The same figures held with the checks of
+the concurrent cases added (15.2 seconds, ``test=framing`` at 101,704
+cycles).
 
 6 Not Checked
 =============

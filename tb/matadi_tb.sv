@@ -21,6 +21,13 @@ module matadi_tb;
   // high, and the bench sees it at the next one.
   localparam int BIST_DONE_CYCLES = 5131;
 
+  // Range-bin period with one butterfly, and the leads of an exponent fault
+  // and a queue release over the first sample of their range bin, in clk
+  // edges with out_ready high
+  localparam int BIN_PERIOD    = 1972;
+  localparam int EXPONENT_LEAD = 264;
+  localparam int RELEASE_LEAD  = 5;
+
   localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
   localparam int SEGMENT_BASE  = 16;
   localparam int SEGMENT_WORDS = 16;
@@ -186,6 +193,8 @@ module matadi_tb;
   bit          enable_expected    = 1'b0;
   bit          bist_hold          = 1'b0;
   bit          in_gaps            = 1'b0;
+  int          in_shift_at        = -1;
+  bit          race_busy          = 1'b0;
   logic [31:0] ctrl_expected      = '0;
   logic [31:0] tiles_expected     = 32'd1;
 
@@ -386,6 +395,25 @@ module matadi_tb;
       b_last  = s_axi_bresp;
       r_last  = {s_axi_rresp, s_axi_rdata};
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Handshake edges
+  // ---------------------------------------------------------------------------
+
+  longint accept_edge = -1;
+  longint ready_edge  = -1;
+  longint write_edge  = -1;
+  longint read_edge   = -1;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready === 1'b1) accept_edge = cycle;
+    if (in_ready === 1'b1) ready_edge = cycle;
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (s_axi_awvalid && s_axi_awready === 1'b1) write_edge = cycle;
+    if (s_axi_arvalid && s_axi_arready === 1'b1) read_edge = cycle;
   end
 
   // ---------------------------------------------------------------------------
@@ -597,7 +625,7 @@ module matadi_tb;
     if (out_idx != want_out)
       fail($sformatf("segment %0d checkpoint %0d: %0d outputs, expected %0d", segment, index, out_idx, want_out));
     pusher_pause = 1'b1;
-    while (pusher_busy) @(posedge s_axi_aclk);
+    while (pusher_busy || race_busy) @(posedge s_axi_aclk);
     axi_read(REG_STATUS, status, resp);
     if (resp !== OKAY || status[2:0] !== flags[2:0] || status[6:4] !== 3'(push_next - released) ||
         status[8] !== flags[8] || {status[31:9], status[7], status[3]} !== '0)
@@ -651,6 +679,7 @@ module matadi_tb;
           tiles_expected = {24'b0, word[47:40]};
         end
         if (in_gaps && $urandom_range(0, 3) == 0) repeat ($urandom_range(1, 3)) @(posedge clk);
+        if (index == in_shift_at) @(posedge clk);
         drive_sample(word[39:0]);
         if (abort) return;
         in_idx = index + 1;
@@ -781,9 +810,10 @@ module matadi_tb;
     end
   endtask
 
-  // Offers a write and a read at the same edge.
+  // Offers a write and a read at the same edge, which must be taken at the
+  // same edge too.
   task automatic write_read_together(logic [7:0] waddr, logic [31:0] wdata, logic [7:0] raddr,
-                                     output logic [31:0] rdata);
+                                     output logic [31:0] rdata, input logic [1:0] want_wresp = OKAY);
     logic [1:0] wresp;
     logic [1:0] rresp;
     bit         lost;
@@ -800,7 +830,11 @@ module matadi_tb;
         read_response(rdata, rresp, lost);
       end
     join
-    if (wresp !== OKAY || rresp !== OKAY) fail($sformatf("write and read together: responses %b %b", wresp, rresp));
+    if (write_edge != read_edge)
+      fail($sformatf("write %02h and read %02h offered together, taken at cycles %0d and %0d",
+                     waddr, raddr, write_edge, read_edge));
+    if (wresp !== want_wresp || rresp !== OKAY)
+      fail($sformatf("write %02h and read %02h together: responses %b %b", waddr, raddr, wresp, rresp));
     wr_lock = 1'b0;
     rd_lock = 1'b0;
   endtask
@@ -842,7 +876,9 @@ module matadi_tb;
     end
   endtask
 
-  // Clears CTRL.ENABLE in mid-burst; in_ready must stay low until it is set again.
+  // Clears CTRL.ENABLE in mid-burst. The write takes effect at the clk edge
+  // after its handshake, and in_ready may be seen high at the edge after that
+  // at the latest, then stays low until ENABLE is set again.
   task automatic enable_pause(int after, int cycles);
     int         held;
     logic [1:0] resp;
@@ -856,6 +892,8 @@ module matadi_tb;
     held = in_idx;
     repeat (cycles) @(posedge clk);
     if (in_idx != held) fail($sformatf("%0d samples taken with CTRL.ENABLE clear", in_idx - held));
+    if (ready_edge > write_edge + 2)
+      fail($sformatf("CTRL.ENABLE cleared at clk edge %0d, in_ready still high at %0d", write_edge + 1, ready_edge));
     wr_lock = 1'b0;
     write_expect(REG_CTRL, ctrl_expected | ENABLE, OKAY);
     $display("input paused by CTRL.ENABLE at sample %0d for %0d cycles", held, cycles);
@@ -1128,6 +1166,45 @@ module matadi_tb;
     join
   endtask
 
+  // STATUS.FRAMING cleared against new faults. An early marker is recorded at
+  // the second clk edge after its acceptance and a write takes effect at the
+  // first clk edge after its handshake. The markers are stepped across the
+  // write, and a fault at the edge of the clear must win.
+  task automatic framing_clear_race();
+    logic [39:0] marker = 40'h80_0000_0000;
+    logic [31:0] bursts;
+    logic [31:0] status;
+    logic [1:0]  resp;
+    bit          lost;
+    bit          want;
+    int          met = 0;
+    axi_read(REG_BURSTS, bursts, resp);
+    drive_sample(marker);
+    for (int delay = 0; delay < 10; delay++) begin
+      lock_write();
+      fork
+        begin
+          write_address(REG_STATUS, 32'h1, lost);
+          write_response(resp, lost);
+        end
+        begin
+          repeat (delay) @(posedge clk);
+          drive_sample(marker);
+        end
+      join
+      wr_lock = 1'b0;
+      want = (accept_edge + 2 >= write_edge + 1);
+      if (accept_edge + 2 == write_edge + 1) met++;
+      axi_read(REG_STATUS, status, resp);
+      if (resp !== OKAY || status[0] !== want)
+        fail($sformatf("early marker taken at cycle %0d, STATUS clear at %0d: FRAMING %b, expected %b",
+                       accept_edge, write_edge, status[0], want));
+    end
+    if (met == 0) fail("no early marker was recorded at the edge of a STATUS clear");
+    read_expect(REG_BURSTS, (bursts + 11) & 32'hFF);
+    $display("STATUS.FRAMING clear met a new fault %0d times in 10 steps", met);
+  endtask
+
   task automatic test_framing();
     fork
       run_segment(0);
@@ -1136,6 +1213,8 @@ module matadi_tb;
     wait_abort_point(0);
     plain_core_reset(1);
     run_segment(1);
+    wait_outputs(mon_count, 60000);
+    framing_clear_race();
   endtask
 
   // Counts clk edges from the drive point until mbist_done is seen high.
@@ -1251,19 +1330,108 @@ module matadi_tb;
     run_segment(1);
   endtask
 
+  // Offers a write so that it takes effect at a given clk edge. Offered after
+  // the s_axi_aclk edge numbered n, it is taken at edge n + 6 and takes
+  // effect at edge n + 7, the clk edge between two s_axi_aclk edges.
+  task automatic aim_write(logic [7:0] addr, logic [31:0] data, longint target, output logic [1:0] resp);
+    bit lost;
+    lock_write();
+    do @(posedge s_axi_aclk); while (cycle < target - 7);
+    if (cycle != target - 7) fail($sformatf("no write can take effect at clk edge %0d", target));
+    write_address(addr, data, lost);
+    write_response(resp, lost);
+    wr_lock = 1'b0;
+    if (write_edge + 1 != target)
+      fail($sformatf("write %02h aimed at clk edge %0d took effect at %0d", addr, target, write_edge + 1));
+  endtask
+
+  // Transfer edge of the first sample of range bin rb, once it has left.
+  task automatic bin_start(int rb, output longint at);
+    wait_outputs(rb * BIN_SAMPLES + 1, 60000);
+    at = out_time[rb * BIN_SAMPLES];
+  endtask
+
+  // Clears of STATUS.EXPONENT are aimed two edges before, at and two edges
+  // after the faults of range bins 1 to 5 of burst 1, whose looks all exceed
+  // 127. Bins 6 and 7 set the bit again for the checkpoint.
+  int exponent_steps [5] = '{-2, 0, 2, 0, -2};
+
+  task automatic exponent_clear_race();
+    longint      previous;
+    longint      fault;
+    longint      clear;
+    logic [31:0] status;
+    logic [1:0]  resp;
+    bit          want;
+    int          met = 0;
+    for (int step = 0; step < 5; step++) begin
+      bin_start(8 + step, previous);
+      race_busy = 1'b1;
+      aim_write(REG_STATUS, 32'h4, previous + BIN_PERIOD - EXPONENT_LEAD + exponent_steps[step], resp);
+      clear = write_edge + 1;
+      axi_read(REG_STATUS, status, resp);
+      bin_start(9 + step, fault);
+      fault = fault - EXPONENT_LEAD;
+      want  = (fault >= clear);
+      if (fault == clear) met++;
+      if (status[2] !== want)
+        fail($sformatf("exponent fault at clk edge %0d, STATUS clear at %0d: EXPONENT %b, expected %b",
+                       fault, clear, status[2], want));
+      race_busy = 1'b0;
+    end
+    if (met == 0) fail("no exponent fault was recorded at the edge of a STATUS clear");
+    $display("STATUS.EXPONENT clear met a new fault %0d times in 5 steps", met);
+  endtask
+
+  // A push aimed at the release of a burst's entry, which comes with the
+  // drain of its last range bin.
+  task automatic push_at_release(int burst, logic [31:0] entry, logic [1:0] want);
+    longint      previous;
+    longint      release_edge;
+    logic [1:0]  resp;
+    bin_start(8 * burst + 6, previous);
+    race_busy = 1'b1;
+    aim_write(REG_QUEUE, entry, previous + BIN_PERIOD - RELEASE_LEAD, resp);
+    bin_start(8 * burst + 7, release_edge);
+    release_edge = release_edge - RELEASE_LEAD;
+    if (write_edge + 1 != release_edge)
+      fail($sformatf("push at clk edge %0d, release of burst %0d at %0d", write_edge + 1, burst, release_edge));
+    if (resp !== want)
+      fail($sformatf("push at the release of burst %0d: response %b, expected %b", burst, resp, want));
+    $display("push at the release of burst %0d answered %b", burst, resp);
+  endtask
+
   task automatic test_exponent_queue();
+    logic [31:0] data;
+
+    // Burst 1 starts a cycle later, so that its exponent faults fall on the
+    // clk edges between s_axi_aclk edges, where a write can take effect.
+    in_shift_at = 2048;
     fork
       run_segment(0, 1'b0);
       begin
         wait (mon_active);
-        for (int entry = 0; entry < 4; entry++) write_expect(REG_QUEUE, entry_word(0, entry), OKAY);
+        for (int entry = 0; entry < 3; entry++) write_expect(REG_QUEUE, entry_word(0, entry), OKAY);
+
+        // a push and a read of QUEUE taken together: the push goes first
+        write_read_together(REG_QUEUE, entry_word(0, 3), REG_QUEUE, data);
+        if (data !== entry_word(0, 3)) fail($sformatf("QUEUE read beside its push: %08h", data));
         push_next = 4;
         read_expect(REG_STATUS, 32'h40, 32'h177);
-        write_expect(REG_QUEUE, 32'hDEAD_BEEF, SLVERR);
+        write_read_together(REG_QUEUE, 32'hDEAD_BEEF, REG_QUEUE, data, SLVERR);
+        if (data !== entry_word(0, 3)) fail($sformatf("QUEUE read beside a refused push: %08h", data));
         read_expect(REG_STATUS, 32'h42, 32'h77);
+        write_read_together(REG_STATUS, OVERFLOW, REG_STATUS, data);
+        if ((data & 32'h77) !== 32'h40) fail($sformatf("STATUS read beside its clear: %08h", data));
+
+        // the queue is full at the release of burst 0, so a push there is refused
+        push_at_release(0, 32'hDEAD_BEEF, SLVERR);
+        read_expect(REG_STATUS, 32'h32, 32'h77);
         read_expect(REG_QUEUE, entry_word(0, 3));
         write_expect(REG_STATUS, OVERFLOW, OKAY);
-        read_expect(REG_STATUS, 32'h40, 32'h77);
+        race_busy = 1'b0;
+
+        exponent_clear_race();
 
         push_hold = 4;
         pusher_on = 1'b1;
@@ -1275,6 +1443,14 @@ module matadi_tb;
         if (out_idx != 4 * 2048) fail($sformatf("burst 4 sent %0d samples before its entry", out_idx - 4 * 2048));
         read_expect(REG_STATUS, 32'h100, 32'h177);
         push_hold = -1;
+
+        // a push that meets the release of burst 4 on a queue that is not
+        // full, after which one entry is left
+        push_at_release(4, 32'h0BAD_F00D, OKAY);
+        push_next++;
+        read_expect(REG_STATUS, 32'h10, 32'h70);
+        read_expect(REG_QUEUE, 32'h0BAD_F00D);
+        race_busy = 1'b0;
       end
     join
   endtask

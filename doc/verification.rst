@@ -313,7 +313,9 @@ Run                      Cycles      Seconds
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
 specification's figure for one butterfly. An earlier state of the RTL with
 two butterflies gave 1,076 in the same run. All eleven runs of the same
-bench also passed in the four-state simulator.
+bench also passed in the four-state simulator, and in the gate-level check
+of the sign-off configuration on the synthesized and the final netlist, from
+three random starts and from all ones (22 of 22 items, 363 s).
 
 The coverage check of the sign-off configuration, run on all eleven runs,
 reached 99.5% of the RTL's lines (1,119 of 1,125) and 98.8% of its branches

@@ -151,11 +151,12 @@ The bench check of the sign-off configuration passed all eleven runs in
 the lines and 98.8% of the branches on all eleven runs, and all eleven runs
 passed in the four-state simulator. The same figures held with the checks of
 the concurrent cases added (15.2 seconds, ``test=framing`` at 101,704
-cycles).
+cycles), and the gate-level check then passed all eleven runs on the
+synthesized and the final netlist (22 of 22 items).
 
 6 Not Checked
 =============
 
-The mutant check was not run on the gate-level netlist, and the survivor
-traces were compared for the eleven runs only. No BIST run injects a memory
+Mutants are drawn in the RTL only, and the survivor traces were compared
+for the eleven runs only. No BIST run injects a memory
 fault, so ``mbist_fail`` is only seen low by the bench.

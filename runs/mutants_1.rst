@@ -48,10 +48,13 @@ passed with the same tallies in 413 s.
 ========
 
 Each survivor was simulated on its own with the check's mutated design and
-the selection of one mutant, in every run of the bench, with every port
-written out in every cycle. The trace was compared with that of the design
+the selection of one mutant, with every port written out in every cycle, in
+a scratch copy of the bench. The trace was compared with that of the design
 with no mutant on, and the first differing port and cycle, if any, gave the
-check. The following table gives the six survivors of the first run.
+check. Mutants 1 and 21 were first run in all eleven runs and mutants 5, 11,
+18 and 23 in ``test=bist`` and ``test=backpressure``. The four survivors
+that remain were then run in all eleven runs of the final bench. The
+following table gives the six survivors of the first run.
 
 ====  ==========================================  ============================
 No.   Change                                      Outcome
@@ -105,9 +108,9 @@ the edge at which the output rises.
 4 Remaining Survivors
 =====================
 
-The four remaining survivors left the port traces of all eleven runs equal
-to the clean design's in every cycle, with the run ``test=bist`` in its new
-form. The following points were seen in simulation of the clean RTL and of
+The four remaining survivors left the port traces of all eleven runs of the
+final bench equal to the clean design's in every cycle, and every run
+printed ``BENCH PASS``. The following points were seen in simulation of the clean RTL and of
 a scratch copy with the mutation, and are not a proof.
 
 Mutant 1 loads the tile's largest exponent plus 2 into the block exponent

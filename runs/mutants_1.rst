@@ -51,8 +51,9 @@ Each survivor was simulated on its own with the check's mutated design and
 the selection of one mutant, with every port written out in every cycle, in
 a scratch copy of the bench. The trace was compared with that of the design
 with no mutant on, and the first differing port and cycle, if any, gave the
-check. Mutants 1 and 21 were first run in all eleven runs and mutants 5, 11,
-18 and 23 in ``test=bist`` and ``test=backpressure``. The four survivors
+check. Mutants 1 and 21 were first run in all eleven runs, mutants 5, 11
+and 18 in ``test=bist``, and mutant 23 in ``test=backpressure`` and
+``test=bist``. The four survivors
 that remain were then run in all eleven runs of the final bench. The
 following table gives the six survivors of the first run.
 

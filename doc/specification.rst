@@ -465,24 +465,24 @@ slow corner gives the larger drop although its cells draw less. The slow
 figures keep the macro loads of the typical Liberty, so they are estimates.
 
 The following table gives the current through each tap and the worst drop on
-each rail. The figures come from runs of the power and ir checks alone on the
-final layout whose DEF has the SHA-256 digest bdf1b98332e1, at commit 0510d14,
-read by ``make ir-report`` and ``make ir-slow``, as the run record Tap
-Currents and Drop Maps at Two Corners gives.
+each rail. The typical figures come from the full sign-off run of run 29 with
+``--record``, and the slow figures from a run of the power and ir checks
+alone on the same layout (DEF digest d45e5109067f), read by ``make
+ir-report`` and ``make ir-slow``.
 
 ====================  ==================  ==================  ==========  ==========
 Tap or figure         VDD, typical        VSS, typical        VDD, slow   VSS, slow
                       (sign-off)          (sign-off)
 ====================  ==================  ==================  ==========  ==========
-B1                    20.19 mA            22.06 mA            21.68 mA    23.70 mA
-B2                    28.08 mA            30.08 mA            30.39 mA    32.55 mA
-B3                    31.84 mA            34.57 mA            34.71 mA    37.67 mA
-L1                    21.21 mA            19.13 mA            23.01 mA    20.77 mA
-L2                    37.24 mA            32.72 mA            40.58 mA    35.67 mA
-All five taps         138.56 mA           138.56 mA           150.37 mA   150.36 mA
-Load                  166.27 mW           166.27 mW           162.39 mW   162.39 mW
+B1                    20.21 mA            22.09 mA            21.69 mA    23.71 mA
+B2                    28.09 mA            30.08 mA            30.40 mA    32.55 mA
+B3                    31.84 mA            34.57 mA            34.72 mA    37.67 mA
+L1                    21.21 mA            19.14 mA            23.01 mA    20.78 mA
+L2                    37.25 mA            32.73 mA            40.59 mA    35.67 mA
+All five taps         138.60 mA           138.61 mA           150.41 mA   150.38 mA
+Load                  166.33 mW           166.33 mW           162.43 mW   162.43 mW
 Worst drop            10.18 mV            10.70 mV            11.18 mV    11.67 mV
-Share of the supply   0.848%              0.892%              1.035%      1.080%
+Share of the supply   0.849%              0.892%              1.035%      1.081%
 ====================  ==================  ==================  ==========  ==========
 
 The worst drop on VDD lies at the bank macro ``u_bank_s3`` at the top of the

@@ -18,8 +18,8 @@ clocks before any tree or hold repair, so it is a pre-tree figure only. Runs
 7 to 18 were followed by a global route of the placed design as a judgement,
 not kept, whose overflow is given as gcell edges over capacity in the macro
 channels. Runs 19 to 22 were judged the same way. Runs 1 to 6 were placed in
-the outline for two butterflies and runs 7 to 26 in the outline for one.
-Runs 23 to 26 were taken on through the clock trees and the route. For these,
+the outline for two butterflies and runs 7 to 29 in the outline for one.
+Runs 23 to 29 were taken on through the clock trees and the route. For these,
 WNS and TNS are read after the route on extracted parasitics with propagated
 clocks, hold is read at the fast corner after hold repair, the overflow is
 that of the routing stage's global route over the whole core, and DRC is the
@@ -54,6 +54,9 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 24   55b70d3      GDS               +0.036    0.000     +0.059    182         0      not recorded
 25   55b70d3      GDS               +0.059    0.000     +0.087    428         0      1,913,773
 26   55b70d3      GDS               +0.111    0.000     +0.089    24          0      1,914,409
+27   55b70d3      GDS               +0.535    0.000     +0.061    not read    0      not recorded
+28   55b70d3      GDS               +0.546    0.000     +0.053    27          0      1,913,731
+29   55b70d3      GDS               +0.532    0.000     +0.094    38          0      1,917,525
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -66,16 +69,21 @@ the same netlist as that of 6496e11, byte for byte, so run 16 also stands
 for it. Run 18 added a step before the repair that was not kept, and its
 netlist differs from that of run 17 by three tie cells. Run 23 routed the
 placement of run 21, and its markers all lie at ports. The area of runs 25
-and 26 is cells without fill and macros after the repair on extracted wires.
+to 29 is cells without fill and macros after the repair on extracted wires.
+Run 27 times ``rst_n`` from the 5.5 ns assertion time of the specification,
+run 28 gives the core clock's reset synchronizer a branch of its own ahead
+of hold repair, and run 29 adds a buffer at the ``clk`` port. Run 29 is the
+signed-off layout, and a rebuild of it from the committed files gave the same
+netlist and final DEF byte for byte.
 
 2 Run Records
 =============
 
 The following records give the runs that decided something.
 
-=====================  ==========================================================
+=====================  ===========================================================================
 Record                 Decision
-=====================  ==========================================================
+=====================  ===========================================================================
 ``synth_1.rst``        cell count and area at BUTTERFLIES = 1 and 2
 ``place_1.rst``        corner-turn macros paired by the read select (runs 1, 2)
 ``place_4.rst``        no region for the exponent store (run 4)
@@ -90,12 +98,20 @@ Record                 Decision
 ``own_checks_2.rst``   own checks of the final layout of run 26
 ``ir_1.rst``           static drop and tap currents of run 26 at the IR load
 ``signoff_2.rst``      full sign-off of the committed state, SIGNOFF OPEN
-=====================  ==========================================================
+``dft_1.rst``          scan chains, BIST cycles and a BIST fault run on the final netlist
+``ir_2.rst``           tap currents, worst drops and drop maps, typical and slow corners
+``handoff_1.rst``      hand-off views per mode and corner, Liberty against flat timing, LEF
+``mutants_1.rst``      mutant survivors answered, draw over all modules at 26 of 30
+``antenna_1.rst``      stricter antenna deck on the final GDS (runs 27, 29)
+``closure_1.rst``      reset path, clock port and worst paths of the final layout (runs 27 to 29)
+``signoff_3.rst``      full sign-off of the final layout with the figures recorded
+``release_1.rst``      sign-off and release runs from a clean checkout of release 1.0
+=====================  ===========================================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
-The file ``signoff.csv`` holds the main figures of run 26, written by the
-full sign-off run of record ``signoff_2.rst`` with ``--record``, for the
+The file ``signoff.csv`` holds the main figures of run 29, written by the
+full sign-off run of record ``signoff_3.rst`` with ``--record``, for the
 record check of later runs.

@@ -176,3 +176,22 @@ currents for that. The drop in the chip grid up to the taps, the dynamic
 drop and the drop inside the macros were not computed. The slow maps were
 drawn but not committed. The report does not judge the limit, which is the
 sign-off command's.
+
+7 Signed-Off Layout
+===================
+
+The layout of run 28 above was replaced by that of run 29, which adds a
+buffer at the ``clk`` port. ``make ir-report`` on the full sign-off run of
+run 29 with ``--record`` and ``make ir-slow`` on the same layout gave the
+figures that the specification's table now holds, and redrew the committed
+maps. They differ from the run 28 figures by 0.05 mA and 0.01 mV at most.
+
+.. code-block:: text
+
+   ir_report: run build/signoff_record, layout build/flow/8_final.def sha256 d45e5109067f
+   ir_report: load 166.33 mW on test=workload, mode func, corner typ_1p20V_25C, supply 1.200 V, 138.61 mA
+   VDD: worst drop 10.18 mV (0.849%) at u_bank_s3.u_macro (1387.3, 1194.5), mean 7.07 mV over 164093 pins
+   VSS: worst drop 10.70 mV (0.892%) at u_corner_turn.g_tile\[3\].u_tile.u_macro (402.3, 2108.1), mean 7.64 mV over 164079 pins
+   ir_report: load 162.43 mW on test=workload, mode func, corner slow_1p08V_125C, supply 1.080 V, 150.40 mA
+   VDD: worst drop 11.18 mV (1.035%) at u_bank_s3.u_macro (1387.3, 1194.5), mean 7.68 mV over 164093 pins
+   VSS: worst drop 11.67 mV (1.081%) at u_corner_turn.g_tile\[3\].u_tile.u_macro (402.3, 2108.1), mean 8.30 mV over 164079 pins

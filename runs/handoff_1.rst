@@ -201,8 +201,9 @@ is blocked. A copy of the handoff LEF without the tap of VDD at 3.00,
 
 The following points are open or were not checked.
 
-* The comparison with the sign-off's drivers fails on every ``clk`` arc by
-  up to 16 ps, as section 4 gives, and is not part of ``make handoff``.
+* The comparison with the sign-off's drivers failed on every ``clk`` arc by
+  up to 16 ps on the layout of run 28, as section 4 gives. Section 7 gives
+  the fix and the result on the signed-off layout.
 * The typical views were built and not compared. The comparison reads the
   views at a zero transition at the ports and at 30 fF, so the rest of their
   tables is unchecked, apart from the drivers' run.
@@ -214,3 +215,22 @@ The following points are open or were not checked.
   their own.
 * The LEF's antenna figures are those of the router's abstract and were not
   checked.
+
+7 Signed-Off Layout
+===================
+
+The layout of run 29 places a buffer inside the core edge at the ``clk``
+port, which drives the 73 fF of wire to the tree's root, so the port carries
+one pin. ``make handoff`` on that layout, at commit 3d990c1, built every view
+and passed the comparison without drivers, the comparison with the
+sign-off's drivers, which now belongs to ``make handoff``, and the LEF check.
+The largest difference over the three modes at slow and fast is 2.0 ps
+without drivers and 2.7 ps with them, both on ``out_data[17]`` clock to
+output at slow.
+
+.. code-block:: text
+
+   liberty_compare: PASS func/slow, 0 faults, tolerance 5.0 ps
+   ...
+   func/slow    look output    clock_out_max    146    4.2062    4.2056     +2.7  out_data[17] clk rise
+   check_lef: PASS build/handoff/matadi.lef, 0 faults

@@ -129,3 +129,21 @@ and does not capture, and chain 15 was shifted together with the core
 chains, not alone. The exit was checked on ``mbist_done`` and
 ``mbist_fail`` only. The return of the functional logic after the exit is
 checked in the RTL bench's BIST run, and not on the netlist.
+
+6 Signed-Off Layout
+===================
+
+The own checks ran again on the layout of run 29, the signed-off one, at
+commit 3d990c1, and gave the same chains and cycle counts. Every chain
+shifted its pattern at its listed length (13 chains of 443 flops and 2 of
+444 on ``clk``, 101 on ``s_axi_aclk``, 6,748 scan flops), the clean BIST run
+ended with ``mbist_done`` after 5,130 cycles and ``mbist_fail`` low, and the
+fault run set ``mbist_fail`` at cycle 1,545. The reset path check passed by
+0.321 ns on that layout.
+
+.. code-block:: text
+
+   scan_shift: PASS 16 chains shift the pattern at their listed length
+   bist done_cycles 5130 bound 5136 fail_cycles -1 unknown 0 done_at_end 1 fail_at_end 0
+   bist done_cycles 5130 bound 5136 fail_cycles 1545 unknown 0 done_at_end 1 fail_at_end 1
+   bist_netlist: PASS fault run

@@ -30,8 +30,9 @@ Release bars                             ``make gds``, then ``signoff  SIGNOFF P
                                          --release -j 7``
 =======================================  ============================  =============================
 
-The clones stood outside the project's usual folder, so the lock check had
-no locked files to compare and reported N/A in both. The lock check passed
+The clones stood outside the project's usual folder, where the locked
+files are not found, so the lock check compared nothing and reported N/A in
+both. The lock check passed
 in the recorded run of run 29 and in a third run with ``--release -j 6`` in
 the working checkout at commit 743950a on the same layout, which compared
 the locked limits. That run passed 30 checks, the lock check among them,
@@ -86,7 +87,6 @@ rules, which the recorded run and the sign-off run above ran and passed.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        63 of 63 items passed, 1078 s
    PASS  drc          3 of 3 items passed, 1805 s
            note: the kit's extra rules were not run: this is a release of over 10,000 cells

@@ -45,8 +45,8 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name           = ["clk", "s_axi_aclk"]
-modes          = ["shift"]
-period_ns      = 40.0              # scan shift at 25 MHz
+modes          = ["shift", "capture"]
+period_ns      = 40.0              # scan shift and capture at 25 MHz
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
@@ -93,8 +93,8 @@ input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name       = ["*"]                 # every port in scan shift
-modes      = ["shift"]
+name       = ["*"]                 # every port in scan shift and capture
+modes      = ["shift", "capture"]
 input_pct  = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 

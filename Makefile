@@ -7,7 +7,7 @@ BUTTERFLIES ?= 1
 THREADS     ?= 8
 FLOW_DIR    ?= build/flow
 FLOW_SDC    ?= constraints/func.sdc
-MODES       ?= func shift bist
+MODES       ?= func shift bist capture
 SIGNOFF_TOML ?= signoff/matadi.toml
 PICTURE_UM  ?= 2.5
 PICTURE_PX  ?= 700
@@ -26,8 +26,8 @@ STAMPS      := $(FLOW_DIR)/stamps
 RTL_SOURCES  = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 RTL_FILES    = $(filter-out -I%,$(RTL_SOURCES))
 
-SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc
-COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc
+SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/capture.sdc
+COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc constraints/capture.sdc
 
 include tools/tools.mk
 include scripts/checks.mk

@@ -115,12 +115,18 @@ budget_outputs s_axi_aclk $axi_ns [get_ports {s_axi_arready s_axi_rdata[*] s_axi
 budget_inputs s_axi_aclk $axi_ns   [get_ports s_axi_aresetn]
 budget_inputs s_axi_aclk $reset_ns [get_ports rst_n]
 
-# The AXI reset's core-domain copy is a two-stage synchronizer. A release up
-# to 9.5 ns after the AXI edge can fall on either side of the core edge at
-# 8.695 ns, so these clear pins get a bound of one AXI period instead of the
-# next core edge, and no hold check.
-set_max_delay -ignore_clock_latency $axi_period -from [get_ports s_axi_aresetn] -to [get_clocks clk]
-set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_clocks clk]
+# At speed, the AXI reset's core-domain copy is a two-stage synchronizer. A
+# release up to 9.5 ns after the AXI edge can fall on either side of the core
+# edge at 8.695 ns, so these clear pins get a bound of one AXI period instead
+# of the next core edge, and no hold check. In scan shift and capture,
+# test_mode takes the reset past that synchronizer straight to the core
+# domain's clear pins, and the tester changes it within its share of the
+# test period like any other input, so there it keeps both checks against
+# the core clock's next edge.
+if {$port_share eq ""} {
+    set_max_delay -ignore_clock_latency $axi_period -from [get_ports s_axi_aresetn] -to [get_clocks clk]
+    set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_clocks clk]
+}
 
 # ------------------------------------------------------------------------------
 # Test and memory BIST pins (clk)

@@ -46,6 +46,10 @@ sdc  = ["constraints/shift.sdc"]
 name = "bist"
 sdc  = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -69,8 +73,8 @@ reason = "each reset is asserted asynchronously and released through a two-stage
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the resets reach the clear pins directly in scan shift"
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the resets reach the clear pins directly in scan shift and capture"
 
 # mbist_en has no entry. Case analysis holds it in the functional and BIST
 # modes and the SDC times it against clk at its port budget, so no crossing

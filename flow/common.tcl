@@ -39,21 +39,55 @@ proc read_corner_libraries {} {
     foreach lib [list $cell_lib_fast {*}$macro_libs_fast] { read_liberty -corner fast $lib }
 }
 
-# A stage behind the clock tree. The port budgets of the mode file then count
-# from the registers' mean clock arrival.
+# Liberty files of one corner, cells first
+proc corner_files {corner} {
+    global cell_lib macro_libs cell_lib_fast macro_libs_fast
+    if {$corner eq "slow"} { return [list $cell_lib {*}$macro_libs] }
+    return [list $cell_lib_fast {*}$macro_libs_fast]
+}
+
+# The modes of a stage behind the clock tree: the flow's own mode file, timed
+# at the two corners of read_corner_libraries, and each mode of repair_modes,
+# read under its own name and timed at both corners in scenes of its own.
+# Repair then works on all of them at once. Reading the flow's file under its
+# mode's name replaces whatever constraints the stage read before the tree.
+# The port budgets of each mode file count from the registers' mean clock
+# arrival. Commands are left in the flow's mode, with its case values in
+# ::case_values.
+proc read_tree_modes {} {
+    global repair_modes
+    set ::clock_tree_built 1
+    set flow_mode [file rootname [file tail $::env(SDC)]]
+    read_sdc -mode $flow_mode $::env(SDC)
+    set flow_case_values $::case_values
+    set_propagated_clock [all_clocks]
+    foreach {mode sdc} $repair_modes {
+        set_mode $mode
+        define_scene ${mode}_slow -mode $mode -liberty [corner_files slow]
+        define_scene ${mode}_fast -mode $mode -liberty [corner_files fast]
+        read_sdc -mode $mode $sdc
+        set_propagated_clock [all_clocks]
+        set_mode $flow_mode
+    }
+    set ::case_values $flow_case_values
+}
+
+# A stage behind the clock tree
 proc load_tree_stage {odb} {
     global platform_dir
     read_corner_libraries
     read_db $odb
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC)
-    set_propagated_clock [all_clocks]
+    read_tree_modes
     source $platform_dir/setRC.tcl
 }
 
-# Hold at both corners. The mode pins' case analysis is lifted, so that the
-# paths of scan shift and of the memory test's enable, which the functional
-# mode holds still, are repaired too. Hold does not depend on the period.
+# Hold at both corners, in the flow's mode and in each mode of repair_modes.
+# The flow mode's case analysis is lifted, so that the paths of scan shift and
+# of the memory test's enable, which the functional mode holds still, are
+# repaired too. Hold does not depend on the period. The modes of repair_modes
+# keep their case values: capture's scenes bring the paths that only scan
+# capture times, such as the AXI reset past its bypassed synchronizer into
+# the core domain's clear pins.
 proc repair_hold {} {
     global repair_hold_margin hold_buffer_percent
     foreach {port value} $::case_values { unset_case_analysis [get_ports $port] }

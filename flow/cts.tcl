@@ -146,8 +146,7 @@ puts [format "cts: %d buffers ahead of the %s tree, gap %.3f ns at the slow corn
 # Port budgets
 # ------------------------------------------------------------------------------
 
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_tree_modes
 
 # ------------------------------------------------------------------------------
 # Reset branches

@@ -208,6 +208,11 @@ set core_reset_sync        u_reset_core.stage
 set axi_reset_sync         u_reset_core_in_axi.stage
 set reset_branch_buffer    sg13g2_buf_2
 
+# Modes that the repair after the clock tree times besides the flow's own
+# mode file, each with its constraints. Scan capture holds test_mode high and
+# scan_en low, which the functional file does not reach.
+set repair_modes           {capture constraints/capture.sdc}
+
 # Hold margin in ns, for the macros' inputs above all, and the cap on hold
 # buffers in percent of the cells.
 set repair_hold_margin     0.10

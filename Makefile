@@ -186,7 +186,7 @@ HANDOFF_CORNERS      ?= slow typ fast
 HANDOFF_WORK          = $(HANDOFF_DIR)/work
 HANDOFF_LOGS          = $(HANDOFF_WORK)/logs
 COMPARE_DIR           = $(HANDOFF_DIR)/compare
-COMPARE_CORNERS      ?= slow fast
+COMPARE_CORNERS      ?= slow typ fast
 
 # Largest difference in ps between a port figure of a view and of flat timing.
 # The views' tables read at the 30 fF load lose up to 3 ps against flat timing.
@@ -215,9 +215,12 @@ handoff-views: $(FLOW_DIR)/8_final.gds
 	$(foreach mode,$(MODES),$(call handoff_view,sdc_$(mode),VIEW=sdc MODE=$(mode) CORNER=slow) && ) true
 	@ls $(HANDOFF_DIR)
 
-handoff-check: handoff-compare handoff-compare-drivers handoff-lef
+handoff-check: handoff-compare handoff-compare-drivers handoff-lef handoff-spef
 
-handoff-check-bad: handoff-compare-bad handoff-lef-bad
+handoff-check-bad: handoff-compare-bad handoff-lef-bad handoff-spef-bad
+
+# The SPEF check, against the final DEF and the sign-off's parasitics
+include scripts/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Handoff: Liberty against flat timing

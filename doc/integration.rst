@@ -259,8 +259,8 @@ cycles, and ``mbist_done`` still rose after 5,130.
 
 ``make handoff`` writes the views into ``build/handoff`` from copies of the
 final database and GDS, and then runs the comparison of the Liberty views
-with flat timing and the check of the LEF. The views are listed in the
-following table.
+with flat timing, the check of the LEF and the check of the SPEF files. The
+views are listed in the following table.
 
 ==============================  ===============================================
 File                            Use
@@ -295,8 +295,20 @@ TopMetal2 only on the supply straps. The ten supply taps are the pins VDD and
 VSS, and each pin on the notch's edge has its band open to the edge on
 Metal3.
 
-The views match flat timing within 5 ps at slow and fast in every mode,
-both with no driver at the ports and with the drivers of the constraints,
-the clocks' included (run records Handoff Views and Their Checks, and the
-closure record of the final layout). A buffer at the ``clk`` port drives
-the wire to the clock tree's root, so the port itself carries one pin.
+The views match flat timing within 5 ps at slow, typ and fast in every
+mode, both with no driver at the ports and with the drivers of the
+constraints, the clocks' included (run records Handoff Views and Their
+Checks, Typical Views and the SPEF Check, and the closure record of the
+final layout). Flat timing at typ reads the kit's typical cell and macro
+Liberty files. A buffer at the ``clk`` port drives the wire to the clock
+tree's root, so the port itself carries one pin.
+
+Each corner's SPEF holds every signal net of the final DEF with all its
+instance pins and ports, apart from 16 tie outputs with no load and no
+wire, and each net's total capacitance lies within 25% or 2.5 fF, whichever
+is larger, of the sign-off's extraction of the same layout at that corner;
+the sum over all nets lies 1.72% above the sign-off's at each corner (run
+record Typical Views and the SPEF Check). The check reads the sign-off
+folder ``SIGNOFF_DIR``, which must hold a sign-off run of the same final
+DEF. The resistances and the coupling capacitances of the SPEF are not
+compared.

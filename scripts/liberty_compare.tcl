@@ -5,8 +5,16 @@
 source flow/corners.tcl
 set_thread_count 4
 
+# The kit's cell and macro Liberty files of the corner, each named after it,
+# so that no corner is timed with another's cells.
 set corner $::env(CORNER)
-foreach lib [dict get $corner_libraries $corner] { read_liberty $lib }
+foreach lib [dict get $corner_libraries $corner] {
+    if {![string match "*_${corner}_*" [file tail $lib]] || ![file isfile $lib]} {
+        error "liberty_compare: $lib is no Liberty file of the $corner corner"
+    }
+    puts "liberty_compare: corner $corner reads $lib"
+    read_liberty $lib
+}
 
 # The flat layout with its extracted wires, or a top around the view.
 if {[info exists ::env(LIBERTY)]} {

@@ -34,7 +34,7 @@ include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad signoff-early synth-sizes clean FORCE
-.PHONY: cts grt route final gds signoff signoff-timing picture-final handoff
+.PHONY: cts grt route final gds signoff signoff-timing capture-paths picture-final handoff
 .PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
 
@@ -312,9 +312,25 @@ signoff: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
 	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 	$(MAKE) ir-report
+	$(MAKE) capture-paths
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
+
+# Worst scan capture paths between the clocks and from the resets, read on
+# the final database with the parasitics of the last full sign-off run in
+# SIGNOFF_DIR: setup at slow, hold at fast. A report for the closure record;
+# sign-off judges the slack.
+CAPTURE_PATHS_DIR ?= build/capture_paths
+
+capture-paths: $(FLOW_DIR)/8_final.odb
+	@mkdir -p $(CAPTURE_PATHS_DIR)
+	@status=0; for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	    $(call layout_check,scripts/capture_paths.tcl,$(CAPTURE_PATHS_DIR)/$$corner.log,$(LAYOUT_TIMEOUT_S), \
+	        DATABASE=$(FLOW_DIR)/8_final.odb CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef) || status=1; \
+	    grep -h "^capture_paths:" $(CAPTURE_PATHS_DIR)/$$corner.log || echo "capture_paths: FAIL no report at $$corner"; \
+	done; exit $$status
 
 # ------------------------------------------------------------------------------
 # Stricter antenna deck on the final GDS

@@ -173,14 +173,23 @@ AXI4-Lite signals, ``s_axi_aresetn``         ``s_axi_aclk``  9.5 ns     9.5 ns
 ``scan_in[15]``, ``scan_out[15]``            ``s_axi_aclk``  5.5 ns     5.5 ns
 ===========================================  ==============  =========  =========
 
-The budget of 3.478 ns is 40% of the core clock period. The path from
-``s_axi_aresetn`` to the core domain's synchronizer is bounded by one AXI
-period and has no hold check, because a release late in the AXI period can
-fall on either side of the core edge. The mode pins are held by
-case analysis in each mode (``test_mode``, ``scan_en`` and ``mbist_en`` at 0
-in func, ``mbist_en`` at 1 in bist, ``test_mode`` and ``scan_en`` at 1 in
-shift). No mode holds ``test_mode`` at 1 with ``scan_en`` at 0, so the
-capture cycle of a scan test is not timed.
+The budget of 3.478 ns is 40% of the core clock period. In func and bist the
+path from ``s_axi_aresetn`` to the core domain's synchronizer is bounded by
+one AXI period and has no hold check, because a release late in the AXI
+period can fall on either side of the core edge. The chip must repeat that
+exception. The mode pins are held by case analysis in each mode
+(``test_mode``, ``scan_en`` and ``mbist_en`` at 0 in func, ``mbist_en`` at 1
+in bist, ``test_mode`` and ``scan_en`` at 1 in shift, ``test_mode`` at 1 with
+``scan_en`` and ``mbist_en`` at 0 in capture).
+
+In shift and capture both clocks have the tester's period of 40 ns from one
+edge, and every port has 25% of it, input and output. ``test_mode`` takes
+both resets past their synchronizers to the clear pins, so there the AXI
+reset has no exception: its recovery and removal are timed against the
+core clock's edges like those of ``rst_n``. Capture times the functional
+paths at the tester's period, the paths between ``clk`` and ``s_axi_aclk``
+from one pulse to the next, and the chain of ``s_axi_aclk`` registers
+against the core chains' registers.
 
 8 Software Sequence
 ===================
@@ -269,8 +278,8 @@ File                            Use
 ``matadi.lef``                  abstract for placement and routing of the chip
 ``matadi.v``                    gate netlist, fill cells left out
 ``matadi_CORNER.spef``          parasitics of the block at slow, typ and fast
-``matadi_MODE_CORNER.lib``      timing view for func, shift and bist at slow,
-                                typ and fast
+``matadi_MODE_CORNER.lib``      timing view for func, shift, bist and capture
+                                at slow, typ and fast
 ``matadi_MODE.sdc``             the block's constraints of each mode, with the
                                 port budgets resolved on this layout
 ==============================  ===============================================

@@ -404,15 +404,24 @@ the ready outputs fall within the AXI output budget of the same period.
 9.3 Modes
 ---------
 
-The three modes are set by test pins, as the following table shows.
+The four modes are set by test pins, as the following table shows.
 
 =========  ===========================================  =====================
 Mode       Test pins                                    Clocks
 =========  ===========================================  =====================
 func       test_mode = 0, scan_en = 0, mbist_en = 0     115 and 57.5 MHz
 shift      test_mode = 1, scan_en = 1                   both 25 MHz
+capture    test_mode = 1, scan_en = 0, mbist_en = 0     both 25 MHz
 bist       test_mode = 0, scan_en = 0, mbist_en = 1     115 and 57.5 MHz
 =========  ===========================================  =====================
+
+In shift and capture the tester drives both clocks with one period of 40 ns
+and pulses them from the same edge, so that a capture path between ``clk``
+and ``s_axi_aclk`` is launched by one pulse and captured by the next, and
+every port changes within 25% of the period after that edge. Capture is the
+cycle of a scan test in which the flip-flops take their functional data:
+the reset synchronizers stay bypassed and the clock gates stay open, since
+both follow ``test_mode``.
 
 Scan is full, with 16 chains. Chain 15 holds the AXI domain's registers and
 chains 0 to 14 the core domain's. Every clock gate has a test enable driven

@@ -36,7 +36,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
-    "seconds": 16,
+    "seconds": 21,
     "plusargs": [
       "+test=smoke",
       "+test=workload",
@@ -48,7 +48,8 @@
       "+test=axi_reset",
       "+test=framing",
       "+test=bist",
-      "+test=exponent_queue"
+      "+test=exponent_queue",
+      "+test=directed +macro_fault1=u_bank_s1,sa,45,5,0 +macro_fault2=u_bank_l2,cfid,40,9,fall,12,50,0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -199,10 +199,10 @@ STATUS.OVERFLOW clear and a refused push    Cannot meet, since both are       no
                                             write at a time
 Burst with no entry at its first window     The engine waits for the push,    ``test=exponent_queue``
 pass                                        with STATUS.BUSY set
-Push at the edge where a waiting burst      The burst takes the entry at the  not shown
+Push at the edge where a waiting burst      The burst takes the entry at the  ``test=directed``
 looks for its entry                         next edge
 TILES write during a burst                  Takes effect at the next marker   ``test=framing``
-TILES write taking effect at the edge       Applies to the next burst         not shown
+TILES write taking effect at the edge       Applies to the next burst         ``test=directed``
 after a marker is accepted
 CTRL.ENABLE cleared during a burst          Samples taken while ``in_ready``  ``test=ready_toggle``
                                             is high are kept, the burst

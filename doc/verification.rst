@@ -115,7 +115,8 @@ File               Contents
                    queue entries and the checkpoint records.
 ``NAME.in.hex``    Input samples in accepted order. Bits 39:0 are the
                    sample, bit 48 asks for a TILES write of bits 47:40 before
-                   the sample.
+                   the sample. Bit 50 aims that write instead at the ``clk``
+                   edge after the acceptance of the marker before it.
 ``NAME.out.hex``   Expected outputs, the tag in bits 71:40 and the sample in
                    bits 39:0, or for the centroid sweep one tag and one
                    CRC-32 of the 64 samples per look.
@@ -158,13 +159,15 @@ with the time, cycle and values, raises ``$error`` and ends the run.
   response matched to one open transaction, and a response neither
   withdrawn nor changed before its ready.
 * Every ``s_axi_*`` output low in AXI reset.
-* ``mbist_fail`` low throughout, and ``mbist_done`` low outside BIST.
+* ``mbist_fail`` low throughout, except in the BIST entries of
+  ``test=directed`` that plant a macro fault, and ``mbist_done`` low
+  outside BIST.
 * A watchdog on the run's cycle count and on every wait for outputs.
 
 5 Runs
 ======
 
-The eleven runs are listed in the bench entry of ``design.json``. The following
+The twelve runs are listed in the bench entry of ``design.json``. The following
 table gives what each checks, the specification's sections and the
 findings of the Matadi-SAS Design Review that it covers.
 
@@ -282,45 +285,206 @@ findings of the Matadi-SAS Design Review that it covers.
        queued, must take effect.
      - 4.3, 5.3, 7, 5 of the interface description
      -
+   * - ``test=directed``
+     - Two BIST entries with a macro fault planted by the macro models of
+       section 5.1 (plusargs ``+macro_fault1`` and ``+macro_fault2``): a
+       cell of bank S1 stuck at 0, then an idempotent coupling fault in
+       bank L2 that only march element 4 in its stated direction finds.
+       ``mbist_fail`` must be seen first exactly at the edge of section
+       5.2, 1,636 and 4,592 edges after the rise of ``mbist_en``, stay high,
+       and fall with ``mbist_done`` four edges after ``mbist_en``;
+       ``mbist_done`` must still be seen at edge 5,131. Then four segments
+       place a push at the edge where a burst looks for its entry, and a
+       fifth aims a TILES write at the edge after a marker (section 5.3).
+     - 3.1, 7, 10, 5 of the interface description
+     -
+
+5.1 Macro fault models
+----------------------
+
+The sign-off configuration names ``tb/sram_fault_models.sv`` as the model of
+all three macros, in the bench, gate-level and mutant checks. It was written
+from the macros' port lists and operation tables: one-cycle read, write
+under the bit mask, write-through when both enables are set, and the test
+port selected by ``A_BIST_EN``. With no fault plusarg it gives the kit's
+functional behaviour (section 6 gives the comparison). A plusarg
+``+macro_fault<N>=<instance>,sa,<word>,<bit>,<value>`` or
+``+macro_fault<N>=<instance>,cfid,<aggressor word>,<aggressor bit>,<rise|fall>,<victim word>,<victim bit>,<value>``
+plants a stuck cell or an idempotent coupling fault in one instance, for
+the N-th BIST entry only: the fault acts while ``A_BIST_EN`` stays high from
+the N-th edge at which the macro sees it rise. One run can so hold several
+fault scenarios in turn, and no functional data ever meet a fault.
+
+The instance is chosen by text: the fault goes to the macro whose
+hierarchical name holds the text followed by a dot, for example
+``u_bank_s1`` for ``dut.u_bank_s1.u_macro`` in the RTL. In the gate-level
+check both netlists are flattened, and the macro's name there,
+``dut.u_u_bank_s1.u_macro`` as the runs print it, holds the same text. In
+every run of that check each fault was taken by exactly one macro. Every
+macro that takes a fault prints its name, and a fault that fits no word or
+bit of the macro, or that more than one instance takes, raises an error at
+the start of its entry. A name that matches nothing leaves the macros
+fault-free, and the run then fails on ``mbist_fail``.
+
+5.2 Derivation of the faults
+----------------------------
+
+The specification's section 10 gives the March C- elements over 512
+addresses, numbered here from 0: up (w0), up (r0, w1), up (r1, w0), down (r0,
+w1), down (r1, w0), up (r0), 5,120 accesses in all. Element e begins at
+access 1, 513, 1,537, 2,561, 3,585 and 4,609. In elements 1 to 4 step i
+(from 0) reads at access first + 2i and writes at the next. An up element
+visits address i at step i, a down element address 511 - i. A macro with
+fewer words takes part only at the addresses it has.
+
+The cycle of an access follows from the integration description, section
+9.2: the 5,130 edges to ``mbist_done`` are two synchronizer stages, three
+cycles before the first access, the 5,120 accesses and five cycles of read,
+compare and result registers. Access k thus falls in the cycle after edge
+k + 5, and a miscompare in its read data passes the read data, the compare
+register of its macro wrapper and the result register, so ``mbist_fail``
+rises at edge k + 8 and the bench, which counts the edge at which it sees
+an output (as for ``mbist_done`` at 5,131), sees it at edge k + 9. The
+same description gives 1,545 edges for a read data bit of a tile macro held
+at 0, whose first read of a 1 is access 1,537 (element 2, address 0), which
+agrees with k + 8.
+
+Stuck cell. Word 45, bit 5 of bank S1 stuck at 0 reads 0 in element 1 as
+expected, keeps 0 against the write of 1, and fails the read of 1 in element
+2 at access 1,537 + 2 x 45 = 1,627. ``mbist_fail`` rises at edge 1,635 and
+is seen at 1,636. Bit 5 lies in the group of bits 7:0, the only group whose
+compare the mutant of the bank S1 comparator changes (the run record Macro
+Faults in BIST, section 1).
+
+Coupling fault. The fault must be one that the stated order finds and the
+order with element 4 run upwards does not. Only elements 2 and 4 write 0
+over 1 everywhere, element 2 upwards and element 4 downwards, and only
+elements 1 and 3 write 1 over 0; element 0 writes 0 over the start content.
+For each idempotent (CFid), inversion (CFin) and state (CFst) coupling fault
+between an aggressor a and a victim v, the elements give the following.
+
+* A rising aggressor (CFid and CFin with an up transition) is sensitized in
+  element 1 or 3, and the reads of elements 1 to 4 find the victim whatever
+  the direction of element 4: <up;0> with v < a in element 2, with v > a in
+  element 4 in either direction (its reads come before its writes at v);
+  <up;1> with v < a in element 3, with v > a in element 1.
+* A state fault is found in element 1, 2 or 3 while the aggressor holds its
+  state, before element 4.
+* A falling aggressor that sets the victim to 1 or inverts it, <down;1> or
+  <down;inv>, with v < a is found in element 3, where element 2 has written
+  the victim 0 before the aggressor falls, or already in element 1 when the
+  start content makes element 0's write of the aggressor a fall. <down;inv>
+  with v > a is found in element 2.
+* <down;0> with v > a is found in element 2, whose up order reaches the
+  victim, still 1, after the aggressor falls.
+* <down;0> with v < a: in element 2 the victim is already 0 when the
+  aggressor falls, and so it is when element 0 writes the aggressor. In
+  element 4 run downwards the victim still holds the 1 of element 3 when the
+  aggressor falls, is forced to 0, and element 4 then reads 1 at v: a
+  miscompare. With element 4 run upwards the victim has been written 0
+  first, the fault changes nothing, and element 5 reads 0. Only element 4
+  in its stated direction finds it.
+* <down;1> with v > a is also found only with element 4 downwards, but by
+  the read of element 5: element 4 writes the victim 0 before the aggressor
+  falls and the fault sets it back to 1.
+
+The run uses the first of the two, since it is found inside element 4 and
+so its edge depends on the order of element 4's reads: an idempotent
+coupling fault in bank L2 where a fall of bit 9 of word 40 (the aggressor,
+above) forces bit 50 of word 12 (the victim, below) to 0. Element 4 writes
+word 40 at step 471 (access 4,528), and reads word 12 at step 499, access
+3,585 + 2 x 499 = 4,583. ``mbist_fail`` rises at edge 4,591 and is seen at
+4,592. The bench repeats this derivation for each fault from its plusarg,
+with a March C- of its own over the fault's cells, prints the access, the
+element and the edge, requires the same access from an all-0 and an all-1
+start, and for the second fault requires that the same test with element 4
+run upwards finds nothing.
+
+5.3 Requests placed on one edge
+-------------------------------
+
+The take of a queue entry shows at the ports only through the output timing,
+so the edge at which a burst looks for its entry is made visible by a release.
+In segments 0 to 3 of ``test=directed`` burst 0 is a lone marker, closed by
+the marker of burst 1 before any tile, and burst 1 has one tile. Burst 0's
+entry is released unused when burst 1 first looks for an entry (the
+specification's section 7), at edge X, which lies 1,100 edges (``ENTRY_LOOK``)
+after the acceptance of the last sample. That figure was read from a
+simulation of the RTL and is not stated by any document, so the bench proves
+it in every run: a fifth push on a full queue aimed at X is refused (segment
+0) and one aimed at X + 1 is taken (segment 1), which places the release
+exactly at X, since a push is judged full before a release at the same edge.
+After that release burst 1 looks for its own entry from X + 1. Its entry
+pushed at X (segment 2) gives the same first output, 2,245 edges after the
+last sample, as segments 0 and 1 where it was queued before, and pushed at
+X + 1 (segment 3) it delays the burst by exactly one edge, to 2,246: the burst
+takes the entry at the next edge. All four bursts are compared with the model,
+including the azimuth of the entry in the tags.
+
+In segment 4 the marker of burst 0 is accepted at an edge M chosen so that
+a TILES write of 2 can take effect at M + 1, and the bench checks both
+edges. Burst 0 sends one tile. Had the write applied to burst 0, the marker
+of burst 1 would close it early and set STATUS.FRAMING. A checkpoint after
+that marker requires FRAMING clear and TILES at 2, and the marker of burst 2
+after one tile of burst 1 must set FRAMING, since burst 1 took the count of
+2. The segment's vectors carry the write with bit 50 set, and the model
+applies it after the marker.
 
 6 Results
 =========
 
 The runs below were made through the bench check of the sign-off
-configuration on the RTL at its default of one butterfly, with the bench
-that also gives the concurrent cases of the interface description. All
-eleven printed ``BENCH PASS``, and the check reports 15.2 seconds of
-simulation for them together. The table gives the cycles and the wall time
-of each run in that check. The machine carried other jobs at the time, so
-the wall times add up to more than the check's figure.
+configuration on the RTL at its default of one butterfly, with the twelve
+runs and the macro models of section 5.1 (``build/hb_bench``, the run
+record Macro Faults in BIST, section 5). All twelve printed ``BENCH PASS``,
+and the check reports 18.1 seconds of simulation for them together. The
+table gives the cycles and the wall time of each run in that check. The
+machine carried other jobs at the time, so the wall times add up to more
+than the check's figure.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
 =======================  ==========  ========
-``test=smoke``           18,710      0.26
-``test=workload``        97,612      1.03
-``test=ready_toggle``    67,374      0.85
-``test=backpressure``    108,546     1.09
-``test=centroid_sweep``  1,012,912   8.67
-``test=long_burst``      271,152     2.58
-``test=core_reset``      72,510      1.03
-``test=axi_reset``       66,052      0.90
-``test=framing``         101,704     1.10
+``test=smoke``           18,710      0.19
+``test=workload``        97,612      0.84
+``test=ready_toggle``    67,374      0.69
+``test=backpressure``    108,546     1.26
+``test=centroid_sweep``  1,012,912   8.05
+``test=long_burst``      271,152     2.45
+``test=core_reset``      72,510      0.54
+``test=axi_reset``       66,052      0.63
+``test=framing``         101,704     0.89
 ``test=bist``            50,134      0.40
-``test=exponent_queue``  95,048      0.98
+``test=exponent_queue``  95,048      0.96
+``test=directed``        122,848     1.31
 =======================  ==========  ========
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
-specification's figure for one butterfly. An earlier state of the RTL with
-two butterflies gave 1,076 in the same run. All eleven runs of the same
-bench also passed in the four-state simulator, and in the gate-level check
-of the sign-off configuration on the synthesized and the final netlist, from
-three random starts and from all ones (22 of 22 items, 363 s).
+specification's figure for one butterfly. An earlier state of the RTL with two
+butterflies gave 1,076 in the same run. The gate-level check of the sign-off
+configuration passed all twelve runs on the synthesized and the final netlist,
+from three random starts and from all ones (24 of 24 items, 489 s,
+``build/hb_gates``), with the macro faults taken by the same macros and seen
+at the same edges. The eleven
+runs before ``test=directed`` had also passed in the four-state simulator with
+the kit's macro models. All twelve runs passed in the four-state simulator
+with the macro models of section 5.1, without timing, with the same cycle
+counts, in single runs from a scratch file list.
 
-The coverage check of the sign-off configuration, run on all eleven runs,
-reached 99.5% of the RTL's lines (1,119 of 1,125) and 98.8% of its branches
-(514 of 520). The lines not reached lie in the memory test controller's
-miscompare path, which good memories never take.
+The macro models of section 5.1 gave the same port traces as the kit's in
+all eleven earlier runs and in ``test=directed`` with no fault, and the same
+read data as the kit's model in random runs of each macro on its own. The
+run record Macro Faults in BIST, section 4, gives these comparisons and
+what they leave out.
+
+The coverage check of the sign-off configuration, run on all twelve runs
+(``build/hb_cov``), reached 99.6% of the RTL's lines (1,121 of 1,125) and
+99.0% of its branches (515 of 520). On the eleven earlier runs it had
+reached 99.5% and 98.8%, the miscompare path of the memory test controller
+then not reached; the macro faults of ``test=directed`` now take it. The
+points not reached are the exits of the controller's entry, settle and
+finish states when ``mbist_en`` falls in them, and the default items of
+the twiddle and window tables.
 
 An earlier state of the RTL failed every run as synthesis read it, because
 looks 1 to 3 left with EXP 0. After the RTL's fix, the mutant check of the
@@ -330,17 +494,19 @@ its bar, and 24 of 30 in the draw over all modules, two short of its bar of
 turn's tile index, led to the run ``test=long_burst``, which catches it.
 
 Two of the six survivors of the draw over all modules were then caught by
-new checks, so that the draw stands at 26 of 30 and meets its bar. The lost
+new checks, so that the draw stood at 26 of 30 and met its bar. The lost
 reset of the ``mbist_en`` synchronizer is caught by the exact rise of
 ``mbist_done`` after a core reset in BIST (``test=bist``). The fill pointer
 taken as 0 in the drain condition is caught by the gap between range bins
-after each hold (``test=backpressure``). The four that remain change no port
-in any run, which the mutant run record shows cycle by cycle. The order of
-march element 4 and the comparator of bank S1 show only with a failing
-macro. The bench may not reach inside the block, and the macro models are
-those that the sign-off configuration names. The lost reset of the engine's ``tile_last_held`` and the
-pass-0 block exponent loaded a cycle later leave registers that are
-rewritten or loaded again before any use.
+after each hold (``test=backpressure``). The order of march element 4 and
+the compare of bits 7:0 of bank S1 show only with a failing macro. Both are
+now caught by ``test=directed``, whose macro faults make ``mbist_fail`` rise
+at the derived edge, so that the draw stands at 28 of 30 (the run record
+Macro Faults in BIST). The two that remain change no port in any run, which
+the run record Mutant Survivors of the Bench shows cycle by cycle. The lost
+reset of the engine's ``tile_last_held`` and the pass-0 block exponent
+loaded a cycle later leave registers that are rewritten or loaded again
+before any use.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped
@@ -369,15 +535,24 @@ Queue full judged after a release in the    ``test=exponent_queue``
 same cycle
 ==========================================  =================================
 
+The checks of ``test=directed`` were seen to fail, each once, on the bad
+inputs listed in the run record Macro Faults in BIST, section 6: march
+element 4 run upwards and the compare of bank S1 tied off in copies of the
+RTL, a fault name that matches no macro or all of them, the edge
+``ENTRY_LOOK`` one late, and the TILES write aimed one edge before the
+marker.
+
 7 Not Covered
 =============
 
 The following points are not checked by any run.
 
-* A push at the edge where a waiting burst looks for its entry, and a TILES
-  write that takes effect at the edge after a marker is accepted. Both
-  outcomes are given in the interface description and neither is placed by
-  a run.
+* A push at the edge where a burst looks for its entry is placed only after
+  the release of an earlier burst's unused entry, since only that release
+  shows the edge at the ports, and the edge of 1,100 cycles after the last
+  sample was read from a simulation of the RTL before the bench proved it.
+  A TILES write is placed at the edge after a marker, not at the marker's
+  own edge, whose outcome no document states.
 * The exponent fault and the queue release are placed from the first
   sample of their range bin with ``out_ready`` high. Neither is placed
   under backpressure.
@@ -386,9 +561,13 @@ The following points are not checked by any run.
   The run offers its accesses after the hold has begun and accepts either
   outcome for them after the exit.
 * The bench does not read the macros or any internal signal, so the
-  ``A_BIST_EN`` timing, the macro enables during BIST, the order of the
-  march elements, the bank plan and the contents that an interrupted test
-  leaves in the macros are seen only through the data and ``mbist_done``.
-* A miscompare in BIST. No run injects a memory fault, so ``mbist_fail`` is
-  only seen to stay low.
+  ``A_BIST_EN`` timing, the macro enables during BIST, the bank plan and the
+  contents that an interrupted test leaves in the macros are seen only
+  through the data, ``mbist_done`` and the two edges of ``mbist_fail``. The
+  order of the march elements is seen only through the read of word 45 in
+  element 2 and of word 12 in element 4, on bank S1 and bank L2.
+* Memory faults are planted in two macros, one stuck cell and one coupling
+  fault, and each only for one BIST entry. No fault is planted in a tile or
+  output macro, in the functional path, or across a core reset in BIST, and
+  the compare of bank S1 is exercised only in its bits 7:0.
 * Scan shift and ``test_mode``.

@@ -24,6 +24,7 @@ OUT_FULL        = 0
 OUT_SIGNATURE   = 1
 TILES_WRITE     = 1 << 48
 MARK_ONCE       = 1 << 49
+TILES_AIMED     = 1 << 50
 
 
 # ------------------------------------------------------------------------------
@@ -75,8 +76,14 @@ class Segment:
         self.abort_out   = abort_out
         self.mark_once   = mark_once
         self.tiles_next  = None
+        self.aimed       = set()
 
     def tiles(self, value):
+        self.tiles_next = value
+
+    def tiles_after_marker(self, value):
+        """A TILES write that the bench aims at the edge after the marker just sent."""
+        self.aimed.add(len(self.items))
         self.tiles_next = value
 
     def send(self, words):
@@ -147,6 +154,7 @@ def write_case(name, segments, note):
 
         inputs = [(word | ((tiles & 0xFF) << 40) | TILES_WRITE) if tiles is not None else word
                   for word, tiles in segment.items]
+        inputs = [word | TILES_AIMED if index in segment.aimed else word for index, word in enumerate(inputs)]
         if segment.mark_once:
             inputs = [word | MARK_ONCE for word in inputs]
         in_key = hashlib.sha1(repr(inputs).encode()).hexdigest()
@@ -374,6 +382,45 @@ def case_exponent_queue():
     write_case("exponent_queue", [segment], "exponents 0 and 127, full queue, a burst waiting for its entry")
 
 
+def case_directed():
+    rng = np.random.default_rng(1212)
+
+    # Segments 0 to 3: burst 0 is a lone marker, closed by the marker of
+    # burst 1 before any tile, so its entry is released unused when burst 1
+    # first looks for its own. The bench aims one push at that edge or the
+    # next: a fifth push on a full queue (0, refused), a fifth push (1), or
+    # the entry of burst 1 (2 and 3). The inputs and outputs are the same.
+    entries = [(centroid_for_bin(rng, 23 * n + 60), 0x5100 + n) for n in range(5)]
+    lone = tile_words(rng, 30, True)[:1]
+    tile = tile_words(rng, random_exponents(rng, 30, 33), True)
+    segments = []
+    for count in (4, 5, 2, 2):
+        segment = Segment()
+        for centroid, azimuth in entries[:count]:
+            segment.push(centroid, azimuth)
+        segment.send(lone + tile)
+        segments.append(segment)
+
+    # Segment 4: a TILES write of 2 aimed at the edge after the marker of
+    # burst 0 applies to burst 1. Burst 0 ends with its one tile, so the
+    # marker of burst 1 is no fault, and the marker of burst 2 closes burst 1
+    # after its first tile.
+    segment = Segment()
+    for burst in range(2):
+        segment.push(centroid_for_bin(rng, 97 * burst + 15), 0x6200 + burst)
+    first = tile_words(rng, random_exponents(rng, 44, 47), True)
+    segment.send(first[:1])
+    segment.tiles_after_marker(2)
+    segment.send(first[1:])
+    second = tile_words(rng, random_exponents(rng, 44, 47), True)
+    segment.send(second[:1])
+    segment.checkpoint()
+    segment.send(second[1:])
+    segment.send(tile_words(rng, 44, True)[:1])
+    segments.append(segment)
+    write_case("directed", segments, "entry pushed at the edge of its take, TILES written after a marker")
+
+
 CASES = {
     "smoke":          case_smoke,
     "workload":       case_workload,
@@ -386,6 +433,7 @@ CASES = {
     "framing":        case_framing,
     "bist":           case_bist,
     "exponent_queue": case_exponent_queue,
+    "directed":       case_directed,
 }
 
 

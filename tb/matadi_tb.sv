@@ -21,12 +21,26 @@ module matadi_tb;
   // high, and the bench sees it at the next one.
   localparam int BIST_DONE_CYCLES = 5131;
 
+  // Access k of the March C- test (from 1) falls in the cycle after edge
+  // k + 5: two synchronizer stages and three cycles before the first access.
+  // A miscompare in its read data passes the read, compare and result
+  // registers, so mbist_fail rises at edge k + 8 and the bench sees it at the
+  // next one (the integration description, section 9.2).
+  localparam int BIST_FAIL_LATENCY = 9;
+  localparam int MARCH_WORDS       = 512;
+
   // Range-bin period with one butterfly, and the leads of an exponent fault
   // and a queue release over the first sample of their range bin, in clk
   // edges with out_ready high
   localparam int BIN_PERIOD    = 1972;
   localparam int EXPONENT_LEAD = 264;
   localparam int RELEASE_LEAD  = 5;
+
+  // A burst whose earlier burst had no tile releases that burst's entry at
+  // the edge ENTRY_LOOK after the acceptance of its last sample, where it
+  // first looks for an entry. The bench proves that edge with pushes on a
+  // full queue in test=directed.
+  localparam int ENTRY_LOOK = 1100;
 
   localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
   localparam int SEGMENT_BASE  = 16;
@@ -211,6 +225,7 @@ module matadi_tb;
   longint      cycle_limit        = 200000;
   bit          checks_on          = 1'b0;
   longint      bist_request_cycle = 0;
+  bit          fail_expected      = 1'b0;
 
   // ---------------------------------------------------------------------------
   // Ready drivers
@@ -323,7 +338,7 @@ module matadi_tb;
       fail($sformatf("out_data %h out_tag %h not cleared in core reset or BIST", out_data, out_tag));
     if (!enable_expected && in_ready !== 1'b0)
       fail("in_ready high with CTRL.ENABLE clear");
-    if (mbist_fail !== 1'b0)
+    if (mbist_fail !== 1'b0 && !fail_expected)
       fail("mbist_fail set");
     if (mbist_en !== 1'b1 && cycle - bist_request_cycle > 200 && mbist_done !== 1'b0)
       fail("mbist_done high with no BIST request");
@@ -654,6 +669,37 @@ module matadi_tb;
     in_valid = 1'b0;
   endtask
 
+  // A marker accepted at an edge chosen so that a TILES write can take
+  // effect at the next edge, and that write (the next sample's, which is
+  // then not written again).
+  task automatic marker_with_tiles(logic [39:0] word, logic [7:0] tiles);
+    longint     target;
+    logic [1:0] resp;
+    while (stop_axi && !abort) @(posedge clk);
+    pusher_pause = 1'b1;
+    do @(posedge s_axi_aclk); while (pusher_busy || wr_lock);
+    target = cycle + 11;
+    fork
+      aim_write(REG_TILES, {24'b0, tiles}, target, resp);
+      begin
+        do @(posedge clk); while (cycle < target - 2);
+        settle();
+        in_data  = word;
+        in_valid = 1'b1;
+        @(posedge clk);
+        settle();
+        in_valid = 1'b0;
+      end
+    join
+    if (resp !== OKAY) fail($sformatf("TILES write beside a marker: response %b", resp));
+    if (accept_edge != target - 1 || write_edge + 1 != target)
+      fail($sformatf("marker taken at clk edge %0d and TILES write at %0d, expected %0d and %0d",
+                     accept_edge, write_edge + 1, target - 1, target));
+    $display("marker taken at clk edge %0d, TILES <= %0d at clk edge %0d", accept_edge, tiles, write_edge + 1);
+    tiles_expected = {24'b0, tiles};
+    pusher_pause   = 1'b0;
+  endtask
+
   task automatic send_input(int segment);
     int          offset   = seg_word(segment, 0);
     int          count    = seg_word(segment, 1);
@@ -672,7 +718,7 @@ module matadi_tb;
         if (abort) return;
         word = in_mem[offset + k];
         if (word[49] && pass > 0) word[39] = 1'b0;
-        if (word[48]) begin
+        if (word[48] && !word[50]) begin
           while (stop_axi && !abort) @(posedge clk);
           if (abort) return;
           write_expect(REG_TILES, {24'b0, word[47:40]}, OKAY);
@@ -680,7 +726,8 @@ module matadi_tb;
         end
         if (in_gaps && $urandom_range(0, 3) == 0) repeat ($urandom_range(1, 3)) @(posedge clk);
         if (index == in_shift_at) @(posedge clk);
-        drive_sample(word[39:0]);
+        if (k + 1 < count && in_mem[offset + k + 1][50]) marker_with_tiles(word[39:0], in_mem[offset + k + 1][47:40]);
+        else drive_sample(word[39:0]);
         if (abort) return;
         in_idx = index + 1;
       end
@@ -1456,6 +1503,229 @@ module matadi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed cases: macro faults in BIST, a push at the edge of the take of
+  // an entry, and a TILES write at the edge after a marker
+  // ---------------------------------------------------------------------------
+
+  // Field n (from 0) of a comma-separated fault text, as the macro models
+  // read it: instance,sa,word,bit,value or
+  // instance,cfid,aggressor word,aggressor bit,rise|fall,victim word,victim bit,value.
+  function automatic string fault_field(string text, int n);
+    int first = 0;
+    int index = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (index == n) return text.substr(first, i - 1);
+        index++;
+        first = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  // The March C- test of the specification's section 10 on one macro with
+  // the fault, over 512 addresses with solid backgrounds: up (w0), up (r0,
+  // w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0). Gives the number
+  // of the first access (from 1) whose read differs from the background, or
+  // 0. element4_up runs element 4 upwards instead. start is the content of
+  // every cell before the test.
+  function automatic int march_first_miss(string spec, bit element4_up, bit start,
+                                          output int element, output int address);
+    bit [63:0] content [MARCH_WORDS];
+    string     kind = fault_field(spec, 1);
+    int        word, position, victim, victim_bit, aggressor, aggressor_bit;
+    bit        value, rise;
+    int        access = 0;
+    element = -1;
+    address = -1;
+    if (kind == "sa") begin
+      victim     = fault_field(spec, 2).atoi();
+      victim_bit = fault_field(spec, 3).atoi();
+      value      = fault_field(spec, 4).atoi() != 0;
+      aggressor  = -1;
+    end else if (kind == "cfid") begin
+      aggressor     = fault_field(spec, 2).atoi();
+      aggressor_bit = fault_field(spec, 3).atoi();
+      rise          = fault_field(spec, 4) == "rise";
+      victim        = fault_field(spec, 5).atoi();
+      victim_bit    = fault_field(spec, 6).atoi();
+      value         = fault_field(spec, 7).atoi() != 0;
+    end else begin
+      return -1;
+    end
+    for (int w = 0; w < MARCH_WORDS; w++) content[w] = {64{start}};
+    for (int e = 0; e < 6; e++) begin
+      for (int step = 0; step < MARCH_WORDS; step++) begin
+        bit down = (e == 3) || (e == 4 && !element4_up);
+        word = down ? MARCH_WORDS - 1 - step : step;
+        for (int op = 0; op < ((e == 0 || e == 5) ? 1 : 2); op++) begin
+          bit        is_read = (e != 0) && (op == 0);
+          bit        bg      = (e == 0) ? 1'b0 : (e[0] ? op[0] : !op[0]);
+          bit [63:0] seen;
+          access++;
+          if (is_read) begin
+            seen = content[word];
+            if (kind == "sa" && word == victim) seen[victim_bit] = value;
+            if (seen != {64{bg}}) begin
+              element = e;
+              address = word;
+              return access;
+            end
+          end else begin
+            if (kind == "cfid" && word == aggressor && content[word][aggressor_bit] != bg && bg == rise)
+              content[victim][victim_bit] = value;
+            content[word] = {64{bg}};
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // BIST entry n of the run, with the fault of +macro_fault<n> planted by the
+  // macro models. mbist_fail must be seen first exactly at the edge that the
+  // March C- order gives for the fault, stay high, and mbist_done must still
+  // be seen at edge 5,131.
+  task automatic fault_bist(int n, bit element4_only);
+    string  spec;
+    int     first, first_ones, upward, element, address, up_element, up_address;
+    longint want, edges = 0, fail_seen = -1, done_seen = -1;
+    bit     found;
+    case (n)
+      1:       found = $value$plusargs("macro_fault1=%s", spec);
+      default: found = $value$plusargs("macro_fault2=%s", spec);
+    endcase
+    if (!found) begin
+      fail($sformatf("no +macro_fault%0d plusarg for the fault of BIST entry %0d", n, n));
+      return;
+    end
+    first      = march_first_miss(spec, 1'b0, 1'b0, element, address);
+    first_ones = march_first_miss(spec, 1'b0, 1'b1, element, address);
+    upward     = march_first_miss(spec, 1'b1, 1'b0, up_element, up_address);
+    if (first <= 0 || first != first_ones) begin
+      fail($sformatf("fault %s: March C- finds it at access %0d from zeros and %0d from ones", spec, first, first_ones));
+      return;
+    end
+    want = first + BIST_FAIL_LATENCY;
+    $display("macro fault %0d (%s): first miscompare at access %0d (element %0d, address %0d), mbist_fail expected at edge %0d, seen at %0d",
+             n, spec, first, element, address, want - 1, want);
+    if (upward == 0) $display("macro fault %0d: with element 4 run upwards, no access miscompares", n);
+    else $display("macro fault %0d: with element 4 run upwards, first miscompare at access %0d (element %0d)", n, upward, up_element);
+    if (element4_only && (element != 4 || upward != 0))
+      fail($sformatf("fault %s is not one that only element 4 in its stated direction finds", spec));
+
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en      = 1'b1;
+    fail_expected = 1'b1;
+    do begin
+      @(posedge clk);
+      edges++;
+      if (edges == 4) bist_hold = 1'b1;
+      if (mbist_fail === 1'b1 && fail_seen < 0) fail_seen = edges;
+      if (mbist_fail !== 1'b1 && fail_seen >= 0)
+        fail($sformatf("mbist_fail fell at edge %0d of BIST entry %0d", edges, n));
+      if (mbist_done === 1'b1 && done_seen < 0) done_seen = edges;
+    end while (edges < BIST_DONE_CYCLES + 100);
+    $display("macro fault %0d: mbist_fail seen %0d cycles after the rise of mbist_en, mbist_done %0d", n, fail_seen, done_seen);
+    if (fail_seen != want)
+      fail($sformatf("macro fault %0d: mbist_fail seen %0d cycles after the rise of mbist_en, expected %0d", n, fail_seen, want));
+    if (done_seen != BIST_DONE_CYCLES)
+      fail($sformatf("macro fault %0d: mbist_done seen %0d cycles after the rise of mbist_en, expected %0d",
+                     n, done_seen, BIST_DONE_CYCLES));
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en  = 1'b0;
+    bist_hold = 1'b0;
+    edges     = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while ((mbist_fail !== 1'b0 || mbist_done !== 1'b0) && edges < 100);
+    $display("macro fault %0d: mbist_fail and mbist_done seen low %0d cycles after the fall of mbist_en", n, edges);
+    // both fall after the third edge that follows (the integration
+    // description, section 9.2), so the bench sees them low at the fourth
+    if (edges != 4)
+      fail($sformatf("macro fault %0d: mbist_fail and mbist_done seen low %0d cycles after mbist_en fell, expected 4", n, edges));
+    fail_expected = 1'b0;
+    repeat (4) @(posedge s_axi_aclk);
+    check_reset_values();
+  endtask
+
+  // Segments 0 to 3 of test=directed: burst 0 has no tile, and burst 1
+  // releases its entry at edge X, ENTRY_LOOK after its last sample. One push
+  // is aimed at X or X + 1. The first output comes a fixed number of edges
+  // after the last sample, which is returned.
+  task automatic entry_segment(int segment, int early, int aimed_entry, int offset,
+                               logic [31:0] data, logic [1:0] want, output longint delay);
+    int          count = seg_word(segment, 1);
+    longint      last;
+    longint      target;
+    logic [1:0]  resp;
+    seg_running = 1'b1;
+    start_segment(segment, 1'b0);
+    for (int entry = 0; entry < early; entry++) write_expect(REG_QUEUE, entry_word(segment, entry), OKAY);
+    push_next = early;
+    // The first sample is taken at the next edge and the last 2,048 edges
+    // later, with in_ready high throughout. The aimed edge must be one at
+    // which a write can take effect, between two s_axi_aclk edges.
+    @(posedge s_axi_aclk);
+    if (((cycle + 1 + (count - 1) + ENTRY_LOOK + offset) % 2) != 1) @(posedge clk);
+    fork
+      send_input(segment);
+      begin
+        wait (in_idx >= count);
+        last      = accept_edge;
+        target    = last + ENTRY_LOOK + offset;
+        race_busy = 1'b1;
+        aim_write(REG_QUEUE, data, target, resp);
+        $display("segment %0d: last sample at clk edge %0d, push at %0d (X + %0d) answered %b",
+                 segment, last, write_edge + 1, offset, resp);
+        if (resp !== want)
+          fail($sformatf("segment %0d: push at clk edge %0d answered %b, expected %b", segment, write_edge + 1, resp, want));
+        if (resp === OKAY && aimed_entry >= 0) push_next = aimed_entry + 1;
+        if (resp === SLVERR) begin
+          read_expect(REG_STATUS, 32'h32, 32'h72);
+          write_expect(REG_STATUS, OVERFLOW, OKAY);
+        end
+        race_busy = 1'b0;
+      end
+    join
+    seg_running = 1'b0;
+    delay = out_time[0] - last;
+    $display("segment %0d: first output %0d edges after the last sample", segment, delay);
+  endtask
+
+  task automatic test_directed();
+    longint delay [4];
+
+    // A stuck cell in bank S1, then a coupling fault that only march element
+    // 4 in its stated direction finds.
+    fault_bist(1, 1'b0);
+    fault_bist(2, 1'b1);
+
+    // Edge X: a fifth push there on a full queue is refused, one at X + 1 is
+    // taken, so the unused entry of burst 0 is released at X. The entry of
+    // burst 1 pushed at X is taken in time, and pushed at X + 1, the edge at
+    // which burst 1 looks for it, delays the burst by exactly one edge.
+    entry_segment(0, 4, -1, 0, 32'hDEAD_BEEF, SLVERR, delay[0]);
+    plain_core_reset(0);
+    entry_segment(1, 4, 4, 1, entry_word(1, 4), OKAY, delay[1]);
+    plain_core_reset(1);
+    entry_segment(2, 1, 1, 0, entry_word(2, 1), OKAY, delay[2]);
+    plain_core_reset(0);
+    entry_segment(3, 1, 1, 1, entry_word(3, 1), OKAY, delay[3]);
+    if (delay[1] != delay[0] || delay[2] != delay[0] || delay[3] != delay[0] + 1)
+      fail($sformatf("first output after the last sample: %0d, %0d with the entries queued, %0d pushed at X, %0d at X + 1",
+                     delay[0], delay[1], delay[2], delay[3]));
+    $display("entry pushed at X + 1 delays the burst by %0d edge(s)", delay[3] - delay[0]);
+    plain_core_reset(1);
+
+    // A TILES write at the edge after the marker of burst 0 applies to burst 1.
+    run_segment(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1510,6 +1780,7 @@ module matadi_tb;
       "framing":        test_framing();
       "bist":           test_bist();
       "exponent_queue": test_exponent_queue();
+      "directed":       test_directed();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 

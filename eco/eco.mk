@@ -26,3 +26,62 @@ $(ECO_DIR)/design.json: $(ECO_PATCH) $(DESIGN_JSON) $(RTL_FILES) scripts/eco_des
 	    echo "eco-src: $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
 	python3 scripts/eco_design.py --design $(ECO_SRC)/design.json --folder $(ECO_SRC) \
 	    --plusarg +cases=$(ECO_SRC)/tests/cases --out $@
+
+# ------------------------------------------------------------------------------
+# Reference netlist: the patched RTL, synthesized as release 1.1 was
+# ------------------------------------------------------------------------------
+
+ECO_LOGS    = $(ECO_DIR)/logs
+ECO_REPORTS = $(ECO_DIR)/reports
+
+.PHONY: eco eco-synth eco-layout eco-gds eco-signoff eco-picture
+
+eco: eco-gds eco-picture
+
+eco-synth: $(ECO_DIR)/1_synth.v
+
+# The design description of the patched copy names its RTL files.
+$(ECO_DIR)/1_synth.v: DESIGN_JSON = $(ECO_DIR)/design.json
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/design.json tools/synth.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call synthesize,$@,$(FLOW_SDC),$(BUTTERFLIES),$(ECO_REPORTS)/synth_cells.txt,$(ECO_LOGS)/1_synth.log)
+	@$(call synth_summary,$(ECO_LOGS)/1_synth.log)
+
+# ------------------------------------------------------------------------------
+# The ECO on the routed database of release 1.1
+# ------------------------------------------------------------------------------
+
+# The release 1.1 database is built first if needed. The script writes the
+# database, DEF and netlist of the ECO under ECO_DIR, and its reports beside.
+eco-layout: $(ECO_DIR)/8_eco.odb
+
+$(ECO_DIR)/8_eco.odb: $(FLOW_DIR)/8_final.odb eco/eco.tcl $(ECO_DIR)/1_synth.v flow/common.tcl flow/settings.tcl
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(call layout,eco/eco.tcl,$(ECO_LOGS)/8_eco.log,REPORTS=$(ECO_REPORTS) \
+	    ECO_START=$(FLOW_DIR)/8_final.odb ECO_OUTPUT=$(ECO_DIR)/8_eco)
+	@cat $(ECO_REPORTS)/eco_checks.txt $(ECO_REPORTS)/eco_timing.rpt
+
+eco-gds: $(ECO_DIR)/8_eco.gds
+
+$(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_DIR)/8_eco.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top matadi --out $@ > $(ECO_LOGS)/8_gds.log 2>&1
+	@tail -1 $(ECO_LOGS)/8_gds.log
+
+# The changed region, 40 um around the new gate, with the cells' names.
+ECO_PICTURE_UM ?= 0.05
+eco-picture: $(ECO_DIR)/eco_region.png
+
+$(ECO_DIR)/eco_region.png: $(ECO_DIR)/8_eco.odb
+	AREA="$$(awk '/^location/ { print $$2 - 20, $$3 - 20, $$2 + 20, $$3 + 20 }' $(ECO_REPORTS)/eco_checks.txt)" \
+	    $(call picture,$(ECO_DIR)/8_eco.def,$@,$(ECO_PICTURE_UM),$(ECO_LOGS)/picture.log,$(PICTURE_PX))
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+ECO_TOML        ?= signoff/matadi_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff_eco
+
+eco-signoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/1_synth.v
+	$(call signoff_full,$(ECO_TOML),$(ECO_SIGNOFF_DIR),$(ECO_LOGS)/signoff.log)

@@ -10,8 +10,16 @@ foreach lef $macro_lefs { read_lef $lef }
 read_def $::env(DEF)
 
 # Supply straps hide the cells, so the picture leaves out the supply nets.
-save_image -resolution $::env(RESOLUTION) \
+# AREA, in um as {x0 y0 x1 y1}, draws a part of the layout with the cells'
+# names.
+set area  {}
+set names false
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area  [list -area $::env(AREA)]
+    set names true
+}
+save_image -resolution $::env(RESOLUTION) {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Misc/Instances/Names false} \
+    -display_option [list Misc/Instances/Names $names] \
     $::env(IMAGE)

@@ -6,7 +6,8 @@
 # The design description names its files from the project's root. The copy
 # of the sources that the ECO patch applies to lies in a folder below the
 # root, so each path of the description is written again with that folder in
-# front. Any path that does not exist in the copy stops the script.
+# front. Any path that does not exist in the copy stops the script. The
+# constraints are not part of the copy and keep their paths.
 
 import argparse
 import json
@@ -42,8 +43,6 @@ def main():
         bench[key] = [prefixed(name, folder) for name in bench.get(key, [])]
     if arguments.plusarg:
         bench["plusargs"] = [f"{entry} {arguments.plusarg}" for entry in bench["plusargs"]]
-    if design.get("flow") and design["flow"].get("sdc"):
-        design["flow"]["sdc"] = [prefixed(name, folder) for name in design["flow"]["sdc"]]
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")

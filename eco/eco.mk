@@ -68,7 +68,8 @@ $(ECO_DIR)/8_eco.gds: $(ECO_DIR)/8_eco.odb flow/gds.py
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top matadi --out $@ > $(ECO_LOGS)/8_gds.log 2>&1
 	@tail -1 $(ECO_LOGS)/8_gds.log
 
-# The changed region, 40 um around the new gate, with the cells' names.
+# The changed region, 40 um around the new gate at its centre, with the
+# cells' names and the clock wires.
 ECO_PICTURE_UM ?= 0.05
 eco-picture: $(ECO_DIR)/eco_region.png
 

@@ -11,15 +11,18 @@ read_def $::env(DEF)
 
 # Supply straps hide the cells, so the picture leaves out the supply nets.
 # AREA, in um as {x0 y0 x1 y1}, draws a part of the layout with the cells'
-# names.
-set area  {}
-set names false
+# names and without the signal wires, which would hide them.
+set area    {}
+set names   false
+set signals true
 if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
-    set area  [list -area $::env(AREA)]
-    set names true
+    set area    [list -area $::env(AREA)]
+    set names   true
+    set signals false
 }
 save_image -resolution $::env(RESOLUTION) {*}$area \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option [list Nets/Signal $signals] \
     -display_option [list Misc/Instances/Names $names] \
     $::env(IMAGE)

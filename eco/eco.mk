@@ -34,7 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCH) $(DESIGN_JSON) $(RTL_FILES) scripts/eco_des
 ECO_LOGS    = $(ECO_DIR)/logs
 ECO_REPORTS = $(ECO_DIR)/reports
 
-.PHONY: eco eco-synth eco-layout eco-gds eco-signoff eco-picture
+.PHONY: eco eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-picture
 
 eco: eco-gds eco-picture
 
@@ -84,5 +84,15 @@ $(ECO_DIR)/eco_region.png: $(ECO_DIR)/8_eco.odb
 ECO_TOML        ?= signoff/matadi_eco.toml
 ECO_SIGNOFF_DIR ?= build/signoff_eco
 
+ECO_CHECKS_DIR  ?= build/eco_checks
+
+# The full sign-off of the ECO, then the own checks on its layout, with the
+# patched RTL for the reset values' RTL run, then the tap currents.
 eco-signoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/1_synth.v
 	$(call signoff_full,$(ECO_TOML),$(ECO_SIGNOFF_DIR),$(ECO_LOGS)/signoff.log)
+	$(MAKE) eco-own-checks
+	$(MAKE) ir-report SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) IR_PICTURE_DIR=$(ECO_SIGNOFF_DIR)/ir_pictures
+
+eco-own-checks: $(ECO_DIR)/8_eco.odb
+	$(MAKE) own-checks PLACED_ODB=$(ECO_DIR)/8_eco.odb CHECK_DEF=$(ECO_DIR)/8_eco.def \
+	    CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=$(ECO_DIR)/design.json

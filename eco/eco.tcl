@@ -264,5 +264,7 @@ write_def $output.def
 write_verilog -remove_cells $fill_cells $output.v
 
 load_extraction_rules $platform_dir/IHP_rcx_patterns.rules
+extract_parasitics
+write_spef $output.spef
 extract_parasitics -for_timing
 report_stage eco

@@ -86,7 +86,7 @@ scan_shift-bad: check-inputs
 
 reset_x: check-inputs
 	@rm -rf $(CHECKS_DIR)/reset_x
-	python3 scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/rtl
+	python3 scripts/reset_x.py prepare --design $(DESIGN_JSON) --out $(CHECKS_DIR)/reset_x/rtl
 	$(call simulate,$(CHECKS_DIR)/reset_x/rtl/files.f,reset_x_tb,,$(CHECKS_DIR)/reset_x/rtl/sim.log,$(SIM_TIMEOUT_S))
 	python3 scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/rtl/sim.log
 	python3 scripts/reset_x.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/reset_x/netlist

@@ -180,3 +180,473 @@ reset_path`` passes by 0.321 ns on the final layout with its extracted
 wires, at the slow corner, in a timing session with arcs through clear pins
 enabled, which the sign-off timing leaves disabled. The removal check of the
 AXI domain's synchronizer keeps +0.089 ns at the fast corner.
+
+4 Release 1.2: Push and Release at One Edge on a Full Queue
+===========================================================
+
+Release 1.2 changes one rule of the bookkeeping queue. In release 1.1 a
+QUEUE write that the core takes at the clock edge that frees a slot of a full
+queue is refused with SLVERR and sets STATUS.OVERFLOW. From 1.2 on, fullness
+is judged after the release of the same edge: a push and a release at one
+edge both take effect, on a full queue too. A push to a full queue at an
+edge without a release is refused as before. Nothing else changes at the
+ports (the specification, section 7, and the interface description,
+sections 3, 4, 5.2 and 6).
+
+The change was worked through on the RTL of release 1.1, case by case, on
+the real signals. The traces in section 4.5 come from a simulation made for
+the review. It wires the AXI slave, the register file, the queue, the four
+reset synchronizers, the ``mbist_en`` synchronizer and the BIST controller
+as the top level does, and drives the engine's take and the look buffer's
+release as registers at chosen edges. Its "1.2" columns use the RTL with the
+single change of DR-16. The bench checks that cover the cases work at the
+ports only, and are named in the table of section 4.2 by run and step.
+
+4.1 Signals and edges
+---------------------
+
+A QUEUE write is taken at a rising edge of ``clk`` between two
+``s_axi_aclk`` edges. In this section that edge is called X. X − 1 and X + 1
+are ``s_axi_aclk`` edges. At X the register file decides from
+``write_take``, the address decode and the queue's ``full``:
+
+* ``push = write_take & write_valid & (register == QUEUE) & ~full``
+* ``write_refused = (register == QUEUE) & full``. It feeds ``write_error``
+  (SLVERR) and the sticky OVERFLOW bit.
+
+In the queue:
+
+* ``full = count[2]`` in release 1.1, ``full = count[2] & ~free`` in 1.2.
+  ``count`` is the count registered before the edge.
+* ``free = skip | drained``, where
+  ``skip = queue_take & filled & (head_burst != queue_burst)`` (a later
+  burst's take) and
+  ``drained = release_valid & filled & (head_burst == release_burst)``.
+* On ``free``, ``head`` and ``head_burst`` advance. On ``push``, the entry
+  at ``tail`` is written and ``tail`` advances.
+* ``count <= count + push − free``.
+* ``last_entry = entry[tail − 1]`` is the QUEUE read-back, and
+  ``entry[head]`` is what the engine copies.
+
+The engine's ``queue_take`` and ``queue_burst`` and the look buffer's
+``release_valid`` and ``release_burst`` are registers of the ``clk``
+domain. So ``free`` is combinational from ``clk`` registers only. The
+engine copies ``entry[head]`` at the edge after ``queue_granted`` rises, and
+a grant never frees a slot. ``s_axi_awready`` and ``s_axi_wready`` do not
+look at the queue at all. The AXI port takes every write, and the queue
+shows only in the response. ``write_error`` is registered at X, and
+``s_axi_bresp`` is presented at X + 1 as ``write_error | ~core_up``.
+
+A full queue has ``head == tail``, so a push taken together with a release
+writes the slot that the release frees. That slot's entry is no longer
+needed at X:
+
+* A drained release comes after the looks of the burst's last range bin
+  have left set L. The engine copied that entry at its first window pass.
+* A skip releases the entry of an earlier burst. That entry was either
+  copied already or is released unused.
+
+After X, ``head == tail`` again and the count stays at 4. No push can write
+the new head slot before the engine copies it:
+
+* Such a push would need another release first.
+* A release needs ``head_burst`` to differ from the taking burst, or the
+  head burst's own drain. Neither can come before its grant.
+
+4.2 Cases
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 25 12 26
+
+   * - Case
+     - Outcome in 1.1
+     - Outcome in 1.2
+     - Finding
+     - Bench check
+   * - 1 Push and drained release at X, queue full. Entry 0 was copied at
+       burst 0's take. ``head = tail = 0``.
+     - SLVERR at X + 1, OVERFLOW set. The release alone takes effect:
+       ``head`` 0 to 1, count 4 to 3. QUEUE reads entry 3.
+     - Both take effect. Entry 0 is overwritten by the pushed entry, and
+       ``head`` and ``tail`` both go 0 to 1. The count stays at 4. OKAY at
+       X + 1, OVERFLOW clear, QUEUE reads the pushed entry. Bursts 1 to 4
+       then take entries 1, 2, 3 and the pushed one. Nothing is lost.
+     - DR-16, DR-18
+     - ``test=exponent_queue``, push at the release of burst 0
+   * - 2 Push and skip release at X, queue full. Burst 0 has no tiles, and
+       burst 1 first looks for its entry at X.
+     - SLVERR, OVERFLOW set, count 3. Burst 1 is granted at X + 1 and
+       copies entry 1 at X + 2.
+     - Both take effect. The push fills slot 0 (burst 0's unused entry).
+       Burst 1 is granted at X + 1 and copies entry 1 at X + 2, as before.
+       OKAY, OVERFLOW clear, count 4.
+     - DR-17
+     - ``test=directed``, segments 0 and 1
+   * - 3 Push at the edges of the take of the head entry, queue full, no
+       release. ``queue_take`` rises at X − 3 to X, so the grant falls at
+       X − 2 to X + 1.
+     - Refused at every offset: SLVERR, OVERFLOW set, count 4. Entry 0 is
+       copied intact.
+     - As 1.1. Neither a grant nor a take of the head burst frees a slot.
+     - none
+     - ``test=directed``, segments 5 to 7 (pushes at X − 1, X and X + 1
+       of the take)
+   * - 4 Read of QUEUE beside the push. The write goes first, so the read
+       is taken at X + 1. Also a read alone at X.
+     - Beside the push: entry 3, the last accepted entry. Alone at X: the
+       last entry, whatever the release does.
+     - Beside the push: the pushed entry. Alone at X: as 1.1, since
+       ``last_entry`` depends on ``tail`` only.
+     - none
+     - ``test=exponent_queue``, read of QUEUE beside the push at the
+       release of burst 0. The read alone at X is not aimed.
+   * - 5 QUEUE_COUNT at and after X. A STATUS read is taken at X + 1 at
+       the earliest.
+     - 4 before X, 3 from X on.
+     - 4 before and after X, then 3 at the next release.
+     - none
+     - ``test=exponent_queue``, ``test=directed`` segment 1 and
+       ``test=axi_reset``: STATUS read after the push
+   * - 6a Core reset, ``rst_n`` falling 5.5 ns after X − 1, which is
+       3.2 ns before X.
+     - At X the queue, the registers, the engine and the handshake are in
+       reset. SLVERR at X + 1, no effect.
+     - As 1.1
+     - none
+     - ``test=core_reset``, segment 6
+   * - 6b Core reset, ``rst_n`` falling 5.5 ns after X + 1.
+     - SLVERR presented at X + 1 and kept until ``s_axi_bready``. The
+       reset then clears the queue and STATUS.
+     - OKAY presented at X + 1 and kept. The reset then clears the queue
+       with the pushed entry.
+     - none
+     - ``test=core_reset``, segment 7
+   * - 7a BIST entry, ``mbist_en`` rising after X − 3. ``func_release``
+       falls just after X.
+     - Refused at X and SLVERR at X + 1. OVERFLOW is set at X and cleared
+       with the hold.
+     - Push and release take effect at X, OKAY at X + 1. The hold then
+       clears the queue.
+     - DR-20
+     - ``test=bist``, fourth entry
+   * - 7b BIST entry, ``mbist_en`` rising after X − 5. The hold begins
+       after X − 2.
+     - ``write_valid`` is low at X: SLVERR, no effect.
+     - As 1.1
+     - none
+     - ``test=bist``, fifth entry
+   * - 8 Push at X on a full queue, with the release at X − 1 or X + 1.
+     - X − 1: taken (count 3 at X). X + 1: refused.
+     - As 1.1: a push at an edge without a release is refused.
+     - none
+     - Release at X + 1: ``test=directed``, segment 0. Release at X − 1:
+       not aimed on a full queue; the queue then holds three entries, as
+       for the push at the release of burst 5 in ``test=exponent_queue``.
+   * - 9a AXI reset, ``s_axi_aresetn`` falling 5.5 ns after X − 1.
+     - The request and the handshake are cleared. Not taken, no response.
+       The release takes effect, count 3.
+     - As 1.1
+     - none
+     - ``test=axi_reset``, push at the release of burst 2
+   * - 9b AXI reset, ``s_axi_aresetn`` falling 5.5 ns after X + 1.
+     - Taken and refused at X: count 3, OVERFLOW set. No response.
+     - Taken at X: count 4, QUEUE reads the pushed entry, OVERFLOW clear.
+       No response.
+     - none
+     - ``test=axi_reset``, push at the release of burst 0
+   * - 10 Decision path and response timing.
+     - ``push`` and ``write_refused`` read ``count[2]``, a register.
+       Response at X + 1.
+     - Both now also depend on the take and release registers through
+       ``free``. The decision stays in the ``clk`` domain and is
+       registered at X, so no path enters the AXI domain without a
+       register. Response at X + 1, as before.
+     - DR-16
+     - Timing of the push cone (section 4.4)
+
+The responses and STATUS values that the bench requires of the pushes in
+``test=exponent_queue``, ``test=directed`` and of the pushes that the model
+can judge in the other three runs come from the model's queue rule through
+the vectors (the verification plan, section 3). The bench checks are
+described in the verification plan, sections 5 and 5.3.
+
+The list of single edits that the runs must catch (the verification plan,
+section 6) gains two edits: "Queue full judged before a release in the same
+cycle", which is the 1.1 rule, and "Refusal judged before, push after the
+release", which is the split of DR-16. The edit "Queue full judged after a
+release in the same cycle" is now the design and leaves the list.
+
+4.3 Findings
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - Suppose 1.2 is made by letting the register file's ``push`` pass
+       when a release comes, while ``write_refused`` still reads ``full``.
+       Then the push at X writes the entry, the write is answered SLVERR
+       and OVERFLOW is set. Software pushes the entry again, and every
+       later burst takes the entry of the burst before it.
+     - high
+     - The queue's ``full`` is ``count[2] & ~free``, one gate at the
+       queue's full output. ``push`` and ``write_refused`` keep reading
+       that one signal, so SLVERR, OVERFLOW and the push cannot disagree.
+       This lengthens the push cone (section 4.4).
+     - ``test=exponent_queue``, push at the release of burst 0, and the
+       edit "Refusal judged before, push after the release"
+   * - DR-17
+     - ``test=directed`` of release 1.1 places the release edge X by a push
+       refused at X and one taken at X + 1. That holds only while full is
+       judged before the release. On the 1.2 RTL the push at X is answered
+       OKAY, and the run fails (section 4.6).
+     - medium
+     - Segment 0 aims at X − 1 (refused) and segment 1 at X (taken). This
+       places X under the 1.2 rule and makes segment 1 the check of case
+       2. The verification plan's section 5.3 changes with it.
+     - ``test=directed``, segments 0 and 1
+   * - DR-18
+     - ``test=exponent_queue`` of release 1.1 aims a dummy entry
+       (0xDEADBEEF) at the release of burst 0 on the full queue. On the 1.2
+       RTL it is taken and becomes burst 4's entry, and the run fails on
+       the response, the reads, the checkpoints' QUEUE_COUNT and burst 4's
+       tags (section 4.6).
+     - medium
+     - The entry of burst 4 is aimed at that release, with OKAY,
+       QUEUE_COUNT 4 and OVERFLOW clear required. A sixth burst waits for
+       its entry.
+     - ``test=exponent_queue``, push at the release of burst 0
+   * - DR-19
+     - The specification (section 7), the interface description (sections
+       3, 4 and 5.2), the verification plan (sections 5, 5.3 and 6), the
+       comment at the register file's ``push`` and the vector generator's
+       comment on segment 0 of ``test=directed`` stated the 1.1 rule.
+     - low
+     - Reworded for release 1.2, each saying what differed before.
+     - Reading of the documents
+   * - DR-20
+     - This case is already present in 1.1. A write that the core takes at
+       the edge where the BIST hold begins (``mbist_en`` raised after the
+       ``s_axi_aclk`` edge three edges earlier) is answered OKAY, and the
+       hold then clears its effect. The interface description (section 6)
+       said that the port answers accepted transfers with SLVERR on BIST
+       entry, and the verification plan accepted OKAY only with the write
+       in effect after the exit. 1.2 adds the push at a release on a full
+       queue to this class.
+     - low
+     - No change to the RTL. The interface description, section 6, row
+       "BIST entry": a transaction that the core takes before the hold
+       begins is answered as usual, and the hold then clears its effect
+       with the registers. The verification plan's reading of "Access
+       offered during BIST" changes to match.
+     - ``test=bist``, fourth and fifth entries
+
+4.4 Logic change and timing
+---------------------------
+
+The smallest change is one AND gate with an inverted input on the queue's
+``full`` output: ``full = count[2] & ~free``. ``free`` already exists as the
+enable of ``head`` and ``head_burst``. ``count`` needs no change, since
+``count + 1 − 1`` keeps 4. ``tail``, the entry write and ``last_entry``
+need no change either. There is no loop, because ``free`` reads
+``filled``, not ``full`` or ``push``.
+
+The change lengthens a path. The take and release registers now reach the
+push decode, which enables the 128 entry registers, ``tail``, ``count``,
+``write_error`` and OVERFLOW. Before, they reached only ``head``,
+``head_burst`` and ``count``. The added logic is the equality of
+``head_burst`` with ``release_burst`` or ``queue_burst`` (eight XNORs and a
+two-level AND tree), the gating with ``queue_take`` or ``release_valid``
+and ``filled``, the OR into ``free``, and the new gate. All of it is in the
+``clk`` domain.
+
+The inter-clock path from the AXI domain's ``write_request`` into
+``write_take`` is unchanged. It still has one ``clk`` period from its
+``s_axi_aclk`` edge.
+
+A pre-layout estimate was made on the two modules alone, outside the flow.
+It is not a project run and not a sign-off figure:
+
+* Setup: slow corner library, ideal clock, no wires, 0.26 ns uncertainty,
+  and every input from a register.
+* In 1.1, the cone into those registers arrives at 3.904 ns, and from the
+  take and release registers at 2.197 ns.
+* With the change, the cone arrives at 4.094 ns, and from the take and
+  release registers at 3.762 ns. That path runs through an XNOR, NAND4,
+  OR4, NAND3 and NAND2 ahead of the push decode's unbuffered fanout.
+
+Against the 8.695 ns period this leaves a wide margin. The design's worst
+setup slack, +0.577 ns in the sign-off run of run 29, lies on a path from
+tile macro read data to its BIST compare register, which the change does
+not touch. The first synthesis and the sign-off timing of 1.2 give the real
+slack of this cone, and the timing record should report it by name.
+
+4.5 Traces
+----------
+
+Each row is one rising edge of ``clk``. The columns are:
+
+* ``a``: the edge is also an ``s_axi_aclk`` edge.
+* ``taken``: the request taken at the edge (W for the QUEUE write, R for
+  the read).
+* ``take``, ``rel``, ``skip``, ``drn``, ``full``, ``push``, ``ref``: the
+  values in the cycle before the edge. ``ref`` is ``write_refused``.
+* ``head`` to ``OVF``: the registers after the edge.
+* ``bvalid`` and ``bresp``: the AXI response after the edge.
+
+Entries i = 0 to 3 hold A000000i, and the pushed entry is B4B40004. In
+every case the write was offered after X − 7, ``s_axi_awready`` rose at
+X − 3, and the handshake was at X − 1.
+
+Case 1, drained release of burst 0 at X, full queue. Burst 0 copied
+A0000000 earlier.
+
+.. code-block:: text
+
+   1.1   a taken take rel skip drn full push ref | head tail count last_entry werr OVF | bvalid bresp
+   X-1   a   -     0    0   0    0   1    0    1  |  0    0    4   A0000003    0    0  |  0      OKAY
+   X         W     0    1   0    1   1    0    1  |  1    0    3   A0000003    1    1  |  0
+   X+1   a   R     0    0   0    0   0    0    0  |  1    0    3   A0000003    1    1  |  1      SLVERR
+   X+3   a   -                                    |                                   |  read returns A0000003
+
+   1.2
+   X-1   a   -     0    0   0    0   1    0    1  |  0    0    4   A0000003    0    0  |  0
+   X         W     0    1   0    1   0    1    0  |  1    1    4   B4B40004    0    0  |  0
+   X+1   a   R     0    0   0    0   1    0    1  |  1    1    4   B4B40004    0    0  |  1      OKAY
+   X+3   a   -                                    |                                   |  read returns B4B40004
+
+In 1.2 a STATUS read then returned 0x40 (QUEUE_COUNT 4, OVERFLOW clear).
+The takes of bursts 1 to 4 copied A0000001, A0000002, A0000003 and B4B40004,
+and QUEUE_COUNT was 0 after their releases.
+
+Case 2, skip of burst 0 at X by burst 1's take, full queue. ``grant`` and
+``queue_granted`` are added.
+
+.. code-block:: text
+
+   1.2   a taken take skip full push ref grant | head tail count last_entry werr OVF granted copied   | bvalid bresp
+   X-1   a   -     0    0    1    0    1    0   |  0    0    4   A0000003    0    0     0    -        |  0
+   X         W     1    1    0    1    0    0   |  1    1    4   B4B40004    0    0     0    -        |  0
+   X+1   a   R     1    0    1    0    1    1   |  1    1    4   B4B40004    0    0     1    -        |  1      OKAY
+   X+2       -     1    0    1    0    1    0   |  1    1    4   B4B40004    0    0     0    A0000001 |  1
+
+   1.1: as 1.2 up to the skip, but push 0 at X, count 3, werr 1, OVF 1,
+   SLVERR at X + 1, copied A0000001 at X + 2, read returns A0000003.
+
+Case 3, ``queue_granted`` rising at X, the edge of the push, full queue, no
+release. The trace is the same in 1.1 and 1.2.
+
+.. code-block:: text
+
+         a taken take skip drn full push ref grant | head tail count last_entry werr OVF granted copied   | bresp
+   X         W     1    0    0   1    0    1    1   |  0    0    4   A0000003    1    1     1    -        |
+   X+1   a   -     1    0    0   1    0    1    0   |  0    0    4   A0000003    1    1     0    A0000000 | SLVERR
+
+With ``queue_take`` rising at X − 3, X − 2 or X, the outcome was the same:
+SLVERR, OVERFLOW set, count 4, and A0000000 copied.
+
+Case 6, core reset with case 1's timing. ``rst_func_n`` is shown after the
+edge.
+
+.. code-block:: text
+
+   6a (rst_n falls at X-1 + 5.5 ns; everything on rst_func_n and handshake_rst_n clears at once)
+   1.1, 1.2  X     (in reset: no take, no push) head 0 tail 0 count 0 last 00000000 OVF 0 rst_func_n 0
+             X+1 a bvalid 1 SLVERR (core_up cleared by the AXI copy of the reset)
+
+   6b (rst_n falls at X+1 + 5.5 ns)
+   1.1  X     W  drn 1 full 1 push 0 ref 1 | head 1 tail 0 count 3 last A0000003 werr 1 OVF 1
+        X+1 a                              | bvalid 1 SLVERR, kept until s_axi_bready
+        X+2                                | head 0 tail 0 count 0 OVF 0 rst_func_n 0
+   1.2  X     W  drn 1 full 0 push 1 ref 0 | head 1 tail 1 count 4 last B4B40004 werr 0 OVF 0
+        X+1 a                              | bvalid 1 OKAY, kept until s_axi_bready
+        X+2                                | head 0 tail 0 count 0 last 00000000 rst_func_n 0
+
+After the release of the reset, STATUS and QUEUE read 0 in every case.
+
+Case 7, BIST entry with case 1's timing. ``mbist_en`` reaches the
+controller through two stages, and ``func_release`` falls after the third
+edge.
+
+.. code-block:: text
+
+   7a (mbist_en rises after X-3; func_release falls just after X)
+   1.1  X     W  drn 1 full 1 push 0 ref 1 | count 0 (hold) werr 1 OVF 0 (set at X, cleared by the hold)
+        X+1 a                              | bvalid 1 SLVERR
+   1.2  X     W  drn 1 full 0 push 1 ref 0 | count 0 (hold) werr 0 OVF 0
+        X+1 a                              | bvalid 1 OKAY   (entry cleared by the hold: DR-20)
+
+   7b (mbist_en rises after X-5; func_release falls just after X-2)
+   1.1, 1.2  X   W  write_valid 0 (hold) push 0 | werr 1 | X+1 a bvalid 1 SLVERR
+
+After the exit, STATUS and QUEUE read 0 in every case.
+
+Case 8, release one edge away from the push, full queue. The trace is the
+same in 1.1 and 1.2.
+
+.. code-block:: text
+
+   release at X-1:  X-1 a drn 1 | head 1 count 3 ;  X W push 1 | tail 1 count 4 last B4B40004 | X+1 OKAY
+   release at X+1:  X   W ref 1 | count 4 werr 1 OVF 1 ;  X+1 a drn 1 | head 1 count 3 | SLVERR
+
+Case 9, AXI reset with case 1's timing.
+
+.. code-block:: text
+
+   9a (s_axi_aresetn falls at X-1 + 5.5 ns)
+   1.1, 1.2  X  drn 1, write not taken | head 1 tail 0 count 3 OVF 0 ; no response
+   9b (s_axi_aresetn falls at X+1 + 5.5 ns; bvalid raised at X+1 is cleared before X+3)
+   1.1  X  W ref 1  | head 1 tail 0 count 3 last A0000003 OVF 1 ; no response
+   1.2  X  W push 1 | head 1 tail 1 count 4 last B4B40004 OVF 0 ; no response
+
+After the AXI reset, the STATUS and QUEUE reads in 1.2 gave 0x40 and
+B4B40004, against 0x32 and A0000003 in 1.1.
+
+4.6 What was run and what was not
+---------------------------------
+
+The following were run:
+
+* **Simulation of the queue cases for the review.** It covered cases 1 to 9
+  on the RTL of release 1.1 and on the RTL with the change of DR-16, in 14
+  steps per state, and every outcome of section 4.2 held for its state. It
+  reaches inside the design and is not kept in the repository. The bench
+  checks named in section 4.2 stand for it.
+* **The bench of release 1.1 on the changed RTL**, ``test=exponent_queue``
+  and ``test=directed``, for the review. Both failed as DR-17 and DR-18
+  describe, on the push at the release of burst 0 answered OKAY and on
+  segment 0's push at X answered OKAY. This run was not repeated for the
+  revised documents.
+* **The bench of release 1.2** on the patched copy of the sources, through
+  the design, bench, coverage and mutant checks of the sign-off
+  configuration: all twelve runs passed, and coverage and mutants met their
+  bars (the verification plan, section 6.1).
+* **The bench of release 1.2 on the RTL of release 1.1** and on two single
+  edits of the 1.2 RTL, "Refusal judged before, push after the release" and
+  "A take frees a slot for a push on a full queue". Each failed on the
+  checks that the verification plan, section 6.1, lists, and the checks of
+  the cases that are the same in both releases passed on the 1.1 RTL.
+* **Timing estimate of section 4.4**, outside the flow.
+
+The following were not run:
+
+* the four-state and gate-level simulations of release 1.2;
+* synthesis, layout, sign-off timing and equivalence of release 1.2, which
+  the ECO of the layout gives;
+* a check of the gate count of the change in the netlist;
+* a read of QUEUE alone at the push edge (case 4) and a push on a full
+  queue one edge after a release (case 8), which need no aim of their own.
+
+The model takes queue entries in order and does not model cycles. The rule
+of section 7 of the specification is in the model as ``queue_push``, which
+gives the response, QUEUE_COUNT and OVERFLOW for a push from the count
+queued and the releases at its edge. The vector generator writes its
+judgement of each aimed push into the vectors, and the bench requires it.

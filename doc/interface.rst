@@ -103,9 +103,14 @@ Access to a register in section 4         OKAY
 Address bits 1:0 not zero                 SLVERR, no effect
 Address not in section 4                  SLVERR, no effect, read data 0
 Write to a read-only register             OKAY, no effect
-Write to QUEUE with the queue full        SLVERR, STATUS.OVERFLOW set
+Write to QUEUE, queue full, no release    SLVERR, STATUS.OVERFLOW set
 Transaction accepted, then core reset     SLVERR, no effect
 ========================================  ====================================
+
+A write to QUEUE that the core takes at the edge of a queue release is
+judged against the count after that release, so on a full queue it is
+answered OKAY and takes effect (section 5.2). Release 1.1 and earlier
+answered it with SLVERR and set STATUS.OVERFLOW.
 
 4 Registers
 ===========
@@ -119,7 +124,8 @@ Offset   Name      Bits    Access   Reset       Function
 0x00     CTRL      0       RW       0           ENABLE: accept input samples
 0x00     CTRL      1       RW       0           STRESS: operand isolation off
 0x04     STATUS    0       W1C      0           FRAMING: framing fault seen
-0x04     STATUS    1       W1C      0           OVERFLOW: push to a full queue
+0x04     STATUS    1       W1C      0           OVERFLOW: push refused on a
+                                                full queue
 0x04     STATUS    2       W1C      0           EXPONENT: look exponent over
                                                 127
 0x04     STATUS    6:4     RO       0           QUEUE_COUNT: entries pushed
@@ -134,8 +140,9 @@ Offset   Name      Bits    Access   Reset       Function
 0x14     ID        31:0    RO       0x4D534101  Block identifier
 =======  ========  ======  =======  ==========  ===============================
 
-A write to QUEUE pushes one entry. A read of QUEUE returns the last entry
-pushed. A write of 1 to a STATUS bit clears it.
+A write to QUEUE pushes one entry, unless the queue is still full after the
+release of the same edge. A read of QUEUE returns the last entry pushed. A
+write of 1 to a STATUS bit clears it.
 
 5 Concurrent Requests
 =====================
@@ -184,12 +191,27 @@ one edge (CTRL, QUEUE, STATUS)              returns the new value             (C
                                                                               (QUEUE, STATUS)
 Read of QUEUE at the edge of a refused      Returns the last accepted entry   ``test=exponent_queue``
 push
-Push to a full queue                        Refused with SLVERR, queue        ``test=exponent_queue``
-                                            unchanged, STATUS.OVERFLOW set
-Push and release at one edge, queue full    The push is refused, since full   ``test=exponent_queue``
-                                            is judged before the release
+Push to a full queue at an edge with no     Refused with SLVERR, queue        ``test=exponent_queue``
+release                                     unchanged, STATUS.OVERFLOW set
+Push and release at one edge, queue full    Both take effect, the answer is   ``test=exponent_queue``
+                                            OKAY, QUEUE_COUNT stays at 4,     (push at the release
+                                            STATUS.OVERFLOW is not set, and   of burst 0),
+                                            QUEUE returns the pushed entry.   ``test=directed``
+                                            Release 1.1 and earlier refused   (segments 0 and 1)
+                                            the push, since full was judged
+                                            before the release
 Push and release at one edge, queue not     Both take effect                  ``test=exponent_queue``
 full
+Push at the edges of the take of an entry,  Refused, since a take releases    ``test=directed``
+queue full                                  nothing                           (segments 5 to 7)
+Push and release at one edge, queue full,   OKAY, kept until                  ``test=core_reset``
+core reset after the response is presented  ``s_axi_bready`` while the reset
+                                            clears the queue
+Push and release at one edge, queue full,   OKAY, and the BIST hold then      ``test=bist``
+BIST hold beginning after that edge         clears the queue (section 6)
+Push and release at one edge, queue full,   No response, and the push is in   ``test=axi_reset``
+AXI reset after the response is presented   effect: QUEUE_COUNT 4, QUEUE
+                                            returns the pushed entry
 STATUS.FRAMING clear and a framing fault    The bit stays set                 ``test=framing``
 at one edge
 STATUS.EXPONENT clear and a look exponent   The bit stays set                 ``test=exponent_queue``
@@ -215,6 +237,9 @@ Core reset during BIST                      The test starts again (section    ``
 Access offered during BIST                  Refused until the exit, then      ``test=bist``
                                             either OKAY with its effect or
                                             SLVERR without
+Access taken by the core at the edge        Answered as usual, and the hold   ``test=bist``
+before the BIST hold begins                 then clears its effect with the
+                                            registers
 Core reset with a transaction accepted      SLVERR, no effect                 ``test=core_reset``
 AXI reset with a transaction in progress    No response, and the core takes   ``test=axi_reset``
                                             the request at most once
@@ -249,7 +274,10 @@ AXI reset               ``s_axi_*`` outputs fall at once, and a transaction in
 BIST entry              ``in_ready`` and ``out_valid`` fall within three cycles
                         of ``mbist_en``, also while a sample is held by
                         ``out_ready``. The AXI port refuses new transfers
-                        and answers accepted ones with SLVERR.
+                        and answers accepted ones with SLVERR, except a
+                        transaction that the core takes before the hold
+                        begins, which is answered as usual, and whose effect
+                        the hold then clears with the registers.
 BIST end                ``mbist_done`` rises at the 5,130th rising edge of
                         ``clk``, counting the first edge at which ``mbist_en``
                         is high as the first, and ``mbist_fail`` stays low

@@ -294,9 +294,15 @@ boundary cannot mix two bursts' centroids or tags.
 
 A push to a full queue is refused: the AXI write returns SLVERR, the queue is
 unchanged, and the sticky STATUS.OVERFLOW bit is set. A push is judged full
-against the count before any release in the same cycle, so a push and a
-release in one cycle on a full queue refuse the push. On a queue that is not
-full, a push and a release in one cycle both take effect.
+against the count after any release in the same cycle, so a push and a
+release in one cycle both take effect, also on a full queue, where the push
+fills the entry that the release frees. A push to a full queue in a cycle
+without a release is refused. A take of an entry releases nothing, so a push
+to a full queue in the cycle of a take is refused as well.
+
+This rule holds from release 1.2 on. Release 1.1 and earlier judged a push
+against the count before any release in the same cycle, and so refused a push
+that met a release on a full queue, with SLVERR and STATUS.OVERFLOW set.
 
 8 Schedule and Throughput
 =========================

@@ -13,10 +13,13 @@ The block is checked against a bit-exact Python model at the level of
 transactions. The model takes the accepted input samples in order, the
 register writes between them and the queue entries, and gives the output
 stream of samples and tags, the framing faults, the look exponents that
-exceed 127 and the queue releases. It does not model cycles. The testbench
-owns all timing: it drives the ports, applies resets, BIST and backpressure
-at chosen moments, and compares what leaves the block with the model's
-stream.
+exceed 127 and the queue releases. It also judges a push that meets the
+queue's edge, from the count queued and the releases at its edge, by the rule
+of the specification's section 7 (``queue_push``), and gives its response and
+the QUEUE_COUNT and STATUS.OVERFLOW that follow. It does not model cycles.
+The testbench owns all timing: it drives the ports, applies resets, BIST and
+backpressure at chosen moments, and compares what leaves the block with the
+model's stream and the pushes with the model's judgement.
 
 The model is ``model/matadi_model.py`` and follows the specification's
 sections 3 to 7 equation by equation. The vector generator
@@ -92,7 +95,12 @@ STATUS.BUSY                            Set while a tile waits for its queue
                                        high before 5,120 cycles of BIST.
 Access offered during BIST             Either OKAY after the exit, with the
                                        write in effect, or SLVERR with no
-                                       effect. Both are accepted.
+                                       effect. Both are accepted. A write
+                                       that the core takes before the hold
+                                       begins is answered as usual, and the
+                                       hold then clears its effect with the
+                                       registers (the interface description,
+                                       section 6).
 =====================================  ======================================
 
 3 Vectors
@@ -111,8 +119,12 @@ File               Contents
 =================  ==========================================================
 ``NAME.par.hex``   32-bit words. A header, one 16-word record per segment
                    (input and output offsets and counts, repeat count,
-                   queue entries, checkpoints, abort point, CTRL value), the
-                   queue entries and the checkpoint records.
+                   queue entries, checkpoints, abort point, CTRL value,
+                   judged pushes), the queue entries, the checkpoint
+                   records and the judged pushes. A judged push is a push
+                   that the bench places at the queue's edge: the count
+                   queued and the releases at its edge, and the response,
+                   QUEUE_COUNT and OVERFLOW that the model gives for it.
 ``NAME.in.hex``    Input samples in accepted order. Bits 39:0 are the
                    sample, bit 48 asks for a TILES write of bits 47:40 before
                    the sample. Bit 50 aims that write instead at the ``clk``
@@ -143,7 +155,12 @@ coincide. Every drive lands 1 ns after the edge that decides it. Both resets
 are asserted 1 to 2 ns after a rising edge of ``s_axi_aclk``, as the
 specification's section 9.2 requires of the chip, and released either right
 after an ``s_axi_aclk`` edge or right after the ``clk`` edge between two of
-them.
+them. The resets that cut a push at a queue release in ``test=core_reset``
+and ``test=axi_reset`` are asserted 5.5 ns after the edge, the latest time
+that section 9.2 allows.
+
+The bench stops after eight failed checks. ``+error_limit=N`` raises that
+number, for a run whose failures are all to be listed.
 
 The following checks are active in every run. Each prints ``BENCH FAIL``
 with the time, cycle and values, raises ``$error`` and ends the run.
@@ -230,19 +247,32 @@ findings of the Matadi-SAS Design Review that it covers.
        not taken, taken and not answered (SLVERR required), or answered and
        held, released at both clock phases. An access is offered in the
        first cycle after each release, the registers are read at their
-       reset values, and a final segment of two bursts is compared with the
-       model.
-     - 9.2, 6 of the interface description
-     - DR-4, DR-6, DR-13
+       reset values. Two segments then aim a fifth push at the release of
+       burst 0 on a full queue, with the core reset asserted 5.5 ns after
+       the ``s_axi_aclk`` edge before the push edge (SLVERR required) or
+       after the one that follows it (OKAY required, kept while
+       ``s_axi_bready`` is held low across the reset), and the registers
+       must read their reset values after the release. A final segment of
+       two bursts is compared with the model.
+     - 7, 9.2, 6 of the interface description
+     - DR-4, DR-6, DR-13, DR-16
    * - ``test=axi_reset``
      - Four AXI resets during a stream of four bursts, each with a write and
        a read in two different phases, released at both clock phases. A
        write and a read are offered in the first cycle after each release.
        Queue pushes across the reset are counted exactly once by
        QUEUE_COUNT and the QUEUE read-back, CTRL and TILES keep their
-       values, and the stream is compared throughout.
+       values, and the stream is compared throughout. Then entry 4 is aimed
+       at the release of burst 0 on the full queue, with the AXI reset
+       asserted 5.5 ns after the ``s_axi_aclk`` edge that follows the push
+       edge: no response may come, and QUEUE_COUNT must read 4, OVERFLOW
+       clear and QUEUE entry 4. After the release of burst 1 entry 5 fills
+       the queue again, and a push aimed at the release of burst 2, with the
+       AXI reset after the edge before the push edge, must give no response,
+       QUEUE_COUNT 3, OVERFLOW clear and QUEUE unchanged. Both releases are
+       checked at the push edge from the stream.
      - 7, 9.2
-     - DR-5, DR-14
+     - DR-5, DR-14, DR-16
    * - ``test=framing``
      - A core reset in mid-burst after junk samples before the marker, then
        a TILES write in mid-burst, an early marker inside a tile, a long
@@ -266,25 +296,36 @@ findings of the Matadi-SAS Design Review that it covers.
        last tile. A core reset strikes 2,000 cycles into the test, and
        ``mbist_done`` must rise exactly two edges later than from
        ``mbist_en``. The third is left in the middle of march element 4,
-       after which the burst runs again in full and matches the model.
-     - 10, 6 of the interface description
-     - DR-7, DR-15
+       after which the burst runs again in full and matches the model. The
+       fourth and fifth come at a fifth push aimed at the release of burst 0
+       on a full queue: ``mbist_en`` raised after the ``s_axi_aclk`` edge
+       three edges before the push edge must give OKAY, and five edges
+       before, SLVERR. In both the registers must hold their reset values
+       after the exit.
+     - 7, 10, 6 of the interface description
+     - DR-7, DR-15, DR-20
    * - ``test=exponent_queue``
      - Four pushes fill the queue, the last with a read of QUEUE taken at
        the same edge. A fifth gets SLVERR and sets STATUS.OVERFLOW without
        changing QUEUE or the count, again beside a read of QUEUE, and the
-       clear of OVERFLOW is taken beside a read of STATUS. A push aimed at
-       the release of burst 0 on the full queue must be refused. Bursts of
-       full-scale data at exponent 0 and 127, small data at exponent 0 and
-       random exponents from 0 to 127 check STATUS.EXPONENT per burst. In
-       the burst at exponent 127, started one cycle late, five clears of
-       EXPONENT are aimed two edges before, at and after the faults of range
-       bins 1 to 5, two of them at the edge of a fault. The fifth burst
-       waits 3,000 cycles for its entry with BUSY set and no output, and
-       then completes, and a push aimed at its release, with one entry
-       queued, must take effect.
+       clear of OVERFLOW is taken beside a read of STATUS. The entry of
+       burst 4 is aimed at the release of burst 0 on the full queue, with a
+       read of QUEUE taken beside it: it must be answered OKAY, the read
+       must return it, and STATUS must then give QUEUE_COUNT 4 and OVERFLOW
+       clear. A further push before the release of burst 1 must get SLVERR
+       and set OVERFLOW with QUEUE unchanged, and bursts 1 to 4 must carry
+       entries 1 to 4 in their tags. Bursts of full-scale data at exponent
+       0 and 127, small data at exponent 0 and random exponents from 0 to
+       127 check STATUS.EXPONENT per burst. In the burst at exponent 127,
+       started one cycle late, five clears of EXPONENT are aimed two edges
+       before, at and after the faults of range bins 1 to 5, two of them at
+       the edge of a fault. The sixth burst waits 3,000 cycles for its entry
+       with BUSY set and no output, and then completes, and a push aimed at
+       its release, with one entry queued, must take effect. The responses
+       and STATUS values of the four pushes at the queue's edge are those
+       that the model judges.
      - 4.3, 5.3, 7, 5 of the interface description
-     -
+     - DR-16, DR-18
    * - ``test=directed``
      - Two BIST entries with a macro fault planted by the macro models of
        section 5.1 (plusargs ``+macro_fault1`` and ``+macro_fault2``): a
@@ -294,10 +335,12 @@ findings of the Matadi-SAS Design Review that it covers.
        5.2, 1,636 and 4,592 edges after the rise of ``mbist_en``, stay high,
        and fall with ``mbist_done`` four edges after ``mbist_en``;
        ``mbist_done`` must still be seen at edge 5,131. Then four segments
-       place a push at the edge where a burst looks for its entry, and a
-       fifth aims a TILES write at the edge after a marker (section 5.3).
+       place a push at the edge where a burst looks for its entry, a fifth
+       aims a TILES write at the edge after a marker, and three more aim a
+       fifth push on a full queue one edge before, at and one edge after the
+       edge where a burst takes its entry (section 5.3).
      - 3.1, 7, 10, 5 of the interface description
-     -
+     - DR-16, DR-17
 
 5.1 Macro fault models
 ----------------------
@@ -411,15 +454,30 @@ entry is released unused when burst 1 first looks for an entry (the
 specification's section 7), at edge X, which lies 1,100 edges (``ENTRY_LOOK``)
 after the acceptance of the last sample. That figure was read from a
 simulation of the RTL and is not stated by any document, so the bench proves
-it in every run: a fifth push on a full queue aimed at X is refused (segment
-0) and one aimed at X + 1 is taken (segment 1), which places the release
-exactly at X, since a push is judged full before a release at the same edge.
-After that release burst 1 looks for its own entry from X + 1. Its entry
-pushed at X (segment 2) gives the same first output, 2,245 edges after the
-last sample, as segments 0 and 1 where it was queued before, and pushed at
-X + 1 (segment 3) it delays the burst by exactly one edge, to 2,246: the burst
-takes the entry at the next edge. All four bursts are compared with the model,
+it in every run: a fifth push on a full queue aimed at X - 1 is refused
+(segment 0) and one aimed at X is taken (segment 1), which places the release
+exactly at X, since a push is judged full after a release at the same edge
+and refused at an edge without one. Segment 1 so also checks a push and a
+release at one edge on a full queue: OKAY, QUEUE_COUNT 4 and OVERFLOW clear
+in the STATUS read after it, QUEUE returning the pushed entry, and burst 1
+carrying entry 1 in its tags. (In release 1.1, where full was judged before
+the release, the pushes were aimed at X and X + 1.) After that release
+burst 1 looks for its own entry from X + 1. Its entry pushed at X (segment
+2) gives the same first output, 2,245 edges after the last sample, as
+segments 0 and 1 where it was queued before, and pushed at X + 1 (segment
+3) it delays the burst by exactly one edge, to 2,246: the burst takes the
+entry at the next edge. All four bursts are compared with the model,
 including the azimuth of the entry in the tags.
+
+In segments 5 to 7 burst 0 has one tile and four entries are queued, so no
+release comes until its last range bin. A fifth push is aimed at X - 1, X
+and X + 1, one per segment, where X lies ``ENTRY_LOOK`` after the last
+sample as before. Each must be refused with OVERFLOW set, QUEUE_COUNT 4 and
+QUEUE unchanged, since the take of an entry releases nothing. Burst 0 finds
+its entry at the head at X, one edge earlier than burst 1 of segment 0,
+whose head entry goes only with the release at X, so its first output must
+come 2,244 edges after the last sample in all three, one edge less than in
+segment 0.
 
 In segment 4 the marker of burst 0 is accepted at an edge M chosen so that
 a TILES write of 2 can take effect at M + 1, and the bench checks both
@@ -514,9 +572,12 @@ sample flipped (``test=smoke``), one range-bin field of a tag flipped
 one checkpoint's FRAMING expectation cleared (``test=framing``), each run
 printed ``BENCH FAIL`` at the first difference.
 
-Eight single edits of a scratch copy of the RTL were also run, one at a
-time, against the runs that should see them. The following table lists them,
-and each run failed as expected.
+Eight single edits of a scratch copy of the release 1.1 RTL were also run,
+one at a time, against the runs that should see them. The following table
+lists them, and each run failed as expected. The last edit, "Queue full
+judged after a release in the same cycle", is the design of release 1.2 and
+leaves the list from that release on; section 6.1 gives the edits that take
+its place.
 
 ==========================================  =================================
 Edit                                        Run that failed
@@ -542,6 +603,86 @@ RTL, a fault name that matches no macro or all of them, the edge
 ``ENTRY_LOOK`` one late, and the TILES write aimed one edge before the
 marker.
 
+6.1 Release 1.2
+---------------
+
+The patch of release 1.2 was applied by ``make eco-src`` to a copy of the
+sources (here ``build/ep_eco``), and the design, bench, coverage and mutant
+checks of the sign-off configuration were run on that copy with its design
+description (``signoff run ... --only design,bench,coverage,mutants -j 4``,
+``build/ep_run1``, 574 s). All four passed. The design check passed its 14
+items, and all twelve runs printed ``BENCH PASS``, with 20.0 seconds of
+simulation for them together in the check's figure. The table gives each
+run's cycles and the processor seconds that the simulator printed for it.
+
+=======================  ==========  ========
+Run                      Cycles      Seconds
+=======================  ==========  ========
+``test=smoke``           18,710      0.17
+``test=workload``        97,612      0.93
+``test=ready_toggle``    67,374      0.53
+``test=backpressure``    108,546     0.67
+``test=centroid_sweep``  1,012,912   8.92
+``test=long_burst``      271,152     2.39
+``test=core_reset``      108,962     1.05
+``test=axi_reset``       66,052      0.62
+``test=framing``         101,704     1.14
+``test=bist``            97,088      0.89
+``test=exponent_queue``  113,640     1.27
+``test=directed``        179,018     1.46
+=======================  ==========  ========
+
+``test=workload`` gave 1,972 cycles per range bin, as before. The coverage
+check reached 99.6% of the lines (1,121 of 1,125) and 99.0% of the branches
+(515 of 520), with the same points not reached as in release 1.1. The
+mutant check caught 28 of 30 in the draw over all modules (bar 26) and 19
+of 20 in control logic (bar 14), with one mutant of each draw proved
+equivalent and three of control logic set aside by its rule. The survivors
+are the two of release 1.1 (the pass-0 exponent loaded a cycle late and the
+lost reset of ``tile_last_held``) and, in control logic, the window pass
+condition of the window unit's operand load stuck at 1. No mutant of the
+draw lies on the changed gate. ``tests/test_model.py`` passed its 40 tests
+on the patched copy, the regenerated vectors among them.
+
+The release 1.2 bench and vectors were also run, in a scratch build with the
+same simulator and ``+error_limit``, on the RTL of release 1.1, where the
+rule differs, and on two more single edits of the release 1.2 RTL. The
+following table gives the checks that failed. The checks of the rows that
+are the same in both releases (a push at X − 1 in segment 0 and segments 5
+to 7 of ``test=directed``, segment 6 of ``test=core_reset`` and the fifth
+entry of ``test=bist``) passed on the release 1.1 RTL, as they must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - RTL
+     - Checks that failed
+   * - Release 1.1: queue full judged before a release in the same cycle
+     - ``test=exponent_queue`` (2,053 errors): the push at the release of
+       burst 0 answered SLVERR, the read of QUEUE beside it, STATUS 0x32
+       against 0x40, the further push taken with OKAY, the read of QUEUE
+       after it, and all 2,048 samples of burst 4, whose tags carry the
+       azimuth of the further push. ``test=directed`` (3 errors): segment
+       1's push answered SLVERR, STATUS and QUEUE after it.
+       ``test=core_reset`` (1 error): SLVERR in segment 7.
+       ``test=bist`` (1 error): SLVERR at the fourth entry.
+       ``test=axi_reset`` (5 errors): STATUS and QUEUE after the push at the
+       release of burst 0, and the STATUS reads and the last checkpoint
+       after it, whose counts are then one lower.
+   * - Refusal judged before, push after the release (the split of DR-16)
+     - ``test=exponent_queue`` (2 errors): the push at the release of burst
+       0 answered SLVERR, and STATUS 0x42, OVERFLOW set with QUEUE_COUNT 4.
+       ``test=directed`` (3), ``test=core_reset`` (1), ``test=axi_reset``
+       (4) and ``test=bist`` (1) failed on the same responses and STATUS
+       reads.
+   * - A take frees a slot for a push on a full queue
+     - ``test=directed`` alone (2,056 errors): in segments 6 and 7, the
+       pushes at X and X + 1 answered OKAY, STATUS and QUEUE after them,
+       the checkpoints, and the samples of both segments. Segment 5, at
+       X − 1, passed, since the take has not begun there. The other runs
+       passed: they place no push at a take on a full queue.
+
 7 Not Covered
 =============
 
@@ -557,9 +698,20 @@ The following points are not checked by any run.
   sample of their range bin with ``out_ready`` high. Neither is placed
   under backpressure.
 * The wrap of the 8-bit burst number, which needs 256 bursts.
-* A transaction accepted just before BIST entry and answered with SLVERR.
-  The run offers its accesses after the hold has begun and accepts either
-  outcome for them after the exit.
+* A write taken by the core at the edge where the BIST hold begins is
+  checked only for a push at a queue release (``test=bist``, fourth and
+  fifth entries). The accesses of the first entry are offered after the hold
+  has begun, and either outcome is accepted for them after the exit.
+* In ``test=core_reset`` and ``test=bist`` the reset or the BIST hold cuts
+  the burst before the first sample of its range bin 7, so the release edge
+  at which the push is aimed is taken from range bin 6 and the bin period,
+  as ``test=exponent_queue`` and ``test=axi_reset`` check it, and not
+  checked in the same segment.
+* The edge where a burst with its entry queued takes it (segments 5 to 7 of
+  ``test=directed``) is placed by ``ENTRY_LOOK``, which segments 0 and 1
+  prove for a burst after one without tiles, and by the first output one
+  edge earlier than in segment 0. The take itself does not show at the
+  ports.
 * The bench does not read the macros or any internal signal, so the
   ``A_BIST_EN`` timing, the macro enables during BIST, the bank plan and the
   contents that an interrupted test leaves in the macros are seen only

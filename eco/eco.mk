@@ -34,7 +34,7 @@ $(ECO_DIR)/design.json: $(ECO_PATCH) $(DESIGN_JSON) $(RTL_FILES) scripts/eco_des
 ECO_LOGS    = $(ECO_DIR)/logs
 ECO_REPORTS = $(ECO_DIR)/reports
 
-.PHONY: eco eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-picture
+.PHONY: eco eco-synth eco-layout eco-gds eco-signoff eco-own-checks eco-picture eco-paths
 
 eco: eco-gds eco-picture
 
@@ -96,3 +96,28 @@ eco-signoff: $(ECO_DIR)/8_eco.gds $(ECO_DIR)/1_synth.v
 eco-own-checks: $(ECO_DIR)/8_eco.odb
 	$(MAKE) own-checks PLACED_ODB=$(ECO_DIR)/8_eco.odb CHECK_DEF=$(ECO_DIR)/8_eco.def \
 	    CHECKS_DIR=$(ECO_CHECKS_DIR) DESIGN_JSON=$(ECO_DIR)/design.json
+
+# ------------------------------------------------------------------------------
+# Paths of the change, before and after
+# ------------------------------------------------------------------------------
+
+# The worst functional path through the two pins that took the queue's full
+# output, on the final layout of release 1.1 and on the ECO's, and through
+# the new gate, each with the parasitics of its own full sign-off run: setup
+# at slow, hold at fast. A report for the run record; sign-off judges the
+# slack.
+ECO_PATHS_DIR      ?= build/eco_paths
+ECO_PATH_PINS      ?= _19436_/A_N _36590_/A
+ECO_BASE_SIGNOFF   ?= $(SIGNOFF_DIR)
+
+eco-paths: $(ECO_DIR)/8_eco.odb
+	@mkdir -p $(ECO_PATHS_DIR)
+	@status=0; for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	    $(call layout_check,scripts/eco_paths.tcl,$(ECO_PATHS_DIR)/release_1_1_$$corner.log,$(LAYOUT_TIMEOUT_S), \
+	        DATABASE=$(FLOW_DIR)/8_final.odb CORNER=$$corner CHECK_SDC=$(FLOW_SDC) THROUGH="$(ECO_PATH_PINS)" \
+	        SPEF=$(ECO_BASE_SIGNOFF)/parasitics/$$spef.spef) || status=1; \
+	    $(call layout_check,scripts/eco_paths.tcl,$(ECO_PATHS_DIR)/eco_$$corner.log,$(LAYOUT_TIMEOUT_S), \
+	        DATABASE=$(ECO_DIR)/8_eco.odb CORNER=$$corner CHECK_SDC=$(FLOW_SDC) THROUGH="$(ECO_PATH_PINS) eco_queue_full/X" \
+	        SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$spef.spef) || status=1; \
+	done; grep -h "^eco_paths:" $(ECO_PATHS_DIR)/*.log; exit $$status

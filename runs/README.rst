@@ -57,6 +57,7 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 27   55b70d3      GDS               +0.535    0.000     +0.061    not read    0      not recorded
 28   55b70d3      GDS               +0.546    0.000     +0.053    27          0      1,913,731
 29   55b70d3      GDS               +0.532    0.000     +0.094    38          0      1,917,525
+30   55b70d3      GDS               +0.539    0.000     +0.067    36          0      1,913,673
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -73,8 +74,12 @@ to 29 is cells without fill and macros after the repair on extracted wires.
 Run 27 times ``rst_n`` from the 5.5 ns assertion time of the specification,
 run 28 gives the core clock's reset synchronizer a branch of its own ahead
 of hold repair, and run 29 adds a buffer at the ``clk`` port. Run 29 is the
-signed-off layout, and a rebuild of it from the committed files gave the same
-netlist and final DEF byte for byte.
+layout of release 1.0, and a rebuild of it from the committed files gave the
+same netlist and final DEF byte for byte. Run 30 repairs hold from the clock
+tree on in the scan capture mode as well as in the functional mode, so that
+the AXI reset's removal past its bypassed synchronizer is mended. It is the
+layout of release 1.1; built twice, in two folders, it gave the same netlist
+and final DEF byte for byte (MD5 of the DEF b2e68202c5de887472289ef5b519394c).
 
 2 Run Records
 =============
@@ -106,12 +111,19 @@ Record                 Decision
 ``closure_1.rst``      reset path, clock port and worst paths of the final layout (runs 27 to 29)
 ``signoff_3.rst``      full sign-off of the final layout with the figures recorded
 ``release_1.rst``      sign-off and release runs from a clean checkout of release 1.0
+``handoff_2.rst``      typical views against flat timing, and the SPEF check (run 29)
+``mutants_2.rst``      macro faults in BIST runs, draw over all modules at 28 of 30
+``closure_2.rst``      scan capture mode, its repair and worst paths (run 30)
+``signoff_4.rst``      full sign-off of the layout of release 1.1 with the figures recorded
+``release_2.rst``      sign-off and release runs from a clean checkout of release 1.1
+``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 
 The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
-The file ``signoff.csv`` holds the main figures of run 29, written by the
-full sign-off run of record ``signoff_3.rst`` with ``--record``, for the
-record check of later runs.
+The file ``signoff.csv`` holds the main figures of run 30, written by the
+full sign-off run of record ``signoff_4.rst`` with ``--record``, for the
+record check of later runs. Those of run 29 are in record
+``signoff_3.rst``.

@@ -111,7 +111,7 @@ Record                 Decision
 ``closure_1.rst``      reset path, clock port and worst paths of the final layout (runs 27 to 29)
 ``signoff_3.rst``      full sign-off of the final layout with the figures recorded
 ``release_1.rst``      sign-off and release runs from a clean checkout of release 1.0
-``handoff_2.rst``      typical views against flat timing, and the SPEF check (run 29)
+``handoff_2.rst``      typical views against flat timing, and the SPEF check (runs 29, 30)
 ``mutants_2.rst``      macro faults in BIST runs, draw over all modules at 28 of 30
 ``closure_2.rst``      scan capture mode, its repair and worst paths (run 30)
 ``signoff_4.rst``      full sign-off of the layout of release 1.1 with the figures recorded

@@ -16,7 +16,7 @@ ECO_SOURCES = rtl tb model tests doc design.json
 # A patch that does not apply exactly, without fuzz or offset, stops the copy.
 eco-src: $(ECO_DIR)/design.json
 
-$(ECO_DIR)/design.json: $(ECO_PATCH) $(DESIGN_JSON) $(RTL_FILES) scripts/eco_design.py
+$(ECO_DIR)/design.json: $(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f) scripts/eco_design.py
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp -r $(ECO_SOURCES) $(ECO_SRC)/

@@ -13,3 +13,17 @@ matadi,setup_slack_ns,0.574588
 matadi,synth_cells,31720
 matadi,timed_endpoints,68517
 matadi,wire_length_um,3.59129e+06
+matadi_eco,bench_cycles_per_bin,1972
+matadi_eco,cell_area_um2,810382
+matadi_eco,core_area_um2,4.09891e+06
+matadi_eco,die_area_um2,4.18597e+06
+matadi_eco,excepted_endpoints,8
+matadi_eco,exceptions,3
+matadi_eco,hold_slack_ns,0.065468
+matadi_eco,max_delays_ns,17.39
+matadi_eco,period_ns,8.695
+matadi_eco,power_mw,166.31
+matadi_eco,setup_slack_ns,0.574588
+matadi_eco,synth_cells,31636
+matadi_eco,timed_endpoints,68517
+matadi_eco,wire_length_um,3.59129e+06

@@ -123,10 +123,12 @@ reason = "test_mode bypasses the reset synchronizers, so the resets reach the cl
 # ------------------------------------------------------------------------------
 
 # The supply sources are the ten TopMetal2 taps of the locked limits, which
-# flow/taps.tcl repeats for the layout.
+# flow/taps.tcl repeats for the layout. The workload is named by its
+# plusargs, since the bench runs of the patched copy read their vectors from
+# the copy.
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco/src/tests/cases"
 
 # Each macro at 1.25 times its largest access energy in the typical Liberty,
 # one access per 115 MHz cycle, on top of the simulated activity. The values

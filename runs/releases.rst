@@ -17,4 +17,9 @@ Release  Commit    What changed                                  Sign-off record
                    func, shift and bist                          ``--record``),
                                                                  ``release_1.rst`` (clean
                                                                  checkout and release run)
+1.1      fe90b63   Scan capture timed as a fourth mode and       ``signoff_4.rst`` (run with
+                   repaired in the flow (layout of run 30);      ``--record``, on 7d568fe),
+                   AXI reset timed in the test modes; macro      ``release_2.rst`` (clean
+                   faults in a twelfth bench run; typical        checkout and release run)
+                   views and SPEF of the hand-off checked
 =======  ========  ============================================  ==============================

@@ -89,7 +89,9 @@ def read_load(run):
         power_mw = float(power["figures"]["power_mw"]["value"])
     except (KeyError, TypeError, ValueError) as error:
         raise InputError(f"{path}: no power check with a total and power_mw ({error})")
-    match = re.search(r"on the run (\S+), mode (\S+), corner (\S+)$", total[0]) if total else None
+    # The run is named by its plusargs when the configuration names it so,
+    # which may hold spaces.
+    match = re.search(r"on the run (.+?), mode (\S+), corner (\S+)$", total[0]) if total else None
     if not match:
         raise InputError(f"{path}: unparsed power total {total}")
     layout = [(name, digest) for name, digest in report.get("inputs", {}).items()

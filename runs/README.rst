@@ -116,6 +116,8 @@ Record                 Decision
 ``closure_2.rst``      scan capture mode, its repair and worst paths (run 30)
 ``signoff_4.rst``      full sign-off of the layout of release 1.1 with the figures recorded
 ``release_2.rst``      sign-off and release runs from a clean checkout of release 1.1
+``eco_1.rst``          release 1.2, the ECO of the queue's fullness on run 30
+``release_3.rst``      sign-off and release runs from a clean checkout of release 1.2
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 

@@ -8,7 +8,8 @@ Matadi-SAS Releases
 
 A release is a commit of this repository. Tags do not travel with a copy of
 the repository, so each release is named here by its commit. ``git checkout
-COMMIT`` and ``make signoff`` rebuild a release from its committed files.
+COMMIT`` and ``make signoff`` rebuild releases 1.0 and 1.1 from their
+committed files, and ``make eco-signoff`` release 1.2.
 
 =======  ========  ============================================  ==============================
 Release  Commit    What changed                                  Sign-off records
@@ -22,4 +23,8 @@ Release  Commit    What changed                                  Sign-off record
                    AXI reset timed in the test modes; macro      ``release_2.rst`` (clean
                    faults in a twelfth bench run; typical        checkout and release run)
                    views and SPEF of the hand-off checked
+1.2      ebc83c9   Release 1.1 with an ECO: a push that meets a  ``eco_1.rst`` (run with
+                   release on a full queue is taken; one gate    ``--record``),
+                   added on the routed layout of run 30          ``release_3.rst`` (clean
+                                                                 checkout and release run)
 =======  ========  ============================================  ==============================

@@ -113,6 +113,24 @@ The fixed report also printed a note that the frozen start DEF of release
 the run's inputs as the run's own, and the ECO configuration reads two.
 The note changes no figure.
 
-A third clone, of commit 939fdb2, was started on ``make eco-signoff`` to run
-the whole target from an empty build folder with the fixed report. Its
-result is not part of this record.
+A third clone, of commit 939fdb2, ran ``make eco-signoff`` from an empty
+build folder with the fixed report, alone on the machine, in 66 minutes. It
+built the same DEFs of release 1.1 and of the ECO as the working checkout
+(MD5 b2e68202c5de887472289ef5b519394c and 7992ccb8d8e5c346fb82d6451e6986ac),
+and ended with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS matadi_eco: 31 passed; not applicable: rebuilt, levels, faults
+   scan_shift: PASS 16 chains shift the pattern at their listed length
+   reset_x: PASS no control output unknown after reset
+   reset_x: PASS no control output unknown after reset
+   bist_netlist: PASS clean run
+   bist_netlist: PASS fault run
+   utilization: PASS 0.5320 within 0.525 to 0.535
+   clock_skew: PASS corner slow skew 0.165 ns, limit 0.600 ns
+   clock_skew: PASS corner fast skew 0.188 ns, limit 0.600 ns
+   hold_buffers: PASS 1.41% of the cell area, under 10%
+   reset_path: PASS rst_n to s_axi_awready, slack 0.215 ns
+   VDD: worst drop 10.18 mV (0.849%) at u_bank_s3.u_macro (1387.3, 1194.5), mean 7.07 mV over 163816 pins
+   VSS: worst drop 10.70 mV (0.892%) at u_corner_turn.g_tile\[3\].u_tile.u_macro (402.3, 2108.1), mean 7.63 mV over 163802 pins

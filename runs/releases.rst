@@ -23,8 +23,8 @@ Release  Commit    What changed                                  Sign-off record
                    AXI reset timed in the test modes; macro      ``release_2.rst`` (clean
                    faults in a twelfth bench run; typical        checkout and release run)
                    views and SPEF of the hand-off checked
-1.2      ebc83c9   Release 1.1 with an ECO: a push that meets a  ``eco_1.rst`` (run with
-                   release on a full queue is taken; one gate    ``--record``),
+1.2      939fdb2   Release 1.1 with an ECO: a push that meets a  ``eco_1.rst`` (run with
+                   release on a full queue is taken; one gate    ``--record``, on ebc83c9),
                    added on the routed layout of run 30          ``release_3.rst`` (clean
-                                                                 checkout and release run)
+                                                                 checkouts and release run)
 =======  ========  ============================================  ==============================

@@ -300,10 +300,6 @@ fills the entry that the release frees. A push to a full queue in a cycle
 without a release is refused. A take of an entry releases nothing, so a push
 to a full queue in the cycle of a take is refused as well.
 
-This rule holds from release 1.2 on. Release 1.1 and earlier judged a push
-against the count before any release in the same cycle, and so refused a push
-that met a release on a full queue, with SLVERR and STATUS.OVERFLOW set.
-
 8 Schedule and Throughput
 =========================
 

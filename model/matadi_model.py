@@ -23,7 +23,9 @@ COEF_ONE      = 16384
 CTRL_ENABLE     = 0x1
 CTRL_STRESS     = 0x2
 STATUS_FRAMING  = 0x1
+STATUS_OVERFLOW = 0x2
 STATUS_EXPONENT = 0x4
+QUEUE_DEPTH     = 4
 
 
 # ------------------------------------------------------------------------------
@@ -247,6 +249,27 @@ def tile_looks(tile, centroid):
     q = np.where(q >= 0x8000, q - 0x10000, q).reshape(TILE_PULSES, TILE_BINS)
     pulse_exp = ((words >> np.uint64(32)) & np.uint64(0x7F)).astype(np.int64).reshape(TILE_PULSES, TILE_BINS)[:, 0]
     return [range_bin_looks(i[:, b], q[:, b], pulse_exp, centroid) for b in range(TILE_BINS)]
+
+
+# ------------------------------------------------------------------------------
+# Queue pushes
+# ------------------------------------------------------------------------------
+
+def queue_push(count, releases):
+    """Judges a QUEUE write that the core takes at an edge where count entries
+    are queued and releases entries (0 or 1) are released.
+
+    Fullness is judged against the count after the release of the same edge,
+    so a push and a release at one edge both take effect, also on a full
+    queue. A push to a full queue at an edge without a release is refused:
+    SLVERR, queue unchanged, STATUS.OVERFLOW set.
+    Returns whether the push is taken and the count after the edge.
+    """
+    if releases not in (0, 1) or releases > count or not 0 <= count <= QUEUE_DEPTH:
+        raise ValueError("no such queue state: %d queued, %d released" % (count, releases))
+    left = count - releases
+    taken = left < QUEUE_DEPTH
+    return taken, left + (1 if taken else 0)
 
 
 # ------------------------------------------------------------------------------

@@ -39,7 +39,10 @@ module burst_queue (
   // Decisions
   // ===========================================================================
 
-  assign full   = count[2];
+  // Full is judged after the release of the same edge, so a push and a
+  // release at one edge both take effect on a full queue, and the push
+  // writes the slot that the release frees.
+  assign full   = count[2] & ~free;
   assign filled = (count != 3'd0);
 
   // entries of earlier bursts go when a later burst takes its own

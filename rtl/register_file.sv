@@ -149,7 +149,7 @@ module register_file (
     end
   end
 
-  // queue push, judged against the count before this cycle's release
+  // queue push, judged against the count after this cycle's release
   assign push       = write_take & write_valid & (write_register == QUEUE) & ~queue_full;
   assign push_entry = write_data;
 

@@ -42,6 +42,11 @@ module matadi_tb;
   // full queue in test=directed.
   localparam int ENTRY_LOOK = 1100;
 
+  // Pushes at a queue release cut by a reset: the reset is asserted this
+  // long after an s_axi_aclk edge, the latest that the specification's
+  // section 9.2 allows.
+  localparam real RESET_LATE = 5.5;
+
   localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
   localparam int SEGMENT_BASE  = 16;
   localparam int SEGMENT_WORDS = 16;
@@ -166,11 +171,35 @@ module matadi_tb;
     return par[seg_word(segment, 6) + entry];
   endfunction
 
+  // Push n of a segment at a queue edge, as the model judges it: its
+  // response, and STATUS (QUEUE_COUNT and OVERFLOW) at the read after it.
+  localparam int JUDGED_WORDS = 5;
+
+  function automatic bit judged_missing(int segment, int n);
+    if (n < seg_word(segment, 14)) return 1'b0;
+    errors++;
+    $display("BENCH FAIL test %s: segment %0d has no judged push %0d", test_name, segment, n);
+    $error("no judged push");
+    return 1'b1;
+  endfunction
+
+  function automatic logic [1:0] judged_response(int segment, int n);
+    if (judged_missing(segment, n)) return 2'b11;
+    return par[seg_word(segment, 13) + JUDGED_WORDS * n + 2][1:0];
+  endfunction
+
+  function automatic logic [31:0] judged_status(int segment, int n);
+    if (judged_missing(segment, n)) return '1;
+    return {25'b0, par[seg_word(segment, 13) + JUDGED_WORDS * n + 3][2:0], 4'b0} |
+           par[seg_word(segment, 13) + JUDGED_WORDS * n + 4];
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Result reporting
   // ---------------------------------------------------------------------------
 
-  int errors = 0;
+  int errors      = 0;
+  int error_limit = ERROR_LIMIT;
 
   task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
@@ -182,7 +211,7 @@ module matadi_tb;
     errors++;
     $display("BENCH FAIL at %0t cycle %0d test %s: %s", $realtime, cycle, test_name, message);
     $error("%s", message);
-    if (errors >= ERROR_LIMIT) finish_run();
+    if (errors >= error_limit) finish_run();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -791,8 +820,8 @@ module matadi_tb;
     #1;
   endtask
 
-  task automatic assert_core_reset();
-    #1;
+  task automatic assert_core_reset(real after = 1.0);
+    #(after);
     rst_n           = 1'b0;
     abort           = 1'b1;
     mon_active      = 1'b0;
@@ -803,8 +832,8 @@ module matadi_tb;
                      in_ready, out_valid, s_axi_awready, s_axi_wready, s_axi_arready));
   endtask
 
-  task automatic assert_axi_reset();
-    #1;
+  task automatic assert_axi_reset(real after = 1.0);
+    #(after);
     s_axi_aresetn = 1'b0;
     s_axi_awvalid =  1'b0;
     s_axi_wvalid  =  1'b0;
@@ -1073,6 +1102,50 @@ module matadi_tb;
                      phase, data, resp, want_data, want));
   endtask
 
+  // Starts a segment of one burst of one tile with four entries queued, and
+  // returns once its input has been taken.
+  task automatic full_queue_segment(int segment);
+    seg_running = 1'b1;
+    start_segment(segment, 1'b0);
+    for (int entry = 0; entry < 4; entry++) write_expect(REG_QUEUE, entry_word(segment, entry), OKAY);
+    push_next = 4;
+    send_input(segment);
+    seg_running = 1'b0;
+  endtask
+
+  // A fifth push aimed at the release of burst 0 on the full queue (edge X),
+  // with the core reset asserted RESET_LATE after the s_axi_aclk edge
+  // X + offset. s_axi_bready is held low until three edges after the
+  // assertion, so that the response is seen to be kept. After the release
+  // the registers hold their reset values.
+  task automatic reset_at_release_push(int segment, int offset, logic [1:0] want);
+    longint     target;
+    logic [1:0] resp;
+    full_queue_segment(segment);
+    release_target(0, target);
+    bready_mode = READY_LOW;
+    fork
+      aim_write(REG_QUEUE, entry_word(segment, 4), target, resp);
+      begin
+        do @(posedge s_axi_aclk); while (cycle < target + offset);
+        assert_core_reset(RESET_LATE);
+        repeat (3) @(posedge s_axi_aclk);
+        bready_mode = READY_FREE;
+      end
+    join
+    $display("push at the release of burst 0 (clk edge %0d), core reset after clk edge %0d: answered %b",
+             target, target + offset, resp);
+    if (resp !== want)
+      fail($sformatf("push at the release of a full queue, core reset after clk edge X %s 1: response %b, expected %b",
+                     (offset < 0) ? "-" : "+", resp, want));
+    repeat (6) @(posedge s_axi_aclk);
+    release_point(segment % 2);
+    rst_n = 1'b1;
+    repeat (2) @(posedge s_axi_aclk);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+  endtask
+
   task automatic test_core_reset();
     for (int event_index = 0; event_index < 6; event_index++) begin
       int         phase         = event_index % 3 + 1;
@@ -1117,7 +1190,9 @@ module matadi_tb;
       $display("core reset with a %s in phase %0d, released at phase %0d, after %0d outputs: passed",
                is_read ? "read" : "write", phase, release_phase, out_idx);
     end
-    run_segment(6);
+    reset_at_release_push(6, -1, SLVERR);
+    reset_at_release_push(7, 1, judged_response(7, 0));
+    run_segment(8);
   endtask
 
   // AXI reset with a write and a read held in given phases; the later phase
@@ -1154,6 +1229,7 @@ module matadi_tb;
   endtask
 
   task automatic test_axi_reset();
+    longint      last_bin;
     int          count;
     logic [31:0] last;
     logic [31:0] data;
@@ -1209,8 +1285,56 @@ module matadi_tb;
           write_expect(REG_TILES, 32'h1, OKAY);
         join
         read_expect(REG_ID, BLOCK_ID);
+
+        // Entry 4 aimed at the release of burst 0 on the full queue, with the
+        // AXI reset after the edge that follows the push edge: taken, and the
+        // response presented is lost.
+        axi_reset_at_release_push(0, entry_word(0, 4), 1);
+        read_expect(REG_STATUS, judged_status(0, 0), 32'h72);
+        read_expect(REG_QUEUE, entry_word(0, 4));
+        push_next = 5;
+
+        // Entry 5 fills the queue again after the release of burst 1. A push
+        // aimed at the release of burst 2 on the full queue, with the AXI
+        // reset after the edge before the push edge, is not taken, and the
+        // release alone takes effect. (The release of burst 1 falls on an
+        // s_axi_aclk edge, where no write takes effect.)
+        bin_start(15, last_bin);
+        write_expect(REG_QUEUE, entry_word(0, 5), OKAY);
+        push_next = 6;
+        read_expect(REG_STATUS, 32'h40, 32'h72);
+        axi_reset_at_release_push(2, 32'hDEAD_BEEF, -1);
+        read_expect(REG_STATUS, 32'h30, 32'h72);
+        read_expect(REG_QUEUE, entry_word(0, 5));
       end
     join
+  endtask
+
+  // A push aimed at the release of a burst on the full queue (edge X), with
+  // the AXI reset asserted RESET_LATE after the s_axi_aclk edge X + offset.
+  // No response may come, and the core goes on, so the release is checked at
+  // its edge.
+  task automatic axi_reset_at_release_push(int burst, logic [31:0] entry, int offset);
+    longint     target;
+    logic [1:0] resp;
+    bit         lost;
+    release_target(burst, target);
+    fork
+      aim_write_lost(REG_QUEUE, entry, target, resp, lost);
+      begin
+        do @(posedge s_axi_aclk); while (cycle < target + offset);
+        assert_axi_reset(RESET_LATE);
+        repeat (5) @(posedge s_axi_aclk);
+        release_point(burst % 2);
+        s_axi_aresetn = 1'b1;
+        repeat (2) @(posedge s_axi_aclk);
+      end
+    join
+    $display("push at the release of burst %0d (clk edge %0d), AXI reset after clk edge %0d: %s",
+             burst, target, target + offset, lost ? "no response" : $sformatf("response %b", resp));
+    if (!lost)
+      fail($sformatf("push at the release of burst %0d cut by an AXI reset: response %b, expected none", burst, resp));
+    check_release(burst, target);
   endtask
 
   // STATUS.FRAMING cleared against new faults. An early marker is recorded at
@@ -1375,6 +1499,53 @@ module matadi_tb;
     repeat (4) @(posedge s_axi_aclk);
     check_reset_values();
     run_segment(1);
+
+    // Fourth and fifth entries, at a push aimed at the release of burst 0 on
+    // a full queue: mbist_en raised after the s_axi_aclk edge three edges
+    // before the push edge lets the push take effect before the hold, and
+    // five edges before, the hold refuses it.
+    plain_core_reset(0);
+    bist_at_release_push(2, 3, judged_response(2, 0));
+    bist_at_release_push(3, 5, SLVERR);
+  endtask
+
+  // A fifth push aimed at the release of burst 0 on the full queue (edge X),
+  // with mbist_en raised after the s_axi_aclk edge X - lead. The bench's
+  // BIST checks start after edge X + 1. After the exit the registers hold
+  // their reset values.
+  task automatic bist_at_release_push(int segment, int lead, logic [1:0] want);
+    longint     target;
+    logic [1:0] resp;
+    full_queue_segment(segment);
+    release_target(0, target);
+    fork
+      aim_write(REG_QUEUE, entry_word(segment, 4), target, resp);
+      begin
+        do @(posedge s_axi_aclk); while (cycle < target - lead);
+        settle();
+        mbist_en = 1'b1;
+        fork
+          begin
+            do @(posedge clk); while (cycle < target + 1);
+            settle();
+            bist_hold = 1'b1;
+          end
+          begin
+            wait_bist_done(BIST_DONE_CYCLES, "the rise of mbist_en");
+            repeat (100) @(posedge clk);
+            leave_bist();
+          end
+        join
+      end
+    join
+    $display("push at the release of burst 0 (clk edge %0d), mbist_en raised after clk edge %0d: answered %b",
+             target, target - lead, resp);
+    if (resp !== want)
+      fail($sformatf("push at the release of a full queue, mbist_en raised %0d edges before: response %b, expected %b",
+                     lead, resp, want));
+    repeat (4) @(posedge s_axi_aclk);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
   endtask
 
   // Offers a write so that it takes effect at a given clk edge. Offered after
@@ -1382,6 +1553,12 @@ module matadi_tb;
   // effect at edge n + 7, the clk edge between two s_axi_aclk edges.
   task automatic aim_write(logic [7:0] addr, logic [31:0] data, longint target, output logic [1:0] resp);
     bit lost;
+    aim_write_lost(addr, data, target, resp, lost);
+  endtask
+
+  // As aim_write, and says whether an AXI reset took the response.
+  task automatic aim_write_lost(logic [7:0] addr, logic [31:0] data, longint target, output logic [1:0] resp,
+                                output bit lost);
     lock_write();
     do @(posedge s_axi_aclk); while (cycle < target - 7);
     if (cycle != target - 7) fail($sformatf("no write can take effect at clk edge %0d", target));
@@ -1430,22 +1607,68 @@ module matadi_tb;
     $display("STATUS.EXPONENT clear met a new fault %0d times in 5 steps", met);
   endtask
 
-  // A push aimed at the release of a burst's entry, which comes with the
-  // drain of its last range bin.
-  task automatic push_at_release(int burst, logic [31:0] entry, logic [1:0] want);
-    longint      previous;
-    longint      release_edge;
-    logic [1:0]  resp;
+  // Offers a write and a read together so that the write takes effect at a
+  // given clk edge. Both are taken at the same s_axi_aclk edge, and the read,
+  // which the core serves after the write, returns the state after that edge.
+  task automatic aim_write_read(logic [7:0] waddr, logic [31:0] wdata, logic [7:0] raddr, longint target,
+                                output logic [1:0] wresp, output logic [31:0] rdata);
+    logic [1:0] rresp;
+    bit         lost;
+    lock_write();
+    lock_read();
+    do @(posedge s_axi_aclk); while (cycle < target - 7);
+    if (cycle != target - 7) fail($sformatf("no write can take effect at clk edge %0d", target));
+    fork
+      begin
+        write_address(waddr, wdata, lost);
+        write_response(wresp, lost);
+      end
+      begin
+        read_address(raddr, lost);
+        read_response(rdata, rresp, lost);
+      end
+    join
+    wr_lock = 1'b0;
+    rd_lock = 1'b0;
+    if (write_edge != read_edge || write_edge + 1 != target)
+      fail($sformatf("write %02h aimed at clk edge %0d took effect at %0d, read %02h taken at s_axi_aclk edge %0d",
+                     waddr, target, write_edge + 1, raddr, read_edge));
+    if (rresp !== OKAY) fail($sformatf("read %02h beside an aimed write: response %b", raddr, rresp));
+  endtask
+
+  // The clk edge of the release of a burst's entry, which comes with the
+  // drain of its last range bin, as expected from the first sample of its
+  // range bin 6.
+  task automatic release_target(int burst, output longint target);
+    longint previous;
     bin_start(8 * burst + 6, previous);
-    race_busy = 1'b1;
-    aim_write(REG_QUEUE, entry, previous + BIN_PERIOD - RELEASE_LEAD, resp);
+    target = previous + BIN_PERIOD - RELEASE_LEAD;
+  endtask
+
+  // Checks, from the first sample of range bin 7, that the release of a
+  // burst came at the edge given.
+  task automatic check_release(int burst, longint target);
+    longint release_edge;
     bin_start(8 * burst + 7, release_edge);
     release_edge = release_edge - RELEASE_LEAD;
-    if (write_edge + 1 != release_edge)
-      fail($sformatf("push at clk edge %0d, release of burst %0d at %0d", write_edge + 1, burst, release_edge));
+    if (release_edge != target)
+      fail($sformatf("push aimed at clk edge %0d, release of burst %0d at %0d", target, burst, release_edge));
+  endtask
+
+  // A push aimed at the release of a burst's entry, with a read of QUEUE
+  // beside it if asked.
+  task automatic push_at_release(int burst, logic [31:0] entry, logic [1:0] want, bit with_read,
+                                 output logic [31:0] data);
+    longint      target;
+    logic [1:0]  resp;
+    release_target(burst, target);
+    race_busy = 1'b1;
+    if (with_read) aim_write_read(REG_QUEUE, entry, REG_QUEUE, target, resp, data);
+    else aim_write(REG_QUEUE, entry, target, resp);
+    check_release(burst, target);
     if (resp !== want)
       fail($sformatf("push at the release of burst %0d: response %b, expected %b", burst, resp, want));
-    $display("push at the release of burst %0d answered %b", burst, resp);
+    $display("push at the release of burst %0d (clk edge %0d) answered %b", burst, target, resp);
   endtask
 
   task automatic test_exponent_queue();
@@ -1465,37 +1688,49 @@ module matadi_tb;
         if (data !== entry_word(0, 3)) fail($sformatf("QUEUE read beside its push: %08h", data));
         push_next = 4;
         read_expect(REG_STATUS, 32'h40, 32'h177);
-        write_read_together(REG_QUEUE, 32'hDEAD_BEEF, REG_QUEUE, data, SLVERR);
+
+        // a fifth push on the full queue at an edge without a release is refused
+        write_read_together(REG_QUEUE, 32'hDEAD_BEEF, REG_QUEUE, data, judged_response(0, 0));
         if (data !== entry_word(0, 3)) fail($sformatf("QUEUE read beside a refused push: %08h", data));
-        read_expect(REG_STATUS, 32'h42, 32'h77);
+        read_expect(REG_STATUS, judged_status(0, 0), 32'h77);
         write_read_together(REG_STATUS, OVERFLOW, REG_STATUS, data);
         if ((data & 32'h77) !== 32'h40) fail($sformatf("STATUS read beside its clear: %08h", data));
 
-        // the queue is full at the release of burst 0, so a push there is refused
-        push_at_release(0, 32'hDEAD_BEEF, SLVERR);
-        read_expect(REG_STATUS, 32'h32, 32'h77);
-        read_expect(REG_QUEUE, entry_word(0, 3));
+        // The queue is full at the release of burst 0, and fullness is judged
+        // after the release of the same edge, so the entry of burst 4 pushed
+        // there is taken. The read of QUEUE beside it returns that entry.
+        push_at_release(0, entry_word(0, 4), judged_response(0, 1), 1'b1, data);
+        if (data !== entry_word(0, 4))
+          fail($sformatf("QUEUE read beside the push at the release of burst 0: %08h, expected %08h",
+                         data, entry_word(0, 4)));
+        push_next = 5;
+        read_expect(REG_STATUS, judged_status(0, 1), 32'h77);
+
+        // the queue is full again, and a push before the release of burst 1 is refused
+        write_expect(REG_QUEUE, 32'hDEAD_BEEF, judged_response(0, 2));
+        read_expect(REG_STATUS, judged_status(0, 2), 32'h77);
+        read_expect(REG_QUEUE, entry_word(0, 4));
         write_expect(REG_STATUS, OVERFLOW, OKAY);
         race_busy = 1'b0;
 
         exponent_clear_race();
 
-        push_hold = 4;
+        push_hold = 5;
         pusher_on = 1'b1;
         fork pusher(0); join_none
 
         wait (in_idx >= seg_word(0, 1));
-        wait_outputs(4 * 2048, 80000);
+        wait_outputs(5 * 2048, 80000);
         repeat (3000) @(posedge clk);
-        if (out_idx != 4 * 2048) fail($sformatf("burst 4 sent %0d samples before its entry", out_idx - 4 * 2048));
+        if (out_idx != 5 * 2048) fail($sformatf("burst 5 sent %0d samples before its entry", out_idx - 5 * 2048));
         read_expect(REG_STATUS, 32'h100, 32'h177);
         push_hold = -1;
 
-        // a push that meets the release of burst 4 on a queue that is not
+        // a push that meets the release of burst 5 on a queue that is not
         // full, after which one entry is left
-        push_at_release(4, 32'h0BAD_F00D, OKAY);
+        push_at_release(5, 32'h0BAD_F00D, judged_response(0, 3), 1'b0, data);
         push_next++;
-        read_expect(REG_STATUS, 32'h10, 32'h70);
+        read_expect(REG_STATUS, judged_status(0, 3), 32'h72);
         read_expect(REG_QUEUE, 32'h0BAD_F00D);
         race_busy = 1'b0;
       end
@@ -1652,16 +1887,20 @@ module matadi_tb;
     check_reset_values();
   endtask
 
-  // Segments 0 to 3 of test=directed: burst 0 has no tile, and burst 1
-  // releases its entry at edge X, ENTRY_LOOK after its last sample. One push
-  // is aimed at X or X + 1. The first output comes a fixed number of edges
-  // after the last sample, which is returned.
+  // Segments 0 to 3 and 5 to 7 of test=directed. In segments 0 to 3 burst 0
+  // has no tile, and burst 1 releases its entry at edge X, ENTRY_LOOK after
+  // its last sample. In segments 5 to 7 burst 0 has one tile and first looks
+  // for its entry at X. One push is aimed at X + offset, and its response and
+  // the STATUS read after it are those that the model judged. The first
+  // output comes a fixed number of edges after the last sample, which is
+  // returned.
   task automatic entry_segment(int segment, int early, int aimed_entry, int offset,
-                               logic [31:0] data, logic [1:0] want, output longint delay);
+                               logic [31:0] data, output longint delay);
     int          count = seg_word(segment, 1);
     longint      last;
     longint      target;
     logic [1:0]  resp;
+    logic [1:0]  want  = judged_response(segment, 0);
     seg_running = 1'b1;
     start_segment(segment, 1'b0);
     for (int entry = 0; entry < early; entry++) write_expect(REG_QUEUE, entry_word(segment, entry), OKAY);
@@ -1679,15 +1918,14 @@ module matadi_tb;
         target    = last + ENTRY_LOOK + offset;
         race_busy = 1'b1;
         aim_write(REG_QUEUE, data, target, resp);
-        $display("segment %0d: last sample at clk edge %0d, push at %0d (X + %0d) answered %b",
-                 segment, last, write_edge + 1, offset, resp);
+        $display("segment %0d: last sample at clk edge %0d, push at %0d (X %s %0d) answered %b",
+                 segment, last, write_edge + 1, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, resp);
         if (resp !== want)
           fail($sformatf("segment %0d: push at clk edge %0d answered %b, expected %b", segment, write_edge + 1, resp, want));
         if (resp === OKAY && aimed_entry >= 0) push_next = aimed_entry + 1;
-        if (resp === SLVERR) begin
-          read_expect(REG_STATUS, 32'h32, 32'h72);
-          write_expect(REG_STATUS, OVERFLOW, OKAY);
-        end
+        read_expect(REG_STATUS, judged_status(segment, 0), 32'h72);
+        read_expect(REG_QUEUE, (want === OKAY) ? data : entry_word(segment, early - 1));
+        if (resp === SLVERR) write_expect(REG_STATUS, OVERFLOW, OKAY);
         race_busy = 1'b0;
       end
     join
@@ -1698,23 +1936,25 @@ module matadi_tb;
 
   task automatic test_directed();
     longint delay [4];
+    longint take_delay [3];
 
     // A stuck cell in bank S1, then a coupling fault that only march element
     // 4 in its stated direction finds.
     fault_bist(1, 1'b0);
     fault_bist(2, 1'b1);
 
-    // Edge X: a fifth push there on a full queue is refused, one at X + 1 is
-    // taken, so the unused entry of burst 0 is released at X. The entry of
+    // Edge X: a fifth push on the full queue at X - 1 is refused, and one at
+    // X is taken, since fullness is judged after the release of the same
+    // edge. So the unused entry of burst 0 is released at X. The entry of
     // burst 1 pushed at X is taken in time, and pushed at X + 1, the edge at
     // which burst 1 looks for it, delays the burst by exactly one edge.
-    entry_segment(0, 4, -1, 0, 32'hDEAD_BEEF, SLVERR, delay[0]);
+    entry_segment(0, 4, -1, -1, 32'hDEAD_BEEF, delay[0]);
     plain_core_reset(0);
-    entry_segment(1, 4, 4, 1, entry_word(1, 4), OKAY, delay[1]);
+    entry_segment(1, 4, 4, 0, entry_word(1, 4), delay[1]);
     plain_core_reset(1);
-    entry_segment(2, 1, 1, 0, entry_word(2, 1), OKAY, delay[2]);
+    entry_segment(2, 1, 1, 0, entry_word(2, 1), delay[2]);
     plain_core_reset(0);
-    entry_segment(3, 1, 1, 1, entry_word(3, 1), OKAY, delay[3]);
+    entry_segment(3, 1, 1, 1, entry_word(3, 1), delay[3]);
     if (delay[1] != delay[0] || delay[2] != delay[0] || delay[3] != delay[0] + 1)
       fail($sformatf("first output after the last sample: %0d, %0d with the entries queued, %0d pushed at X, %0d at X + 1",
                      delay[0], delay[1], delay[2], delay[3]));
@@ -1723,6 +1963,20 @@ module matadi_tb;
 
     // A TILES write at the edge after the marker of burst 0 applies to burst 1.
     run_segment(4);
+
+    // A take frees no slot: a fifth push on the full queue one edge before,
+    // at and one edge after the edge where burst 0 first looks for its entry
+    // is refused, and burst 0 still takes entry 0 with the same timing.
+    for (int aim = 0; aim < 3; aim++) begin
+      plain_core_reset(aim % 2);
+      entry_segment(5 + aim, 4, -1, aim - 1, 32'hDEAD_BEEF, take_delay[aim]);
+    end
+    // Burst 0 finds its entry at the head at X and takes it one edge earlier
+    // than burst 1 of segment 0, whose head entry goes only with the release
+    // at X, so its first output comes one edge earlier after its last sample.
+    if (take_delay[0] != delay[0] - 1 || take_delay[1] != delay[0] - 1 || take_delay[2] != delay[0] - 1)
+      fail($sformatf("first output after the last sample with a refused push at X - 1, X and X + 1: %0d, %0d, %0d, expected %0d",
+                     take_delay[0], take_delay[1], take_delay[2], delay[0] - 1));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1747,6 +2001,7 @@ module matadi_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
     trace_axi = $test$plusargs("trace_axi");
+    void'($value$plusargs("error_limit=%d", error_limit));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     load_case();
     case (test_name)

@@ -7,15 +7,17 @@ kit   = "ihp-sg13g2"
 cells = 31000                      # planned size; synthesis may reach 1.5 times
 
 [limits]
-ir_drop_pct = 2.0                  # 24 mV of 1.2 V on VDD and on VSS
+ir_drop_pct = 2.0                  # 24 mV of 1.2 V, 21.6 mV of 1.08 V, on VDD and on VSS
 
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
 
-# Supply taps from the chip grid, fixed at RTL freeze: three on the bottom
-# edge and two on the left edge for each rail, {layer, x, y} in um.
+# Static drop is judged at the slow corner, where the specification states
+# its targets. Supply taps from the chip grid, fixed at RTL freeze: three on
+# the bottom edge and two on the left edge for each rail, {layer, x, y} in um.
 [power]
+corner = "slow_1p08V_125C"
 sources.VDD = [["TopMetal2",  283.46,   26.34],
                ["TopMetal2",  944.88,   26.34],
                ["TopMetal2", 1606.30,   26.34],

@@ -218,29 +218,35 @@ reset_path-bad: check-inputs
 # Static drop by tap
 # ------------------------------------------------------------------------------
 
-IR_PICTURE_DIR ?= $(SIGNOFF_DIR)/ir_pictures
-IR_SLOW_CORNER ?= slow_1p08V_125C
-IR_SLOW_DIR    ?= build/ir_slow
-IR_THREADS     ?= 4
+IR_PICTURE_DIR    ?= $(SIGNOFF_DIR)/ir_pictures
+IR_TYPICAL_CORNER ?= typ_1p20V_25C
+IR_TYPICAL_DIR    ?= build/ir_typical
+IR_THREADS        ?= 4
 
-.PHONY: ir-slow ir-report-bad
+.PHONY: ir-typical ir-report-bad
 
 # The current through each supply tap, the worst drop on each rail and a map
 # of each rail's drop, from the output folder of the last full sign-off run.
 ir-report:
 	python3 scripts/ir_report.py --run $(SIGNOFF_DIR) --taps flow/taps.tcl --pictures $(IR_PICTURE_DIR)
 
-# The same load at the slow corner, for comparison only. A run-time copy of
-# the sign-off configuration sets the power corner, and only power and ir run.
-# The report follows even when that run fails, so that its figures are seen.
-ir-slow:
-	@rm -rf $(IR_SLOW_DIR)
-	@mkdir -p $(IR_SLOW_DIR)
-	sed '/^\[power\]$$/a corner   = "$(IR_SLOW_CORNER)"' $(SIGNOFF_TOML) > $(IR_SLOW_DIR)/matadi.toml
-	grep -q '^corner   = "$(IR_SLOW_CORNER)"' $(IR_SLOW_DIR)/matadi.toml
-	@status=0; $(SIGNOFF) run $(IR_SLOW_DIR)/matadi.toml --only power,ir -j $(IR_THREADS) --out $(IR_SLOW_DIR)/run \
-	    > $(IR_SLOW_DIR)/signoff.log 2>&1 || status=1; tail -n 1 $(IR_SLOW_DIR)/signoff.log; \
-	python3 scripts/ir_report.py --run $(IR_SLOW_DIR)/run --taps flow/taps.tcl --pictures $(IR_SLOW_DIR)/pictures \
+# The same workload at the typical corner, for comparison only: run-time
+# copies of the limits and the configuration with the typical corner and the
+# macros' power from the typical Liberty, and only power and ir run. The
+# report follows even when that run fails, so that its figures are seen.
+ir-typical:
+	@rm -rf $(IR_TYPICAL_DIR)
+	@mkdir -p $(IR_TYPICAL_DIR)
+	sed 's/^corner = "[^"]*"/corner = "$(IR_TYPICAL_CORNER)"/' signoff/matadi.limits.toml \
+	    > $(IR_TYPICAL_DIR)/matadi.limits.toml
+	grep -q '^corner = "$(IR_TYPICAL_CORNER)"' $(IR_TYPICAL_DIR)/matadi.limits.toml
+	python3 scripts/macro_power.py --toml --corner $(IR_TYPICAL_CORNER) > $(IR_TYPICAL_DIR)/macro_mw.toml
+	sed -e 's|^include *= *"signoff/matadi.limits.toml"|include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"|' \
+	    -e '/^macro_mw\./d' $(SIGNOFF_TOML) | cat - $(IR_TYPICAL_DIR)/macro_mw.toml > $(IR_TYPICAL_DIR)/matadi.toml
+	grep -q '^include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"' $(IR_TYPICAL_DIR)/matadi.toml
+	@status=0; $(SIGNOFF) run $(IR_TYPICAL_DIR)/matadi.toml --only power,ir -j $(IR_THREADS) --out $(IR_TYPICAL_DIR)/run \
+	    > $(IR_TYPICAL_DIR)/signoff.log 2>&1 || status=1; tail -n 1 $(IR_TYPICAL_DIR)/signoff.log; \
+	python3 scripts/ir_report.py --run $(IR_TYPICAL_DIR)/run --taps flow/taps.tcl --pictures $(IR_TYPICAL_DIR)/pictures \
 	    || status=1; exit $$status
 
 # A run folder whose VDD voltages end in a cut line, and a folder that is absent

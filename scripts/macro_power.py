@@ -16,7 +16,7 @@ MACROS = {
 
 CLOCK_MHZ = 115.0
 SCALE     = 1.25
-CORNER    = "typ_1p20V_25C"
+CORNER    = "slow_1p08V_125C"
 
 
 # ------------------------------------------------------------------------------
@@ -68,12 +68,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                           "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
+    parser.add_argument("--corner", default=CORNER, help="the Liberty corner, as the file names end")
     parser.add_argument("--toml", action="store_true", help="print the sign-off lines only")
     args = parser.parse_args()
 
     rows = []
     for macro, count in MACROS.items():
-        path = os.path.join(args.lib_dir, f"{macro}_{CORNER}.lib")
+        path = os.path.join(args.lib_dir, f"{macro}_{args.corner}.lib")
         energies = access_energies(path)
         state, energy = max(energies.items(), key=lambda item: item[1])
         power_mw = energy * CLOCK_MHZ * 1e-3 * SCALE

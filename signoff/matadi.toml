@@ -94,9 +94,12 @@ reason = "test_mode bypasses the reset synchronizers, so the resets reach the cl
 mode     = "func"
 workload = "test=workload"
 
-# Each macro at 1.25 times its largest access energy in the typical Liberty,
-# one access per 115 MHz cycle, on top of the simulated activity. The values
-# are printed by scripts/macro_power.py --toml.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 13.14
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 8.17
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 5.42
+# The locked limits set the corner, slow_1p08V_125C, at which the
+# specification states its targets. Each macro is taken at 1.25 times its
+# largest access energy in that corner's Liberty (the write-through state,
+# A_MEN & A_WEN & A_REN, on A_CLK), one access per 115 MHz cycle, on top of
+# the simulated activity. The values are printed by scripts/macro_power.py
+# --toml.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 10.26
+macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 6.76
+macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.36

@@ -33,7 +33,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
-        check-floorplan-bad signoff-early synth-sizes clean FORCE
+        check-floorplan-bad check-spares check-spares-bad signoff-early synth-sizes clean FORCE
 .PHONY: cts grt route final gds signoff signoff-timing capture-paths picture-final handoff
 .PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
@@ -61,7 +61,10 @@ $(STAMPS)/pdn: $(FLOW_DIR)/3_scan.odb FORCE
 $(STAMPS)/gpl: $(FLOW_DIR)/4_pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl $(COMMON_TCL))
 
-$(STAMPS)/stitch: $(FLOW_DIR)/5_gpl.odb FORCE
+$(STAMPS)/spares: $(FLOW_DIR)/5_gpl.odb FORCE
+	$(call stamp,$< flow/spares.tcl $(COMMON_TCL))
+
+$(STAMPS)/stitch: $(FLOW_DIR)/5_spares.odb FORCE
 	$(call stamp,$< flow/stitch.tcl $(COMMON_TCL))
 
 $(STAMPS)/dpl: $(FLOW_DIR)/5_stitch.odb FORCE
@@ -124,6 +127,10 @@ $(FLOW_DIR)/4_pdn.odb: $(STAMPS)/pdn
 $(FLOW_DIR)/5_gpl.odb: $(STAMPS)/gpl
 	$(call layout,flow/place.tcl,$(LOGS)/5_gpl.log)
 
+$(FLOW_DIR)/5_spares.odb: $(STAMPS)/spares
+	$(call layout,flow/spares.tcl,$(LOGS)/5_spares.log)
+	@grep -h "^spares:" $(LOGS)/5_spares.log
+
 $(FLOW_DIR)/5_stitch.odb: $(STAMPS)/stitch
 	$(call layout,flow/stitch.tcl,$(LOGS)/5_stitch.log)
 
@@ -159,6 +166,7 @@ final: $(FLOW_DIR)/8_final.odb
 $(FLOW_DIR)/8_final.odb: $(STAMPS)/final
 	$(call layout,flow/final.tcl,$(LOGS)/8_final.log)
 	@cat $(REPORTS)/final_checks.txt $(REPORTS)/final_timing.rpt
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/8_final.def --list $(REPORTS)/spare_cells.tsv
 
 # ------------------------------------------------------------------------------
 # GDS: the final DEF merged with the kit's cell and macro layouts
@@ -381,10 +389,14 @@ picture: $(FLOW_DIR)/6_dpl.png
 $(FLOW_DIR)/6_dpl.png: $(FLOW_DIR)/6_dpl.odb
 	$(call picture,$(FLOW_DIR)/6_dpl.def,$@,$(PICTURE_UM),$(LOGS)/picture.log,$(PICTURE_PX))
 
-picture-final: $(FLOW_DIR)/8_final.png
+picture-final: $(FLOW_DIR)/8_final.png $(FLOW_DIR)/spare_map.png
 
 $(FLOW_DIR)/8_final.png: $(FLOW_DIR)/8_final.odb
 	$(call picture,$(FLOW_DIR)/8_final.def,$@,$(PICTURE_UM),$(LOGS)/picture_final.log,$(PICTURE_PX))
+
+# The spare clusters over the macros and regions, control clusters in green
+$(FLOW_DIR)/spare_map.png: $(FLOW_DIR)/8_final.odb
+	python3 scripts/spare_map.py --def $(FLOW_DIR)/8_final.def --lef $(MACRO_LEFS) --out $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -393,7 +405,7 @@ $(FLOW_DIR)/8_final.png: $(FLOW_DIR)/8_final.odb
 # CI: the flow through detailed placement, then constraints in every mode,
 # macros, placement and supply, then the floorplan and scan targets, then
 # the equivalence of the placed netlist with the RTL.
-ci-flow: checks check-floorplan check-floorplan-bad equivalence equivalence-bad
+ci-flow: checks check-floorplan check-floorplan-bad check-spares check-spares-bad equivalence equivalence-bad
 
 checks: $(FLOW_DIR)/6_dpl.odb
 	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
@@ -414,6 +426,23 @@ check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
 	        echo "check_floorplan passed $(word 1,$(subst :, ,$(case)))"; exit 1; \
 	    fi; \
 	    grep -h "FAULT.*$(word 2,$(subst :, ,$(case)))" $(LOGS)/check_$(word 1,$(subst :, ,$(case))).log || exit 1;) true
+
+# Spare clusters: their count and mix, tied inputs and open outputs.
+check-spares: $(FLOW_DIR)/6_dpl.odb
+	python3 scripts/check_spares.py --def $(FLOW_DIR)/6_dpl.def
+
+# The check must fail on a copy of the placed design that lacks one spare
+# gate, and on one where a spare gate's input is taken off its tie cell.
+check-spares-bad: $(FLOW_DIR)/6_dpl.odb
+	@mkdir -p $(LOGS)/spares_bad
+	@for kind in missing floating; do \
+	    python3 scripts/check_spares.py --def $(FLOW_DIR)/6_dpl.def --plant $$kind \
+	        --out $(LOGS)/spares_bad/$$kind.def || exit 1; \
+	done
+	@$(call expect_fault,python3 scripts/check_spares.py --def $(LOGS)/spares_bad/missing.def, \
+	    $(LOGS)/spares_bad/missing.log,check-spares,^FAULT mix .* sg13g2_nand2_1)
+	@$(call expect_fault,python3 scripts/check_spares.py --def $(LOGS)/spares_bad/floating.def, \
+	    $(LOGS)/spares_bad/floating.log,check-spares,^FAULT input .*/A: floating)
 
 # The placed database is copied first, so that a flow run beside the check
 # cannot replace it halfway. The functional copy of the netlist lacks the

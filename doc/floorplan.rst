@@ -268,3 +268,94 @@ clock pin through clock gates and buffers to the clock port. A chain never
 ends on the first stage of a synchronizer, which is a flip-flop of a reset or
 level synchronizer whose output feeds the next stage. The repair after
 stitching builds a buffer tree on ``scan_en``.
+
+8 Spare Cells
+=============
+
+The layout carries clusters of spare gates, so that a later fix of the
+logic can be made by changing metal and via masks only. A late fix most
+often touches control logic: the AXI slave and the register file, the
+bookkeeping queue, the memory test controller, the engine's sequencing and
+the look buffer's control. These hold about 480 registers, which the
+following table lists by unit with the number of clusters placed beside
+them.
+
+=======================  ===============================================  =========  ========
+Unit                     Registers that mark the control logic            Registers  Clusters
+=======================  ===============================================  =========  ========
+AXI slave                ``u_axi``                                        97         2
+Register file            ``u_registers``                                  49         2
+Bookkeeping queue        ``u_queue``                                      144        2
+Memory test controller   ``u_mbist``, ``u_sync_mbist``                    43         2
+Engine sequencing        state, pass, phase, index, update, entry and     48         4
+                         tile handshakes of ``u_engine``
+Look buffer control      drain, issue, read, skid pointers, stream,       99         4
+                         busy and release of ``u_look_buffer``
+=======================  ===============================================  =========  ========
+
+The engine's sequencing and the look buffer's control are spread over 600 um
+and more of the bottom band, so they get four clusters each. A typical
+fix adds an inverter, a gate on an enable or a term of a condition, and now
+and then a register, so each cluster holds the gates of the following table.
+Drive strengths are small, since a spare drives a local net. The inverters
+are of size 2, so that one can also serve as a buffer on a longer wire.
+
+=========================  =====  ======  ==========
+Cell                       Count  Inputs  Area (um2)
+=========================  =====  ======  ==========
+``sg13g2_inv_2``           4      4       29.0
+``sg13g2_nand2_1``         3      6       21.8
+``sg13g2_nor2_1``          3      6       21.8
+``sg13g2_and2_1``          2      4       18.1
+``sg13g2_or2_1``           2      4       18.1
+``sg13g2_xor2_1``          1      2       14.5
+``sg13g2_mux2_1``          1      3       18.1
+``sg13g2_a21oi_1``         1      3       9.1
+``sg13g2_o21ai_1``         1      3       9.1
+``sg13g2_tielo``           5      none    36.3
+=========================  =====  ======  ==========
+
+The 35 inputs of these gates take five tie cells. A cluster beside control
+logic holds a reset flip-flop (``sg13g2_dfrbpq_1``, 49.0 um2) as well, with
+one ``sg13g2_tiehi`` for its reset pin, so that a cluster takes 195.9 um2, or
+252.2 um2 with the flip-flop. Every input is tied low, the flip-flop's reset pin high,
+so that the reset is inactive, and every output is left open. A tie cell
+drives eight inputs at most, the fanout limit of the kit's Liberty, and only
+inputs of its own cluster. The flip-flop is a plain one, so the scan
+stitching, which takes scan flip-flops only, leaves it out of every chain,
+and its clock pin is tied low, so the clock tree does not reach it.
+
+Besides the control clusters, clusters stand on a grid of 200 um over the
+standard-cell area, without the points nearer than 100 um to a cluster
+already placed, so that every part of the logic has spares within about
+150 um. No cluster stands in a macro channel's region, which the data buses
+need, within 20 um of a macro, or in the notch. A cluster in the exponent
+store's region joins the region. The plan aims at 1% to 2% of the
+standard-cell area, 6,800 to 13,500 um2 of the floorplan's 675,880 um2.
+
+The spares are placed after the first global placement by a script that
+finds the registers of each unit by name and the free places by query of
+the macros, regions, blockages and rows. The control clusters stand at the
+centres of equal shares of their unit's registers, and each cluster is laid
+in two rows about its centre, which the detailed placement then legalizes.
+The gates and tie cells are kept from repair, resizing and buffer removal
+from the start, and the flip-flops once the clock tree is built, since the
+tree builder stops at a flip-flop that it may not change. The final flow
+step writes the spare-cell list (name, cell, position and nearest unit) to
+``build/flow/reports/spare_cells.tsv``. The figures of run 31 are given in
+the following table.
+
+=====================================  =============================
+Quantity                               Run 31
+=====================================  =============================
+Clusters                               44: 16 beside control logic,
+                                       28 on the grid
+Spare flip-flops                       16
+Spare cells                            1,044, 236 of them tie cells
+Spare area                             9,522 um2
+Share of the floorplan's cell area     1.41%
+Share of the final cell area           1.17% of 815,393 um2
+=====================================  =============================
+
+The starting utilization of section 1 is judged without the spares, as
+before.

@@ -321,3 +321,54 @@ record Typical Views and the SPEF Check). The check reads the sign-off
 folder ``SIGNOFF_DIR``, which must hold a sign-off run of the same final
 DEF. The resistances and the coupling capacitances of the SPEF are not
 compared.
+
+11 Spare Cells and Metal-Only Fixes
+===================================
+
+The layout carries 44 clusters of spare gates and 16 spare reset flip-flops
+(floorplan description, section 8), so that a later fix of the logic can be
+made on the metal and via masks alone. The final flow step writes the
+spare-cell list ``build/flow/reports/spare_cells.tsv``, one line a cell, with
+the columns given in the following table.
+
+================  ==========================================================
+Column            Content
+================  ==========================================================
+``name``          Instance name, ``spare_NN_CELL_K`` for cluster NN
+``master``        Cell, such as ``sg13g2_nand2_1`` or ``sg13g2_tielo``
+``x_um y_um``     Lower left corner on the die, in um
+``nearest_unit``  Unit of the nearest named register, such as ``u_queue``
+``distance_um``   Distance to that register, in um
+================  ==========================================================
+
+Every spare input is tied low by a tie cell of its own cluster, the
+flip-flop's reset pin high, and every spare output is open. A fix takes the
+spares nearest to the logic it changes, as the list gives them, and is made
+on the routed database of the release.
+
+1. Take each spare input that the fix uses off its tie net and connect it
+   to the fix's net, and connect the spare's output to the net that it must
+   drive, after taking that net's old driver off. No cell is added, moved,
+   resized or removed, so a tie cell may be left with fewer loads or none.
+2. Run an incremental global route over the changed nets, destroy the wires
+   of every net whose pins changed, and route them again in detail. Place no
+   new fill.
+3. Synthesize the fixed RTL, which the equivalence check then takes as the
+   reference netlist, and sign the layout off again with a configuration
+   that adds a frozen table against the release's final DEF, as follows.
+
+::
+
+    [frozen]
+    start  = "build/flow/8_final.def"          # the release's final DEF
+    keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+    reason = "metal-only fix on the spare cells of the release"
+
+``base_layers`` requires the same cells in the same places, fill included,
+so the sign-off fails on any change below the first metal. A spare
+flip-flop that joins a clock must have its clock pin wired to a leaf of the
+existing tree, which then changes the tree's sinks: list it under
+``except`` in the frozen table, with the reason. The CI floorplan check
+counts the clusters and their mix, and checks that every spare input is tied
+and every output open. On a fixed layout it reports each used spare as a
+fault, and that list must equal the spares that the fix names.

@@ -11,6 +11,21 @@ set tech  [[ord::get_db] getTech]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
+# Spare flip-flops
+# ------------------------------------------------------------------------------
+
+# The spare gates and tie cells are kept from repair since their placement;
+# the spare flip-flops join them once the clock tree is built.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "grt: $kept spare flip-flops kept from repair"
+
+# ------------------------------------------------------------------------------
 # Macro input diodes
 # ------------------------------------------------------------------------------
 

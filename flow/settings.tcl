@@ -154,6 +154,62 @@ set place_seed             1
 set tie_separation         1.0
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Clusters of spare gates for a later metal-only fix, placed after the first
+# global placement (flow/spares.tcl). Each cluster holds the gates below,
+# master and count; a control cluster holds a reset flip-flop as well. Every
+# input is tied low, the flip-flop's reset high (inactive), by tie cells of
+# the cluster that drive spare_tie_fanout inputs at most; outputs stay open.
+# The mix and counts are derived in the floorplan description, section 8.
+set spare_prefix           spare
+set spare_gates {
+    sg13g2_inv_2    4
+    sg13g2_nand2_1  3
+    sg13g2_nor2_1   3
+    sg13g2_and2_1   2
+    sg13g2_or2_1    2
+    sg13g2_xor2_1   1
+    sg13g2_mux2_1   1
+    sg13g2_a21oi_1  1
+    sg13g2_o21ai_1  1
+}
+set spare_flop             sg13g2_dfrbpq_1
+set spare_flop_high_pins   {RESET_B}
+set spare_tie_low          sg13g2_tielo
+set spare_tie_high         sg13g2_tiehi
+set spare_tie_fanout       8
+
+# Control clusters: unit name, the registers that mark its control logic, and
+# the number of clusters, each placed at the centre of a share of those
+# registers.
+set spare_control_units {
+    axi        {u_axi.*}                                               2
+    registers  {u_registers.*}                                         2
+    queue      {u_queue.*}                                             2
+    mbist      {u_mbist.* u_sync_mbist.*}                              2
+    engine     {u_engine.state* u_engine.pass* u_engine.phase* u_engine.half*
+                u_engine.index* u_engine.update* u_engine.entry_* u_engine.tile_rd_*
+                u_engine.tile_take* u_engine.tile_release* u_engine.queue_take*
+                u_engine.range_bin* u_engine.write_valid* u_engine.looks_valid*}  4
+    look       {u_look_buffer.drain_* u_look_buffer.issue_* u_look_buffer.read_*
+                u_look_buffer.skid_count* u_look_buffer.skid_head* u_look_buffer.skid_tail*
+                u_look_buffer.stream* u_look_buffer.busy* u_look_buffer.full*
+                u_look_buffer.outstanding* u_look_buffer.release_*}    4
+}
+
+# Spread clusters: a grid of this pitch in um over the standard-cell area,
+# without the points nearer than spare_min_distance to a cluster already
+# placed. No cluster stands in a macro channel's region, which the data buses
+# need, within spare_keepout of a macro, in the notch or outside the rows. A
+# cluster in the exponent store's region joins it.
+set spare_grid_pitch       200.0
+set spare_min_distance     100.0
+set spare_keepout          20.0
+set spare_barred_regions   {*_channel_*}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -4,7 +4,7 @@
 
 source flow/common.tcl
 
-load_stage $results/5_gpl.odb
+load_stage $results/5_spares.odb
 
 set block [ord::get_db_block]
 

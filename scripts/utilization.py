@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--target", type=float)
     parser.add_argument("--tolerance", type=float, default=0.005)
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the spare cells' names")
     arguments = parser.parse_args()
     for path in (arguments.def_file, arguments.settings):
         if not os.path.isfile(path):
@@ -76,10 +77,10 @@ def main():
     l_area = (core_x1 - core_x0) * (core_y1 - core_y0) - \
              max(0.0, core_x1 - inner_x) * max(0.0, core_y1 - inner_y)
 
-    cell_area = macro_area = 0.0
-    cells = macros = 0
+    cell_area = macro_area = spare_area = 0.0
+    cells = macros = spares = 0
     unknown = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = component["master"]
         if master.startswith(SKIPPED):
             continue
@@ -90,6 +91,9 @@ def main():
         if master.startswith("RM_IHPSG13_"):
             macro_area += width * height
             macros += 1
+        elif name.startswith(arguments.spare_prefix):
+            spare_area += width * height
+            spares += 1
         else:
             cell_area += width * height
             cells += 1
@@ -104,7 +108,9 @@ def main():
     print(f"L core area     {l_area:12.0f} um2")
     print(f"cell area       {cell_area:12.0f} um2 in {cells} cells, fill and decap left out")
     print(f"macro area      {macro_area:12.0f} um2 in {macros} macros")
-    print(f"utilization     {utilization:.4f}")
+    print(f"spare area      {spare_area:12.0f} um2 in {spares} cells, "
+          f"{100.0 * spare_area / cell_area:.2f}% of the cell area, not in the utilization")
+    print(f"utilization     {utilization:.4f}, {(cell_area + macro_area + spare_area) / l_area:.4f} with the spares")
     if arguments.target is None:
         print(f"{CHECK}: figure of {os.path.basename(arguments.def_file)} reported, no limit applied at this stage")
         return

@@ -181,14 +181,16 @@ wires, at the slow corner, in a timing session with arcs through clear pins
 enabled, which the sign-off timing leaves disabled. The removal check of the
 AXI domain's synchronizer keeps +0.089 ns at the fast corner.
 
-4 Release 1.2: Push and Release at One Edge on a Full Queue
-===========================================================
+4 Push and Release at One Edge on a Full Queue
+=============================================
 
-Release 1.2 changes one rule of the bookkeeping queue. In release 1.1 a
-QUEUE write that the core takes at the clock edge that frees a slot of a full
-queue is refused with SLVERR and sets STATUS.OVERFLOW. From 1.2 on, fullness
-is judged after the release of the same edge: a push and a release at one
-edge both take effect, on a full queue too. A push to a full queue at an
+This review covers one change of the bookkeeping queue's rule, made after
+release 1.1. Release 1.2 carried it as an ECO of the routed layout, and from
+release 1.3 on it stands in the RTL. In release 1.1 a QUEUE write that the
+core takes at the clock edge that frees a slot of a full queue is refused
+with SLVERR and sets STATUS.OVERFLOW. With the change, fullness is judged
+after the release of the same edge: a push and a release at one edge both
+take effect, on a full queue too. A push to a full queue at an
 edge without a release is refused as before. Nothing else changes at the
 ports (the specification, section 7, and the interface description,
 sections 3, 4, 5.2 and 6).
@@ -430,7 +432,10 @@ release in the same cycle" is now the design and leaves the list.
        comment at the register file's ``push`` and the vector generator's
        comment on segment 0 of ``test=directed`` stated the 1.1 rule.
      - low
-     - Reworded for release 1.2, each saying what differed before.
+     - Reworded for the changed rule. The specification and the interface
+       description state the rule alone, and the verification plan keeps
+       the release 1.1 rule only where it says what a bench check told
+       apart.
      - Reading of the documents
    * - DR-20
      - This case is already present in 1.1. A write that the core takes at
@@ -636,11 +641,12 @@ The following were run:
   the cases that are the same in both releases passed on the 1.1 RTL.
 * **Timing estimate of section 4.4**, outside the flow.
 
-The following were not run:
+The following were not run for this review:
 
 * the four-state and gate-level simulations of release 1.2;
 * synthesis, layout, sign-off timing and equivalence of release 1.2, which
-  the ECO of the layout gives;
+  the ECO of the layout gives, and which release 1.3 repeats from the RTL
+  with the change folded in;
 * a check of the gate count of the change in the netlist;
 * a read of QUEUE alone at the push edge (case 4) and a push on a full
   queue one edge after a release (case 8), which need no aim of their own.

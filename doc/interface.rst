@@ -109,8 +109,7 @@ Transaction accepted, then core reset     SLVERR, no effect
 
 A write to QUEUE that the core takes at the edge of a queue release is
 judged against the count after that release, so on a full queue it is
-answered OKAY and takes effect (section 5.2). Release 1.1 and earlier
-answered it with SLVERR and set STATUS.OVERFLOW.
+answered OKAY and takes effect (section 5.2).
 
 4 Registers
 ===========
@@ -196,10 +195,8 @@ release                                     unchanged, STATUS.OVERFLOW set
 Push and release at one edge, queue full    Both take effect, the answer is   ``test=exponent_queue``
                                             OKAY, QUEUE_COUNT stays at 4,     (push at the release
                                             STATUS.OVERFLOW is not set, and   of burst 0),
-                                            QUEUE returns the pushed entry.   ``test=directed``
-                                            Release 1.1 and earlier refused   (segments 0 and 1)
-                                            the push, since full was judged
-                                            before the release
+                                            QUEUE returns the pushed entry    ``test=directed``
+                                                                              (segments 0 and 1)
 Push and release at one edge, queue not     Both take effect                  ``test=exponent_queue``
 full
 Push at the edges of the take of an entry,  Refused, since a take releases    ``test=directed``

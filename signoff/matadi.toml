@@ -21,17 +21,27 @@ gds   = "build/flow/8_final.gds"
 # Macros
 # ------------------------------------------------------------------------------
 
+# The bench, gate-level and mutant checks simulate the kit's own models.
+# tb/macro_fault.sv binds the memory faults of test=directed into the kit's
+# single-port core. It is listed with the models and not with the bench,
+# because the design check refuses a bench that binds inside the design.
 [[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_fault_models.sv"]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/macro_fault.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["tb/sram_fault_models.sv"]
+name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/macro_fault.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/sram_fault_models.sv"]
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+         "tb/macro_fault.sv"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1742,8 +1742,8 @@ module matadi_tb;
   // an entry, and a TILES write at the edge after a marker
   // ---------------------------------------------------------------------------
 
-  // Field n (from 0) of a comma-separated fault text, as the macro models
-  // read it: instance,sa,word,bit,value or
+  // Field n (from 0) of a comma-separated fault text, as tb/macro_fault.sv
+  // reads it: instance,sa,word,bit,value or
   // instance,cfid,aggressor word,aggressor bit,rise|fall,victim word,victim bit,value.
   function automatic string fault_field(string text, int n);
     int first = 0;
@@ -1817,10 +1817,10 @@ module matadi_tb;
     return 0;
   endfunction
 
-  // BIST entry n of the run, with the fault of +macro_fault<n> planted by the
-  // macro models. mbist_fail must be seen first exactly at the edge that the
-  // March C- order gives for the fault, stay high, and mbist_done must still
-  // be seen at edge 5,131.
+  // BIST entry n of the run, with the fault of +macro_fault<n> planted in the
+  // kit's macro model. mbist_fail must be seen first exactly at the edge that
+  // the March C- order gives for the fault, stay high, and mbist_done must
+  // still be seen at edge 5,131.
   task automatic fault_bist(int n, bit element4_only);
     string  spec;
     int     first, first_ones, upward, element, address, up_element, up_address;

@@ -327,36 +327,53 @@ findings of the Matadi-SAS Design Review that it covers.
      - 4.3, 5.3, 7, 5 of the interface description
      - DR-16, DR-18
    * - ``test=directed``
-     - Two BIST entries with a macro fault planted by the macro models of
-       section 5.1 (plusargs ``+macro_fault1`` and ``+macro_fault2``): a
-       cell of bank S1 stuck at 0, then an idempotent coupling fault in
-       bank L2 that only march element 4 in its stated direction finds.
-       ``mbist_fail`` must be seen first exactly at the edge of section
-       5.2, 1,636 and 4,592 edges after the rise of ``mbist_en``, stay high,
-       and fall with ``mbist_done`` four edges after ``mbist_en``;
-       ``mbist_done`` must still be seen at edge 5,131. Then four segments
-       place a push at the edge where a burst looks for its entry, a fifth
-       aims a TILES write at the edge after a marker, and three more aim a
-       fifth push on a full queue one edge before, at and one edge after the
-       edge where a burst takes its entry (section 5.3).
+     - Two BIST entries with a macro fault planted in the kit's macro
+       models (section 5.1, plusargs ``+macro_fault1`` and
+       ``+macro_fault2``): a cell of bank S1 stuck at 0, then an idempotent
+       coupling fault in bank L2 that only march element 4 in its stated
+       direction finds. ``mbist_fail`` must be seen first exactly at the
+       edge of section 5.2, 1,636 and 4,592 edges after the rise of
+       ``mbist_en``, stay high, and fall with ``mbist_done`` four edges after
+       ``mbist_en``; ``mbist_done`` must still be seen at edge 5,131. Then
+       four segments place a push at the edge where a burst looks for its
+       entry, a fifth aims a TILES write at the edge after a marker, and
+       three more aim a fifth push on a full queue one edge before, at and
+       one edge after the edge where a burst takes its entry (section 5.3).
      - 3.1, 7, 10, 5 of the interface description
      - DR-16, DR-17
 
-5.1 Macro fault models
-----------------------
+5.1 Macro faults
+----------------
 
-The sign-off configuration names ``tb/sram_fault_models.sv`` as the model of
-all three macros, in the bench, gate-level and mutant checks. It was written
-from the macros' port lists and operation tables: one-cycle read, write
-under the bit mask, write-through when both enables are set, and the test
-port selected by ``A_BIST_EN``. With no fault plusarg it gives the kit's
-functional behaviour (section 6 gives the comparison). A plusarg
-``+macro_fault<N>=<instance>,sa,<word>,<bit>,<value>`` or
+The bench, gate-level and mutant checks of the sign-off configuration
+simulate the kit's own models of the three macros, in their functional view.
+``tb/macro_fault.sv`` binds one instance of its module into every instance of
+the kit's single-port core. The module reads the core's port selection (the
+test port while ``A_BIST_EN`` is 1) and acts on the core's memory array and
+read register. The configuration lists the file with the kit's two model
+files of each macro, not with the bench, because its design check refuses a
+bench that binds inside the design. With no fault plusarg the module writes
+nothing, and the macros behave as the kit's models.
+
+A plusarg ``+macro_fault<N>=<instance>,sa,<word>,<bit>,<value>`` or
 ``+macro_fault<N>=<instance>,cfid,<aggressor word>,<aggressor bit>,<rise|fall>,<victim word>,<victim bit>,<value>``
-plants a stuck cell or an idempotent coupling fault in one instance, for
-the N-th BIST entry only: the fault acts while ``A_BIST_EN`` stays high from
-the N-th edge at which the macro sees it rise. One run can so hold several
-fault scenarios in turn, and no functional data ever meet a fault.
+plants a fault in one instance, for the N-th BIST entry only: the fault acts
+while ``A_BIST_EN`` stays high from the N-th edge at which the macro sees it
+rise. One run can so hold several fault scenarios in turn, and no functional
+data ever meet a fault. The two kinds act as the following table gives.
+
+=========================  ===================================================
+Kind                       Action on the kit's model
+=========================  ===================================================
+``sa``, stuck cell         Every read of the word, write-through included,
+                           returns the value in that bit. The value is written
+                           into the read register 1 ps after the read edge,
+                           after the model's own update at that edge. The
+                           array keeps the written data.
+``cfid``, idempotent       A write that makes the aggressor bit rise or fall
+coupling fault             writes the value into the victim bit of the array
+                           at the same edge.
+=========================  ===================================================
 
 The instance is chosen by text: the fault goes to the macro whose
 hierarchical name holds the text followed by a dot, for example
@@ -493,12 +510,12 @@ applies it after the marker.
 
 The runs below were made through the bench check of the sign-off
 configuration on the RTL at its default of one butterfly, with the twelve
-runs and the macro models of section 5.1 (``build/hb_bench``, the run
-record Macro Faults in BIST, section 5). All twelve printed ``BENCH PASS``,
-and the check reports 18.1 seconds of simulation for them together. The
-table gives the cycles and the wall time of each run in that check. The
-machine carried other jobs at the time, so the wall times add up to more
-than the check's figure.
+runs and the project's own macro model that section 6.2 replaces
+(``build/hb_bench``, the run record Macro Faults in BIST, section 5). All
+twelve printed ``BENCH PASS``, and the check reports 18.1 seconds of
+simulation for them together. The table gives the cycles and the wall time
+of each run in that check. The machine carried other jobs at the time, so
+the wall times add up to more than the check's figure.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
@@ -526,14 +543,15 @@ from three random starts and from all ones (24 of 24 items, 489 s,
 at the same edges. The eleven
 runs before ``test=directed`` had also passed in the four-state simulator with
 the kit's macro models. All twelve runs passed in the four-state simulator
-with the macro models of section 5.1, without timing, with the same cycle
+with the project's macro model, without timing, with the same cycle
 counts, in single runs from a scratch file list.
 
-The macro models of section 5.1 gave the same port traces as the kit's in
+The project's macro model gave the same port traces as the kit's in
 all eleven earlier runs and in ``test=directed`` with no fault, and the same
 read data as the kit's model in random runs of each macro on its own. The
 run record Macro Faults in BIST, section 4, gives these comparisons and
-what they leave out.
+what they leave out. Section 6.2 gives the runs with the kit's models that
+took its place.
 
 The coverage check of the sign-off configuration, run on all twelve runs
 (``build/hb_cov``), reached 99.6% of the RTL's lines (1,121 of 1,125) and
@@ -560,11 +578,11 @@ after each hold (``test=backpressure``). The order of march element 4 and
 the compare of bits 7:0 of bank S1 show only with a failing macro. Both are
 now caught by ``test=directed``, whose macro faults make ``mbist_fail`` rise
 at the derived edge, so that the draw stands at 28 of 30 (the run record
-Macro Faults in BIST). The two that remain change no port in any run, which
-the run record Mutant Survivors of the Bench shows cycle by cycle. The lost
-reset of the engine's ``tile_last_held`` and the pass-0 block exponent
-loaded a cycle later leave registers that are rewritten or loaded again
-before any use.
+Macro Faults in BIST), as it still does with the kit's models (section
+6.2). The two that remain change no port in any run, which the run record
+Mutant Survivors of the Bench shows cycle by cycle. The lost reset of the
+engine's ``tile_last_held`` and the pass-0 block exponent loaded a cycle
+later leave registers that are rewritten or loaded again before any use.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped
@@ -683,6 +701,69 @@ entry of ``test=bist``) passed on the release 1.1 RTL, as they must.
        X − 1, passed, since the take has not begun there. The other runs
        passed: they place no push at a take on a full queue.
 
+6.2 Kit macro models
+--------------------
+
+The design, bench, coverage and mutant checks of the sign-off configuration
+(``--only design,bench,coverage,mutants -j 4``) were run on the head with the
+project's former macro model (``build/mm_before``) and after the change to
+the kit's models and ``tb/macro_fault.sv`` (``build/mm_after``). The RTL and
+the draw of mutants did not change between the two. All four checks passed
+in both, with the results of the following table.
+
+==========================  ================  ================  ======
+Check                       Former model      Kit's models      Bar
+==========================  ================  ================  ======
+Bench runs passed           12 of 12          12 of 12
+Lines covered               1,121 of 1,125    1,121 of 1,125    90%
+Branches covered            515 of 520        515 of 520        90%
+Mutants, all modules        28 of 30          28 of 30          26
+Mutants, control logic      19 of 20          19 of 20          14
+Mutant check time           594 s             610 s
+==========================  ================  ================  ======
+
+Every mutant of the draw had the same verdict in both runs. Mutant 5 (march
+element 4 run upwards) and mutant 11 (the compare of bits 7:0 of bank S1
+stuck at no miscompare) are still caught, by ``test=directed``, and the
+survivors are the same (1 and 21 of the draw over all modules, 99 of control
+logic). The same points were left uncovered.
+
+No other run changed. Every line of the twelve runs' logs was the same in
+both bench checks, with the same cycle counts as in section 6.1, apart from
+the names of the two instances that take the faults. In scratch builds with
+the bench check's simulator, a digest of every output port of the block,
+taken at every falling ``clk`` edge, was also the same with both models in
+all twelve runs.
+
+The gate-level check (``--only gatesim``, ``build/mm_gates``, 483 s) passed
+all twelve runs on ``build/flow/1_synth.v`` and on the final netlist from
+``build/flow/8_final.def``, each from three random starts and from all ones,
+24 of 24 items, with the kit's models in both netlists. In all eight runs of
+``test=directed`` each fault was taken by one macro and ``mbist_fail`` was
+seen at edges 1,636 and 4,592.
+
+The four-state simulator ran the twelve runs on the RTL, and
+``test=directed`` on the synthesized netlist and on the netlist written from
+the final database, with the kit's models and ``tb/macro_fault.sv``, from a
+scratch file list (``build/mm_poppy``). All passed, with the faults seen at
+the same edges. Its random ready patterns differ from the bench check's, so
+``test=ready_toggle`` and ``test=framing`` took 67,338 and 101,706 cycles
+there.
+
+The own simulations (``make bist_netlist``, and the scan shift and reset
+checks) take their file lists from ``scripts/sim_files.py``, which lists the
+kit's models, and never used the project's model. ``make bist_netlist`` was
+run on the final layout (``build/mm_own``) and passed both runs:
+``mbist_done`` after 5,130 cycles with ``mbist_fail`` low, and with bit 40
+of the read data of tile macro 2 forced to 0 at its output pin by the
+check's copy of its bench, ``mbist_fail`` after 1,545 cycles.
+
+The fault module was seen to fail on bad inputs, once each, in a scratch
+build: a fault name that matches no macro (``mbist_fail`` not seen at
+1,636), a name that all 14 macros hold (an error, planted in 14 instances)
+and word 64 of a 64-word macro (an error, the fault does not fit). The run
+record Kit Macro Models in BIST gives the lines of these runs.
+
 7 Not Covered
 =============
 
@@ -722,4 +803,13 @@ The following points are not checked by any run.
   fault, and each only for one BIST entry. No fault is planted in a tile or
   output macro, in the functional path, or across a core reset in BIST, and
   the compare of bank S1 is exercised only in its bits 7:0.
+* The stuck cell reaches the read register 1 ps after the read edge, so
+  the read data are free of the fault for that time. Every simulation of
+  the project is without delays and samples them at the next edge. A run
+  with delays in which a register captured the read data within 1 ps would
+  not see the fault.
+* ``tb/macro_fault.sv`` names the kit's core module and its array, read
+  register and port selection. A kit release that renamed them would stop
+  the build, and one that changed their meaning would leave the faults
+  without effect, which fails ``test=directed`` rather than passing it.
 * Scan shift and ``test_mode``.

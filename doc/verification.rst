@@ -477,14 +477,13 @@ exactly at X, since a push is judged full after a release at the same edge
 and refused at an edge without one. Segment 1 so also checks a push and a
 release at one edge on a full queue: OKAY, QUEUE_COUNT 4 and OVERFLOW clear
 in the STATUS read after it, QUEUE returning the pushed entry, and burst 1
-carrying entry 1 in its tags. (In release 1.1, where full was judged before
-the release, the pushes were aimed at X and X + 1.) After that release
-burst 1 looks for its own entry from X + 1. Its entry pushed at X (segment
-2) gives the same first output, 2,245 edges after the last sample, as
-segments 0 and 1 where it was queued before, and pushed at X + 1 (segment
-3) it delays the burst by exactly one edge, to 2,246: the burst takes the
-entry at the next edge. All four bursts are compared with the model,
-including the azimuth of the entry in the tags.
+carrying entry 1 in its tags. After that release burst 1 looks for its
+own entry from X + 1. Its entry pushed at X (segment 2) gives the same first
+output, 2,245 edges after the last sample, as segments 0 and 1 where it was
+queued before, and pushed at X + 1 (segment 3) it delays the burst by
+exactly one edge, to 2,246: the burst takes the entry at the next edge. All
+four bursts are compared with the model, including the azimuth of the entry
+in the tags.
 
 In segments 5 to 7 burst 0 has one tile and four entries are queued, so no
 release comes until its last range bin. A fifth push is aimed at X - 1, X
@@ -508,81 +507,97 @@ applies it after the marker.
 6 Results
 =========
 
-The runs below were made through the bench check of the sign-off
-configuration on the RTL at its default of one butterfly, with the twelve
-runs and the project's own macro model that section 6.2 replaces
-(``build/hb_bench``, the run record Macro Faults in BIST, section 5). All
-twelve printed ``BENCH PASS``, and the check reports 18.1 seconds of
-simulation for them together. The table gives the cycles and the wall time
-of each run in that check. The machine carried other jobs at the time, so
-the wall times add up to more than the check's figure.
+The results below are those of release 1.3, the head, with the kit's macro
+models. The design, bench, coverage and mutant checks of the sign-off
+configuration were run together (``--only design,bench,coverage,mutants
+-j 4``, ``build/mm_after``), and the gate-level check on its own (``--only
+gatesim``, ``build/mm_gates``). Both reports list by digest the RTL, the
+bench files and ``design.json`` that they read, and these are the files of
+commit 583d625, unchanged since. All five checks passed, and the design
+check passed its 14 items.
+
+All twelve runs printed ``BENCH PASS`` in the bench check. The following
+table gives each run's cycles and the processor seconds that the simulator
+printed for it, which add up to the check's figure of 23.2 seconds of
+simulation.
 
 =======================  ==========  ========
 Run                      Cycles      Seconds
 =======================  ==========  ========
-``test=smoke``           18,710      0.19
-``test=workload``        97,612      0.84
-``test=ready_toggle``    67,374      0.69
-``test=backpressure``    108,546     1.26
-``test=centroid_sweep``  1,012,912   8.05
-``test=long_burst``      271,152     2.45
-``test=core_reset``      72,510      0.54
-``test=axi_reset``       66,052      0.63
-``test=framing``         101,704     0.89
-``test=bist``            50,134      0.40
-``test=exponent_queue``  95,048      0.96
-``test=directed``        122,848     1.31
+``test=smoke``           18,710      0.20
+``test=workload``        97,612      1.02
+``test=ready_toggle``    67,374      0.74
+``test=backpressure``    108,546     1.06
+``test=centroid_sweep``  1,012,912   10.06
+``test=long_burst``      271,152     2.89
+``test=core_reset``      108,962     1.17
+``test=axi_reset``       66,052      0.70
+``test=framing``         101,704     1.15
+``test=bist``            97,088      1.00
+``test=exponent_queue``  113,640     1.40
+``test=directed``        179,018     1.77
 =======================  ==========  ========
 
 The run ``test=workload`` printed ``FIGURE cycles_per_bin 1972``, the
-specification's figure for one butterfly. An earlier state of the RTL with two
-butterflies gave 1,076 in the same run. The gate-level check of the sign-off
-configuration passed all twelve runs on the synthesized and the final netlist,
-from three random starts and from all ones (24 of 24 items, 489 s,
-``build/hb_gates``), with the macro faults taken by the same macros and seen
-at the same edges. The eleven
-runs before ``test=directed`` had also passed in the four-state simulator with
-the kit's macro models. All twelve runs passed in the four-state simulator
-with the project's macro model, without timing, with the same cycle
-counts, in single runs from a scratch file list.
+specification's figure for one butterfly, which is the RTL's default. An
+earlier state of the RTL with two butterflies gave 1,076 in the same run.
+In ``test=directed`` the two faults were planted in ``u_bank_s1`` and
+``u_bank_l2`` alone, and ``mbist_fail`` was seen at edges 1,636 and 4,592
+with ``mbist_done`` at 5,131, as section 5.2 derives. ``tests/test_model.py``
+passed its 40 tests at commit e6c3249, the regenerated vectors among them.
 
-The project's macro model gave the same port traces as the kit's in
-all eleven earlier runs and in ``test=directed`` with no fault, and the same
-read data as the kit's model in random runs of each macro on its own. The
-run record Macro Faults in BIST, section 4, gives these comparisons and
-what they leave out. Section 6.2 gives the runs with the kit's models that
-took its place.
+The following table gives the figures of the coverage and mutant checks
+against their bars.
 
-The coverage check of the sign-off configuration, run on all twelve runs
-(``build/hb_cov``), reached 99.6% of the RTL's lines (1,121 of 1,125) and
-99.0% of its branches (515 of 520). On the eleven earlier runs it had
-reached 99.5% and 98.8%, the miscompare path of the memory test controller
-then not reached; the macro faults of ``test=directed`` now take it. The
-points not reached are the exits of the controller's entry, settle and
-finish states when ``mbist_en`` falls in them, and the default items of
-the twiddle and window tables.
+==========================  ======================  ======
+Check                       Result                  Bar
+==========================  ======================  ======
+Lines covered               1,121 of 1,125, 99.6%   90%
+Branches covered            515 of 520, 99.0%       90%
+Mutants, all modules        28 of 30, 93.3%         85%
+Mutants, control logic      19 of 20, 95.0%         70%
+==========================  ======================  ======
 
-An earlier state of the RTL failed every run as synthesis read it, because
-looks 1 to 3 left with EXP 0. After the RTL's fix, the mutant check of the
-sign-off configuration caught 19 of 20 mutants in control logic, which meets
-its bar, and 24 of 30 in the draw over all modules, two short of its bar of
-26. One earlier survivor in control logic, a stuck bit 4 of the corner
-turn's tile index, led to the run ``test=long_burst``, which catches it.
+The points not reached are the exits of the memory test controller's entry,
+settle and finish states when ``mbist_en`` falls in them, and the default
+items of the twiddle and window tables. Six points in constant functions,
+or in code that constants switch off, are not counted. The controller's
+miscompare path is taken only by the macro faults of ``test=directed``.
+Without that run, the eleven runs of the run record Mutant Survivors of the
+Bench reached 99.5% of the lines and 98.8% of the branches, on the RTL of
+release 1.1.
 
-Two of the six survivors of the draw over all modules were then caught by
-new checks, so that the draw stood at 26 of 30 and met its bar. The lost
-reset of the ``mbist_en`` synchronizer is caught by the exact rise of
-``mbist_done`` after a core reset in BIST (``test=bist``). The fill pointer
-taken as 0 in the drain condition is caught by the gap between range bins
-after each hold (``test=backpressure``). The order of march element 4 and
-the compare of bits 7:0 of bank S1 show only with a failing macro. Both are
-now caught by ``test=directed``, whose macro faults make ``mbist_fail`` rise
-at the derived edge, so that the draw stands at 28 of 30 (the run record
-Macro Faults in BIST), as it still does with the kit's models (section
-6.2). The two that remain change no port in any run, which the run record
-Mutant Survivors of the Bench shows cycle by cycle. The lost reset of the
-engine's ``tile_last_held`` and the pass-0 block exponent loaded a cycle
-later leave registers that are rewritten or loaded again before any use.
+The mutant check took 610 s. One mutant of each draw was proved equivalent,
+and three of control logic (93, 107 and 111) were set aside by the check's
+rule, since each changes only a RAM's idle pins, unused reads or order of
+words, or scan mode. Five mutants of the two draws survived earlier benches
+and are now caught by the checks that were added for them, as the run records
+Mutant Survivors of the Bench and Macro Faults in BIST give. They are listed
+in the following table.
+
+======  ==========================================  ==========================
+Mutant  Change                                      Caught by
+======  ==========================================  ==========================
+92      Bit 4 of the corner turn's next tile        ``test=long_burst``
+        index stuck at 0
+18      Reset of the ``mbist_en`` synchronizer      ``test=bist``, exact rise
+        lost                                        of ``mbist_done`` after a
+                                                    core reset in BIST
+23      Fill pointer taken as 0 in the drain        ``test=backpressure``, gap
+        condition                                   after each hold
+5       March element 4 run upwards                 ``test=directed``, fault 2
+11      Compare of bits 7:0 of bank S1 stuck at     ``test=directed``, fault 1
+        no miscompare
+======  ==========================================  ==========================
+
+Three mutants survive. Mutants 1 (the pass-0 block exponent loaded a cycle
+later) and 21 (the lost reset of the engine's ``tile_last_held``) leave
+registers that are rewritten or loaded again before any use. The run record
+Mutant Survivors of the Bench showed cycle by cycle that they change no
+port, on the RTL of release 1.1 and the eleven runs that the bench then
+had. They were not traced again. Mutant 99 of control logic, the window
+pass condition of the window unit's operand load stuck at 1, was not
+traced.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped
@@ -590,12 +605,102 @@ sample flipped (``test=smoke``), one range-bin field of a tag flipped
 one checkpoint's FRAMING expectation cleared (``test=framing``), each run
 printed ``BENCH FAIL`` at the first difference.
 
-Eight single edits of a scratch copy of the release 1.1 RTL were also run,
-one at a time, against the runs that should see them. The following table
-lists them, and each run failed as expected. The last edit, "Queue full
-judged after a release in the same cycle", is the design of release 1.2 and
-leaves the list from that release on; section 6.1 gives the edits that take
-its place.
+The checks of ``test=directed`` were seen to fail, each once, on the bad
+inputs listed in the run record Macro Faults in BIST, section 6: march
+element 4 run upwards and the compare of bank S1 tied off in copies of the
+RTL, a fault name that matches no macro or all of them, the edge
+``ENTRY_LOOK`` one late, and the TILES write aimed one edge before the
+marker. The fault module was seen to fail on bad inputs, once each, in a
+scratch build with the kit's models. A fault name that matches no macro left
+``mbist_fail`` unseen at 1,636, a name that all 14 macros hold raised an
+error, and word 64 of a 64-word macro raised an error since the fault does
+not fit. The run record Kit Macro Models in BIST gives the lines of these
+runs.
+
+The gate-level check (``build/mm_gates``, 483 s) passed all twelve runs on
+``build/flow/1_synth.v`` and on the final netlist from
+``build/flow/8_final.def``, each from three random starts and from all ones,
+24 of 24 items, with the kit's models in both netlists. In all eight runs of
+``test=directed`` each fault was taken by one macro and ``mbist_fail`` was
+seen at edges 1,636 and 4,592. Because ``test=exponent_queue`` fails on the
+queue rule of release 1.1 (section 6.1), its pass on both netlists also
+shows that they carry the current rule.
+
+The four-state simulator ran the twelve runs on the RTL, and
+``test=directed`` on the synthesized netlist and on the netlist that ``make
+bist_netlist`` writes from the final database, with the kit's cell and macro
+models and ``tb/macro_fault.sv``, from the scratch file lists of the run
+record Kit Macro Models in BIST. All passed, with the faults seen at edges
+1,636 and 4,592. The simulator's random ready patterns differ from the bench
+check's, so ``test=ready_toggle`` and ``test=framing`` took 67,338 and
+101,706 cycles there. The other runs took the cycles of the table above.
+
+The own simulations (``make bist_netlist``, and the scan shift and reset
+checks) take their file lists from ``scripts/sim_files.py``, which lists the
+kit's models. ``make bist_netlist`` was run on the final layout
+(``build/mm_own``) and passed both runs. ``mbist_done`` came after 5,130
+cycles with ``mbist_fail`` low, and with bit 40 of the read data of tile
+macro 2 forced to 0 at its output pin by the check's copy of its bench,
+``mbist_fail`` rose after 1,545 cycles.
+
+6.1 Queue Rule of Releases 1.1 and 1.2
+--------------------------------------
+
+Release 1.1 (commit fe90b63) judged the queue full before a release at the
+same edge, and so refused a push that met a release on a full queue.
+Release 1.2 (commit 939fdb2) carried the current rule as a patch of the
+release 1.1 sources, and commit 5e4947d took it into them. The patch,
+applied to an export of 939fdb2, gives the RTL, model, bench and vectors of
+5e4947d apart from comments in ``rtl/burst_queue.sv`` and
+``model/matadi_model.py`` (``build/vp_patch``). The design, bench, coverage
+and mutant checks of release 1.2 were run on its patched sources, with the
+patch as committed in 2ac50ad (``build/ep_run1``). All four passed, with the
+cycles, coverage, mutant tallies and survivors given above for the head.
+
+The bench and vectors of release 1.2 were also run, in a scratch build with
+the same simulator and ``+error_limit``, on the RTL of release 1.1 and on
+two single edits of the release 1.2 RTL. The following table gives the
+checks that failed. The checks of the cases that are the same under both
+rules (a push at X − 1 in segment 0 and segments 5 to 7 of
+``test=directed``, segment 6 of ``test=core_reset`` and the fifth entry of
+``test=bist``) passed on the release 1.1 RTL, as they must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - RTL
+     - Checks that failed
+   * - Release 1.1: queue full judged before a release in the same cycle
+     - ``test=exponent_queue`` (2,053 errors): the push at the release of
+       burst 0 answered SLVERR, the reads of QUEUE and STATUS after it
+       (0x32 against 0x40), the further push taken with OKAY, and all 2,048
+       samples of burst 4, whose tags carry the azimuth of the further
+       push. ``test=directed`` (3 errors): segment 1's push answered
+       SLVERR, STATUS and QUEUE after it. ``test=core_reset`` (1 error):
+       SLVERR in segment 7. ``test=bist`` (1 error): SLVERR at the fourth
+       entry. ``test=axi_reset`` (5 errors): STATUS and QUEUE after the push
+       at the release of burst 0, and the later STATUS reads and the last
+       checkpoint, whose counts are then one lower.
+   * - Refusal judged before, push after the release (the split of DR-16)
+     - ``test=exponent_queue`` (2 errors): the push at the release of burst
+       0 answered SLVERR, and STATUS 0x42, OVERFLOW set with QUEUE_COUNT 4.
+       ``test=directed`` (3), ``test=core_reset`` (1), ``test=axi_reset``
+       (4) and ``test=bist`` (1) failed on the same responses and STATUS
+       reads.
+   * - A take frees a slot for a push on a full queue
+     - ``test=directed`` alone (2,056 errors): in segments 6 and 7, the
+       pushes at X and X + 1 answered OKAY, STATUS and QUEUE after them,
+       the checkpoints, and the samples of both segments. Segment 5, at
+       X − 1, passed, since the take has not begun there. The other runs
+       place no push at a take on a full queue.
+
+Eight single edits of scratch copies of the release 1.1 RTL, which did not
+change from commit 2687da4 to fe90b63, were run earlier, one at a time,
+with the bench of their commit, the first five at 2687da4 and the last three
+at 2640c32. Each run of the following table failed as expected. The last
+edit is the rule that release 1.2 adopted, which the release 1.1 bench
+refused. The other seven were not repeated on the RTL of release 1.3.
 
 ==========================================  =================================
 Edit                                        Run that failed
@@ -614,155 +719,21 @@ Queue full judged after a release in the    ``test=exponent_queue``
 same cycle
 ==========================================  =================================
 
-The checks of ``test=directed`` were seen to fail, each once, on the bad
-inputs listed in the run record Macro Faults in BIST, section 6: march
-element 4 run upwards and the compare of bank S1 tied off in copies of the
-RTL, a fault name that matches no macro or all of them, the edge
-``ENTRY_LOOK`` one late, and the TILES write aimed one edge before the
-marker.
+6.2 Change to the Kit's Macro Models
+------------------------------------
 
-6.1 Release 1.2
----------------
-
-The patch of release 1.2 was applied by ``make eco-src`` to a copy of the
-sources (here ``build/ep_eco``), and the design, bench, coverage and mutant
-checks of the sign-off configuration were run on that copy with its design
-description (``signoff run ... --only design,bench,coverage,mutants -j 4``,
-``build/ep_run1``, 574 s). All four passed. The design check passed its 14
-items, and all twelve runs printed ``BENCH PASS``, with 20.0 seconds of
-simulation for them together in the check's figure. The table gives each
-run's cycles and the processor seconds that the simulator printed for it.
-
-=======================  ==========  ========
-Run                      Cycles      Seconds
-=======================  ==========  ========
-``test=smoke``           18,710      0.17
-``test=workload``        97,612      0.93
-``test=ready_toggle``    67,374      0.53
-``test=backpressure``    108,546     0.67
-``test=centroid_sweep``  1,012,912   8.92
-``test=long_burst``      271,152     2.39
-``test=core_reset``      108,962     1.05
-``test=axi_reset``       66,052      0.62
-``test=framing``         101,704     1.14
-``test=bist``            97,088      0.89
-``test=exponent_queue``  113,640     1.27
-``test=directed``        179,018     1.46
-=======================  ==========  ========
-
-``test=workload`` gave 1,972 cycles per range bin, as before. The coverage
-check reached 99.6% of the lines (1,121 of 1,125) and 99.0% of the branches
-(515 of 520), with the same points not reached as in release 1.1. The
-mutant check caught 28 of 30 in the draw over all modules (bar 26) and 19
-of 20 in control logic (bar 14), with one mutant of each draw proved
-equivalent and three of control logic set aside by its rule. The survivors
-are the two of release 1.1 (the pass-0 exponent loaded a cycle late and the
-lost reset of ``tile_last_held``) and, in control logic, the window pass
-condition of the window unit's operand load stuck at 1. No mutant of the
-draw lies on the changed gate. ``tests/test_model.py`` passed its 40 tests
-on the patched copy, the regenerated vectors among them.
-
-The release 1.2 bench and vectors were also run, in a scratch build with the
-same simulator and ``+error_limit``, on the RTL of release 1.1, where the
-rule differs, and on two more single edits of the release 1.2 RTL. The
-following table gives the checks that failed. The checks of the rows that
-are the same in both releases (a push at X − 1 in segment 0 and segments 5
-to 7 of ``test=directed``, segment 6 of ``test=core_reset`` and the fifth
-entry of ``test=bist``) passed on the release 1.1 RTL, as they must.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - RTL
-     - Checks that failed
-   * - Release 1.1: queue full judged before a release in the same cycle
-     - ``test=exponent_queue`` (2,053 errors): the push at the release of
-       burst 0 answered SLVERR, the read of QUEUE beside it, STATUS 0x32
-       against 0x40, the further push taken with OKAY, the read of QUEUE
-       after it, and all 2,048 samples of burst 4, whose tags carry the
-       azimuth of the further push. ``test=directed`` (3 errors): segment
-       1's push answered SLVERR, STATUS and QUEUE after it.
-       ``test=core_reset`` (1 error): SLVERR in segment 7.
-       ``test=bist`` (1 error): SLVERR at the fourth entry.
-       ``test=axi_reset`` (5 errors): STATUS and QUEUE after the push at the
-       release of burst 0, and the STATUS reads and the last checkpoint
-       after it, whose counts are then one lower.
-   * - Refusal judged before, push after the release (the split of DR-16)
-     - ``test=exponent_queue`` (2 errors): the push at the release of burst
-       0 answered SLVERR, and STATUS 0x42, OVERFLOW set with QUEUE_COUNT 4.
-       ``test=directed`` (3), ``test=core_reset`` (1), ``test=axi_reset``
-       (4) and ``test=bist`` (1) failed on the same responses and STATUS
-       reads.
-   * - A take frees a slot for a push on a full queue
-     - ``test=directed`` alone (2,056 errors): in segments 6 and 7, the
-       pushes at X and X + 1 answered OKAY, STATUS and QUEUE after them,
-       the checkpoints, and the samples of both segments. Segment 5, at
-       X − 1, passed, since the take has not begun there. The other runs
-       passed: they place no push at a take on a full queue.
-
-6.2 Kit macro models
---------------------
-
-The design, bench, coverage and mutant checks of the sign-off configuration
-(``--only design,bench,coverage,mutants -j 4``) were run on the head with the
-project's former macro model (``build/mm_before``) and after the change to
-the kit's models and ``tb/macro_fault.sv`` (``build/mm_after``). The RTL and
-the draw of mutants did not change between the two. All four checks passed
-in both, with the results of the following table.
-
-==========================  ================  ================  ======
-Check                       Former model      Kit's models      Bar
-==========================  ================  ================  ======
-Bench runs passed           12 of 12          12 of 12
-Lines covered               1,121 of 1,125    1,121 of 1,125    90%
-Branches covered            515 of 520        515 of 520        90%
-Mutants, all modules        28 of 30          28 of 30          26
-Mutants, control logic      19 of 20          19 of 20          14
-Mutant check time           594 s             610 s
-==========================  ================  ================  ======
-
-Every mutant of the draw had the same verdict in both runs. Mutant 5 (march
-element 4 run upwards) and mutant 11 (the compare of bits 7:0 of bank S1
-stuck at no miscompare) are still caught, by ``test=directed``, and the
-survivors are the same (1 and 21 of the draw over all modules, 99 of control
-logic). The same points were left uncovered.
-
-No other run changed. Every line of the twelve runs' logs was the same in
-both bench checks, with the same cycle counts as in section 6.1, apart from
-the names of the two instances that take the faults. In scratch builds with
-the bench check's simulator, a digest of every output port of the block,
-taken at every falling ``clk`` edge, was also the same with both models in
-all twelve runs.
-
-The gate-level check (``--only gatesim``, ``build/mm_gates``, 483 s) passed
-all twelve runs on ``build/flow/1_synth.v`` and on the final netlist from
-``build/flow/8_final.def``, each from three random starts and from all ones,
-24 of 24 items, with the kit's models in both netlists. In all eight runs of
-``test=directed`` each fault was taken by one macro and ``mbist_fail`` was
-seen at edges 1,636 and 4,592.
-
-The four-state simulator ran the twelve runs on the RTL, and
-``test=directed`` on the synthesized netlist and on the netlist written from
-the final database, with the kit's models and ``tb/macro_fault.sv``, from a
-scratch file list (``build/mm_poppy``). All passed, with the faults seen at
-the same edges. Its random ready patterns differ from the bench check's, so
-``test=ready_toggle`` and ``test=framing`` took 67,338 and 101,706 cycles
-there.
-
-The own simulations (``make bist_netlist``, and the scan shift and reset
-checks) take their file lists from ``scripts/sim_files.py``, which lists the
-kit's models, and never used the project's model. ``make bist_netlist`` was
-run on the final layout (``build/mm_own``) and passed both runs:
-``mbist_done`` after 5,130 cycles with ``mbist_fail`` low, and with bit 40
-of the read data of tile macro 2 forced to 0 at its output pin by the
-check's copy of its bench, ``mbist_fail`` after 1,545 cycles.
-
-The fault module was seen to fail on bad inputs, once each, in a scratch
-build: a fault name that matches no macro (``mbist_fail`` not seen at
-1,636), a name that all 14 macros hold (an error, planted in 14 instances)
-and word 64 of a 64-word macro (an error, the fault does not fit). The run
-record Kit Macro Models in BIST gives the lines of these runs.
+Before commit 583d625 the bench simulated the project's own model of the
+three macros, in which the faults of ``test=directed`` were planted. The
+design, bench, coverage and mutant checks were run with that model on an
+export of commit 634250c, whose RTL is that of the head
+(``build/mm_before``). Every mutant kept its verdict in ``build/mm_after``,
+the same points were left uncovered, and every line of the twelve runs'
+logs was the same apart from the names of the two instances that take the
+faults. The mutant check took 594 s with the former model. In scratch
+builds with the bench check's simulator (``build/mm_dev``), a digest of
+every output port of the block, taken at every falling ``clk`` edge, was
+the same with both models in all twelve runs. The run record Kit Macro
+Models in BIST gives these runs.
 
 7 Not Covered
 =============
@@ -812,4 +783,12 @@ The following points are not checked by any run.
   register and port selection. A kit release that renamed them would stop
   the build, and one that changed their meaning would leave the faults
   without effect, which fails ``test=directed`` rather than passing it.
+* The fault module and the bench's own derivation of each fault's edge were
+  written from the same reading of the two fault kinds, so a misreading
+  common to both would not show. They were compared only through the two
+  faults of ``test=directed`` and the moved stuck cell of the run record Kit
+  Macro Models in BIST.
+* The four-state simulator ran only ``test=directed`` on the netlists. The
+  other eleven runs reach the netlists through the gate-level check alone,
+  which starts from three random states and from all ones.
 * Scan shift and ``test_mode``.

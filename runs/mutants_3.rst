@@ -112,7 +112,7 @@ edges 1,636 and 4,592.
    PASS  gatesim      24 of 24 items passed, 483 s
 
 The following table gives the runs in the four-state simulator, from
-scratch file lists with the kit's cell and SRAM models (``build/mm_poppy``).
+scratch file lists with the kit's cell and SRAM models, in a scratch folder.
 
 ========================================  ========================================
 Design                                    Result

@@ -172,8 +172,10 @@ proc reset_sync_pins {prefix} {
 insert_buffer -buffer_cell $reset_branch_buffer -buffer_name core_reset_branch -net_name core_reset_branch \
     -load_pins [reset_sync_pins $core_reset_sync]
 set axi_reset_net [get_nets -of_objects [lindex [reset_sync_pins $axi_reset_sync] 0]]
+set reset_port_net [get_nets -of_objects [get_ports rst_n]]
 set_dont_touch $axi_reset_net
-puts "cts: core reset branch split off, [get_full_name $axi_reset_net] closed to repair"
+set_dont_touch $reset_port_net
+puts "cts: core reset branch split off, [get_full_name $axi_reset_net] and [get_full_name $reset_port_net] closed to repair"
 
 # ------------------------------------------------------------------------------
 # Repair at both corners
@@ -185,6 +187,41 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_hold
+
+# ------------------------------------------------------------------------------
+# Reset delay
+# ------------------------------------------------------------------------------
+
+# Worst hold or removal slack of the paths from rst_n through the AXI branch,
+# over the corners and modes of the session.
+proc reset_branch_slack {net} {
+    set worst ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slack [get_property $pin slack_min]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set slack [reset_branch_slack $axi_reset_net]
+puts [format "cts: reset branch min slack %.3f ns without a delay cell" $slack]
+if {$slack < $reset_delay_margin} {
+    unset_dont_touch $reset_port_net
+    insert_buffer -net [get_full_name $reset_port_net] -buffer_cell [lindex $reset_delay_cells 0] \
+        -buffer_name axi_reset_delay -net_name axi_reset_delay
+    set delay_cell [get_cells axi_reset_delay*]
+    foreach master $reset_delay_cells {
+        replace_cell $delay_cell $master
+        estimate_parasitics -placement
+        set slack [reset_branch_slack $axi_reset_net]
+        puts [format "cts: reset branch min slack %.3f ns with %s" $slack $master]
+        if {$slack >= $reset_delay_margin} break
+    }
+    set_dont_touch $delay_cell
+    set_dont_touch [get_nets -of_objects [get_ports rst_n]]
+    set_dont_touch [get_nets axi_reset_delay*]
+}
 
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_faults_cts.rpt

@@ -264,6 +264,14 @@ set core_reset_sync        u_reset_core.stage
 set axi_reset_sync         u_reset_core_in_axi.stage
 set reset_branch_buffer    sg13g2_buf_2
 
+# The AXI branch and the port net ahead of it are closed to repair. Its
+# removal checks get their delay from one cell on the port net instead, the
+# first of these, shortest first, that leaves the margin in ns at every
+# corner and mode, so that the reset's assertion still reaches the AXI ready
+# outputs within the AXI period.
+set reset_delay_cells      {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set reset_delay_margin     0.06
+
 # Modes that the repair after the clock tree times besides the flow's own
 # mode file, each with its constraints. Scan capture holds test_mode high and
 # scan_en low, which the functional file does not reach.

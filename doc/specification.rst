@@ -531,7 +531,8 @@ AXI4-Lite clock                        57.5 MHz, hold uncertainty 0.05 ns
 Input stream port delay                3.5 ns in and out
 Look output port delay                 4.3 ns in and out
 AXI4-Lite port delay                   9.5 ns in and out
-Static IR drop                         24 mV (2%) on VDD and on VSS
+Static IR drop, slow corner            21.6 mV (2% of 1.08 V) on VDD and on
+                                       VSS, 24 mV of 1.2 V at typical
 Core-clock skew                        0.6 ns at most
 Hold buffers                           under 10% of cell area
 Cycles per range bin                   2,100 at most
@@ -542,7 +543,10 @@ Starting utilization                   53%
 13 Freeze
 =========
 
-The RTL that implements this specification was frozen at commit 55b70d3,
+The RTL that implements this specification is frozen at commit 5e4947d,
 with the outline and the supply tap positions of the floorplan description.
-A later change of the RTL needs a reason from a report, a review or a
-failing test, and the same review as a change of the architecture.
+That commit holds one change against the first freeze at commit 55b70d3:
+the queue's fullness is judged after the release of the same edge (section
+7), for the design review's finding DR-16. A later change of the RTL needs a
+reason from a report, a review or a failing test, and the same review as a
+change of the architecture.

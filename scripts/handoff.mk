@@ -50,7 +50,8 @@ handoff-spef:
 # Bad inputs, each of which must fail with its fault:
 # - a copy of the slow SPEF without the net u_axi.core_up and with every
 #   capacitance of u_corner_turn.g_tile[1].u_tile.bist_miss[0] half as large
-#   again, so that its total rises 50 %;
+#   again and 5 fF added, so that the change exceeds both limits of a net
+#   whatever its length (1.5 times alone passed on the short net of run 32);
 # - the slow SPEF against the sign-off's typical parasitics;
 # - a SPEF that is not there, one cut before its first net, one cut inside a
 #   net, and one with a capacitance line that lacks its value.
@@ -62,7 +63,7 @@ handoff-spef-bad:
 	@rm -rf $(SPEF_BAD)
 	@mkdir -p $(SPEF_BAD)
 	python3 scripts/spef_check.py plant --spef $(HANDOFF_DIR)/matadi_slow.spef --remove-net '$(SPEF_BAD_REMOVE)' \
-	    --scale-net '$(SPEF_BAD_SCALE)' --factor 1.5 --out $(SPEF_BAD)/planted.spef
+	    --scale-net '$(SPEF_BAD_SCALE)' --factor 1.5 --add-ff 5.0 --out $(SPEF_BAD)/planted.spef
 	@$(call expect_fault,$(call spef_check,$(SPEF_BAD)/planted.spef,slow,slow),$(SPEF_BAD)/planted.txt, \
 	    handoff-spef,^FAULT slow net u_axi.core_up: in the DEF$(comma) not in the SPEF)
 	@grep -q '^FAULT slow net u_corner_turn.g_tile\[1\].u_tile.bist_miss\[0\]: total .* fF, sign-off ' $(SPEF_BAD)/planted.txt || \

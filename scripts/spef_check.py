@@ -516,13 +516,20 @@ def check(options):
 # ------------------------------------------------------------------------------
 
 # A copy of a SPEF without the *D_NET of one net and with every capacitance
-# of another net, and its total, multiplied by a factor. Nets are named in
-# the DEF's form and found through the file's name map.
+# of another net, and its total, multiplied by a factor, and a fixed amount
+# added to its first capacitance and its total. With a factor of 1.5 and
+# 5 fF added, the change exceeds both the relative and the absolute limit of
+# the check on a net of any size. Nets are named in the DEF's form and found
+# through the file's name map.
 def plant(options):
     text = open_input(options.spef).read().split("\n")
     divider = next((line.split()[1] for line in text[:40] if line.startswith("*DIVIDER")), None)
     if divider is None:
         raise InputError("%s: no *DIVIDER" % options.spef)
+    unit = next((line.split() for line in text[:40] if line.startswith("*C_UNIT")), None)
+    if unit is None or len(unit) != 3 or unit[2].upper() not in C_UNITS:
+        raise InputError("%s: no *C_UNIT that names pF or fF" % options.spef)
+    added = options.add_ff / (float(unit[1]) * C_UNITS[unit[2].upper()])
     index_of = {}
     for line in text:
         fields = line.split()
@@ -537,6 +544,7 @@ def plant(options):
     out = []
     found = set()
     role = section = None
+    pending = 0.0
     for line in text:
         fields = line.split()
         key = fields[0] if fields else ""
@@ -545,13 +553,15 @@ def plant(options):
             if role:
                 found.add(role)
             if role == "scale":
-                fields[2] = "%.6g" % (float(fields[2]) * options.factor)
+                fields[2] = "%.6g" % (float(fields[2]) * options.factor + added)
                 line = " ".join(fields)
+                pending = added
         elif key in ("*CONN", "*CAP", "*RES", "*INDUC"):
             section = key
         elif role == "scale" and section == "*CAP" and len(fields) in (3, 4):
-            fields[-1] = "%.6g" % (float(fields[-1]) * options.factor)
+            fields[-1] = "%.6g" % (float(fields[-1]) * options.factor + pending)
             line = " ".join(fields)
+            pending = 0.0
         if role != "remove":
             out.append(line)
         if key == "*END":
@@ -562,8 +572,8 @@ def plant(options):
                                                       else options.scale_net, wanted))
     with open(options.out, "w") as handle:
         handle.write("\n".join(out))
-    print("spef_check: %s without net %s, net %s scaled by %.3f" % (options.out, options.remove_net,
-                                                                   options.scale_net, options.factor))
+    print("spef_check: %s without net %s, net %s scaled by %.3f with %.1f fF added"
+          % (options.out, options.remove_net, options.scale_net, options.factor, options.add_ff))
     return 0
 
 
@@ -585,6 +595,7 @@ def main():
     planting.add_argument("--remove-net", required=True)
     planting.add_argument("--scale-net", required=True)
     planting.add_argument("--factor", type=float, required=True)
+    planting.add_argument("--add-ff", type=float, default=0.0, help="fF added to the scaled net")
     planting.add_argument("--out", required=True)
     options = parser.parse_args()
 

@@ -113,9 +113,11 @@ L2      3.00, 1,766.34        3.00, 1,796.34
 
 The current that each tap carries at the IR load, and the worst drop on each
 rail, are given in the specification (section 11.1) and in the run record
-Tap Currents and Drop Maps at Two Corners. Each rail carries about 139 mA at
-the typical corner, and tap L2 carries the most, about 37 mA on VDD. The IR-drop limit of 24 mV (2%) on each rail is the block's own
-share of the chip's drop budget. The drop in the chip grid up to the taps
+Tap Currents and Drop Maps of Release 1.3. Each rail carries about 127 mA at
+the slow corner, the sign-off corner, and 138 mA at the typical corner, and
+tap L2 carries the most, about 33 mA on VDD at slow. The IR-drop limit of
+2% on each rail (21.6 mV at the slow corner) is the block's own share of the
+chip's drop budget. The drop in the chip grid up to the taps
 adds to it and must be budgeted at the chip level.
 
 6 Work Left to the Chip

@@ -465,55 +465,51 @@ this bit set.
 
 The static drop at the IR load is computed by the power and ir checks of the
 sign-off command on the final layout, with the supply entering only at the
-five TopMetal2 taps of each rail. The sign-off figure is taken at the typical
-corner (typ_1p20V_25C). The sign-off configuration sets no power corner, so
-the command takes the kit's typical one. Its supply is the nominal 1.2 V
-against which the limit of 24 mV is stated, and the macro loads were derived
-from the typical Liberty. A run with the same configuration and load at the
-slow corner (slow_1p08V_125C) is given beside it for comparison only. The
-macro loads are fixed powers, so at 1.08 V they draw 11% more current, and the
-slow corner gives the larger drop although its cells draw less. The slow
-figures keep the macro loads of the typical Liberty, so they are estimates.
+five TopMetal2 taps of each rail. It is signed off at the slow corner
+(slow_1p08V_125C), where the targets of this specification are stated, with
+a limit of 2% of 1.08 V, 21.6 mV, on each rail. The macro loads are taken
+from that corner's Liberty. A run with the same workload at the typical
+corner (typ_1p20V_25C), with the macro loads of the typical Liberty, is
+given beside it for comparison only.
 
 The following table gives the current through each tap and the worst drop on
-each rail. The typical figures come from the full sign-off run of run 29 with
-``--record``, and the slow figures from a run of the power and ir checks
-alone on the same layout (DEF digest d45e5109067f), read by ``make
-ir-report`` and ``make ir-slow``.
+each rail. The slow figures come from the full sign-off run of run 32 with
+``--record``, and the typical figures from a run of the power and ir checks
+alone on the same layout, read by ``make ir-report`` and ``make
+ir-typical``.
 
 ====================  ==================  ==================  ==========  ==========
-Tap or figure         VDD, typical        VSS, typical        VDD, slow   VSS, slow
+Tap or figure         VDD, slow           VSS, slow           VDD, typ    VSS, typ
                       (sign-off)          (sign-off)
 ====================  ==================  ==================  ==========  ==========
-B1                    20.21 mA            22.09 mA            21.69 mA    23.71 mA
-B2                    28.09 mA            30.08 mA            30.40 mA    32.55 mA
-B3                    31.84 mA            34.57 mA            34.72 mA    37.67 mA
-L1                    21.21 mA            19.14 mA            23.01 mA    20.78 mA
-L2                    37.25 mA            32.73 mA            40.59 mA    35.67 mA
-All five taps         138.60 mA           138.61 mA           150.41 mA   150.38 mA
-Load                  166.33 mW           166.33 mW           162.43 mW   162.43 mW
-Worst drop            10.18 mV            10.70 mV            11.18 mV    11.67 mV
-Share of the supply   0.849%              0.892%              1.035%      1.081%
+B1                    18.67 mA            20.35 mA            20.23 mA    22.07 mA
+B2                    26.14 mA            27.97 mA            28.19 mA    30.19 mA
+B3                    29.53 mA            32.00 mA            31.79 mA    34.49 mA
+L1                    19.39 mA            17.48 mA            21.10 mA    19.05 mA
+L2                    33.48 mA            29.40 mA            37.16 mA    32.65 mA
+All five taps         127.21 mA           127.20 mA           138.47 mA   138.45 mA
+Load                  137.38 mW           137.38 mW           166.15 mW   166.15 mW
+Worst drop            9.44 mV             9.67 mV             10.13 mV    10.68 mV
+Share of the supply   0.874%              0.896%              0.844%      0.890%
 ====================  ==================  ==================  ==========  ==========
 
-The worst drop on VDD lies at the bank macro ``u_bank_s3`` at the top of the
-bank column, and on VSS at the corner-turn macro of tile 3 at the top of the
-arm. Both are the macros furthest from the taps. Tap L2 carries the largest
-current on VDD, 27% of it, because it is the nearest tap to the arm and its
-four corner-turn macros. At the sign-off corner the drop leaves 13.3 mV of the
-limit on VSS, the worse rail.
+The macros draw about a fifth less energy an access at 1.08 V, so the slow
+load is the smaller. At slow the worst drop on both rails lies at the bank
+macro ``u_bank_s3`` at the top of the bank column, the macro furthest from
+the bottom taps. Tap L2 carries the largest current on VDD, about 26% of it,
+because it is the nearest tap to the arm and its four corner-turn macros.
+The sign-off drop leaves 11.9 mV of the limit on VSS, the worse rail.
 
 The drop maps below give the worst drop in each 8 um square of the die, on VDD
 and then on VSS at the sign-off corner. The colour runs from dark blue at 0 to
-yellow at 24 mV, the limit, as the bar at the right shows with a mark every
-4 mV. Grey squares hold no cell pin of the rail. They are the macros, whose
-supply pins show as single points, and the notch. The white squares are the
-taps.
+yellow at 24 mV, as the bar at the right shows with a mark every 4 mV. Grey
+squares hold no cell pin of the rail. They are the macros, whose supply pins
+show as single points, and the notch. The white squares are the taps.
 
-.. image:: ../runs/img/ir_vdd.png
+.. image:: ../runs/img/ir_vdd_32.png
    :width: 300
 
-.. image:: ../runs/img/ir_vss.png
+.. image:: ../runs/img/ir_vss_32.png
    :width: 300
 
 12 Targets

@@ -18,8 +18,8 @@ clocks before any tree or hold repair, so it is a pre-tree figure only. Runs
 7 to 18 were followed by a global route of the placed design as a judgement,
 not kept, whose overflow is given as gcell edges over capacity in the macro
 channels. Runs 19 to 22 were judged the same way. Runs 1 to 6 were placed in
-the outline for two butterflies and runs 7 to 29 in the outline for one.
-Runs 23 to 29 were taken on through the clock trees and the route. For these,
+the outline for two butterflies and runs 7 to 32 in the outline for one.
+Runs 23 to 32 were taken on through the clock trees and the route. For these,
 WNS and TNS are read after the route on extracted parasitics with propagated
 clocks, hold is read at the fast corner after hold repair, the overflow is
 that of the routing stage's global route over the whole core, and DRC is the
@@ -58,6 +58,8 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 28   55b70d3      GDS               +0.546    0.000     +0.053    27          0      1,913,731
 29   55b70d3      GDS               +0.532    0.000     +0.094    38          0      1,917,525
 30   55b70d3      GDS               +0.539    0.000     +0.067    36          0      1,913,673
+31   5e4947d      GDS               +0.470    0.000     +0.069    22          0      1,928,215
+32   5e4947d      GDS               +0.477    0.000     +0.058    45          0      1,930,062
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 The RTL column names the last commit of the RTL that the run synthesized.
@@ -118,6 +120,13 @@ Record                 Decision
 ``release_2.rst``      sign-off and release runs from a clean checkout of release 1.1
 ``eco_1.rst``          release 1.2, the ECO of the queue's fullness on run 30
 ``release_3.rst``      sign-off and release runs from a clean checkout of release 1.2
+``place_32.rst``       spare-cell clusters in the placement (runs 31, 32)
+``closure_3.rst``      release 1.3 layout: spares against run 30, reset branch, capture paths
+``mutants_3.rst``      kit SRAM models with planted faults, mutant tally before and after
+``signoff_5.rst``      full sign-off of the layout of release 1.3 with the figures recorded
+``ir_3.rst``           tap currents and drop maps at slow, the typical run beside them
+``handoff_3.rst``      hand-off views and their checks on run 32
+``release_4.rst``      sign-off and release runs from a clean checkout of release 1.3
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 
@@ -125,7 +134,9 @@ The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
-The file ``signoff.csv`` holds the main figures of run 30, written by the
-full sign-off run of record ``signoff_4.rst`` with ``--record``, for the
-record check of later runs. Those of run 29 are in record
-``signoff_3.rst``.
+The file ``signoff.csv`` holds the main figures of run 32 under the name
+``matadi``, written by the full sign-off run of record ``signoff_5.rst``
+with ``--record``, for the record check of later runs, and those of release
+1.2's ECO under ``matadi_eco``. Those of runs 29 and 30 are in records
+``signoff_3.rst`` and ``signoff_4.rst``. Runs 31 and 32 carry the spare
+cells; run 31 failed the own reset path check (record ``closure_3.rst``).

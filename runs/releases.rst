@@ -8,8 +8,9 @@ Matadi-SAS Releases
 
 A release is a commit of this repository. Tags do not travel with a copy of
 the repository, so each release is named here by its commit. ``git checkout
-COMMIT`` and ``make signoff`` rebuild releases 1.0 and 1.1 from their
-committed files, and ``make eco-signoff`` release 1.2.
+COMMIT`` and ``make signoff`` rebuild releases 1.0, 1.1 and 1.3 from their
+committed files, and ``make eco-signoff`` release 1.2, whose patch, ECO
+script and configuration stand in its commit alone.
 
 =======  ========  ============================================  ==============================
 Release  Commit    What changed                                  Sign-off records
@@ -27,4 +28,8 @@ Release  Commit    What changed                                  Sign-off record
                    release on a full queue is taken; one gate    ``--record``, on ebc83c9),
                    added on the routed layout of run 30          ``release_3.rst`` (clean
                                                                  checkouts and release run)
+1.3      v1.3      New layout (run 32) with the queue change in  ``signoff_5.rst`` (run with
+                   the RTL (freeze 5e4947d), 44 spare-cell       ``--record``, on 1fc3917),
+                   clusters, IR signed off at the slow corner,   ``release_4.rst`` (clean
+                   the kit's SRAM models in every simulation     checkouts and release run)
 =======  ========  ============================================  ==============================

@@ -1,18 +1,18 @@
 name,figure,value
 matadi,bench_cycles_per_bin,1972
-matadi,cell_area_um2,810373
+matadi,cell_area_um2,826762
 matadi,core_area_um2,4.09891e+06
 matadi,die_area_um2,4.18597e+06
 matadi,excepted_endpoints,8
 matadi,exceptions,3
-matadi,hold_slack_ns,0.065468
+matadi,hold_slack_ns,0.062623
 matadi,max_delays_ns,17.39
 matadi,period_ns,8.695
-matadi,power_mw,166.31
-matadi,setup_slack_ns,0.574588
-matadi,synth_cells,31720
+matadi,power_mw,137.378
+matadi,setup_slack_ns,0.523645
+matadi,synth_cells,31636
 matadi,timed_endpoints,68517
-matadi,wire_length_um,3.59129e+06
+matadi,wire_length_um,3.60566e+06
 matadi_eco,bench_cycles_per_bin,1972
 matadi_eco,cell_area_um2,810382
 matadi_eco,core_area_um2,4.09891e+06

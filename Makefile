@@ -33,7 +33,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
-        check-floorplan-bad check-spares check-spares-bad signoff-early synth-sizes clean FORCE
+        check-floorplan-bad check-spares check-spares-bad checks-bad signoff-early synth-sizes clean FORCE
 .PHONY: cts grt route final gds signoff signoff-timing capture-paths picture-final handoff
 .PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
@@ -405,12 +405,22 @@ $(FLOW_DIR)/spare_map.png: $(FLOW_DIR)/8_final.odb
 # CI: the flow through detailed placement, then constraints in every mode,
 # macros, placement and supply, then the floorplan and scan targets, then
 # the equivalence of the placed netlist with the RTL.
-ci-flow: checks check-floorplan check-floorplan-bad check-spares check-spares-bad equivalence equivalence-bad
+ci-flow: checks checks-bad check-floorplan check-floorplan-bad check-spares check-spares-bad equivalence equivalence-bad
 
 checks: $(FLOW_DIR)/6_dpl.odb
 	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
 	$(call layout,flow/check_layout.tcl,$(LOGS)/check_layout.log,STAGE=6_dpl)
 	@cat $(REPORTS)/checks_6_dpl_*.txt
+
+# With s_axi_aclk held constant, its 101 registers are unclocked beside the
+# 16 spare flip-flops, and the functional mode's check must fail on them.
+checks-bad: $(FLOW_DIR)/6_dpl.odb
+	@mkdir -p $(LOGS)/checks_bad
+	cp constraints/func.sdc $(LOGS)/checks_bad/func.sdc
+	echo "set_case_analysis 0 [get_ports s_axi_aclk]" >> $(LOGS)/checks_bad/func.sdc
+	@$(call expect_fault,$(call layout,flow/check_constraints.tcl,$(LOGS)/checks_bad/check.log, \
+	    STAGE=6_dpl MODE=func MODE_SDC=$(LOGS)/checks_bad/func.sdc REPORTS=$(LOGS)/checks_bad), \
+	    $(LOGS)/checks_bad/verdict.log,checks,func: check_setup reports)
 
 check-floorplan: $(FLOW_DIR)/6_dpl.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/6_dpl.def --settings flow/settings.tcl

@@ -34,8 +34,26 @@ with_output_to_variable setup_log {
 set report [open $reports/check_setup_$mode.rpt w]
 puts $report $setup_log
 close $report
-if {[string trim $setup_log] ne ""} {
-    lappend faults "$mode: check_setup reports [llength [split [string trim $setup_log] \n]] line(s), see check_setup_$mode.rpt"
+
+# The spare flip-flops' clock pins are tied low, so the timer lists them as
+# unclocked. Those lines, and the warning that heads them when it counts
+# nothing else, are taken out; every other line is a fault.
+set spare_pins 0
+set kept {}
+foreach line [split [string trim $setup_log] \n] {
+    if {[regexp "^\\s+${spare_prefix}_\\d+_\\S+/CLK\$" $line]} {
+        incr spare_pins
+        continue
+    }
+    lappend kept $line
+}
+if {[llength $kept] == 1 && [regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $kept 0] -> count]
+    && $count == $spare_pins} {
+    set kept {}
+}
+puts "checks: $spare_pins spare flip-flop clock pins left out of the unclocked list"
+if {[llength $kept]} {
+    lappend faults "$mode: check_setup reports [llength $kept] line(s), see check_setup_$mode.rpt"
 }
 
 # ------------------------------------------------------------------------------

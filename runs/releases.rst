@@ -28,7 +28,7 @@ Release  Commit    What changed                                  Sign-off record
                    release on a full queue is taken; one gate    ``--record``, on ebc83c9),
                    added on the routed layout of run 30          ``release_3.rst`` (clean
                                                                  checkouts and release run)
-1.3      v1.3      New layout (run 32) with the queue change in  ``signoff_5.rst`` (run with
+1.3      538bf16   New layout (run 32) with the queue change in  ``signoff_5.rst`` (run with
                    the RTL (freeze 5e4947d), 44 spare-cell       ``--record``, on 1fc3917),
                    clusters, IR signed off at the slow corner,   ``release_4.rst`` (clean
                    the kit's SRAM models in every simulation     checkouts and release run)

@@ -83,7 +83,7 @@ main figure of the run lies within its tolerance of the run 32 figures in
    SIGNOFF PASS matadi: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The mutant check printed, as in the recorded run, the survivor that its
-draw leaves: mutant 99 of the control draw (section 4).
+draw leaves: mutant 99 of the control draw (section 5).
 
 3 Sign-Off From a Clean Checkout
 ================================
@@ -153,8 +153,10 @@ constant).
 ==========
 
 * Mutant 99 of the control draw (the window-pass condition of the window
-  unit's operand load stuck at 1) survives in both runs, and mutants 1 and
-  21 of the draw over all modules, which the recorded run lists, were not
+  unit's operand load stuck at 1) survives in both runs. Reading the RTL
+  shows a change of switching activity only (Matadi-SAS Verification,
+  section 6); it was not traced by simulation. Mutants 1 and 21
+  of the draw over all modules, which the recorded run lists, were not
   traced again.
 * The release run reads 590 of the kit's DRC rules; the extra rules ran in
   the ``make signoff`` run and in the recorded run only. Neither checks

@@ -34,7 +34,7 @@ include scripts/checks.mk
 
 .PHONY: all synth floorplan scan pdn place groute picture ci-flow checks check-floorplan \
         check-floorplan-bad check-spares check-spares-bad checks-bad signoff-early synth-sizes clean FORCE
-.PHONY: cts grt route final gds signoff signoff-timing capture-paths picture-final handoff
+.PHONY: cts grt route final gds signoff signoff-timing capture-paths mutant-ports picture-final handoff
 .PHONY: equivalence equivalence-bad own-checks
 .DELETE_ON_ERROR:
 
@@ -324,6 +324,19 @@ signoff: $(FLOW_DIR)/8_final.gds
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
+
+# Survivors of the last full sign-off's mutant check against the ports: the
+# sign-off's mutant bench is built again with scripts/port_digest.sv bound
+# into the block, and every run is repeated without a mutant, with each
+# survivor and with one caught mutant, which must change the digests. A
+# report for the verification record; the sign-off judges the mutant bars.
+MUTANT_PORTS_DIR ?= build/mutant_ports
+MUTANT_PORTS_BAD ?= 5
+
+mutant-ports:
+	@test -f $(SIGNOFF_DIR)/mutants/mutants.csv || { echo "mutant_ports: FAIL no mutant folder in $(SIGNOFF_DIR); run make signoff"; exit 1; }
+	rm -rf $(MUTANT_PORTS_DIR)
+	python3 scripts/mutant_ports.py $(SIGNOFF_DIR)/mutants $(MUTANT_PORTS_DIR) --bad $(MUTANT_PORTS_BAD) --jobs $(CHECK_THREADS)
 
 # Worst scan capture paths between the clocks and from the resets, read on
 # the final database with the parasitics of the last full sign-off run in

@@ -595,20 +595,23 @@ later) and 21 (the lost reset of the engine's ``tile_last_held``) leave
 registers that are rewritten or loaded again before any use. The run record
 Mutant Survivors of the Bench showed cycle by cycle that they change no
 port, on the RTL of release 1.1 and the eleven runs that the bench then
-had. They were not traced again. Mutant 99 of control logic, the window
-pass condition of the window unit's operand load stuck at 1, was traced by
-reading the RTL of the engine, the window unit and the butterfly, not by
-simulation. It removes the operand isolation outside window passes: the
-operand registers then load on every valid operation, as they do in every
-cycle with CTRL.STRESS set. Inside a window pass the load is unchanged, and
-the butterflies take the window product only in a window pass. A port could
-differ only where a window pass uses a product whose operands were loaded
-before the pass, and CTRL.STRESS, which loads in every cycle, gives the
-same outputs by the specification's section Power Stress; the workload
-run, with the bit set, meets the reference model. The change is one of
-switching activity, which the bench cannot see at the ports and may not
-read inside the design. The sign-off's proof that would set such a mutant
-aside did not decide within its time, so it stays counted as a survivor.
+had. Mutant 99 of control logic, the window pass condition of the window
+unit's operand load stuck at 1, removes the operand isolation outside
+window passes: the operand registers then load on every valid operation,
+as they do in every cycle with CTRL.STRESS set. Read in the engine, the
+window unit and the butterflies, the load inside a window pass is
+unchanged, and the butterflies take the window product only in a window
+pass, so the change is one of switching activity, which the bench cannot
+see at the ports and may not read inside the design. The sign-off's proof
+that would set such a mutant aside did not decide within its time, so it
+stays counted as a survivor.
+
+``make mutant-ports`` repeats every bench run with each survivor and
+compares a digest of all output ports at every falling clock edge with the
+run without a mutant. On release 1.3's RTL, all three survivors gave the
+same digests in all 12 runs, and a caught mutant judged as a survivor
+failed (run record Port Digests of the Mutant Survivors). That covers the
+bench's runs, not all inputs.
 
 The bench was seen to fail on bad vectors. With one I/Q bit of one expected
 sample flipped (``test=smoke``), one range-bin field of a tag flipped

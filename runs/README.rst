@@ -127,6 +127,7 @@ Record                 Decision
 ``ir_3.rst``           tap currents and drop maps at slow, the typical run beside them
 ``handoff_3.rst``      hand-off views and their checks on run 32
 ``release_4.rst``      sign-off and release runs from a clean checkout of release 1.3
+``mutants_4.rst``      output ports of the three mutant survivors on release 1.3's RTL
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 

@@ -152,12 +152,10 @@ constant).
 5 Not Done
 ==========
 
-* Mutant 99 of the control draw (the window-pass condition of the window
-  unit's operand load stuck at 1) survives in both runs. Reading the RTL
-  shows a change of switching activity only (Matadi-SAS Verification,
-  section 6); it was not traced by simulation. Mutants 1 and 21
-  of the draw over all modules, which the recorded run lists, were not
-  traced again.
+* Mutants 1, 21 and 99 survive in both runs. On the ``make signoff``
+  run's mutant folder they gave the same output ports as the unmutated
+  design in all 12 bench runs (run record Port Digests of the Mutant
+  Survivors).
 * The release run reads 590 of the kit's DRC rules; the extra rules ran in
   the ``make signoff`` run and in the recorded run only. Neither checks
   density or inside the SRAMs.

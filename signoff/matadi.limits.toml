@@ -81,12 +81,13 @@ modes     = ["func", "bist"]
 input_ns  = [0.0, 9.5]
 output_ns = [0.0, 9.5]
 
-# The core reset is asserted from a rising edge of s_axi_aclk, and its
-# assertion must reach the AXI ready outputs within the same AXI period.
+# The core reset is asserted at most 5.5 ns after a rising edge of
+# s_axi_aclk, and its assertion must reach the AXI ready outputs within the
+# same AXI period.
 [[timing.port]]
 name      = ["rst_n"]
 modes     = ["func", "bist"]
-input_pct = [0.0, 30.0]
+input_ns  = [0.0, 5.5]
 
 [[timing.port]]
 name       = ["*"]                 # test and BIST pins at speed

@@ -74,11 +74,11 @@ proc views_sdc {mode} {
     puts -nonewline $handle [join $kept "\n"]
     close $handle
 
-    set handle [open constraints/$mode.sdc]
+    set handle [open $::env(MODE_SDC)]
     set text [read $handle]
     close $handle
     if {![regsub {source constraints/common.sdc} $text "source $work/common_views.sdc" text]} {
-        error "handoff: constraints/$mode.sdc does not source constraints/common.sdc"
+        error "handoff: $::env(MODE_SDC) does not source constraints/common.sdc"
     }
     set handle [open $work/views_$mode.sdc w]
     puts -nonewline $handle $text
@@ -106,7 +106,7 @@ if {$view eq "liberty"} {
 if {$view eq "sdc"} {
     set mode $::env(MODE)
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $::env(MODE_SDC)
     set_propagated_clock [all_clocks]
     read_spef $handoff/${top}_$corner.spef
     write_sdc $handoff/${top}_$mode.sdc

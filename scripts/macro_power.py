@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--lib-dir", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
                                                           "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     parser.add_argument("--corner", default=CORNER, help="the Liberty corner, as the file names end")
+    parser.add_argument("--clock-mhz", type=float, default=CLOCK_MHZ,
+                        help="the core clock of the speed grade, one access per cycle")
     parser.add_argument("--toml", action="store_true", help="print the sign-off lines only")
     args = parser.parse_args()
 
@@ -77,7 +79,7 @@ def main():
         path = os.path.join(args.lib_dir, f"{macro}_{args.corner}.lib")
         energies = access_energies(path)
         state, energy = max(energies.items(), key=lambda item: item[1])
-        power_mw = energy * CLOCK_MHZ * 1e-3 * SCALE
+        power_mw = energy * args.clock_mhz * 1e-3 * SCALE
         rows.append((macro, count, state, energy, power_mw))
 
     if args.toml:

@@ -2,13 +2,27 @@
 # Makefile : synthesis, layout and sign-off of the matadi block
 # ==============================================================================
 
-DESIGN_JSON ?= design.json
+# Speed grade: 125 MHz, the default, or 115 MHz, release 1.3's part. The
+# grades differ only in the periods of func and bist.
+GRADE ?= 125
+ifeq ($(GRADE),125)
+GRADE_SUFFIX :=_125
+else ifeq ($(GRADE),115)
+GRADE_SUFFIX :=
+else
+$(error GRADE is 125 or 115)
+endif
+
+DESIGN_JSON ?= design$(GRADE_SUFFIX).json
 BUTTERFLIES ?= 1
 THREADS     ?= 8
 FLOW_DIR    ?= build/flow
-FLOW_SDC    ?= constraints/func.sdc
+FLOW_SDC    ?= constraints/func$(GRADE_SUFFIX).sdc
 MODES       ?= func shift bist capture
-SIGNOFF_TOML ?= signoff/matadi.toml
+SIGNOFF_TOML ?= signoff/matadi$(GRADE_SUFFIX).toml
+
+# Constraint file of a mode at the grade's periods
+mode_sdc = constraints/$(1)$(if $(filter func bist,$(1)),$(GRADE_SUFFIX)).sdc
 PICTURE_UM  ?= 2.5
 PICTURE_PX  ?= 700
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -26,7 +40,8 @@ STAMPS      := $(FLOW_DIR)/stamps
 RTL_SOURCES  = $(shell python3 flow/design_files.py $(DESIGN_JSON))
 RTL_FILES    = $(filter-out -I%,$(RTL_SOURCES))
 
-SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/capture.sdc
+SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/capture.sdc \
+               constraints/func_125.sdc constraints/bist_125.sdc
 COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc constraints/capture.sdc
 
 include tools/tools.mk
@@ -219,8 +234,10 @@ handoff-views: $(FLOW_DIR)/8_final.gds
 	$(call handoff_view,abstract,VIEW=abstract CORNER=slow)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,parasitics_$(corner),VIEW=parasitics CORNER=$(corner)) && ) true
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	    $(call handoff_view,liberty_$(mode)_$(corner),VIEW=liberty MODE=$(mode) CORNER=$(corner)) && )) true
-	$(foreach mode,$(MODES),$(call handoff_view,sdc_$(mode),VIEW=sdc MODE=$(mode) CORNER=slow) && ) true
+	    $(call handoff_view,liberty_$(mode)_$(corner),VIEW=liberty MODE=$(mode) MODE_SDC=$(call mode_sdc,$(mode)) \
+	    CORNER=$(corner)) && )) true
+	$(foreach mode,$(MODES),$(call handoff_view,sdc_$(mode),VIEW=sdc MODE=$(mode) MODE_SDC=$(call mode_sdc,$(mode)) \
+	    CORNER=slow) && ) true
 	@ls $(HANDOFF_DIR)
 
 handoff-check: handoff-compare handoff-compare-drivers handoff-lef handoff-spef
@@ -267,7 +284,8 @@ handoff-compare: $(COMPARE_DIR)/wrapper.v
 # the driver of the clock port into the view's lumped pin capacitance.
 handoff-compare-drivers: $(COMPARE_DIR)/wrapper.v
 	@status=0; for mode in $(MODES); do for corner in $(COMPARE_CORNERS); do \
-	    sdc=constraints/$$mode.sdc; name=drivers_$${mode}_$${corner}; \
+	    case $$mode in func|bist) sdc=constraints/$${mode}$(GRADE_SUFFIX).sdc;; *) sdc=constraints/$$mode.sdc;; esac; \
+	    name=drivers_$${mode}_$${corner}; \
 	    $(call compare_flat,$$sdc,$$corner,flat_$$name,$(COMPARE_DIR)) || status=1; \
 	    $(call compare_view,$$sdc,$$corner,view_$$name,$(COMPARE_DIR),$(HANDOFF_DIR)/matadi_$${mode}_$$corner.lib) || status=1; \
 	    $(call compare_judge,$(COMPARE_DIR)/flat_$$name.txt,$(COMPARE_DIR)/view_$$name.txt,$$mode/$$corner) \
@@ -316,8 +334,20 @@ handoff-lef-bad:
 # The full run takes long; the timing run serves between layouts.
 # The command judges the final layout, and the project's own checks then run
 # on the same database, its netlist and its DEF.
-signoff: $(FLOW_DIR)/8_final.gds
+# A part closed at 125 MHz must meet the 115 MHz limits too, so both
+# configurations judge the one layout; make -j2 runs them side by side.
+SIGNOFF_115_TOML ?= signoff/matadi.toml
+SIGNOFF_115_DIR  ?= build/signoff_full_115
+
+.PHONY: signoff-grade signoff-115
+
+signoff-grade: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
+
+signoff-115: $(FLOW_DIR)/8_final.gds
+	$(call signoff_full,$(SIGNOFF_115_TOML),$(SIGNOFF_115_DIR),$(LOGS)/signoff_full_115.log)
+
+signoff: signoff-grade signoff-115
 	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 	$(MAKE) ir-report
 	$(MAKE) capture-paths
@@ -352,6 +382,32 @@ capture-paths: $(FLOW_DIR)/8_final.odb
 	        DATABASE=$(FLOW_DIR)/8_final.odb CORNER=$$corner SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef) || status=1; \
 	    grep -h "^capture_paths:" $(CAPTURE_PATHS_DIR)/$$corner.log || echo "capture_paths: FAIL no report at $$corner"; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Setup endpoints by group and clock-tree levels of a stage
+# ------------------------------------------------------------------------------
+
+# Reports for the closure record, at the slow corner with estimated wires:
+# every setup endpoint under 1 ns of slack in func and bist, sorted into the
+# design's groups, and the core clock tree's levels by cause. The stage is
+# timed with ideal clocks before the tree and propagated ones after it.
+REPORT_STAGE ?= 5_cts
+REPORT_DIR   ?= build/stage_reports
+
+.PHONY: endpoint-groups clock-levels
+
+endpoint-groups: $(FLOW_DIR)/$(REPORT_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	$(foreach mode,func bist,$(call layout_check,scripts/endpoint_groups.tcl,$(REPORT_DIR)/$(REPORT_STAGE)_$(mode).log, \
+	    $(LAYOUT_TIMEOUT_S),DATABASE=$< CHECK_SDC=$(call mode_sdc,$(mode)) \
+	    ENDPOINTS=$(REPORT_DIR)/$(REPORT_STAGE)_$(mode).txt) && ) true
+	python3 scripts/endpoint_groups.py $(foreach mode,func bist,$(REPORT_STAGE)_$(mode)=$(REPORT_DIR)/$(REPORT_STAGE)_$(mode).txt)
+
+clock-levels: $(FLOW_DIR)/$(REPORT_STAGE).odb
+	@mkdir -p $(REPORT_DIR)
+	$(call layout_check,scripts/clock_levels.tcl,$(REPORT_DIR)/levels_$(REPORT_STAGE).log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$< CHECK_SDC=$(FLOW_SDC) LEVELS=$(REPORT_DIR)/levels_$(REPORT_STAGE).txt)
+	python3 scripts/clock_levels.py $(REPORT_STAGE)=$(REPORT_DIR)/levels_$(REPORT_STAGE).txt
 
 # ------------------------------------------------------------------------------
 # Stricter antenna deck on the final GDS
@@ -421,7 +477,8 @@ $(FLOW_DIR)/spare_map.png: $(FLOW_DIR)/8_final.odb
 ci-flow: checks checks-bad check-floorplan check-floorplan-bad check-spares check-spares-bad equivalence equivalence-bad
 
 checks: $(FLOW_DIR)/6_dpl.odb
-	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode)) && ) true
+	$(foreach mode,$(MODES),$(call layout,flow/check_constraints.tcl,$(LOGS)/check_$(mode).log,STAGE=6_dpl MODE=$(mode) \
+	    MODE_SDC=$(call mode_sdc,$(mode))) && ) true
 	$(call layout,flow/check_layout.tcl,$(LOGS)/check_layout.log,STAGE=6_dpl)
 	@cat $(REPORTS)/checks_6_dpl_*.txt
 
@@ -429,7 +486,7 @@ checks: $(FLOW_DIR)/6_dpl.odb
 # 16 spare flip-flops, and the functional mode's check must fail on them.
 checks-bad: $(FLOW_DIR)/6_dpl.odb
 	@mkdir -p $(LOGS)/checks_bad
-	cp constraints/func.sdc $(LOGS)/checks_bad/func.sdc
+	cp $(call mode_sdc,func) $(LOGS)/checks_bad/func.sdc
 	echo "set_case_analysis 0 [get_ports s_axi_aclk]" >> $(LOGS)/checks_bad/func.sdc
 	@$(call expect_fault,$(call layout,flow/check_constraints.tcl,$(LOGS)/checks_bad/check.log, \
 	    STAGE=6_dpl MODE=func MODE_SDC=$(LOGS)/checks_bad/func.sdc REPORTS=$(LOGS)/checks_bad), \

@@ -507,15 +507,19 @@ check-floorplan-bad: $(FLOW_DIR)/6_dpl.odb
 	    fi; \
 	    grep -h "FAULT.*$(word 2,$(subst :, ,$(case)))" $(LOGS)/check_$(word 1,$(subst :, ,$(case))).log || exit 1;) true
 
-# Spare clusters: their count and mix, tied inputs and open outputs.
+# Spare clusters: their count and mix, tied inputs and open outputs, their
+# places in the rows and outside the macros, the notch and the channel
+# regions, and the control clusters' distance to their units.
 check-spares: $(FLOW_DIR)/6_dpl.odb
 	python3 scripts/check_spares.py --def $(FLOW_DIR)/6_dpl.def
 
 # The check must fail on a copy of the placed design that lacks one spare
-# gate, and on one where a spare gate's input is taken off its tie cell.
+# gate, on one where a spare gate's input is taken off its tie cell, and on
+# one where the first control cluster is moved into a channel region, which
+# also takes it far from its unit.
 check-spares-bad: $(FLOW_DIR)/6_dpl.odb
 	@mkdir -p $(LOGS)/spares_bad
-	@for kind in missing floating; do \
+	@for kind in missing floating moved; do \
 	    python3 scripts/check_spares.py --def $(FLOW_DIR)/6_dpl.def --plant $$kind \
 	        --out $(LOGS)/spares_bad/$$kind.def || exit 1; \
 	done
@@ -523,6 +527,10 @@ check-spares-bad: $(FLOW_DIR)/6_dpl.odb
 	    $(LOGS)/spares_bad/missing.log,check-spares,^FAULT mix .* sg13g2_nand2_1)
 	@$(call expect_fault,python3 scripts/check_spares.py --def $(LOGS)/spares_bad/floating.def, \
 	    $(LOGS)/spares_bad/floating.log,check-spares,^FAULT input .*/A: floating)
+	@$(call expect_fault,python3 scripts/check_spares.py --def $(LOGS)/spares_bad/moved.def, \
+	    $(LOGS)/spares_bad/moved.log,check-spares,^FAULT place .* channel)
+	@grep "^FAULT distance" $(LOGS)/spares_bad/moved.log || \
+	    { echo "check-spares-bad: failed without the fault '^FAULT distance'"; exit 1; }
 
 # The placed database is copied first, so that a flow run beside the check
 # cannot replace it halfway. The functional copy of the netlist lacks the

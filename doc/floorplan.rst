@@ -357,5 +357,32 @@ Share of the floorplan's cell area     1.41%
 Share of the final cell area           1.17% of 815,393 um2
 =====================================  =============================
 
+The spare-cell check tests these places on the placed and on the final
+design, cell by cell, and also that every spare cell lies on a row. The
+clock-tree step removes the regions, so the final design is checked against
+the regions of the floorplan. A control cluster must stand within 200 um of
+its unit, measured from the centre of the box around its cells to the
+centre of the nearest of the unit's registers of the first table. The
+following table gives the farthest control cluster of each unit in the
+placed design of the 125 MHz baseline run, built from release 1.3's RTL at
+8.0 ns. In that design the nearest spare cell stands 22.7 um from a macro.
+
+=======================  ================  =============
+Unit                     Farthest cluster  Distance (um)
+=======================  ================  =============
+AXI slave                ``spare_00``      3.9
+Register file            ``spare_03``      9.4
+Bookkeeping queue        ``spare_04``      9.2
+Memory test controller   ``spare_06``      120.8
+Engine sequencing        ``spare_09``      100.0
+Look buffer control      ``spare_12``      139.8
+=======================  ================  =============
+
+Three clusters stand 100 um or more from their unit, because the centre of
+their share of registers falls between two groups of the unit's registers.
+The first quarter of the look buffer's control registers, for example,
+reaches from about x 350 um to x 1,600 um. The limit of 200 um leaves 60 um
+over the farthest of them.
+
 The starting utilization of section 1 is judged without the spares, as
 before.

@@ -4,6 +4,7 @@
 
 import argparse
 import math
+import os
 import re
 import subprocess
 import sys
@@ -12,15 +13,31 @@ from collections import defaultdict
 from check_floorplan import read_def
 
 SETTINGS = [
-    "cell_lef", "spare_prefix", "spare_gates", "spare_flop", "spare_flop_high_pins",
+    "cell_lef", "cell_lib", "macro_lefs", "notch_width_share", "notch_height_share",
+    "spare_prefix", "spare_gates", "spare_flop", "spare_flop_high_pins",
     "spare_tie_low", "spare_tie_high", "spare_tie_fanout", "spare_control_units",
+    "spare_keepout", "spare_barred_regions",
 ]
 
 # Spare area against the other standard cells, in percent
 AREA_BAND = (1.0, 2.0)
 
+# Greatest distance in um from the centre of a control cluster to the nearest
+# register of its unit. The flow settings are an input of every layout stage,
+# so the check's own limit stays here, to avoid a rebuild on a change of it.
+CONTROL_DISTANCE = 200.0
+
 # Registers whose names start so give a spare its nearest unit
 UNIT_NAME = re.compile(r"^\\?(u_[a-z_]+[0-9]*)[.\[/]")
+
+# The floorplan DEF of the same run gives the regions of a DEF written after
+# the clock tree, which removes them.
+FLOORPLAN_DEF = "2_floorplan.def"
+
+ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                 r"\s+STEP\s+(\d+)\s+(\d+)\s*;\s*$")
+REGION = re.compile(r"^-\s+(\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+)(\+.*)?$", re.S)
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 # ------------------------------------------------------------------------------
@@ -48,14 +65,23 @@ def tcl_words(text):
     return text.replace("{", " ").replace("}", " ").split()
 
 
-def control_clusters(text):
-    """Sum of the cluster counts of spare_control_units: name {patterns} count."""
-    total = 0
-    for match in re.finditer(r"(\S+)\s+\{[^}]*\}\s+(\d+)", text):
-        total += int(match.group(2))
-    if total == 0:
+def control_units(text):
+    """Unit, register name patterns and cluster count of spare_control_units."""
+    units = [(match.group(1), match.group(2).split(), int(match.group(3)))
+             for match in re.finditer(r"(\S+)\s+\{([^}]*)\}\s+(\d+)", text)]
+    if sum(count for _, _, count in units) == 0:
         sys.exit("check_spares: spare_control_units names no cluster")
-    return total
+    return units
+
+
+def control_clusters(text):
+    return sum(count for _, _, count in control_units(text))
+
+
+def tcl_match(pattern, name):
+    """Tcl's string match for the patterns of the settings: * and ? only."""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name, re.S) is not None
 
 
 def read_lef_cells(path):
@@ -85,6 +111,88 @@ def read_lef_cells(path):
                 elif words[1] == macro:
                     macro = None
     return cells
+
+
+def read_sequential(path):
+    """Cells of a Liberty file that hold a flip-flop or a latch."""
+    sequential = set()
+    cell = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", line)
+            if match:
+                cell = match.group(1)
+            elif cell and re.match(r"\s*(ff|latch|ff_bank|latch_bank)\s*\(", line):
+                sequential.add(cell)
+    if not sequential:
+        sys.exit(f"check_spares: no flip-flop in {path}")
+    return sequential
+
+
+def read_rows(text, scale):
+    """Spans (x0, x1) in um of the rows at each row origin y, and the ROW
+    lines that could not be read."""
+    rows = defaultdict(list)
+    unread = []
+    for line in re.findall(r"^ROW\b.*$", text, re.M):
+        match = ROW.match(line)
+        if not match or match.group(4) != "1":
+            unread.append(line.strip())
+            continue
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        rows[y / scale].append((x / scale, (x + count * step) / scale))
+    return rows, unread
+
+
+def read_regions(text, scale):
+    """Boxes in um of each region of a DEF's REGIONS section, and the
+    statements that could not be read. None if the DEF has no such section."""
+    if not re.search(r"^REGIONS\b", text, re.M):
+        return None, []
+    section = re.search(r"^REGIONS\s+(\d+)\s*;(.*?)^END REGIONS\b", text, re.S | re.M)
+    if not section:
+        return {}, ["the REGIONS section is not closed or has no count"]
+    regions = {}
+    unread = []
+    statements = [part.strip() for part in section.group(2).split(";") if part.strip()]
+    for statement in statements:
+        match = REGION.match(statement)
+        points = POINT.findall(match.group(2)) if match else []
+        if not match or len(points) % 2:
+            unread.append(" ".join(statement.split()))
+            continue
+        boxes = []
+        for first in range(0, len(points), 2):
+            (ax, ay), (bx, by) = points[first], points[first + 1]
+            boxes.append((min(int(ax), int(bx)) / scale, min(int(ay), int(by)) / scale,
+                          max(int(ax), int(bx)) / scale, max(int(ay), int(by)) / scale))
+        regions[match.group(1)] = boxes
+    if len(statements) != int(section.group(1)):
+        unread.append(f"{len(statements)} regions listed, {section.group(1)} declared")
+    return regions, unread
+
+
+def read_floorplan(def_path, regions_path):
+    """Rows and regions of a DEF. The regions come from regions_path if it
+    is given, else from the DEF, else from the floorplan DEF beside it."""
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    scale = float(units.group(1)) if units else 1000.0
+    rows, unread_rows = read_rows(text, scale)
+    source = def_path
+    regions, unread_regions = read_regions(text, scale)
+    if regions_path or regions is None:
+        source = regions_path or os.path.join(os.path.dirname(def_path), FLOORPLAN_DEF)
+        if os.path.isfile(source):
+            with open(source) as handle:
+                other = handle.read()
+            units = re.search(r"UNITS DISTANCE MICRONS (\d+)", other)
+            regions, unread_regions = read_regions(other, float(units.group(1)) if units else 1000.0)
+        else:
+            regions, unread_regions = None, []
+    return {"rows": rows, "unread_rows": unread_rows, "regions": regions,
+            "unread_regions": unread_regions, "region_source": source}
 
 
 # ------------------------------------------------------------------------------
@@ -140,6 +248,10 @@ def check(design, settings, cells, list_path):
                 faults.append(f"mix {cluster}: {count[master]} {master}, {wanted} expected")
         if count[flop] > 1:
             faults.append(f"mix {cluster}: {count[flop]} {flop}, one at most expected")
+        if cluster_number(cluster) < control and count[flop] == 0:
+            faults.append(f"mix {cluster}: no {flop}, a control cluster holds one")
+        if cluster_number(cluster) >= control and count[flop]:
+            faults.append(f"mix {cluster}: {flop} in a grid cluster")
         flops += count[flop]
         known = set(mix) | {flop, tie_low, tie_high}
         for master in sorted(set(count) - known):
@@ -201,6 +313,148 @@ def check(design, settings, cells, list_path):
     return faults, figures
 
 
+def cluster_number(cluster):
+    return int(cluster.rsplit("_", 1)[1])
+
+
+# ------------------------------------------------------------------------------
+# Positions
+# ------------------------------------------------------------------------------
+
+def overlaps(a, b, grow=0.0):
+    margin = 0.0005
+    return (a[2] > b[0] - grow + margin and a[0] < b[2] + grow - margin and
+            a[3] > b[1] - grow + margin and a[1] < b[3] + grow - margin)
+
+
+def check_places(design, floorplan, settings, cells, macro_cells, sequential):
+    """Clusters in the standard-cell area and out of the channels, and each
+    control cluster near the registers of its unit. Control clusters come
+    first in the numbering, in the order of spare_control_units."""
+    prefix = settings["spare_prefix"]
+    label = re.compile(rf"^({re.escape(prefix)}_\d+)_")
+    keepout = float(settings["spare_keepout"])
+    barred = tcl_words(settings["spare_barred_regions"])
+    units = control_units(settings["spare_control_units"])
+    faults = []
+    figures = {}
+
+    # Rows
+    rows = floorplan["rows"]
+    if not rows:
+        faults.append("rows: no ROW in the DEF")
+    for line in floorplan["unread_rows"]:
+        faults.append(f"rows: not read: {line}")
+
+    # Channel regions
+    source = floorplan["region_source"]
+    regions = floorplan["regions"]
+    if regions is None:
+        faults.append(f"regions: no REGIONS section in the DEF, nor in {source}")
+        regions = {}
+    elif not any(tcl_match(pattern, name) for pattern in barred for name in regions):
+        faults.append(f"regions: none named {' or '.join(barred)} in {source}")
+    for statement in floorplan["unread_regions"]:
+        faults.append(f"regions: not read in {source}: {statement}")
+    channels = {name: boxes for name, boxes in regions.items()
+                if any(tcl_match(pattern, name) for pattern in barred)}
+    figures["channels"] = f"{len(channels)} regions, from {source}"
+
+    # Macros and the notch
+    macros = {}
+    for name, component in design["components"].items():
+        master = macro_cells.get(component["master"])
+        if master is None:
+            continue
+        if component["x"] is None:
+            faults.append(f"macro {name}: not placed")
+            continue
+        width, height = master["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        macros[name] = (component["x"], component["y"], component["x"] + width, component["y"] + height)
+    if not macros:
+        faults.append("macros: none in the DEF")
+    x0, y0, x1, y1 = design["die"]
+    notch = (x1 - float(settings["notch_width_share"]) * (x1 - x0),
+             y1 - float(settings["notch_height_share"]) * (y1 - y0), x1, y1)
+
+    # Cell boxes by cluster
+    clusters = defaultdict(list)
+    for name, component in design["components"].items():
+        match = label.match(name)
+        if not match or component["x"] is None or component["master"] not in cells:
+            continue
+        width, height = cells[component["master"]]["size"]
+        clusters[match.group(1)].append((name, (component["x"], component["y"],
+                                                component["x"] + width, component["y"] + height)))
+    if not clusters:
+        faults.append("place: no placed spare cell")
+
+    # Standard-cell area, outside the channels
+    nearest_macro = (math.inf, "-")
+    for cluster, members in sorted(clusters.items(), key=lambda item: cluster_number(item[0])):
+        total = len(members)
+        off_rows = [name for name, box in members
+                    if not any(span[0] - 0.0005 <= box[0] and box[2] <= span[1] + 0.0005
+                               for span in rows.get(box[1], []))]
+        if off_rows:
+            faults.append(f"place {cluster}: {len(off_rows)} of {total} cells off the rows, {off_rows[0]} first")
+        in_notch = sum(overlaps(box, notch) for _, box in members)
+        if in_notch:
+            faults.append(f"place {cluster}: {in_notch} of {total} cells in the notch")
+        for macro, macro_box in sorted(macros.items()):
+            over = sum(overlaps(box, macro_box) for _, box in members)
+            near = sum(overlaps(box, macro_box, keepout) for _, box in members)
+            if over:
+                faults.append(f"place {cluster}: {over} of {total} cells over the macro {macro}")
+            elif near:
+                faults.append(f"place {cluster}: {near} of {total} cells within {keepout:g} um of the macro {macro}")
+            for _, box in members:
+                gap = math.hypot(max(macro_box[0] - box[2], box[0] - macro_box[2], 0.0),
+                                 max(macro_box[1] - box[3], box[1] - macro_box[3], 0.0))
+                nearest_macro = min(nearest_macro, (gap, cluster))
+        for channel, boxes in sorted(channels.items()):
+            inside = sum(any(overlaps(box, channel_box) for channel_box in boxes) for _, box in members)
+            if inside:
+                faults.append(f"place {cluster}: {inside} of {total} cells in the channel region {channel}")
+    figures["macro_gap"] = f"{nearest_macro[0]:.1f} um at least ({nearest_macro[1]}), {keepout:g} um expected"
+
+    # Control clusters against the registers of their unit
+    unit_of = [unit for unit, _, count in units for _ in range(count)]
+    registers = {}
+    for unit, patterns, _ in units:
+        registers[unit] = []
+        for name, component in design["components"].items():
+            if component["master"] not in sequential or component["x"] is None:
+                continue
+            if any(tcl_match(pattern, name) for pattern in patterns):
+                width, height = cells[component["master"]]["size"]
+                registers[unit].append((component["x"] + width / 2, component["y"] + height / 2))
+        if not registers[unit]:
+            faults.append(f"distance {unit}: no placed register named {' or '.join(patterns)}")
+    worst = {}
+    for cluster, members in clusters.items():
+        number = cluster_number(cluster)
+        if number >= len(unit_of) or not registers[unit_of[number]]:
+            continue
+        unit = unit_of[number]
+        cx = (min(box[0] for _, box in members) + max(box[2] for _, box in members)) / 2
+        cy = (min(box[1] for _, box in members) + max(box[3] for _, box in members)) / 2
+        distance = min(math.hypot(x - cx, y - cy) for x, y in registers[unit])
+        if distance > CONTROL_DISTANCE:
+            faults.append(f"distance {cluster}: {distance:.1f} um from the nearest {unit} register, "
+                          f"{CONTROL_DISTANCE:g} um at most")
+        worst[unit] = max(worst.get(unit, (0.0, "-")), (distance, cluster))
+    for unit, _, _ in units:
+        if unit not in worst:
+            faults.append(f"distance {unit}: no placed control cluster")
+            continue
+        figures[f"distance {unit}"] = (f"{worst[unit][0]:.1f} um at most ({worst[unit][1]}), "
+                                       f"{CONTROL_DISTANCE:g} um allowed")
+    return faults, figures
+
+
 # ------------------------------------------------------------------------------
 # Spare-cell list
 # ------------------------------------------------------------------------------
@@ -243,9 +497,55 @@ def write_list(design, clusters, path):
 # Bad inputs
 # ------------------------------------------------------------------------------
 
-def plant(text, prefix, kind):
-    """A copy of a DEF with one spare gate removed, or with one spare input
-    taken off its tie net."""
+def move_cluster(text, prefix, barred):
+    """A copy of a DEF with the first cluster moved, whole, to the middle of
+    the first channel region. The shift is a whole number of row pairs and
+    sites, so every cell keeps its row's orientation."""
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    scale = float(units.group(1)) if units else 1000.0
+    regions, _ = read_regions(text, scale)
+    channels = [(name, boxes[0]) for name, boxes in (regions or {}).items()
+                if boxes and any(tcl_match(pattern, name) for pattern in barred)]
+    if not channels:
+        sys.exit("check_spares: no channel region to move a cluster into")
+    channel, box = channels[0]
+
+    rows = [ROW.match(line) for line in re.findall(r"^ROW\b.*$", text, re.M)]
+    heights = sorted({int(row.group(2)) for row in rows if row})
+    pitch = min(upper - lower for lower, upper in zip(heights, heights[1:]))
+    site = int(next(row for row in rows if row).group(5))
+
+    place = re.compile(rf"^(\s*- ({re.escape(prefix)}_(\d+))_\S+ \S+ \+ PLACED \( )(-?\d+) (-?\d+)( \).*)$", re.M)
+    members = list(place.finditer(text))
+    if not members:
+        sys.exit("check_spares: no placed spare cell to move")
+    cluster = min(members, key=lambda match: int(match.group(3))).group(2)
+    members = [match for match in members if match.group(2) == cluster]
+    xs = [int(match.group(4)) for match in members]
+    ys = [int(match.group(5)) for match in members]
+    target_x = (box[0] + box[2]) / 2 * scale
+    target_y = (box[1] + box[3]) / 2 * scale
+    dx = round((target_x - (min(xs) + max(xs)) / 2) / site) * site
+    dy = round((target_y - (min(ys) + max(ys) + pitch) / 2) / (2 * pitch)) * 2 * pitch
+    names = {match.group(0) for match in members}
+
+    def shifted(match):
+        if match.group(0) not in names:
+            return match.group(0)
+        x, y = int(match.group(4)) + dx, int(match.group(5)) + dy
+        return f"{match.group(1)}{x} {y}{match.group(6)}"
+
+    print(f"check_spares: planted moved on {cluster}, {len(members)} cells by "
+          f"({dx / scale:.2f}, {dy / scale:.2f}) um into {channel}")
+    return place.sub(shifted, text)
+
+
+def plant(text, settings, kind):
+    """A copy of a DEF with one spare gate removed, with one spare input
+    taken off its tie net, or with one cluster moved into a channel."""
+    prefix = settings["spare_prefix"]
+    if kind == "moved":
+        return move_cluster(text, prefix, tcl_words(settings["spare_barred_regions"]))
     match = None
     for candidate in re.finditer(rf"^\s*- ({re.escape(prefix)}_\d+_nand2_1_\d+) ", text, re.M):
         match = candidate
@@ -274,7 +574,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--list", help="write the spare-cell list here")
-    parser.add_argument("--plant", choices=["missing", "floating"], help="write a bad copy of the DEF instead")
+    parser.add_argument("--regions", help="DEF whose REGIONS section gives the channels")
+    parser.add_argument("--plant", choices=["missing", "floating", "moved"], help="write a bad copy of the DEF instead")
     parser.add_argument("--out", help="the bad copy")
     arguments = parser.parse_args()
 
@@ -283,14 +584,22 @@ def main():
         with open(arguments.def_file) as handle:
             text = handle.read()
         with open(arguments.out, "w") as handle:
-            handle.write(plant(text, settings["spare_prefix"], arguments.plant))
+            handle.write(plant(text, settings, arguments.plant))
         return
 
     cells = read_lef_cells(settings["cell_lef"])
+    macro_cells = {}
+    for path in tcl_words(settings["macro_lefs"]):
+        macro_cells.update(read_lef_cells(path))
+    sequential = read_sequential(settings["cell_lib"])
     design = read_def(arguments.def_file)
+    floorplan = read_floorplan(arguments.def_file, arguments.regions)
     faults, figures = check(design, settings, cells, arguments.list)
+    place_faults, place_figures = check_places(design, floorplan, settings, cells, macro_cells, sequential)
+    faults += place_faults
+    figures.update(place_figures)
     for name, value in figures.items():
-        print(f"{name:16s} {value}")
+        print(f"{name:20s} {value}")
     for fault in faults[:40]:
         print(f"FAULT {fault}")
     if len(faults) > 40:

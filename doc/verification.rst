@@ -651,11 +651,22 @@ check's, so ``test=ready_toggle`` and ``test=framing`` took 67,338 and
 
 The own simulations (``make bist_netlist``, and the scan shift and reset
 checks) take their file lists from ``scripts/sim_files.py``, which lists the
-kit's models. ``make bist_netlist`` was run on the final layout
-(``build/mm_own``) and passed both runs. ``mbist_done`` came after 5,130
-cycles with ``mbist_fail`` low, and with bit 40 of the read data of tile
-macro 2 forced to 0 at its output pin by the check's copy of its bench,
-``mbist_fail`` rose after 1,545 cycles.
+kit's models. ``make bist_netlist`` also compiles ``tb/macro_fault.sv``
+unchanged, so its fault run plants a stuck cell in the kit's model of tile
+macro 2 as the bench does (section 5.1), with
+``+macro_fault1=u_corner_turn.g_tile[2].u_tile.u_macro,sa,300,40,0``. No pin
+of the netlist is forced. The simulator prints the flat netlist's escaped
+macro names as the RTL's hierarchical names, so the fault module finds the
+macro by the same text. The check fails a fault run whose log does not name
+exactly one macro that took the fault, and a clean run in which any macro
+took one. ``make bist_netlist`` was run on the placed database of
+``build/base125`` (``build/h2_checks``) and passed both runs.
+``mbist_done`` came after 5,130 cycles with ``mbist_fail`` low, and with the
+fault ``mbist_fail`` rose after 2,145 cycles, the 1,545 of section 5.2 for
+address 0 plus two cycles for each of the 300 addresses before it.
+In ``make bist_netlist-bad`` the clean run with a cell of bank L0 stuck at 1
+failed on ``mbist_fail`` after 521 cycles, and the fault run without a fault
+failed on ``mbist_fail`` staying low.
 
 6.1 Queue Rule of Releases 1.1 and 1.2
 --------------------------------------

@@ -1,14 +1,16 @@
 # ==============================================================================
-# bist_netlist.py : netlist BIST bench inputs, stuck bit and verdict
+# bist_netlist.py : netlist BIST bench inputs, stuck cell and verdict
 # ==============================================================================
 
 import argparse
 import os
+import re
 import shutil
 
 from sim_files import fail, kit_models, matches, need_file, read_log, read_netlist, write_list
 
-CHECK = "bist_netlist"
+CHECK        = "bist_netlist"
+FAULT_MODULE = "tb/macro_fault.sv"
 
 
 def prepare(arguments):
@@ -16,26 +18,33 @@ def prepare(arguments):
     netlist = os.path.join(arguments.out, "netlist.v")
     shutil.copyfile(need_file(CHECK, arguments.netlist), netlist)
     write_list(os.path.join(arguments.out, "files.f"),
-               kit_models(CHECK, arguments.design) + [netlist, need_file(CHECK, arguments.bench)])
+               kit_models(CHECK, arguments.design) + [need_file(CHECK, FAULT_MODULE), netlist,
+                                                      need_file(CHECK, arguments.bench)])
     print(f"{CHECK}: bench on {arguments.netlist}")
 
 
 def plant(arguments):
-    """Copy of the bench that holds one read data bit of a macro, by default the first, at a value."""
-    macros = sorted(name for name, (master, _) in read_netlist(CHECK, arguments.netlist).items()
-                    if master.startswith("RM_IHPSG13_") and arguments.macro in ("", name))
+    """Plusarg of a stuck cell in one macro, by default the first, for the bench's BIST entry."""
+    macros = sorted((name, master) for name, (master, _) in read_netlist(CHECK, arguments.netlist).items()
+                    if master.startswith("RM_IHPSG13_1P_") and arguments.macro in ("", name))
     if not macros:
-        fail(CHECK, f"no macro {arguments.macro} in {arguments.netlist}")
-    with open(need_file(CHECK, arguments.bench)) as handle:
-        text = handle.read()
-    end = text.rfind("endmodule")
-    if end < 0:
-        fail(CHECK, f"no endmodule in {arguments.bench}")
-    force = f"  initial force dut.\\{macros[0]} .A_DOUT[{arguments.bit}] = 1'b{arguments.value};\n\n"
-    os.makedirs(os.path.dirname(arguments.out), exist_ok=True)
+        fail(CHECK, f"no single-port macro {arguments.macro} in {arguments.netlist}")
+    name, master = macros[0]
+    size = re.match(r"RM_IHPSG13_1P_(\d+)x(\d+)_", master)
+    if not size:
+        fail(CHECK, f"no size in the macro name {master}")
+    words, bits = int(size.group(1)), int(size.group(2))
+    if arguments.word >= words or arguments.bit >= bits:
+        fail(CHECK, f"word {arguments.word}, bit {arguments.bit} outside {name} ({words} words of {bits} bits)")
+
+    # The fault module finds the macro by its hierarchical name, which the
+    # simulator prints without the escape of the flat netlist.
+    spec = f"+macro_fault1={name},sa,{arguments.word},{arguments.bit},{arguments.value}"
+    os.makedirs(os.path.dirname(arguments.out) or ".", exist_ok=True)
     with open(arguments.out, "w") as handle:
-        handle.write(text[:end] + force + text[end:])
-    print(f"{CHECK}: A_DOUT[{arguments.bit}] of {macros[0]} stuck at {arguments.value} in {arguments.out}")
+        handle.write(spec + "\n")
+    print(f"{CHECK}: word {arguments.word}, bit {arguments.bit} of {name} stuck at {arguments.value} "
+          f"in {arguments.out}")
 
 
 def judge(arguments):
@@ -45,6 +54,8 @@ def judge(arguments):
                     r"bist done_cycles (-?\d+) bound (\d+) fail_cycles (-?\d+) unknown (\d+) "
                     r"done_at_end (\S+) fail_at_end (\S+)", 1)
     leaving = matches(CHECK, lines, r"bist exit_cycles (-?\d+) bound (\d+)", 1)[0].groups()
+    planted = matches(CHECK, lines, r"macro fault \d+ planted in (\S+) for BIST entry \d+: (\S+)")
+    errors = matches(CHECK, lines, r"ERROR: .*")
     verdict = matches(CHECK, lines, r"BIST_NETLIST (PASS|FAIL).*", 1)[0].group(1)
     period, bench_expects = float(setting[0]), int(setting[1])
     done, bound, failed, unknown, done_at_end, fail_at_end = found[0].groups()
@@ -63,6 +74,8 @@ def judge(arguments):
     report.append(f"unknown result samples {unknown}, mbist_done at the end {done_at_end}")
     report.append(f"mbist_done and mbist_fail low {cleared} cycles after mbist_en fell, bound {exit_bound}"
                   if cleared >= 0 else f"mbist_done or mbist_fail still high {exit_bound} cycles after mbist_en fell")
+    report += [f"macro fault {spec} planted in {path}" for path, spec in (match.groups() for match in planted)]
+    report.append(f"macro faults planted {len(planted)}, simulator errors {len(errors)}")
 
     faults = []
     if bench_expects != arguments.expect_fail:
@@ -80,6 +93,10 @@ def judge(arguments):
         faults.append("result unknown or not held")
     if cleared < 0:
         faults.append("result not cleared on exit")
+    if len(planted) != arguments.expect_fail:
+        faults.append(f"macro faults planted {len(planted)}, expected {arguments.expect_fail}")
+    if errors:
+        faults.append("simulator errors")
     if not faults and verdict != "PASS":
         faults.append("bench verdict FAIL")
     report.append(f"{CHECK}: FAIL {', '.join(faults)}" if faults else f"{CHECK}: PASS {run}")
@@ -104,8 +121,8 @@ def main():
 
     bad = commands.add_parser("plant")
     bad.add_argument("--netlist", required=True)
-    bad.add_argument("--bench", default="tb/bist_netlist_tb.sv")
     bad.add_argument("--macro", default="")
+    bad.add_argument("--word", type=int, default=0)
     bad.add_argument("--bit", type=int, default=5)
     bad.add_argument("--value", type=int, choices=(0, 1), default=1)
     bad.add_argument("--out", required=True)

@@ -18,6 +18,7 @@ SKEW_DATABASE         ?= $(CHECKS_DIR)/in/layout.odb
 SKEW_SDC              ?= $(FLOW_SDC)
 SKEW_CORNERS          ?= slow fast
 BIST_FAULT_MACRO      ?= u_corner_turn.g_tile[2].u_tile.u_macro
+BIST_FAULT_WORD       ?= 300
 BIST_FAULT_BIT        ?= 40
 
 SKEW_LIMIT_NS         ?= 0.6
@@ -107,40 +108,40 @@ reset_x-bad: check-inputs
 # Memory BIST on the netlist
 # ------------------------------------------------------------------------------
 
-# The clean run must end with mbist_fail low. The fault run holds one read
-# data bit of one tile macro at 0, which the first r1 element must find: it
-# must end with mbist_done and mbist_fail high.
+# The clean run must end with mbist_fail low. The fault run plants a cell
+# stuck at 0 in the kit's model of one tile macro through tb/macro_fault.sv,
+# which the first r1 element must find: it must end with mbist_done and
+# mbist_fail high. The plusarg is quoted because the macro name holds brackets.
 bist_netlist: check-inputs
 	@rm -rf $(CHECKS_DIR)/bist_netlist
 	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist
 	$(call simulate,$(CHECKS_DIR)/bist_netlist/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist/sim.log,$(SIM_TIMEOUT_S))
 	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/sim.log \
 	    --summary $(CHECKS_DIR)/bist_netlist/summary.txt
-	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --macro '$(BIST_FAULT_MACRO)' --bit $(BIST_FAULT_BIT) \
-	    --value 0 --out $(CHECKS_DIR)/bist_netlist/fault/bist_netlist_tb.sv
-	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --bench $(CHECKS_DIR)/bist_netlist/fault/bist_netlist_tb.sv \
-	    --out $(CHECKS_DIR)/bist_netlist/fault
-	$(call simulate,$(CHECKS_DIR)/bist_netlist/fault/files.f,bist_netlist_tb,+expect_fail=1, \
+	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --macro '$(BIST_FAULT_MACRO)' --word $(BIST_FAULT_WORD) \
+	    --bit $(BIST_FAULT_BIT) --value 0 --out $(CHECKS_DIR)/bist_netlist/fault/plusargs
+	$(call simulate,$(CHECKS_DIR)/bist_netlist/files.f,bist_netlist_tb,+expect_fail=1 "$$(cat $(CHECKS_DIR)/bist_netlist/fault/plusargs)", \
 	    $(CHECKS_DIR)/bist_netlist/fault/sim.log,$(SIM_TIMEOUT_S))
 	python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist/fault/sim.log --expect-fail 1 \
 	    --summary $(CHECKS_DIR)/bist_netlist/fault/summary.txt
 
-# A copy of the bench holds one read data bit of one macro at 1, which the
-# clean run must refuse. The unchanged bench, run as a fault run, must be
-# refused for the missing miscompare.
+# A cell of one macro stuck at 1, planted the same way, must be refused by
+# the clean run for the miscompare and for the fault that its log reports.
+# The run without a fault, judged as a fault run, must be refused for the
+# missing miscompare and the missing fault.
 bist_netlist-bad: check-inputs
 	@rm -rf $(CHECKS_DIR)/bist_netlist_bad
-	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/bist_netlist_tb.sv
-	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --bench $(CHECKS_DIR)/bist_netlist_bad/bist_netlist_tb.sv \
-	    --out $(CHECKS_DIR)/bist_netlist_bad
-	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/files.f,bist_netlist_tb,,$(CHECKS_DIR)/bist_netlist_bad/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad
+	python3 scripts/bist_netlist.py plant --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/plusargs
+	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/files.f,bist_netlist_tb,"$$(cat $(CHECKS_DIR)/bist_netlist_bad/plusargs)", \
+	    $(CHECKS_DIR)/bist_netlist_bad/sim.log,$(SIM_TIMEOUT_S))
 	@$(call expect_fault,python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist_bad/sim.log, \
-	    $(CHECKS_DIR)/bist_netlist_bad/judge.log,bist_netlist,FAIL .*mbist_fail rose)
-	python3 scripts/bist_netlist.py prepare --netlist $(NETLIST) --out $(CHECKS_DIR)/bist_netlist_bad/no_fault
-	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/no_fault/files.f,bist_netlist_tb,+expect_fail=1, \
+	    $(CHECKS_DIR)/bist_netlist_bad/judge.log,bist_netlist,FAIL .*mbist_fail rose.*macro faults planted 1)
+	@mkdir -p $(CHECKS_DIR)/bist_netlist_bad/no_fault
+	$(call simulate,$(CHECKS_DIR)/bist_netlist_bad/files.f,bist_netlist_tb,+expect_fail=1, \
 	    $(CHECKS_DIR)/bist_netlist_bad/no_fault/sim.log,$(SIM_TIMEOUT_S))
 	@$(call expect_fault,python3 scripts/bist_netlist.py judge --log $(CHECKS_DIR)/bist_netlist_bad/no_fault/sim.log \
-	    --expect-fail 1,$(CHECKS_DIR)/bist_netlist_bad/no_fault/judge.log,bist_netlist,FAIL .*mbist_fail stayed low)
+	    --expect-fail 1,$(CHECKS_DIR)/bist_netlist_bad/no_fault/judge.log,bist_netlist,FAIL .*mbist_fail stayed low.*macro faults planted 0)
 
 # ------------------------------------------------------------------------------
 # Utilization over the L

@@ -550,7 +550,7 @@ equivalence: $(FLOW_DIR)/6_dpl.odb
 equivalence-bad: equivalence
 	@rm -rf $(EQUIVALENCE_DIR)/bad
 	@mkdir -p $(EQUIVALENCE_DIR)/bad/in
-	sed '/u_axi\.s_axi_arready\$$_DFF/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(EQUIVALENCE_DIR)/in/functional.v \
+	sed '/u_axi\.arready_q\$$_DFF/,/;/ s/\.D([^)]*)/.D(1'\''b0)/' $(EQUIVALENCE_DIR)/in/functional.v \
 	    > $(EQUIVALENCE_DIR)/bad/in/functional.v
 	@cmp -s $(EQUIVALENCE_DIR)/in/functional.v $(EQUIVALENCE_DIR)/bad/in/functional.v && \
 	    { echo "equivalence-bad: no ready register to change"; exit 1; } || true

@@ -2,6 +2,7 @@
   "top": "matadi",
   "files": [
     "rtl/reset_sync.sv",
+    "rtl/reset_flag.sv",
     "rtl/sync_bit.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",

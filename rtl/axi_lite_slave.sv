@@ -6,6 +6,7 @@ module axi_lite_slave (
   input  logic        s_axi_aclk,
   input  logic        rst_axi_n,
   input  logic        rst_core_n,
+  input  logic [2:0]  ready_enable,
 
   // AXI4-Lite port
   input  logic [7:0]  s_axi_awaddr,
@@ -61,6 +62,9 @@ module axi_lite_slave (
   logic        read_answer;
   logic        write_open;
   logic        read_open;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
 
   // ===========================================================================
   // Pin registers
@@ -112,18 +116,18 @@ module axi_lite_slave (
 
   // Ready rises only on a valid seen at the pin register, and the master keeps
   // valid high until the handshake, so a high ready always ends in a transfer.
-  assign write_open   = core_up & ~write_pending & ~s_axi_bvalid & ~s_axi_awready;
+  assign write_open   = core_up & ~write_pending & ~s_axi_bvalid & ~awready_q;
   assign write_answer = write_pending & (write_request == write_seen);
 
   always_ff @(posedge s_axi_aclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
       write_request <= 1'b0;
     end else begin
-      s_axi_awready <= write_open & awvalid_q & wvalid_q;
-      s_axi_wready  <= write_open & awvalid_q & wvalid_q;
-      if (s_axi_awready) begin
+      awready_q <= write_open & awvalid_q & wvalid_q;
+      wready_q  <= write_open & awvalid_q & wvalid_q;
+      if (awready_q) begin
         write_request <= ~write_request;
       end
     end
@@ -132,7 +136,7 @@ module axi_lite_slave (
   always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       write_pending <= 1'b0;
-    end else if (s_axi_awready) begin
+    end else if (awready_q) begin
       write_pending <= 1'b1;
     end else if (write_answer) begin
       write_pending <= 1'b0;
@@ -153,19 +157,32 @@ module axi_lite_slave (
   end
 
   // ===========================================================================
+  // Ready outputs
+  // ===========================================================================
+
+  // The clear of the ready registers through the core reset's synchronizer
+  // takes longer than the AXI output budget leaves at 62.5 MHz, so each pin
+  // also takes a flag of ready_enable, a synchronizer copy that the raw core
+  // reset clears beside it. The flags release on the same edge as
+  // rst_core_n, before any ready register can rise.
+  assign s_axi_awready = awready_q & ready_enable[0];
+  assign s_axi_wready  = wready_q  & ready_enable[1];
+  assign s_axi_arready = arready_q & ready_enable[2];
+
+  // ===========================================================================
   // Read channel
   // ===========================================================================
 
-  assign read_open   = core_up & ~read_pending & ~s_axi_rvalid & ~s_axi_arready;
+  assign read_open   = core_up & ~read_pending & ~s_axi_rvalid & ~arready_q;
   assign read_answer = read_pending & (read_request == read_seen);
 
   always_ff @(posedge s_axi_aclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      s_axi_arready <= 1'b0;
+      arready_q <= 1'b0;
       read_request  <= 1'b0;
     end else begin
-      s_axi_arready <= read_open & arvalid_q;
-      if (s_axi_arready) begin
+      arready_q <= read_open & arvalid_q;
+      if (arready_q) begin
         read_request <= ~read_request;
       end
     end
@@ -174,7 +191,7 @@ module axi_lite_slave (
   always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       read_pending <= 1'b0;
-    end else if (s_axi_arready) begin
+    end else if (arready_q) begin
       read_pending <= 1'b1;
     end else if (read_answer) begin
       read_pending <= 1'b0;

@@ -53,6 +53,7 @@ module matadi #(
   logic rst_core_n;
   logic rst_axi_n;
   logic rst_core_in_axi_n;
+  logic [2:0] ready_enable;
   logic rst_axi_in_core_n;
   logic rst_func_n;
   logic handshake_rst_n;
@@ -182,6 +183,27 @@ module matadi #(
     .synced_n  (rst_core_in_axi_n)
   );
 
+  // Further copies of the core reset in the AXI domain, one at each AXI
+  // ready pin, drop the ready outputs within the AXI output budget of the
+  // assertion.
+  reset_flag u_reset_ready_aw (
+    .clk     (s_axi_aclk),
+    .reset_n (rst_n),
+    .flag    (ready_enable[0])
+  );
+
+  reset_flag u_reset_ready_w (
+    .clk     (s_axi_aclk),
+    .reset_n (rst_n),
+    .flag    (ready_enable[1])
+  );
+
+  reset_flag u_reset_ready_ar (
+    .clk     (s_axi_aclk),
+    .reset_n (rst_n),
+    .flag    (ready_enable[2])
+  );
+
   reset_sync u_reset_axi_in_core (
     .clk       (clk),
     .reset_n   (s_axi_aresetn),
@@ -240,6 +262,7 @@ module matadi #(
     .s_axi_aclk     (s_axi_aclk),
     .rst_axi_n      (rst_axi_n),
     .rst_core_n     (rst_core_in_axi_n),
+    .ready_enable   (ready_enable),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),

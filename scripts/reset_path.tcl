@@ -37,7 +37,10 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
 # The chip asserts rst_n at most 5.5 ns after the AXI edge (specification,
-# section 9.2). A planted late assertion is the check's own bad input.
+# section 9.2). A planted late assertion is the check's own bad input. The
+# constraints are read as before a tree, so both budgets count from the AXI
+# edge at the pins: the path runs from pin to pin, and no register's clock
+# latency lies on it.
 set assertion_ns 5.5
 if {[info exists ::env(LATE_RESET_NS)]} {
     set assertion_ns $::env(LATE_RESET_NS)
@@ -55,26 +58,59 @@ if {[info exists ::env(SPEF)] && [file exists $::env(SPEF)]} {
 }
 
 # ------------------------------------------------------------------------------
-# Paths from each reset to the AXI outputs
+# Ready outputs through the ready flag
 # ------------------------------------------------------------------------------
 
-# Only the core reset counts. The AXI reset is the interface's own, so the
-# master is in reset with the port and samples none of its outputs.
-set outputs [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+# Each ready output is the AND of its ready register and its ready flag, so
+# once the flag has fallen, the later clear of the register cannot move the
+# pin. The pins are therefore judged on the paths through their flags' last
+# stages, within the AXI output budget.
 set status 0
-foreach reset {rst_n} {
-    set paths [find_timing_paths -from [get_ports $reset] -to $outputs -path_delay max]
+foreach {output prefix} $ready_flags {
+    set flag_pins [get_pins -quiet "${prefix}\\\[1\\\]*/Q"]
+    if {[llength $flag_pins] != 1} {
+        puts "reset_path: FAIL [llength $flag_pins] output pins of the last stage of $prefix, 1 expected"
+        exit 1
+    }
+    set paths [find_timing_paths -from [get_ports rst_n] -through $flag_pins -to [get_ports $output] -path_delay max]
     if {![llength $paths]} {
-        puts "reset_path: FAIL no timed path from $reset to the AXI outputs"
+        puts "reset_path: FAIL no timed path from rst_n through its ready flag to $output"
         set status 1
         continue
     }
-    set path  [lindex $paths 0]
-    set slack [get_property $path slack]
-    set end   [get_full_name [get_property $path endpoint]]
+    set slack [get_property [lindex $paths 0] slack]
     set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
     if {$slack < 0.0} { set status 1 }
-    puts [format "reset_path: %s %s to %s, slack %.3f ns" $verdict $reset $end $slack]
+    puts [format "reset_path: %s rst_n to %s through its ready flag, slack %.3f ns" $verdict $output $slack]
+    report_checks -from [get_ports rst_n] -through $flag_pins -to [get_ports $output] -path_delay max -format full
 }
-report_checks -from [get_ports rst_n] -to $outputs -path_delay max -format full
+
+# ------------------------------------------------------------------------------
+# Clear of the AXI logic before the next edge
+# ------------------------------------------------------------------------------
+
+# The ready registers, the request toggles and the core status clear through
+# the AXI copy of the core reset. Their cleared outputs must reach the
+# AXI registers they feed by the next AXI edge, or a ready that the pins no
+# longer show could still start a request there. The core domain is in reset
+# with them, so its registers are left out, and the ready outputs are judged
+# above.
+set cleared {u_axi.awready_q* u_axi.wready_q* u_axi.arready_q* u_axi.write_request* u_axi.read_request* u_axi.core_up*}
+set clear_pins [get_pins -quiet [lmap name $cleared { string cat $name /Q }]]
+if {[llength $clear_pins] != [llength $cleared]} {
+    puts "reset_path: FAIL [llength $clear_pins] outputs of the cleared AXI registers, [llength $cleared] expected"
+    exit 1
+}
+set paths [find_timing_paths -from [get_ports rst_n] -through $clear_pins -to [all_registers -clock s_axi_aclk -data_pins] -path_delay max]
+if {![llength $paths]} {
+    puts "reset_path: FAIL no timed path from rst_n through the cleared AXI registers"
+    exit 1
+}
+set path  [lindex $paths 0]
+set slack [get_property $path slack]
+set end   [get_full_name [get_property $path endpoint]]
+set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+if {$slack < 0.0} { set status 1 }
+puts [format "reset_path: %s rst_n through the cleared AXI registers to %s, slack %.3f ns" $verdict $end $slack]
+report_checks -from [get_ports rst_n] -through $clear_pins -to [all_registers -clock s_axi_aclk -data_pins] -path_delay max -format full
 exit $status

@@ -68,7 +68,7 @@ module matadi #(
   logic         bist_wen;
   logic         bist_ren;
   logic [8:0]   bist_addr;
-  logic         bist_value;
+  logic [13:0]  bist_value;
   logic         tile_check;
   logic         bank_check;
   logic         out_check;
@@ -374,7 +374,7 @@ module matadi #(
     .bist_wen           (bist_wen),
     .bist_ren           (bist_ren),
     .bist_addr          (bist_addr),
-    .bist_din           ({64{bist_value}}),
+    .bist_value         (bist_value[3:0]),
     .bist_bm            ({64{1'b1}}),
     .bist_check         (tile_check),
     .bist_expect        (expect_value),
@@ -471,7 +471,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[4]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -492,7 +492,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[5]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -513,7 +513,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[6]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -534,7 +534,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[7]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -555,7 +555,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[8]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -576,7 +576,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[9]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -597,7 +597,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[10]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -618,7 +618,7 @@ module matadi #(
     .bist_wen    (bist_wen),
     .bist_ren    (bist_ren),
     .bist_addr   (bist_addr[5:0]),
-    .bist_din    ({64{bist_value}}),
+    .bist_din    ({64{bist_value[11]}}),
     .bist_bm     ({64{1'b1}}),
     .bist_check  (bank_check),
     .bist_expect (expect_value),
@@ -654,7 +654,7 @@ module matadi #(
     .bist_wen        (bist_wen),
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr[7:0]),
-    .bist_din        ({32{bist_value}}),
+    .bist_value      (bist_value[13:12]),
     .bist_bm         ({32{1'b1}}),
     .bist_check      (out_check),
     .bist_expect     (expect_value),

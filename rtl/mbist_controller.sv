@@ -18,7 +18,7 @@ module mbist_controller (
   output logic               bist_wen,
   output logic               bist_ren,
   output logic [8:0]         bist_addr,
-  output logic               bist_value,
+  output logic [13:0]        bist_value,
 
   // compare in every macro wrapper
   output logic               tile_check,
@@ -56,6 +56,7 @@ module mbist_controller (
 
   logic       check;
   logic       compared;
+  logic       background;
 
   // ===========================================================================
   // March C- sequence
@@ -162,7 +163,7 @@ module mbist_controller (
       bist_wen   <= 1'b0;
       bist_ren   <= 1'b0;
       bist_addr  <= 9'd0;
-      bist_value <= 1'b0;
+      background <= 1'b0;
     end else begin
       tile_men   <= (state == RUN) & request;
       bank_men   <= (state == RUN) & request & (address[8:6] == 3'd0);
@@ -170,7 +171,18 @@ module mbist_controller (
       bist_wen   <= (state == RUN) & request & ~read_op;
       bist_ren   <= (state == RUN) & request & read_op;
       bist_addr  <= address;
-      bist_value <= value;
+      background <= value;
+    end
+  end
+
+  // Each macro takes its write data from a copy of its own, tiles 0 to 3,
+  // banks S0 to L3, then the two look outputs. One register had 832 data
+  // inputs across the block, and their hold delay sat on its shared trunk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_value <= '0;
+    end else begin
+      bist_value <= {14{value}};
     end
   end
 
@@ -195,7 +207,7 @@ module mbist_controller (
       tile_check   <= bist_ren & tile_men;
       bank_check   <= bist_ren & bank_men;
       out_check    <= bist_ren & out_men;
-      expect_value <= bist_value;
+      expect_value <= background;
       compared     <= check;
     end
   end

@@ -70,20 +70,40 @@ set_dont_touch [get_cells core_clock_port_buffer*]
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
-# Each macro clock pin joins the nearest leaf buffer of the register tree that
-# still has room under the fanout limit.
-proc leaf_buffers {} {
+# Each macro clock pin joins the nearest net of the register tree, at
+# macro_clock_lead levels above its leaves, that still has room under the
+# fanout limit. A lead of one clocks the macros a buffer ahead of the
+# registers that take their read data, which the access time at 8.0 ns
+# needs, and leaves the registers that drive the macros' inputs a buffer
+# later, which the inputs' hold wants.
+proc leaf_buffers {lead} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend leaves [list $inst [$iterm getNet]] }
         }
     }
+    for {set level 0} {$level < $lead} {incr level} {
+        set parents [dict create]
+        foreach leaf $leaves {
+            lassign $leaf inst net
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set parent [$iterm getNet]] eq "NULL"} continue
+                foreach driver [$parent getITerms] {
+                    if {![$driver isOutputSignal]} continue
+                    set source [$driver getInst]
+                    if {![string match clkbuf_*_clk [$source getName]]} continue
+                    dict set parents [$parent getName] [list $source $parent]
+                }
+            }
+        }
+        set leaves [dict values $parents]
+    }
     return $leaves
 }
 
-set leaves [leaf_buffers]
+set leaves [leaf_buffers $macro_clock_lead]
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -98,7 +118,7 @@ foreach iterm $macro_clock_pins {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { error "cts: no leaf buffer with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    if {$best eq ""} { error "cts: no tree net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     $iterm connect $best
     puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [$best getName] [um $best_distance]]
@@ -152,30 +172,95 @@ read_tree_modes
 # Reset branches
 # ------------------------------------------------------------------------------
 
-# rst_n clears both domains' reset synchronizers. The core clock's needs delay
-# for its removal check (0.20 ns of hold uncertainty between the clocks), while
-# the AXI clock's copy clears the AXI ready outputs and must do so within the
-# AXI period of the assertion. Hold buffers on a shared net would delay both,
-# so the core synchronizer gets a branch of its own and the AXI branch is
-# closed to repair.
-proc reset_sync_pins {prefix} {
+# rst_n clears three synchronizers. The core clock's and the AXI clock's
+# need delay for their removal checks, and each gets a branch of its own for
+# hold buffers. The ready flag's synchronizer drops the AXI ready outputs and
+# must do so within the AXI output budget of the assertion, so it stays on
+# the port net, which is closed to repair.
+proc reset_sync_names {prefix {pin RESET_B}} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string first $prefix [$inst getName]] != 0} continue
         if {[$inst findITerm RESET_B] eq "NULL"} continue
-        lappend pins [$inst getName]/RESET_B
+        lappend pins [$inst getName]/$pin
     }
     if {[llength $pins] != 2} { error "reset branch: [llength $pins] pins for $prefix, 2 expected" }
-    return [get_pins $pins]
+    return $pins
 }
 
-insert_buffer -buffer_cell $reset_branch_buffer -buffer_name core_reset_branch -net_name core_reset_branch \
-    -load_pins [reset_sync_pins $core_reset_sync]
-set axi_reset_net [get_nets -of_objects [lindex [reset_sync_pins $axi_reset_sync] 0]]
+proc reset_sync_pins {prefix} {
+    get_pins [reset_sync_names $prefix]
+}
+
+foreach {branch prefix} $reset_branches {
+    insert_buffer -buffer_cell $reset_branch_buffer -buffer_name $branch -net_name $branch \
+        -load_pins [reset_sync_pins $prefix]
+}
+# The ready flags' clear pins get a buffer of their own on the port net,
+# beside the port's input buffer, so that the assertion reaches each ready
+# output through that buffer, its flag, one gate and the output buffer.
 set reset_port_net [get_nets -of_objects [get_ports rst_n]]
-set_dont_touch $axi_reset_net
+set ready_outputs {}
+set ready_reset_names {}
+set ready_clock_names {}
+foreach {port prefix} $ready_flags {
+    lappend ready_outputs $port
+    lappend ready_reset_names {*}[reset_sync_names $prefix]
+    lappend ready_clock_names {*}[reset_sync_names $prefix CLK]
+}
+foreach pin [get_pins $ready_reset_names] {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $reset_port_net]
+}
+foreach {port prefix} $ready_flags {
+    insert_buffer -buffer_cell $ready_reset_buffer -load_pins [reset_sync_pins $prefix] \
+        -buffer_name ready_reset_buffer -net_name ready_reset_branch
+}
+set ready_reset_cells [get_cells ready_reset_buffer*]
+set ready_reset_nets  [get_nets -of_objects [get_pins $ready_reset_names]]
 set_dont_touch $reset_port_net
-puts "cts: core reset branch split off, [get_full_name $axi_reset_net] and [get_full_name $reset_port_net] closed to repair"
+set_dont_touch $ready_reset_nets
+set_dont_touch $ready_reset_cells
+puts "cts: reset branches split off, rst_n and [llength $ready_reset_nets] ready flag branches closed to repair"
+
+# Each flag's two flip-flops, its reset buffer and its gate move beside the
+# output buffer of their pin, which the port budget's 0.74 ns needs; the
+# legalization below finds them rows there. The output buffer gets the size
+# that is quickest into the port's load.
+proc ready_gate {port} {
+    set port_net [[ord::get_db_block] findNet $port]
+    foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        foreach input [$buffer getITerms] {
+            if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+            foreach driver [[$input getNet] getITerms] {
+                if {[$driver isOutputSignal]} { return [list $buffer [$driver getInst]] }
+            }
+        }
+    }
+    error "cts: no output buffer and gate at $port"
+}
+
+foreach {port prefix} $ready_flags {
+    lassign [ready_gate $port] buffer gate
+    replace_cell [get_cells [$buffer getName]] $ready_output_buffer
+    set_dont_touch [get_cells [$buffer getName]]
+    lassign [$buffer getLocation] x y
+    set cells [list $gate]
+    foreach pin [reset_sync_pins $prefix] { lappend cells [[sta::sta_to_db_pin $pin] getInst] }
+    foreach driver [[[sta::sta_to_db_pin [lindex [reset_sync_pins $prefix] 0]] getNet] getITerms] {
+        if {[$driver isOutputSignal]} { lappend cells [$driver getInst] }
+    }
+    set step [dbu 6.0]
+    foreach cell $cells {
+        set x [expr {$x + $step}]
+        $cell setLocation $x $y
+    }
+    puts [format "cts: %s gate and flag beside its output buffer at (%.1f, %.1f)" $port \
+        [um [lindex [$buffer getLocation] 0]] [um $y]]
+}
 
 # ------------------------------------------------------------------------------
 # Repair at both corners
@@ -192,35 +277,108 @@ repair_hold
 # Reset delay
 # ------------------------------------------------------------------------------
 
-# Worst hold or removal slack of the paths from rst_n through the AXI branch,
-# over the corners and modes of the session.
-proc reset_branch_slack {net} {
+# Worst hold or removal slack at the ready flags' clear pins, over the
+# corners and modes of the session.
+proc reset_branch_slack {} {
+    global ready_reset_names
     set worst ""
-    foreach pin [get_pins -of_objects $net] {
-        if {[get_property $pin direction] ne "input"} continue
+    foreach pin [get_pins $ready_reset_names] {
         set slack [get_property $pin slack_min]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
     return $worst
 }
 
-set slack [reset_branch_slack $axi_reset_net]
-puts [format "cts: reset branch min slack %.3f ns without a delay cell" $slack]
+# Worst hold slack at the ready outputs, over the corners and modes
+proc ready_output_slack {} {
+    global ready_outputs
+    set worst ""
+    foreach port $ready_outputs {
+        set slack [get_property [get_ports $port] slack_min]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+# The net that drives the AXI clock buffer ahead of a net, where it has room
+# for one more load under the fanout limit, or nothing
+proc earlier_clock_net {net} {
+    global cts_cluster_size
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {![string match axi_clock_* $name] && ![string match clkbuf_*_s_axi_aclk $name]} { return "" }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set earlier [$iterm getNet]] eq "NULL"} continue
+            if {[llength [$earlier getITerms]] > $cts_cluster_size} { return "" }
+            return $earlier
+        }
+    }
+    return ""
+}
+
+# The flags' removal checks are met by clocking their flip-flops early
+# rather than by delay on rst_n, which the assertion would pay. A clock
+# buffer of their own takes their clock pins, and its input moves up the AXI
+# clock tree one buffer at a time, up to ready_clock_lead_max, while the
+# removal slack lacks the margin. The ready outputs' hold bounds the lead.
+set slack [reset_branch_slack]
+puts [format "cts: ready flags min slack %.3f ns, ready outputs hold %.3f ns" $slack [ready_output_slack]]
+if {$slack < $reset_delay_margin} {
+    set clock_iterms [lmap pin [get_pins $ready_clock_names] { sta::sta_to_db_pin $pin }]
+    set first_net [[lindex $clock_iterms 0] getNet]
+    foreach iterm $clock_iterms {
+        $iterm disconnect
+        $iterm connect $first_net
+    }
+    insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins $ready_clock_names] \
+        -buffer_name ready_clock_buffer -net_name ready_clock
+    set clock_buffer [$block findInst [get_full_name [get_cells ready_clock_buffer*]]]
+    set clock_input  [$clock_buffer findITerm A]
+    estimate_parasitics -placement
+    set slack [reset_branch_slack]
+    for {set lead 1} {$lead <= $ready_clock_lead_max && $slack < $reset_delay_margin} {incr lead} {
+        set before  [$clock_input getNet]
+        set earlier [earlier_clock_net $before]
+        if {$earlier eq ""} break
+        $clock_input disconnect
+        $clock_input connect $earlier
+        estimate_parasitics -placement
+        set slack [reset_branch_slack]
+        set hold  [ready_output_slack]
+        puts [format "cts: ready flags' clock buffer %d level(s) up on %s, min slack %.3f ns, ready outputs hold %.3f ns" \
+            $lead [$earlier getName] $slack $hold]
+        if {$hold < $reset_delay_margin} {
+            $clock_input disconnect
+            $clock_input connect $before
+            estimate_parasitics -placement
+            set slack [reset_branch_slack]
+            puts [format "cts: ready flags' clock buffer moved back, min slack %.3f ns" $slack]
+            break
+        }
+    }
+    set_dont_touch [get_cells ready_clock_buffer*]
+}
+
+# What the lead leaves comes from one delay cell on the port's net ahead
+# of the flags' buffers, the shortest of reset_delay_cells that leaves the
+# margin.
 if {$slack < $reset_delay_margin} {
     unset_dont_touch $reset_port_net
-    insert_buffer -net [get_full_name $reset_port_net] -buffer_cell [lindex $reset_delay_cells 0] \
-        -buffer_name axi_reset_delay -net_name axi_reset_delay
-    set delay_cell [get_cells axi_reset_delay*]
+    insert_buffer -buffer_cell [lindex $reset_delay_cells 0] -load_pins [get_pins -of_objects $ready_reset_cells -filter "direction == input"] \
+        -buffer_name ready_reset_delay -net_name ready_reset_delay
+    set delay_cell [get_cells ready_reset_delay*]
     foreach master $reset_delay_cells {
         replace_cell $delay_cell $master
         estimate_parasitics -placement
-        set slack [reset_branch_slack $axi_reset_net]
-        puts [format "cts: reset branch min slack %.3f ns with %s" $slack $master]
+        set slack [reset_branch_slack]
+        puts [format "cts: ready flags min slack %.3f ns with %s" $slack $master]
         if {$slack >= $reset_delay_margin} break
     }
     set_dont_touch $delay_cell
-    set_dont_touch [get_nets -of_objects [get_ports rst_n]]
-    set_dont_touch [get_nets axi_reset_delay*]
+    set_dont_touch $reset_port_net
+    set_dont_touch [get_nets ready_reset_delay*]
 }
 
 detailed_placement

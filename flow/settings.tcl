@@ -243,6 +243,7 @@ set cts_cluster_size       8
 set cts_max_skew           0.30
 set cts_ndr                root_only
 set macro_clock_pin_names  {A_CLK A_BIST_CLK}
+set macro_clock_lead       1
 
 # A buffer at the core clock's port takes the long wire to the tree's root,
 # so that the port sees one pin and the block's timing views hold the wire.
@@ -258,19 +259,29 @@ set balance_tolerance      0.04
 set balance_buffers_max    40
 set balance_step_x         6.0
 
-# Reset synchronizers of rst_n: the core clock's, which gets a branch of its
-# own for hold buffers, and the AXI clock's, whose branch is kept short.
-set core_reset_sync        u_reset_core.stage
-set axi_reset_sync         u_reset_core_in_axi.stage
+# Reset synchronizers of rst_n: the core clock's and the AXI clock's, which
+# get a branch each for hold buffers, and the ready flags', one at each AXI
+# ready pin, whose branch is kept short.
+set reset_branches         {core_reset_branch u_reset_core.stage axi_reset_branch u_reset_core_in_axi.stage}
+set ready_flags {
+    s_axi_awready    u_reset_ready_aw.stage
+    s_axi_wready     u_reset_ready_w.stage
+    s_axi_arready    u_reset_ready_ar.stage
+}
 set reset_branch_buffer    sg13g2_buf_2
+set ready_reset_buffer     sg13g2_buf_4
+set ready_output_buffer    sg13g2_buf_4
 
-# The AXI branch and the port net ahead of it are closed to repair. Its
-# removal checks get their delay from one cell on the port net instead, the
-# first of these, shortest first, that leaves the margin in ns at every
-# corner and mode, so that the reset's assertion still reaches the AXI ready
-# outputs within the AXI period.
+# The ready flags' branches, a buffer each on the port net, are closed to repair,
+# so that the reset's assertion reaches the AXI ready outputs within the AXI
+# output budget. Each flag, its gate and the output buffer stand together at
+# the pin. The removal checks are met by clocking the flags up to
+# ready_clock_lead_max AXI clock buffers early, and what that leaves by one
+# cell on the branch, the first of these, shortest first, that leaves the
+# margin in ns at every corner and mode.
 set reset_delay_cells      {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set reset_delay_margin     0.06
+set reset_delay_margin     0.04
+set ready_clock_lead_max   4
 
 # Modes that the repair after the clock tree times besides the flow's own
 # mode file, each with its constraints. Scan capture holds test_mode high and

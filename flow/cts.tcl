@@ -28,20 +28,10 @@ foreach region [$block getRegions] {
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# The builder would give the macros a tree of their own, which it clocks about
-# 1 ns ahead of the registers. Their clock pins are taken off the clock before
-# the trees are built and put on the register tree afterwards.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin $macro_clock_pin_names {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend macro_clock_pins $iterm }
-    }
-}
-foreach iterm $macro_clock_pins { $iterm disconnect }
-puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
-
+# The macro clock pins stay sinks of the tree builder, which clocks them
+# ahead of the registers on subtrees of their own. At 8.0 ns the read from a
+# macro into its first register needs that lead, and the macros' inputs,
+# whose hold is long, want it too (the floorplan description, section 6.1).
 estimate_parasitics -placement
 
 clock_tree_synthesis \
@@ -65,64 +55,6 @@ insert_buffer -net $core_clock_port -buffer_cell $clock_port_buffer \
     -buffer_name core_clock_port_buffer -net_name core_clock_port_net \
     -location [list [um $buffer_x] [um $buffer_y]]
 set_dont_touch [get_cells core_clock_port_buffer*]
-
-# ------------------------------------------------------------------------------
-# Macro clock pins
-# ------------------------------------------------------------------------------
-
-# Each macro clock pin joins the nearest net of the register tree, at
-# macro_clock_lead levels above its leaves, that still has room under the
-# fanout limit. A lead of one clocks the macros a buffer ahead of the
-# registers that take their read data, which the access time at 8.0 ns
-# needs, and leaves the registers that drive the macros' inputs a buffer
-# later, which the inputs' hold wants.
-proc leaf_buffers {lead} {
-    set leaves {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend leaves [list $inst [$iterm getNet]] }
-        }
-    }
-    for {set level 0} {$level < $lead} {incr level} {
-        set parents [dict create]
-        foreach leaf $leaves {
-            lassign $leaf inst net
-            foreach iterm [$inst getITerms] {
-                if {![$iterm isInputSignal] || [set parent [$iterm getNet]] eq "NULL"} continue
-                foreach driver [$parent getITerms] {
-                    if {![$driver isOutputSignal]} continue
-                    set source [$driver getInst]
-                    if {![string match clkbuf_*_clk [$source getName]]} continue
-                    dict set parents [$parent getName] [list $source $parent]
-                }
-            }
-        }
-        set leaves [dict values $parents]
-    }
-    return $leaves
-}
-
-set leaves [leaf_buffers $macro_clock_lead]
-foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e12
-    foreach leaf $leaves {
-        lassign $leaf inst net
-        if {[llength [$net getITerms]] > $cts_cluster_size} continue
-        lassign [$inst getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "cts: no tree net with room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [um $best_distance]]
-}
 
 # ------------------------------------------------------------------------------
 # Balance of the two clocks
@@ -358,7 +290,25 @@ if {$slack < $reset_delay_margin} {
             break
         }
     }
-    set_dont_touch [get_cells ready_clock_buffer*]
+    # The size of the flags' clock buffer trims the lead: the size whose
+    # worse of removal and output hold is best is kept.
+    set clock_cell [get_cells ready_clock_buffer*]
+    set best_master ""
+    set best_worst ""
+    foreach master $ready_clock_buffer_cells {
+        replace_cell $clock_cell $master
+        estimate_parasitics -placement
+        set worst [expr {min([reset_branch_slack], [ready_output_slack])}]
+        puts [format "cts: ready flags' clock buffer %s, worse of removal and output hold %.3f ns" $master $worst]
+        if {$best_worst eq "" || $worst > $best_worst} {
+            set best_master $master
+            set best_worst $worst
+        }
+    }
+    replace_cell $clock_cell $best_master
+    estimate_parasitics -placement
+    set slack [reset_branch_slack]
+    set_dont_touch $clock_cell
 }
 
 # What the lead leaves comes from one delay cell on the port's net ahead
@@ -366,6 +316,7 @@ if {$slack < $reset_delay_margin} {
 # margin.
 if {$slack < $reset_delay_margin} {
     unset_dont_touch $reset_port_net
+    unset_dont_touch $ready_reset_cells
     insert_buffer -buffer_cell [lindex $reset_delay_cells 0] -load_pins [get_pins -of_objects $ready_reset_cells -filter "direction == input"] \
         -buffer_name ready_reset_delay -net_name ready_reset_delay
     set delay_cell [get_cells ready_reset_delay*]
@@ -378,6 +329,7 @@ if {$slack < $reset_delay_margin} {
     }
     set_dont_touch $delay_cell
     set_dont_touch $reset_port_net
+    set_dont_touch $ready_reset_cells
     set_dont_touch [get_nets ready_reset_delay*]
 }
 

@@ -203,10 +203,13 @@ set spare_control_units {
 # without the points nearer than spare_min_distance to a cluster already
 # placed. No cluster stands in a macro channel's region, which the data buses
 # need, within spare_keepout of a macro, in the notch or outside the rows. A
-# cluster in the exponent store's region joins it.
+# cluster in the exponent store's region joins it. Clusters are placed
+# spare_legalize_allowance further from the macros, since legalization moves
+# their cells by a few um.
 set spare_grid_pitch       200.0
 set spare_min_distance     100.0
 set spare_keepout          20.0
+set spare_legalize_allowance 5.0
 set spare_barred_regions   {*_channel_*}
 
 # ------------------------------------------------------------------------------
@@ -243,7 +246,6 @@ set cts_cluster_size       8
 set cts_max_skew           0.30
 set cts_ndr                root_only
 set macro_clock_pin_names  {A_CLK A_BIST_CLK}
-set macro_clock_lead       1
 
 # A buffer at the core clock's port takes the long wire to the tree's root,
 # so that the port sees one pin and the block's timing views hold the wire.
@@ -280,8 +282,9 @@ set ready_output_buffer    sg13g2_buf_4
 # cell on the branch, the first of these, shortest first, that leaves the
 # margin in ns at every corner and mode.
 set reset_delay_cells      {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set reset_delay_margin     0.04
+set reset_delay_margin     0.025
 set ready_clock_lead_max   4
+set ready_clock_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Modes that the repair after the clock tree times besides the flow's own
 # mode file, each with its constraints. Scan capture holds test_mode high and

@@ -13,14 +13,15 @@ set db    [ord::get_db]
 # Places where a cluster may stand
 # ------------------------------------------------------------------------------
 
-# Boxes in dbu that no cluster may touch: each macro grown by the keep-out,
-# each macro channel's region, which the data buses need, and each placement
-# blockage (the notch and the macros' halos).
+# Boxes in dbu that no cluster may touch: each macro grown by the keep-out
+# and what legalization may move a cell, each macro channel's region, which
+# the data buses need, and each placement blockage (the notch and the
+# macros' halos).
 set forbidden {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set grow [dbu $spare_keepout]
+    set grow [dbu [expr {$spare_keepout + $spare_legalize_allowance}]]
     lappend forbidden [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
                             [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
 }
@@ -115,7 +116,9 @@ proc nearest_fit {x y} {
 # ------------------------------------------------------------------------------
 
 # The registers of a unit, split into shares along the longer side of their
-# spread; each share's centre is a cluster centre.
+# spread; the register of each share nearest the share's centre is a
+# cluster centre. The centre itself can fall in a gap between two groups of
+# the unit's registers, hundreds of um from either.
 proc share_centres {points count} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
@@ -135,7 +138,17 @@ proc share_centres {points count} {
             incr sy [lindex $point 1]
         }
         set n [expr {$last - $first + 1}]
-        lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+        set cx [expr {$sx / $n}]
+        set cy [expr {$sy / $n}]
+        set nearest ""
+        foreach point [lrange $sorted $first $last] {
+            set distance [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $point
+                set nearest_distance $distance
+            }
+        }
+        lappend centres $nearest
     }
     return $centres
 }

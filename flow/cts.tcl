@@ -192,6 +192,18 @@ foreach {port prefix} $ready_flags {
     }
     puts [format "cts: %s gate and flag beside its output buffer at (%.1f, %.1f)" $port \
         [um [lindex [$buffer getLocation] 0]] [um $y]]
+
+    # The flag's scan neighbour can stand far away, and its wire slows the
+    # clear to the gate; a buffer beside the flag takes every other load.
+    set flag_q [get_pins "${prefix}\\\[1\\\]*/Q"]
+    set others [lmap pin [get_pins -of_objects [get_nets -of_objects $flag_q] -filter "direction == input"] {
+        if {[sta::sta_to_db_inst [get_cells -of_objects $pin]] eq $gate} continue
+        set pin
+    }]
+    if {[llength $others]} {
+        insert_buffer -buffer_cell $ready_side_buffer -load_pins $others -buffer_name ready_side_buffer \
+            -net_name ready_side -location [list [um [expr {$x + $step}]] [um $y]]
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -273,6 +273,7 @@ set ready_flags {
 set reset_branch_buffer    sg13g2_buf_2
 set ready_reset_buffer     sg13g2_buf_4
 set ready_output_buffer    sg13g2_buf_4
+set ready_side_buffer      sg13g2_buf_1
 
 # The ready flags' branches, a buffer each on the port net, are closed to repair,
 # so that the reset's assertion reaches the AXI ready outputs within the AXI

@@ -202,10 +202,18 @@ own-checks-bad: $(addsuffix -bad,$(OWN_CHECKS))
 
 # The path runs through clear pins, which sign-off timing does not follow.
 # The placed design misses it, so the check is seen failing on real data.
+# It reads the sign-off's slow parasitics, with their maximum RC, where a
+# sign-off run newer than the database left them, and the flow's own
+# extraction otherwise.
+SIGNOFF_SLOW_SPEF = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+RESET_PATH_SPEF  ?= $(if $(shell test -f $(SIGNOFF_SLOW_SPEF) -a $(SIGNOFF_SLOW_SPEF) -nt $(PLACED_ODB) && echo newer), \
+                    $(SIGNOFF_SLOW_SPEF),$(basename $(PLACED_ODB)).spef)
+
 reset_path: check-inputs
 	@mkdir -p $(CHECKS_DIR)/reset_path
+	@echo "reset_path: parasitics $(strip $(RESET_PATH_SPEF))"
 	@status=0; $(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path/slow.log,$(LAYOUT_TIMEOUT_S), \
-	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(basename $(PLACED_ODB)).spef) || status=1; \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(strip $(RESET_PATH_SPEF))) || status=1; \
 	grep -h "^reset_path:" $(CHECKS_DIR)/reset_path/slow.log || echo "reset_path: FAIL no report"; exit $$status
 
 # A reset asserted 16 ns after the AXI edge must miss the AXI output budget.

@@ -25,7 +25,7 @@ AREA_BAND = (1.0, 2.0)
 # Greatest distance in um from the centre of a control cluster to the nearest
 # register of its unit. The flow settings are an input of every layout stage,
 # so the check's own limit stays here, to avoid a rebuild on a change of it.
-CONTROL_DISTANCE = 200.0
+CONTROL_DISTANCE = 100.0
 
 # Registers whose names start so give a spare its nearest unit
 UNIT_NAME = re.compile(r"^\\?(u_[a-z_]+[0-9]*)[.\[/]")

@@ -243,14 +243,18 @@ ir-report:
 # copies of the limits and the configuration with the typical corner and the
 # macros' power from the typical Liberty, and only power and ir run. The
 # report follows even when that run fails, so that its figures are seen.
+IR_LIMITS_TOML ?= $(subst .toml,.limits.toml,$(SIGNOFF_TOML))
+IR_CLOCK_MHZ   ?= $(if $(filter %_125.toml,$(SIGNOFF_TOML)),125,115)
+
 ir-typical:
 	@rm -rf $(IR_TYPICAL_DIR)
 	@mkdir -p $(IR_TYPICAL_DIR)
-	sed 's/^corner = "[^"]*"/corner = "$(IR_TYPICAL_CORNER)"/' signoff/matadi.limits.toml \
+	sed 's/^corner = "[^"]*"/corner = "$(IR_TYPICAL_CORNER)"/' $(IR_LIMITS_TOML) \
 	    > $(IR_TYPICAL_DIR)/matadi.limits.toml
 	grep -q '^corner = "$(IR_TYPICAL_CORNER)"' $(IR_TYPICAL_DIR)/matadi.limits.toml
-	python3 scripts/macro_power.py --toml --corner $(IR_TYPICAL_CORNER) > $(IR_TYPICAL_DIR)/macro_mw.toml
-	sed -e 's|^include *= *"signoff/matadi.limits.toml"|include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"|' \
+	python3 scripts/macro_power.py --toml --corner $(IR_TYPICAL_CORNER) --clock-mhz $(IR_CLOCK_MHZ) \
+	    > $(IR_TYPICAL_DIR)/macro_mw.toml
+	sed -e 's|^include *= *"$(IR_LIMITS_TOML)"|include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"|' \
 	    -e '/^macro_mw\./d' $(SIGNOFF_TOML) | cat - $(IR_TYPICAL_DIR)/macro_mw.toml > $(IR_TYPICAL_DIR)/matadi.toml
 	grep -q '^include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"' $(IR_TYPICAL_DIR)/matadi.toml
 	@status=0; $(SIGNOFF) run $(IR_TYPICAL_DIR)/matadi.toml --only power,ir -j $(IR_THREADS) --out $(IR_TYPICAL_DIR)/run \

@@ -656,3 +656,100 @@ of section 7 of the specification is in the model as ``queue_push``, which
 gives the response, QUEUE_COUNT and OVERFLOW for a push from the count
 queued and the releases at its edge. The vector generator writes its
 judgement of each aimed push into the vectors, and the bench requires it.
+
+5 The 125 MHz Speed Grade
+=========================
+
+The limits of the 125 MHz grade and the plan of the work were read against
+the requirements, the 115 MHz limits, the released constraints and bench,
+and the sign-off's rules. Five faults were shown (SG-1 to SG-5). The changes
+that the grade then needed in the RTL and the layout are DR-21 and DR-22.
+The closure record of the 125 MHz grade gives the reports behind each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The bench checks 1,972 cycles per range bin, a BIST miss 9 edges
+       after its read, BIST done at 5,131 cycles, an exponent lead of 264
+       cycles and a register write's effect edge, each exactly. A bank
+       write-back one cycle longer gives 1,992 cycles per bin, inside the
+       2,100 limit, but the bench finds the release 20 edges late and four
+       runs fail. An extra BIST compare stage fails ``test=directed``.
+     - high
+     - The grade keeps every latency and count that the ports show. RTL
+       changes only move logic between existing registers, duplicate
+       registers or restructure logic.
+     - The sign-off bench, unchanged, on the new RTL
+   * - SG-2
+     - ``rst_n`` asserted 5.5 ns after an AXI edge must bring the AXI ready
+       outputs down within the 9.5 ns output budget of the same period:
+       16.0 - 5.5 - 9.5 - 0.26 = 0.74 ns. Run 32 took 2.02 ns, with a
+       0.24 ns delay cell for removal at the AXI synchronizer; the same RTL
+       at 8.0 ns took 2.05 ns.
+     - high
+     - DR-21: each ready output falls from a ready flag of its own.
+     - ``make reset_path`` at 16.0 ns, ``test=core_reset``
+   * - SG-3
+     - The locked ``rst_n`` budget was 30% of the AXI period, 5.22 ns at
+       57.5 MHz and 4.8 ns at 62.5 MHz, while the specification states
+       5.5 ns. Constraints at 4.8 ns would pass the lock and give the
+       recovery checks 0.7 ns that the chip does not give.
+     - medium
+     - Both limits files give ``rst_n`` 5.5 ns in func and bist. The
+       constraints already set 5.5 ns.
+     - The sign-off's constraint check with the new limits
+   * - SG-4
+     - The plan kept a target missed after three attempts on the pending
+       list and let the release go on, while the release run fails on any
+       open row.
+     - medium
+     - A grade with an open target is not released. The README and the
+       release table then give the best layout and what limits it, and
+       release 1.3 stays the signed-off part.
+     - A rule of the release; no test
+   * - SG-5
+     - Release 1.3's commit lacks the 125 MHz limits, so its release run
+       beside the new locked files fails the lock check.
+     - low
+     - Older releases are rebuilt from their commits away from the locked
+       files, where the lock check does not apply, and the release table
+       says so.
+     - A rule of the release table; no test
+   * - DR-21
+     - The AXI ready outputs fall on a core reset through the AXI copy of
+       ``rst_n``: its synchronizer's clear, the bypass multiplexer, the AND
+       with the AXI reset, a fan-out of six clear pins and the ready
+       register's clear-to-output. At 8.0 ns that took 2.05 ns of the
+       0.74 ns (SG-2).
+     - high
+     - Three ready flags, each a two-stage synchronizer of ``rst_n`` in
+       the AXI domain without a test bypass, stand one at each AXI ready
+       pin, and each ready output is the AND of its register and its flag.
+       The flags release on the same edge as the AXI copy, before any ready
+       register can rise, so no port-visible cycle changes; the copy still
+       clears the ready registers, and its clear must reach the AXI
+       registers they feed by the next edge. The layout puts each flag, its
+       gate and a reset buffer of its own beside the pin's output buffer,
+       gives the flag's scan load a buffer beside it, and clocks the flags
+       up to four AXI clock buffers early for their removal checks instead
+       of delaying ``rst_n``.
+     - ``make reset_path`` (both parts), ``test=core_reset``,
+       ``test=axi_reset``, the sign-off's crossing check
+   * - DR-22
+     - The memory test's write data came from one register,
+       ``bist_value``, with 832 macro data inputs across the block. Hold
+       repair for the macros' inputs put 1.8 ns of delay cells on its
+       shared trunk, and at 8.0 ns its setup slack into a look output macro
+       was 0.04 ns, before any lead of the macros' clocks.
+     - medium
+     - Each macro takes its write data from a copy of its own, fourteen
+       registers loaded from the same value on the same edge. The
+       controller keeps one register for its own expected value.
+     - ``test=bist``, ``test=directed``, ``make bist_netlist``

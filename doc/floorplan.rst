@@ -248,12 +248,51 @@ the outline of run 7, so the left taps kept their places.
 Both clocks are built with at most eight sinks a leaf buffer, the fanout
 limit of the kit's Liberty. The placement regions are released before the
 tree is built, so that its buffers stand beside their registers. The 28
-macro clock pins are taken off the clock nets before the tree and hung on
-leaf buffers of the register tree afterwards, so that every macro is clocked
-with the registers that feed and capture it. The tree of ``s_axi_aclk`` is
-delayed to the mean arrival of ``clk``, since the paths between the two
-clocks are timed as synchronous paths. The figures of run 26 are given in
-the route record of the runs folder.
+macro clock pins stay sinks of the tree builder, which clocks the macros on
+subtrees of their own a little ahead of the registers: 0.19 to 0.26 ns
+before the registers' mean arrival at the slow corner in the tree of the
+125 MHz layout, run 42, with wires estimated from placement (closure record
+of the 125 MHz grade). Up to release 1.3 the
+pins were taken off the clock before the tree and hung on its leaves, which
+clocked every macro with its registers. The tree of
+``s_axi_aclk`` is delayed to the mean arrival of ``clk``, since the paths
+between the two clocks are timed as synchronous paths.
+
+6.1 Macro Reads at 8.0 ns
+-------------------------
+
+A read path starts at the macro's clock pin and ends at the first register
+behind its data outputs: the compare register of the memory test in the
+macro's wrapper, or a capture register of the engine or the look output.
+The following budget holds at the slow corner for a 512x64 tile macro, with
+the access time from the kit's Liberty and the 5% late derate on it, and the
+setup time of the scan flip-flop that the flow puts there.
+
+==========================================  ==========
+Item                                        ns
+==========================================  ==========
+Period                                      8.00
+Access time, 6.50 ns x 1.05                 -6.82
+Setup uncertainty                           -0.26
+Setup of the capture register (scan)        -0.35
+Left for wire, logic and clock skew         0.57
+Compare of eight bits, three gates          -0.48
+Clock derates on the unshared tree          about -0.1
+==========================================  ==========
+
+With the macro and its register on leaves of the same depth, the compare
+register lacks about 0.01 ns, and the tree's depth moves that by a few
+tenths (the closure record of the 125 MHz grade). A lead of 0.19 to 0.26 ns
+on the macro's clock, which the tree builder gives when the macros stay its
+sinks, covers that, and the macro's inputs lose the same: their write-data
+and address paths from registers have more than 1 ns to spare, except the
+memory test's write data, which was one register for all 832 data inputs
+and now is one register for each macro, placed by the placer between the
+controller and its macro. The compare registers take
+only the macro's data outputs and the test enables, so the placer draws
+them to the macro's pin edge. The compare keeps its three gates behind the
+access time: another register stage would change the latency of a miss,
+which the bench checks.
 
 7 Scan
 ======
@@ -336,53 +375,61 @@ standard-cell area, 6,800 to 13,500 um2 of the floorplan's 675,880 um2.
 The spares are placed after the first global placement by a script that
 finds the registers of each unit by name and the free places by query of
 the macros, regions, blockages and rows. The control clusters stand at the
-centres of equal shares of their unit's registers, and each cluster is laid
-in two rows about its centre, which the detailed placement then legalizes.
-The gates and tie cells are kept from repair, resizing and buffer removal
-from the start, and the flip-flops once the clock tree is built, since the
-tree builder stops at a flip-flop that it may not change. The final flow
-step writes the spare-cell list (name, cell, position and nearest unit) to
-``build/flow/reports/spare_cells.tsv``. The figures of run 31 are given in
-the following table.
+register nearest the centre of each equal share of their unit's registers,
+since the centre itself can fall in a gap between two groups of the unit's
+registers, and each cluster is laid in two rows about its place, which the
+detailed placement then legalizes. Clusters are placed 25 um from the
+macros, so that the legalization keeps the 20 um. The gates and tie cells
+are kept from repair, resizing and buffer removal from the start, and the
+flip-flops once the clock tree is built, since the tree builder stops at a
+flip-flop that it may not change. The final flow step writes the spare-cell
+list (name, cell, position and nearest unit) to
+``build/flow/reports/spare_cells.tsv``. The figures of run 31 (release 1.3)
+and run 42 (the 125 MHz grade) are given in the following table. The grid
+found two more free places in run 42.
 
-=====================================  =============================
-Quantity                               Run 31
-=====================================  =============================
-Clusters                               44: 16 beside control logic,
-                                       28 on the grid
-Spare flip-flops                       16
-Spare cells                            1,044, 236 of them tie cells
-Spare area                             9,522 um2
-Share of the floorplan's cell area     1.41%
-Share of the final cell area           1.17% of 815,393 um2
-=====================================  =============================
+=====================================  =============================  =============================
+Quantity                               Run 31                         Run 42
+=====================================  =============================  =============================
+Clusters                               44: 16 beside control logic,   46: 16 beside control logic,
+                                       28 on the grid                 30 on the grid
+Spare flip-flops                       16                             16
+Spare cells                            1,044, 236 of them tie cells   1,090
+Spare area                             9,522 um2                      9,914 um2
+Share of the final cell area           1.17% of 815,393 um2           1.22% of 813,724 um2
+=====================================  =============================  =============================
 
 The spare-cell check tests these places on the placed and on the final
 design, cell by cell, and also that every spare cell lies on a row. The
 clock-tree step removes the regions, so the final design is checked against
-the regions of the floorplan. A control cluster must stand within 200 um of
+the regions of the floorplan. A control cluster must stand within 100 um of
 its unit, measured from the centre of the box around its cells to the
 centre of the nearest of the unit's registers of the first table. The
 following table gives the farthest control cluster of each unit in the
-placed design of the 125 MHz baseline run, built from release 1.3's RTL at
-8.0 ns. In that design the nearest spare cell stands 22.7 um from a macro.
+placed design of run 33, release 1.3's RTL and script at 8.0 ns, where the
+clusters stood at the centres of their shares, and in the final design of
+run 42.
 
-=======================  ================  =============
-Unit                     Farthest cluster  Distance (um)
-=======================  ================  =============
-AXI slave                ``spare_00``      3.9
-Register file            ``spare_03``      9.4
-Bookkeeping queue        ``spare_04``      9.2
-Memory test controller   ``spare_06``      120.8
-Engine sequencing        ``spare_09``      100.0
-Look buffer control      ``spare_12``      139.8
-=======================  ================  =============
+=======================  ==========================  ==========================
+Unit                     Run 33, placed (um)         Run 42, final (um)
+=======================  ==========================  ==========================
+AXI slave                3.9 (``spare_00``)          7.7 (``spare_00``)
+Register file            9.4 (``spare_03``)          7.9 (``spare_02``)
+Bookkeeping queue        9.2 (``spare_04``)          8.8 (``spare_04``)
+Memory test controller   120.8 (``spare_06``)        62.6 (``spare_07``)
+Engine sequencing        100.0 (``spare_09``)        12.6 (``spare_10``)
+Look buffer control      139.8 (``spare_12``)        11.3 (``spare_13``)
+=======================  ==========================  ==========================
 
-Three clusters stand 100 um or more from their unit, because the centre of
-their share of registers falls between two groups of the unit's registers.
-The first quarter of the look buffer's control registers, for example,
-reaches from about x 350 um to x 1,600 um. The limit of 200 um leaves 60 um
-over the farthest of them.
+In run 33 three clusters stood 100 um or more from their unit, because the
+centre of their share fell between two groups of the unit's registers; the
+first quarter of the look buffer's control registers reaches from about
+x 350 um to x 1,600 um. Run 37, with the memory test's write-data copies
+spread beside the macros, put a memory test cluster 385 um and an engine
+cluster 316 um from any register of their units, which the check failed and
+which moved the clusters to the nearest register of their shares. The memory
+test's cluster stands farthest in run 42, at 62.6 um, and the nearest spare
+cell stands 24.6 um from a macro.
 
 The starting utilization of section 1 is judged without the spares, as
 before.

@@ -62,15 +62,17 @@ sources are not allowed. Inside the block, the tree of ``s_axi_aclk`` is
 delayed to the mean arrival of the ``clk`` tree, so the alignment at the
 ports carries through to the registers.
 
-The clock periods in each mode are given in the following table.
+The clock periods in each mode are given in the following table, for the
+125 MHz grade and, in brackets, for the 115 MHz part of release 1.3. Both
+grades have the same outline, pins, taps and cycle counts.
 
-=========  ==============  ================  ==========================
-Mode       ``clk``         ``s_axi_aclk``    Phase at the ports
-=========  ==============  ================  ==========================
-func       8.695 ns        17.39 ns          rising edges aligned
-bist       8.695 ns        17.39 ns          rising edges aligned
-shift      40 ns           40 ns             rising edges aligned
-=========  ==============  ================  ==========================
+=========  ===================  =====================  ==========================
+Mode       ``clk``              ``s_axi_aclk``         Phase at the ports
+=========  ===================  =====================  ==========================
+func       8.0 ns (8.695 ns)    16.0 ns (17.39 ns)     rising edges aligned
+bist       8.0 ns (8.695 ns)    16.0 ns (17.39 ns)     rising edges aligned
+shift      40 ns                40 ns                  rising edges aligned
+=========  ===================  =====================  ==========================
 
 4 Resets
 ========
@@ -88,7 +90,9 @@ of the same period. ``s_axi_aresetn`` is timed with the AXI input budget
 
 In scan shift, ``test_mode`` bypasses the reset synchronizers and both reset
 pins reach the clear pins directly, so both resets must be held high while
-the chains shift.
+the chains shift. The three ready flags at the AXI ready pins have no
+bypass: in scan they shift like any other flip-flop, and the ready outputs
+then show their ready registers ANDed with the loaded flags.
 
 After a core reset, software must write TILES and push the queue entries
 before it sets CTRL.ENABLE. Input samples are refused until then.

@@ -19,7 +19,7 @@ transfer.
 ====================  =====  =====  ==============  ==========================
 Port                  Dir    Bits   Clock           Function
 ====================  =====  =====  ==============  ==========================
-``clk``               in     1                      Core clock, 115 MHz
+``clk``               in     1                      Core clock, 125 MHz
 ``rst_n``             in     1      async           Core reset, active low
 ``in_data``           in     40     ``clk``         Input sample
 ``in_valid``          in     1      ``clk``         Input sample valid
@@ -28,7 +28,7 @@ Port                  Dir    Bits   Clock           Function
 ``out_tag``           out    32     ``clk``         Look tag
 ``out_valid``         out    1      ``clk``         Look sample valid
 ``out_ready``         in     1      ``clk``         Look sample accepted
-``s_axi_aclk``        in     1                      AXI clock, 57.5 MHz
+``s_axi_aclk``        in     1                      AXI clock, 62.5 MHz
 ``s_axi_aresetn``     in     1      async           AXI reset, active low
 ``s_axi_awaddr``      in     8      ``s_axi_aclk``  Write address
 ``s_axi_awvalid``     in     1      ``s_axi_aclk``  Write address valid

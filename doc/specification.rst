@@ -18,9 +18,11 @@ weights and re-centres each look, and returns it to the time domain with a
 64-point inverse FFT. Finished looks leave on a valid/ready stream with a tag
 that lets the detector merge overlapping bursts.
 
-The block is one flat level, ``matadi``, in IHP SG13G2. The core clock runs at
-115 MHz and the register interface at 57.5 MHz. The block holds 14 single-port
-SRAM macros and about 31,000 standard cells.
+The block is one flat level, ``matadi``, in IHP SG13G2. It comes in two speed
+grades of one design: the core clock runs at 125 MHz and the register
+interface at 62.5 MHz, or at 115 MHz and 57.5 MHz in the part of release 1.3.
+Both grades have the same function, cycle counts, outline, taps and pins. The
+block holds 14 single-port SRAM macros and about 31,000 standard cells.
 
 The numbered sections below are normative. Where a rule is given as an
 equation, the Python reference model in ``model/matadi_model.py`` computes
@@ -363,12 +365,13 @@ so that the stream can run at one sample per cycle.
 
 The block has two clocks, which the following table lists.
 
-===============  ==================  ==================  =================
-Clock            Functional, BIST    Scan shift          Source
-===============  ==================  ==================  =================
-``clk``          8.695 ns            40 ns               chip clock unit
-``s_axi_aclk``   17.39 ns            40 ns               ``clk`` / 2
-===============  ==================  ==================  =================
+===============  ==================  ==================  ==================  =================
+Clock            Functional, BIST    Functional, BIST    Scan shift          Source
+                 125 MHz grade       115 MHz grade
+===============  ==================  ==================  ==================  =================
+``clk``          8.0 ns              8.695 ns            40 ns               chip clock unit
+``s_axi_aclk``   16.0 ns             17.39 ns            40 ns               ``clk`` / 2
+===============  ==================  ==================  ==================  =================
 
 The chip's clock unit divides ``s_axi_aclk`` from ``clk``, and the two rising
 edges are aligned at the ports. Paths between the two clocks are timed as
@@ -385,9 +388,14 @@ also reaches the other domain through a synchronizer of its own.
 
 A core reset alone clears the corner turn, the exponent store's tile state,
 the engine, the queue, the look buffer and the registers, and drops
-``in_ready`` and ``out_valid``. Its copy in the AXI domain drops
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` at once. A
-transaction that was accepted before the reset and not yet answered is
+``in_ready`` and ``out_valid``. Its copy in the AXI domain clears the AXI
+ready registers, the request toggles and the core status. Three more copies
+in the AXI domain, the ready flags, stand one at each AXI ready pin, and
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are each the AND of
+their register and their flag, so they drop at once. All copies release on
+the same AXI edge, two edges after the release of ``rst_n``, and a ready
+register rises two edges after that at the earliest, so the flags change no
+cycle that the ports show. A transaction that was accepted before the reset and not yet answered is
 answered with SLVERR, and no new transaction is accepted until the core reset
 has been released in both domains.
 
@@ -399,9 +407,12 @@ taken effect. Every AXI request is taken by the core exactly once.
 
 The chip must assert either reset alone only right after a rising edge of
 ``s_axi_aclk``, and the release of each is synchronized. ``rst_n`` must be
-asserted within 5.5 ns of that edge. Its path through the clear pins to the
-AXI ready outputs is timed as an input of ``s_axi_aclk`` with that delay, so
-the ready outputs fall within the AXI output budget of the same period.
+asserted within 5.5 ns of that edge. Its path through the ready flags' clear
+pins to the AXI ready outputs is timed as an input of ``s_axi_aclk`` with that
+delay, so the ready outputs fall within the AXI output budget of the same
+period: 16.0 - 5.5 - 9.5 - 0.26 = 0.74 ns at 62.5 MHz. The clear of the AXI
+registers through the other copy must reach the AXI registers that they
+feed by the next AXI edge.
 
 9.3 Modes
 ---------
@@ -411,10 +422,10 @@ The four modes are set by test pins, as the following table shows.
 =========  ===========================================  =====================
 Mode       Test pins                                    Clocks
 =========  ===========================================  =====================
-func       test_mode = 0, scan_en = 0, mbist_en = 0     115 and 57.5 MHz
+func       test_mode = 0, scan_en = 0, mbist_en = 0     125 and 62.5 MHz
 shift      test_mode = 1, scan_en = 1                   both 25 MHz
 capture    test_mode = 1, scan_en = 0, mbist_en = 0     both 25 MHz
-bist       test_mode = 0, scan_en = 0, mbist_en = 1     115 and 57.5 MHz
+bist       test_mode = 0, scan_en = 0, mbist_en = 1     125 and 62.5 MHz
 =========  ===========================================  =====================
 
 In shift and capture the tester drives both clocks with one period of 40 ns
@@ -522,8 +533,10 @@ signed off at slow, 1.08 V, 125 C with 5% OCV, and hold also at fast,
 =====================================  =======================================
 Target                                 Value
 =====================================  =======================================
-Core clock                             115 MHz, setup uncertainty 0.26 ns
-AXI4-Lite clock                        57.5 MHz, hold uncertainty 0.05 ns
+Core clock                             125 MHz (115 MHz grade: 115 MHz),
+                                       setup uncertainty 0.26 ns
+AXI4-Lite clock                        62.5 MHz (57.5 MHz), hold uncertainty
+                                       0.05 ns
 Input stream port delay                3.5 ns in and out
 Look output port delay                 4.3 ns in and out
 AXI4-Lite port delay                   9.5 ns in and out
@@ -531,7 +544,8 @@ Static IR drop, slow corner            21.6 mV (2% of 1.08 V) on VDD and on
                                        VSS, 24 mV of 1.2 V at typical
 Core-clock skew                        0.6 ns at most
 Hold buffers                           under 10% of cell area
-Cycles per range bin                   2,100 at most
+Cycles per range bin                   2,100 at most; the design takes
+                                       1,972, 15.8 us at 125 MHz
 Size                                   about 31,000 cells and 14 macros
 Starting utilization                   53%
 =====================================  =======================================

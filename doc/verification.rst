@@ -760,6 +760,41 @@ every output port of the block, taken at every falling ``clk`` edge, was
 the same with both models in all twelve runs. The run record Kit Macro
 Models in BIST gives these runs.
 
+6.3 The 125 MHz Grade
+---------------------
+
+The 125 MHz grade is closed against the bench as it stands for release
+1.3; its file and the fault module are locked and unchanged. The RTL of the
+grade adds three ready flags at the AXI ready pins (design review DR-21)
+and fourteen memory-test write-data registers (DR-22), and changes no
+latency or count at the ports. ``signoff run signoff/matadi_125.toml --only
+lock,design,bench,coverage,mutants`` was run on the new RTL
+(``build/sf_func``): the twelve runs passed at 8.0 and 16.0 ns with 1,972
+cycles per range bin, and the following table sets the tallies against
+those of release 1.3 (record Full Sign-Off of Release 1.3).
+
+==============================  ===================  ===================
+Figure                          Release 1.3          125 MHz grade
+==============================  ===================  ===================
+Bench runs                      12 of 12             12 of 12
+Cycles per range bin            1,972                1,972
+Line coverage                   99.6%                99.6%, 1,131 of 1,135
+Branch coverage                 99.0%                99.0%, 519 of 524
+Mutants, all modules            28 of 30             28 of 30
+Mutants, control logic          19 of 20             19 of 20
+Survivors                       1, 21 (all), 99      1, 22 (all), 99
+                                (control)            (control)
+==============================  ===================  ===================
+
+The mutant draw follows the RTL, so the numbers differ: survivor 22 is the
+lost reset of the engine's tile state, which was survivor 21 in release 1.3,
+and survivors 1 and 99 are the same edits as before. No new mutant of the
+ready flags or of the write-data copies was drawn. The ready flags are
+seen at the ports in ``test=core_reset`` and ``test=axi_reset``; a flag
+that never fell would pass the bench as long as the ready registers clear
+in time, so the flags' function is judged by the reset path check, not by
+the bench.
+
 7 Not Covered
 =============
 

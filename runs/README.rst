@@ -60,7 +60,25 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 30   55b70d3      GDS               +0.539    0.000     +0.067    36          0      1,913,673
 31   5e4947d      GDS               +0.470    0.000     +0.069    22          0      1,928,215
 32   5e4947d      GDS               +0.477    0.000     +0.058    45          0      1,930,062
+33   5e4947d      clock tree        -0.014    -0.032    +0.098    not routed  n/a    not recorded
+34   tree         clock tree        -0.234    -1.579    +0.100    not routed  n/a    not recorded
+35   tree         clock tree        +0.058    0.000     +0.066    not routed  n/a    not recorded
+36   f132e7b      clock tree        +0.044    0.000     +0.062    not routed  n/a    not recorded
+37   f132e7b      final             +0.085    0.000     +0.038    77          0      1,926,051
+38   f132e7b      clock tree        -0.144    -0.338    +0.044    not routed  n/a    not recorded
+39   f132e7b      clock tree        +0.106    0.000     +0.092    not routed  n/a    not recorded
+40   f132e7b      GDS               +0.091    0.000     +0.086    75          0      1,926,120
+41   f132e7b      GDS               +0.075    0.000     +0.041    71          0      1,925,303
+42   f132e7b      GDS               +0.080    0.000     +0.041    89          0      1,926,938
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
+
+Runs 33 to 42 were built at the 125 MHz grade's 8.0 ns. Those that stopped
+at the clock tree give the tree stage's figures, with propagated clocks and
+estimated wires, setup at slow and hold at fast; the others give the final
+stage's figures on extracted parasitics, as runs 23 to 32. Run 37 stopped at
+the final stage's spare check. Runs 34 and 35 synthesized RTL of the working
+tree between 8d32318 and f132e7b. Record ``closure_4.rst`` gives what each
+changed.
 
 The RTL column names the last commit of the RTL that the run synthesized.
 Runs 1 and 2 read the RTL files of the working tree, some not yet committed,
@@ -128,6 +146,8 @@ Record                 Decision
 ``handoff_3.rst``      hand-off views and their checks on run 32
 ``release_4.rst``      sign-off and release runs from a clean checkout of release 1.3
 ``mutants_4.rst``      output ports of the three mutant survivors on release 1.3's RTL
+``closure_4.rst``      125 MHz grade: failing groups at 8.0 ns, tree, changes, reset path (runs 33 to 42)
+``signoff_6.rst``      full sign-off of run 42 with both configurations, figures recorded
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 
@@ -135,9 +155,10 @@ The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
-The file ``signoff.csv`` holds the main figures of run 32 under the name
-``matadi``, written by the full sign-off run of record ``signoff_5.rst``
-with ``--record``, for the record check of later runs, and those of release
-1.2's ECO under ``matadi_eco``. Those of runs 29 and 30 are in records
+The file ``signoff.csv`` holds the main figures of run 42 under the names
+``matadi_125`` and ``matadi``, written by the two full sign-off runs of
+record ``signoff_6.rst`` with ``--record``, for the record check of later
+runs, and those of release 1.2's ECO under ``matadi_eco``. Run 32's figures
+are in record ``signoff_5.rst``. Those of runs 29 and 30 are in records
 ``signoff_3.rst`` and ``signoff_4.rst``. Runs 31 and 32 carry the spare
 cells; run 31 failed the own reset path check (record ``closure_3.rst``).

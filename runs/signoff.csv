@@ -1,18 +1,32 @@
 name,figure,value
 matadi,bench_cycles_per_bin,1972
-matadi,cell_area_um2,826762
+matadi,cell_area_um2,823638
 matadi,core_area_um2,4.09891e+06
 matadi,die_area_um2,4.18597e+06
 matadi,excepted_endpoints,8
 matadi,exceptions,3
-matadi,hold_slack_ns,0.062623
+matadi,hold_slack_ns,0.068338
 matadi,max_delays_ns,17.39
 matadi,period_ns,8.695
-matadi,power_mw,137.378
-matadi,setup_slack_ns,0.523645
-matadi,synth_cells,31636
-matadi,timed_endpoints,68517
-matadi,wire_length_um,3.60566e+06
+matadi,power_mw,137.823
+matadi,setup_slack_ns,0.861772
+matadi,synth_cells,31797
+matadi,timed_endpoints,68745
+matadi,wire_length_um,3.86786e+06
+matadi_125,bench_cycles_per_bin,1972
+matadi_125,cell_area_um2,823638
+matadi_125,core_area_um2,4.09891e+06
+matadi_125,die_area_um2,4.18597e+06
+matadi_125,excepted_endpoints,8
+matadi_125,exceptions,3
+matadi_125,hold_slack_ns,0.068338
+matadi_125,max_delays_ns,16
+matadi_125,period_ns,8
+matadi_125,power_mw,149.854
+matadi_125,setup_slack_ns,0.166772
+matadi_125,synth_cells,31797
+matadi_125,timed_endpoints,68745
+matadi_125,wire_length_um,3.86786e+06
 matadi_eco,bench_cycles_per_bin,1972
 matadi_eco,cell_area_um2,810382
 matadi_eco,core_area_um2,4.09891e+06

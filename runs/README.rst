@@ -148,6 +148,7 @@ Record                 Decision
 ``mutants_4.rst``      output ports of the three mutant survivors on release 1.3's RTL
 ``closure_4.rst``      125 MHz grade: failing groups at 8.0 ns, tree, changes, reset path (runs 33 to 42)
 ``signoff_6.rst``      full sign-off of run 42 with both configurations, figures recorded
+``release_5.rst``      sign-off and release runs from clean checkouts of release 1.4
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 

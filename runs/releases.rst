@@ -9,8 +9,13 @@ Matadi-SAS Releases
 A release is a commit of this repository. Tags do not travel with a copy of
 the repository, so each release is named here by its commit. ``git checkout
 COMMIT`` and ``make signoff`` rebuild releases 1.0, 1.1 and 1.3 from their
-committed files, and ``make eco-signoff`` release 1.2, whose patch, ECO
-script and configuration stand in its commit alone.
+committed files, ``make eco-signoff`` release 1.2, whose patch, ECO script
+and configuration stand in its commit alone, and ``make -j2 signoff``
+release 1.4, the 125 MHz grade, with both configurations. Releases before
+1.4 lack the 125 MHz limits that the locked files now hold, so they are
+rebuilt in a checkout away from the locked files, where the lock check
+does not apply. Release 1.3 is the 115 MHz part and release 1.4 the 125 MHz
+part of the same design.
 
 =======  ========  ============================================  ==============================
 Release  Commit    What changed                                  Sign-off records
@@ -32,4 +37,10 @@ Release  Commit    What changed                                  Sign-off record
                    the RTL (freeze 5e4947d), 44 spare-cell       ``--record``, on 1fc3917),
                    clusters, IR signed off at the slow corner,   ``release_4.rst`` (clean
                    the kit's SRAM models in every simulation     checkouts and release run)
+1.4      c3394d3   125 MHz grade (run 42): ready flags at the    ``closure_4.rst``,
+                   AXI ready pins, one memory-test write-data    ``signoff_6.rst`` (runs with
+                   register a macro, macros clocked ahead by the ``--record`` of both
+                   tree builder, spare places checked; the       configurations, on 51a5a63),
+                   115 MHz limits met on the same layout         ``release_5.rst`` (clean
+                                                                 checkouts and release run)
 =======  ========  ============================================  ==============================

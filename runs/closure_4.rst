@@ -24,22 +24,22 @@ Run   What changed                                 Stage reached     Setup     H
       tree (same netlist as run 32)
 33    Release 1.3's RTL at 8.0 ns                  clock tree        -0.014    +0.098    -1.306
 34    One ready flag for the three ready pins      clock tree        -0.234    +0.100    -0.420
-35    + fourteen BIST write-data registers,        clock tree        +0.058    +0.066    -0.217
+35    Adds fourteen BIST write-data registers,      clock tree        +0.058    +0.066    -0.217
       macro clock pins one tree level above the
       leaves
 36    Three ready flags, each beside its pin       clock tree        +0.044    +0.062    -0.176
-37    + a reset buffer for each flag, the flags'   GDS, failed the   +0.085    +0.038    -0.022
-      clock led up the AXI tree                    spare check       routed    routed    routed
+37    Adds a reset buffer for each flag; the       GDS, failed the   +0.085    +0.038    -0.022
+      flags' clock led up the AXI tree             spare check       routed    routed    routed
 38    Macro clock pins on nets within 250 um       clock tree        -0.144    +0.044    not read
       only, else on leaves
 39    Macro clock pins left to the tree builder    clock tree        +0.106    +0.092    not read
 40    Run 39 with the spares at their units'       GDS               +0.091    +0.086    -0.243
       registers; the flags' removal took a delay                     routed    routed    routed
       cell
-41    + the flags' clock buffer sized for the      GDS               +0.075    +0.041    +0.002
-      lead                                                           routed    routed    routed
-42    + a buffer beside each flag for its scan     GDS               +0.080    +0.041    +0.015
-      load                                                           routed    routed    routed
+41    Adds the flags' clock buffer sized for       GDS               +0.075    +0.041    +0.002
+      the lead                                                       routed    routed    routed
+42    Adds a buffer beside each flag for its       GDS               +0.080    +0.041    +0.015
+      scan load                                                      routed    routed    routed
 ====  ===========================================  ================  ========  ========  =========
 
 The reset path column gives the worst of the three ready pins by the own

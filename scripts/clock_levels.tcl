@@ -8,6 +8,7 @@
 # of the slow corner with estimated wires. scripts/clock_levels.py sums it up.
 
 source flow/settings.tcl
+source scripts/stage_session.tcl
 
 set database $::env(DATABASE)
 set sdc      $::env(CHECK_SDC)
@@ -15,24 +16,10 @@ set output   $::env(LEVELS)
 set tree_port clk
 if {[info exists ::env(CLOCK_PORT)]} { set tree_port $::env(CLOCK_PORT) }
 
-set_thread_count 4
-
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }
-
-if {![file exists $database]} {
-    puts "clock_levels: FAIL no database $database"
+if {![open_stage_session clock_levels $database $sdc]} {
+    puts "clock_levels: FAIL no clock tree in $database"
     exit 1
 }
-read_db $database
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set bterm [$block findBTerm $tree_port]

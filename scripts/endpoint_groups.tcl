@@ -9,6 +9,7 @@
 # clocks propagated.
 
 source flow/settings.tcl
+source scripts/stage_session.tcl
 
 set database $::env(DATABASE)
 set sdc      $::env(CHECK_SDC)
@@ -16,26 +17,7 @@ set output   $::env(ENDPOINTS)
 set slack_max 1.0
 if {[info exists ::env(SLACK_MAX)]} { set slack_max $::env(SLACK_MAX) }
 
-set_thread_count 4
-
-# libraries, slow corner
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs { read_lef $lef }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib }
-
-if {![file exists $database]} {
-    puts "endpoint_groups: FAIL no database $database"
-    exit 1
-}
-read_db $database
-set has_tree [llength [get_cells -quiet clkbuf*]]
-if {$has_tree} { set ::clock_tree_built 1 }
-read_sdc $sdc
-if {$has_tree} { set_propagated_clock [all_clocks] }
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set has_tree [open_stage_session endpoint_groups $database $sdc]
 
 # end of a path: port, macro or register
 proc end_kind {pin} {

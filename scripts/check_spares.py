@@ -199,7 +199,7 @@ def read_floorplan(def_path, regions_path):
 # Check
 # ------------------------------------------------------------------------------
 
-def check(design, settings, cells, list_path):
+def check(design, settings, cells, list_path, used=None):
     prefix = settings["spare_prefix"]
     gates = tcl_words(settings["spare_gates"])
     mix = {gates[n]: int(gates[n + 1]) for n in range(0, len(gates), 2)}
@@ -268,8 +268,13 @@ def check(design, settings, cells, list_path):
         faults.append(f"area: {share:.2f}% of the other standard cells, outside {AREA_BAND[0]} to {AREA_BAND[1]}%")
 
     # Ties and open outputs
+    # Spares in the list of used spares are exempt, because a change that
+    # takes a gate moves its pins off the tie nets and gives it loads.
+    listed = set(used["names"]) if used else set()
     for cluster, members in sorted(clusters.items()):
         for name in members:
+            if name in listed:
+                continue
             master = design["components"][name]["master"]
             if master in (tie_low, tie_high):
                 out = [pin for pin, info in cells[master]["pins"].items() if info["direction"] == "OUTPUT"]
@@ -308,6 +313,22 @@ def check(design, settings, cells, list_path):
     figures["spare_cells"] = sum(len(members) for members in clusters.values())
     figures["spare_area"] = f"{spare_area:.0f} um2, {share:.2f}% of {other_area:.0f} um2"
 
+    # Used spares against the list
+    if used:
+        connected = connected_spares(design, cells, clusters, (tie_low, tie_high))
+        spares = {name for members in clusters.values() for name in members}
+        for name in sorted(connected - listed):
+            faults.append(f"used {name}: connected, missing from the list")
+        for name in sorted(listed - connected):
+            if name in spares:
+                faults.append(f"used {name}: listed, not connected")
+            else:
+                faults.append(f"used {name}: listed, not a spare cell of the DEF")
+        for name in sorted(listed):
+            if used["names"].count(name) > 1:
+                faults.append(f"used {name}: listed {used['names'].count(name)} times")
+        figures["spares_used"] = f"{len(connected)} connected, {len(listed)} listed in {used['path']}"
+
     if list_path:
         write_list(design, clusters, list_path)
     return faults, figures
@@ -315,6 +336,42 @@ def check(design, settings, cells, list_path):
 
 def cluster_number(cluster):
     return int(cluster.rsplit("_", 1)[1])
+
+
+def connected_spares(design, cells, clusters, tie_masters):
+    """Spares that share a net with the logic. A gate or flip-flop counts
+    when a pin of it is on a net with a block pin or a cell outside the
+    clusters, or when an output of it has a load. A tie cell counts when its
+    net reaches the logic or a counted gate, or when it has no load left."""
+    spares = {name for members in clusters.values() for name in members}
+    nets_of = defaultdict(list)
+    for net, content in design["nets"].items():
+        for inst, pin in content["pins"]:
+            nets_of[inst].append((pin, net))
+
+    def others(name, pin, net):
+        return [(inst, other) for inst, other in design["nets"][net]["pins"] if (inst, other) != (name, pin)]
+
+    # Gates and flip-flops
+    connected = set()
+    for name in spares:
+        master = design["components"][name]["master"]
+        if master in tie_masters:
+            continue
+        for pin, net in nets_of[name]:
+            rest = others(name, pin, net)
+            output = cells[master]["pins"].get(pin, {}).get("direction") == "OUTPUT"
+            if any(inst not in spares for inst, _ in rest) or (output and rest):
+                connected.add(name)
+
+    # Tie cells
+    for name in spares:
+        if design["components"][name]["master"] not in tie_masters:
+            continue
+        rest = [load for pin, net in nets_of[name] for load in others(name, pin, net)]
+        if not rest or any(inst not in spares or inst in connected for inst, _ in rest):
+            connected.add(name)
+    return connected
 
 
 # ------------------------------------------------------------------------------
@@ -494,6 +551,26 @@ def write_list(design, clusters, path):
 
 
 # ------------------------------------------------------------------------------
+# List of used spares
+# ------------------------------------------------------------------------------
+
+def read_used(path):
+    """First word of each line that is not a comment. A list that cannot be
+    read stops the check, so that it never passes without one."""
+    names = []
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    names.append(words[0])
+    except (OSError, UnicodeDecodeError) as error:
+        reason = error.strerror if isinstance(error, OSError) else "not text"
+        sys.exit(f"FAULT used: list {path} unreadable, {reason}\ncheck_spares: 1 fault(s)")
+    return {"path": path, "names": names}
+
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
@@ -569,22 +646,57 @@ def plant(text, settings, kind):
     return text
 
 
+def plant_list(text, settings, used, kind):
+    """A copy of a list of used spares without its first entry, or with a
+    spare NAND gate added that the list does not hold."""
+    with open(used["path"]) as handle:
+        lines = handle.readlines()
+    if kind == "unlisted":
+        if not used["names"]:
+            sys.exit(f"check_spares: no entry in {used['path']} to drop")
+        name = used["names"][0]
+        first = next(number for number, line in enumerate(lines) if line.split()[:1] == [name])
+        del lines[first]
+        print(f"check_spares: planted unlisted, {name} dropped from the list")
+        return "".join(lines)
+    prefix = settings["spare_prefix"]
+    for match in re.finditer(rf"^\s*- ({re.escape(prefix)}_\d+_nand2_1_\d+) ", text, re.M):
+        if match.group(1) not in used["names"]:
+            name = match.group(1)
+            break
+    else:
+        sys.exit("check_spares: no spare NAND gate outside the list to add")
+    if lines and not lines[-1].endswith("\n"):
+        lines[-1] += "\n"
+    print(f"check_spares: planted extra, {name} added to the list")
+    return "".join(lines) + f"{name}\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell clusters of a placed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--list", help="write the spare-cell list here")
     parser.add_argument("--regions", help="DEF whose REGIONS section gives the channels")
-    parser.add_argument("--plant", choices=["missing", "floating", "moved"], help="write a bad copy of the DEF instead")
+    parser.add_argument("--used", help="list of the spares that a change has connected")
+    parser.add_argument("--plant", choices=["missing", "floating", "moved", "unlisted", "extra"],
+                        help="write a bad copy of the DEF, or of the --used list for unlisted and extra, instead")
     parser.add_argument("--out", help="the bad copy")
     arguments = parser.parse_args()
+    if arguments.plant in ("unlisted", "extra") and arguments.used is None:
+        parser.error(f"--plant {arguments.plant} needs --used")
 
     settings = read_settings(arguments.settings)
+    used = read_used(arguments.used) if arguments.used is not None else None
     if arguments.plant:
         with open(arguments.def_file) as handle:
             text = handle.read()
+        if arguments.plant in ("unlisted", "extra"):
+            text = plant_list(text, settings, used, arguments.plant)
+        else:
+            text = plant(text, settings, arguments.plant)
         with open(arguments.out, "w") as handle:
-            handle.write(plant(text, settings, arguments.plant))
+            handle.write(text)
         return
 
     cells = read_lef_cells(settings["cell_lef"])
@@ -594,7 +706,7 @@ def main():
     sequential = read_sequential(settings["cell_lib"])
     design = read_def(arguments.def_file)
     floorplan = read_floorplan(arguments.def_file, arguments.regions)
-    faults, figures = check(design, settings, cells, arguments.list)
+    faults, figures = check(design, settings, cells, arguments.list, used)
     place_faults, place_figures = check_places(design, floorplan, settings, cells, macro_cells, sequential)
     faults += place_faults
     figures.update(place_figures)

@@ -209,11 +209,28 @@ SIGNOFF_SLOW_SPEF = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 RESET_PATH_SPEF  ?= $(if $(shell test -f $(SIGNOFF_SLOW_SPEF) -a $(SIGNOFF_SLOW_SPEF) -nt $(PLACED_ODB) && echo newer), \
                     $(SIGNOFF_SLOW_SPEF),$(basename $(PLACED_ODB)).spef)
 
-reset_path: check-inputs
+# RESET_PATH_SIGNOFF_ONLY=1 takes the sign-off's slow parasitics alone, and
+# the check fails when they are missing or not newer than both layout files.
+# A changed layout must not be judged on the parasitics of the layout before.
+RESET_PATH_SIGNOFF_ONLY ?=
+RESET_PATH_PARASITICS    = $(if $(filter 1,$(strip $(RESET_PATH_SIGNOFF_ONLY))),$(SIGNOFF_SLOW_SPEF),$(strip $(RESET_PATH_SPEF)))
+
+.PHONY: reset_path-parasitics
+
+reset_path-parasitics:
+	@if [ "$(strip $(RESET_PATH_SIGNOFF_ONLY))" = 1 ]; then \
+	    test -f $(SIGNOFF_SLOW_SPEF) || { echo "reset_path: FAIL no sign-off parasitics $(SIGNOFF_SLOW_SPEF)"; exit 1; }; \
+	    for layout in $(PLACED_ODB) $(CHECK_DEF); do \
+	        test $(SIGNOFF_SLOW_SPEF) -nt $$layout || \
+	            { echo "reset_path: FAIL sign-off parasitics $(SIGNOFF_SLOW_SPEF) not newer than $$layout"; exit 1; }; \
+	    done; \
+	fi
+
+reset_path: reset_path-parasitics check-inputs
 	@mkdir -p $(CHECKS_DIR)/reset_path
-	@echo "reset_path: parasitics $(strip $(RESET_PATH_SPEF))"
+	@echo "reset_path: parasitics $(RESET_PATH_PARASITICS)"
 	@status=0; $(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path/slow.log,$(LAYOUT_TIMEOUT_S), \
-	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(strip $(RESET_PATH_SPEF))) || status=1; \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(RESET_PATH_PARASITICS)) || status=1; \
 	grep -h "^reset_path:" $(CHECKS_DIR)/reset_path/slow.log || echo "reset_path: FAIL no report"; exit $$status
 
 # A reset asserted 16 ns after the AXI edge must miss the AXI output budget.
@@ -222,6 +239,43 @@ reset_path-bad: check-inputs
 	@$(call expect_fault,$(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
 	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) LATE_RESET_NS=16.0), \
 	    $(CHECKS_DIR)/reset_path_bad/slow.log,reset_path,FAIL rst_n)
+
+# ------------------------------------------------------------------------------
+# Spares taken by a metal-only change
+# ------------------------------------------------------------------------------
+
+# The spare check of a changed layout against the list of the spares that
+# the change connected. A metal-only change keeps the floorplan, so the
+# channel regions come from the flow's floorplan DEF.
+SPARE_DEF     ?=
+SPARE_USED    ?=
+SPARE_REGIONS ?= $(FLOW_DIR)/2_floorplan.def
+
+.PHONY: spares_used spares_used-bad
+
+spares_used:
+	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_USED)" || { echo "spares_used: FAIL SPARE_DEF and SPARE_USED not given"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/spares_used
+	@status=0; python3 scripts/check_spares.py --def $(SPARE_DEF) --regions $(SPARE_REGIONS) --used $(SPARE_USED) \
+	    > $(CHECKS_DIR)/spares_used/check.log 2>&1 || status=1; cat $(CHECKS_DIR)/spares_used/check.log; exit $$status
+
+# The list without its first entry must be refused for the spare that is
+# connected but not listed, and the list with an unused spare NAND gate
+# added for the gate that is listed but not connected.
+spares_used-bad:
+	@test -n "$(SPARE_DEF)" -a -n "$(SPARE_USED)" || { echo "spares_used-bad: FAIL SPARE_DEF and SPARE_USED not given"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/spares_used_bad
+	@mkdir -p $(CHECKS_DIR)/spares_used_bad
+	@for kind in unlisted extra; do \
+	    python3 scripts/check_spares.py --def $(SPARE_DEF) --used $(SPARE_USED) --plant $$kind \
+	        --out $(CHECKS_DIR)/spares_used_bad/$$kind.txt || exit 1; \
+	done
+	@$(call expect_fault,python3 scripts/check_spares.py --def $(SPARE_DEF) --regions $(SPARE_REGIONS) \
+	    --used $(CHECKS_DIR)/spares_used_bad/unlisted.txt, \
+	    $(CHECKS_DIR)/spares_used_bad/unlisted.log,spares_used,^FAULT used .*: connected. missing from the list)
+	@$(call expect_fault,python3 scripts/check_spares.py --def $(SPARE_DEF) --regions $(SPARE_REGIONS) \
+	    --used $(CHECKS_DIR)/spares_used_bad/extra.txt, \
+	    $(CHECKS_DIR)/spares_used_bad/extra.log,spares_used,^FAULT used .*: listed. not connected)
 
 # ------------------------------------------------------------------------------
 # Static drop by tap

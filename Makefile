@@ -226,11 +226,14 @@ handoff: handoff-views
 # The database and the GDS are copied first, so that a layout run beside the
 # handoff cannot replace them halfway. Each corner's parasitics and each mode
 # and corner's Liberty are written in a session of their own.
-handoff-views: $(FLOW_DIR)/8_final.gds
+HANDOFF_ODB ?= $(FLOW_DIR)/8_final.odb
+HANDOFF_GDS ?= $(FLOW_DIR)/8_final.gds
+
+handoff-views: $(HANDOFF_GDS)
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_LOGS)
-	cp $(FLOW_DIR)/8_final.odb $(HANDOFF_WORK)/matadi.odb
-	cp $(FLOW_DIR)/8_final.gds $(HANDOFF_DIR)/matadi.gds
+	cp $(HANDOFF_ODB) $(HANDOFF_WORK)/matadi.odb
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/matadi.gds
 	$(call handoff_view,abstract,VIEW=abstract CORNER=slow)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,parasitics_$(corner),VIEW=parasitics CORNER=$(corner)) && ) true
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -339,7 +342,7 @@ handoff-lef-bad:
 SIGNOFF_115_TOML ?= signoff/matadi.toml
 SIGNOFF_115_DIR  ?= build/signoff_full_115
 
-.PHONY: signoff-grade signoff-115
+.PHONY: signoff-grade signoff-115 signoff-base
 
 signoff-grade: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
@@ -347,10 +350,15 @@ signoff-grade: $(FLOW_DIR)/8_final.gds
 signoff-115: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_115_TOML),$(SIGNOFF_115_DIR),$(LOGS)/signoff_full_115.log)
 
-signoff: signoff-grade signoff-115
+# Release 1.4's layout (run 42), revision 1 of the part, by both
+# configurations and the own checks. The part's sign-off is revision 2's,
+# the change on that layout: make signoff (eco/eco.mk).
+signoff-base: signoff-grade signoff-115
 	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 	$(MAKE) ir-report
 	$(MAKE) capture-paths
+
+signoff: eco-signoff
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)
@@ -573,3 +581,6 @@ clean:
 comma := ,
 
 FORCE:
+
+# Revision 2: the metal-only change of the 125 MHz part
+include eco/eco.mk

@@ -245,7 +245,15 @@ macro inputs is tested by neither.
 ---------------
 
 BIST runs with the clocks as in functional mode, both resets released and
-``test_mode`` and ``scan_en`` low. The sequence at the ports is as follows.
+``test_mode`` and ``scan_en`` low. BIST entry discards every tile and look
+that the block holds and cuts short a look that is leaving on the output
+stream. To keep that work, software clears CTRL.ENABLE and, once that write
+has its response, reads STATUS until BUSY is 0 before ``mbist_en`` is raised
+(specification, section 8.4). A read offered together with the write can
+miss a tile that a sample taken just after the write completes. In
+revision 1, the part of release 1.4, BUSY covers only a tile in the engine
+and can read 0 while the looks of the last range bin are still in the block.
+The sequence at the ports is as follows.
 
 1. Raise ``mbist_en``. It passes through a two-stage synchronizer, after
    which the block holds its functional logic in reset, drops ``in_ready``

@@ -10,11 +10,15 @@ Matadi-SAS Interface
 =======
 
 The block's ports are listed below, grouped by interface. Every output comes
-straight from a register next to its pin, and every data and valid input is
-registered next to its pin. The ready inputs ``out_ready``, ``s_axi_bready``
-and ``s_axi_rready`` drive the load enables of their interface's output
-registers directly, because a registered ready would repeat or withdraw a
-transfer.
+straight from a register next to its pin, apart from ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready``. Each of these is the AND of its ready
+register and a ready flag, a two-stage synchronizer of ``rst_n`` in the AXI
+domain without a test bypass, so that it falls at once on a core reset
+(specification, section 9.2, and the design review's finding DR-21). Every
+data and valid input is registered next to its pin. The ready inputs
+``out_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the load enables of
+their interface's output registers directly, because a registered ready would
+repeat or withdraw a transfer.
 
 ====================  =====  =====  ==============  ==========================
 Port                  Dir    Bits   Clock           Function
@@ -129,19 +133,34 @@ Offset   Name      Bits    Access   Reset       Function
                                                 127
 0x04     STATUS    6:4     RO       0           QUEUE_COUNT: entries pushed
                                                 and not released
-0x04     STATUS    8       RO       0           BUSY: a tile is in the engine
+0x04     STATUS    8       RO       0           BUSY: the block holds a tile
+                                                or looks (specification,
+                                                section 8.4)
 0x08     TILES     7:0     RW       1           Tiles per burst, 0 means 256
 0x0C     QUEUE     31:16   RW       0           Centroid of the pushed entry
 0x0C     QUEUE     15:0    RW       0           Azimuth start of the pushed
                                                 entry
 0x10     BURSTS    7:0     RO       0           Burst number of the next
                                                 marker
-0x14     ID        31:0    RO       0x4D534101  Block identifier
+0x14     ID        31:0    RO       0x4D534102  Block identifier
 =======  ========  ======  =======  ==========  ===============================
 
 A write to QUEUE pushes one entry, unless the queue is still full after the
 release of the same edge. A read of QUEUE returns the last entry pushed. A
 write of 1 to a STATUS bit clears it.
+
+The registers above are those of revision 2 of the 125 MHz part, which this
+description specifies. Revision 1, the part of release 1.4, differs in the
+two fields of the following table, and the 115 MHz part of release 1.3 has
+the fields of revision 1.
+
+=============  ===================================  ==========================
+Field          Revision 2                           Revision 1 (release 1.4)
+=============  ===================================  ==========================
+STATUS.BUSY    Set while the block holds a tile or  Set while a tile is in the
+               looks (specification, section 8.4)   engine
+ID             0x4D534102                           0x4D534101
+=============  ===================================  ==========================
 
 5 Concurrent Requests
 =====================
@@ -179,7 +198,10 @@ as it is full, which is the case with ``out_ready`` high throughout.
 Where two requests can meet on one register, queue entry, macro or port, the
 outcome is given in the following table, with the run of the testbench that
 shows it. Macro conflicts that the design rules out are seen only through the
-data that the run compares.
+data that the run compares. E0 is the edge at which the last word of the last
+inverse pass of a tile's range bin 7 is written, and E1 the edge after it
+(specification, section 8.4). A read taken at an edge returns the state that
+the edge before it left.
 
 ==========================================  ================================  ========================
 Case                                        Outcome                           Run
@@ -229,6 +251,11 @@ CTRL.ENABLE cleared during a burst          Samples taken while ``in_ready``  ``
 BIST entry while ``out_ready`` holds a      ``out_valid`` falls without a     ``test=bist``
 sample                                      transfer, and the look is cut
                                             short
+STATUS read with CTRL.ENABLE clear and no   STATUS.BUSY reads 1 at E0, at E1  ``test=smoke`` (E1, the
+other tile in the block, taken at E0, at    and at the edge of the last       edge after the last
+E1, at the edge of the last transfer of     transfer, and 0 at the edge       transfer),
+the tile's looks and at the edge after it   after it. Revision 1 reads 1 at   ``test=workload`` (the
+                                            E0 and 0 from E1 on.              last transfer)
 Core reset during BIST                      The test starts again (section    ``test=bist``
                                             6)
 Access offered during BIST                  Refused until the exit, then      ``test=bist``

@@ -21,8 +21,24 @@ that lets the detector merge overlapping bursts.
 The block is one flat level, ``matadi``, in IHP SG13G2. It comes in two speed
 grades of one design: the core clock runs at 125 MHz and the register
 interface at 62.5 MHz, or at 115 MHz and 57.5 MHz in the part of release 1.3.
-Both grades have the same function, cycle counts, outline, taps and pins. The
+Both grades have the same data path, cycle counts, outline, taps and pins. The
 block holds 14 single-port SRAM macros and about 31,000 standard cells.
+
+This specification describes revision 2 of the 125 MHz part. Revision 2 is a
+metal-only change of revision 1, the part of release 1.4, made on that
+release's routed layout with its spare cells. Both revisions are parts in
+their own right, and they differ only in the two register fields that the
+following table lists. The 115 MHz part of release 1.3 has the fields of
+revision 1.
+
+=============  ======================================  ========================
+Field          Revision 2                              Revision 1 (release 1.4)
+=============  ======================================  ========================
+STATUS.BUSY    Set while the block holds work that     Set while a tile is in
+               memory BIST entry would destroy         the engine
+               (section 8.4)
+ID             0x4D534102                              0x4D534101
+=============  ======================================  ========================
 
 The numbered sections below are normative. Where a rule is given as an
 equation, the Python reference model in ``model/matadi_model.py`` computes
@@ -357,6 +373,66 @@ because every inverse pass uses all four set-L banks in every cycle. The other
 output macro feeds the output stream at the same time, with samples read ahead
 so that the stream can run at one sample per cycle.
 
+8.4 Busy status
+---------------
+
+STATUS.BUSY is set while the block holds work that memory BIST entry would
+destroy (section 10). It is the OR of five registers. The register file's
+read data register (``u_registers.read_data``) loads it at the edge at which
+the core takes a read of STATUS, so a read returns the five registers as
+they stood before that edge. The registers are given in the following table
+with the edges at which each is set and cleared. E0 is the edge at which the
+last word of the last inverse pass of a tile's range bin 7 is written, and
+E1 is the edge after E0.
+
+=================  ================================  ===========================  ===========================
+Work held          Register                          Set at                       Cleared at
+=================  ================================  ===========================  ===========================
+Complete tile in   ``u_corner_turn.waiting[1:0]``,   The edge after the tile's    The edge after the engine
+the corner turn    one bit for each tile buffer      last sample is accepted      takes the tile
+Tile in the        ``u_engine.state`` not IDLE       The edge at which the        E0
+engine                                               engine takes a waiting
+                                                     tile
+Finished looks in  ``u_engine.looks_valid``          The edge at which the last   The 260th edge after the
+set L                                                word of a range bin's last   drain of the looks starts
+                                                     inverse pass is written,
+                                                     E0 for range bin 7
+Looks in an        ``u_look_buffer.busy[1:0]``,      The edge at which the        The edge at which the last
+output macro       one bit for each output macro     drain into the macro starts  sample of the looks enters
+                                                                                  the output register
+Sample in the      ``u_look_buffer.out_valid``       The edge at which a sample   The edge of a transfer that
+output register                                      enters the output register   no sample follows
+=================  ================================  ===========================  ===========================
+
+Each register in the table is set at or before the edge at which the one
+above it is cleared for the same work. The engine takes a waiting tile one
+edge before the corner turn clears it, and its state covers range bins 0 to
+6. At E0 the engine returns to IDLE and sets ``looks_valid`` for range bin 7.
+``looks_valid`` stays set until the 260th edge after the drain of those looks
+starts, and the drain sets its macro's busy bit at its first edge, which is
+E1 when that macro is free. The busy bit is cleared at the edge at which the
+last sample of the looks enters the output register, and ``out_valid`` is
+set from that edge until the sample is transferred. The five registers are
+therefore never all low from the edge after a tile's last sample is accepted
+up to the last transfer of its looks. A read taken at E0, at E1 or at the
+edge of the last transfer returns BUSY at 1, and a read taken at the edge
+after the last transfer returns 0 when the block holds no other work.
+
+In revision 1, BUSY is the engine's state alone. It is cleared at E0, so a
+read taken at E1 returns 0 while the 256 samples of range bin 7's looks are
+still in set L.
+
+A partly filled tile in the corner turn is not counted, because it waits for
+samples that a clear CTRL.ENABLE has stopped, and BIST entry discards it. The
+input can still accept a sample at the edge after the write that clears
+ENABLE takes effect, and a tile that this sample completes is counted from
+the edge after that. A read taken at the third edge after the write takes
+effect or later therefore counts every complete tile, and so does every read
+issued after the write's response. Once such a read has returned 0, BUSY
+stays 0 while ENABLE is clear, because the corner turn takes no sample and
+every other register in the table is set only from work that the one above
+it holds.
+
 9 Clocks, Resets and Modes
 ==========================
 
@@ -452,6 +528,11 @@ begins one cycle before A_BIST_EN rises and ends one cycle after it falls,
 and the controller makes no access in the cycle next to either change.
 Leaving BIST acts as a core reset, so the registers return to their reset
 values.
+
+BIST entry discards every tile and look that the block holds, and a look
+that is leaving on the output stream is cut short. To keep that work,
+software clears CTRL.ENABLE and waits until a read of STATUS returns BUSY at
+0 before it raises ``mbist_en`` (section 8.4).
 
 The controller runs a March C- test on all 14 macros at once, with an all-0
 and an all-1 background: up (w0), up (r0, w1), up (r1, w0), down (r0, w1),

@@ -89,7 +89,10 @@ when a core reset strikes              ``s_axi_bready``, since a valid
                                        response may not be withdrawn.
 STATUS.BUSY                            Set while a tile waits for its queue
                                        entry, clear once every output of the
-                                       complete tiles has left.
+                                       complete tiles has left. Revision 2
+                                       also holds it for a complete tile in
+                                       the corner turn, never for a partly
+                                       filled one.
 ``mbist_done`` outside BIST            Low whenever no BIST request has
                                        been seen for 200 cycles, and not
                                        high before 5,120 cycles of BIST.

@@ -142,8 +142,16 @@ diff -ruN -x '*.pyc' -x __pycache__ a/rtl/register_file.sv b/rtl/register_file.s
    logic        read_take;
 diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
 --- a/tb/matadi_tb.sv	2026-12-21 22:55:03.492060172 +0000
-+++ b/tb/matadi_tb.sv	2026-12-21 23:06:30.187296362 +0000
-@@ -36,6 +36,15 @@
++++ b/tb/matadi_tb.sv	2026-12-21 23:13:19.085419844 +0000
+@@ -15,6 +15,7 @@
+   localparam int OUT_MAX     = 32768;
+   localparam int RB_MAX      = 4096;
+   localparam int BIN_SAMPLES = 256;
++  localparam int TILE_INPUTS = 2048;
+   localparam int ERROR_LIMIT = 8;
+ 
+   // mbist_done rises at the 5,130th edge from the first that sees mbist_en
+@@ -36,6 +37,15 @@
    localparam int EXPONENT_LEAD = 264;
    localparam int RELEASE_LEAD  = 5;
  
@@ -159,7 +167,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
    // A burst whose earlier burst had no tile releases that burst's entry at
    // the edge ENTRY_LOOK after the acceptance of its last sample, where it
    // first looks for an entry. The bench proves that edge with pushes on a
-@@ -59,11 +68,12 @@
+@@ -59,7 +69,7 @@
    localparam logic [7:0] REG_BURSTS = 8'h10;
    localparam logic [7:0] REG_ID     = 8'h14;
  
@@ -168,11 +176,6 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
    localparam logic [31:0] ENABLE   = 32'h1;
    localparam logic [31:0] STRESS   = 32'h2;
    localparam logic [31:0] OVERFLOW = 32'h2;
-   localparam logic [31:0] STICKY   = 32'h7;
-+  localparam logic [31:0] BUSY     = 32'h100;
- 
-   localparam logic [1:0] OKAY   = 2'b00;
-   localparam logic [1:0] SLVERR = 2'b10;
 @@ -686,6 +696,119 @@
    endtask
  
@@ -207,7 +210,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
 +  // the checkpoints can go on while the read waits.
 +  task automatic busy_at(longint target, logic want, string place);
 +    logic [31:0] status;
-+    while (cycle + 40 < target) @(posedge clk);
++    while (cycle + 100 < target) @(posedge clk);
 +    race_busy = 1'b1;
 +    aim_status(target, status);
 +    race_busy = 1'b0;
@@ -217,19 +220,19 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
 +                     target, place, status[8], want));
 +  endtask
 +
-+  // Input n (from 0) of the segment starts a tile that goes into the corner
-+  // turn without a stall, with the engine idle and no look left. BUSY is read
-+  // served at the edge C + offset, where the tile is complete at C.
++  // Input first (from 0) of the segment starts a tile that goes into the
++  // corner turn without a stall, with the engine idle and no look left. BUSY
++  // is read served at the edge C + offset, where the tile is complete at C.
 +  task automatic tile_complete_busy(int first, int offset, logic want);
 +    longint start;
 +    longint last;
 +    longint seen;
 +    wait (in_idx >= first + 1);
 +    start = accept_edge;
-+    last  = start + 8 * BIN_SAMPLES - 1;
++    last  = start + TILE_INPUTS - 1;
 +    fork
 +      begin
-+        wait (in_idx >= first + 8 * BIN_SAMPLES);
++        wait (in_idx >= first + TILE_INPUTS);
 +        seen = accept_edge;
 +      end
 +      busy_at(last + COMPLETE_LAG + offset, want,
@@ -297,9 +300,9 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
      run_segment(0);
    endtask
  
-+  // BUSY where each of its sources holds it alone: a complete tile waiting,
-+  // looks_valid, the output macro's busy flag, and after a hold of the last
-+  // look, out_valid. BUSY must be clear at the edge after the last transfer.
++  // BUSY at edges where one source holds it alone: a complete tile waiting,
++  // looks_valid and the output macro's busy flag. After a hold of the last
++  // look, BUSY must be clear at the edge after the last transfer.
 +  task automatic test_smoke();
 +    fork
 +      run_segment(0);
@@ -336,7 +339,7 @@ diff -ruN -x '*.pyc' -x __pycache__ a/tb/matadi_tb.sv b/tb/matadi_tb.sv
 +    fork
 +      run_segment(1);
 +      begin
-+        // burst 1's tile fills the second buffer after checkpoint 0
++        // burst 1's tile, in the second buffer, after checkpoint 0
 +        wait (seg_running);
 +        tile_complete_busy(2048, 1, 1'b1);
 +      end

@@ -213,3 +213,28 @@ $(ECO_DIR)/eco_map.png: $(ECO_DIR)/8_eco.odb scripts/eco_map.py
 	    --out $@ --summary $(ECO_REPORTS)/eco_map.txt
 
 eco: eco-picture
+
+# ------------------------------------------------------------------------------
+# Paths of the change
+# ------------------------------------------------------------------------------
+
+# The worst path through the output of each spare that the change took, in
+# each mode, with the parasitics of the change's full sign-off run: setup at
+# slow, hold at fast. A report for the run record; sign-off judges the slack.
+ECO_PATHS_DIR ?= build/eco_paths
+ECO_THROUGH    = $(shell awk '!/^\#/ && $$2 !~ /tie/ { print $$1 "/" ($$2 ~ /nor|nand|inv/ ? "Y" : "X") }' \
+                 $(ECO_DIR)/8_eco_connect.spares 2>/dev/null)
+
+.PHONY: eco-paths
+
+eco-paths: $(ECO_DIR)/8_eco.odb
+	@mkdir -p $(ECO_PATHS_DIR)
+	@test -n "$(ECO_THROUGH)" || { echo "eco_paths: FAIL no spare outputs in $(ECO_DIR)/8_eco_connect.spares"; exit 1; }
+	@status=0; for mode in $(MODES); do for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	    case $$mode in func|bist) sdc=constraints/$${mode}$(GRADE_SUFFIX).sdc;; *) sdc=constraints/$$mode.sdc;; esac; \
+	    $(call layout_check,scripts/eco_paths.tcl,$(ECO_PATHS_DIR)/$${mode}_$$corner.log,$(LAYOUT_TIMEOUT_S), \
+	        DATABASE=$(ECO_DIR)/8_eco.odb CORNER=$$corner CHECK_SDC=$$sdc THROUGH="$(ECO_THROUGH)" \
+	        SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$spef.spef) || status=1; \
+	    grep -h "^eco_paths:" $(ECO_PATHS_DIR)/$${mode}_$$corner.log | sed "s/^eco_paths:/eco_paths: $$mode/"; \
+	done; done; exit $$status

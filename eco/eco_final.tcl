@@ -12,6 +12,10 @@ read_def $eco_def
 read_tree_modes
 source $platform_dir/setRC.tcl
 
+# The routing layers are kept in the database, as the flow's stages keep
+# them, so that estimates on it price wires as on release 1.4's.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@
 ECO_PATCH   ?= eco/revision2.patch
 ECO_DIR     ?= build/eco
 ECO_SRC      = $(ECO_DIR)/src
-ECO_SOURCES  = rtl tb model tests doc design.json design_125.json
+ECO_SOURCES  = rtl tb model tests design.json design_125.json
 
 .PHONY: eco-src
 
@@ -238,3 +238,11 @@ eco-paths: $(ECO_DIR)/8_eco.odb
 	        SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$$spef.spef) || status=1; \
 	    grep -h "^eco_paths:" $(ECO_PATHS_DIR)/$${mode}_$$corner.log | sed "s/^eco_paths:/eco_paths: $$mode/"; \
 	done; done; exit $$status
+
+# The IR load of revision 2 at the typical corner, for comparison with the
+# slow corner's figure of its sign-off.
+.PHONY: eco-ir-typical
+
+eco-ir-typical: $(ECO_DIR)/8_eco.gds
+	$(MAKE) ir-typical SIGNOFF_TOML=$(ECO_TOML) IR_LIMITS_TOML=signoff/matadi_125.limits.toml IR_CLOCK_MHZ=125 \
+	    IR_TYPICAL_DIR=build/ir_typical_eco

@@ -7,7 +7,8 @@
 # of the sources that the ECO patch applies to lies in a folder below the
 # root, so each path of the description is written again with that folder in
 # front. Any path that does not exist in the copy stops the script. The
-# constraints are not part of the copy and keep their paths.
+# constraints and the specification are not part of the copy and keep their
+# paths.
 
 import argparse
 import json
@@ -35,9 +36,8 @@ def main():
     folder = arguments.folder
     design["files"] = [prefixed(name, folder) for name in design["files"]]
     design["inc"] = [prefixed(name, folder) for name in design["inc"]]
-    for key in ("spec", "model"):
-        if design.get(key):
-            design[key] = prefixed(design[key], folder)
+    if design.get("model"):
+        design["model"] = prefixed(design["model"], folder)
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [prefixed(name, folder) for name in bench.get(key, [])]

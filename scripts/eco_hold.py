@@ -526,6 +526,8 @@ def splice(arguments):
             if not branch_elements:
                 sys.exit(f"eco_hold: branch {branch} was not routed")
             elements += branch_elements
+        # as the DEF writer puts it: a space after each patch
+        elements = [element + " " if "RECT" in element.split() else element for element in elements]
         text = head + "\n      + ROUTED " + "\n      NEW ".join(elements) + " ;\n"
         return text
 

@@ -44,10 +44,12 @@ picture = QT_QPA_PLATFORM=offscreen DEF=$(1) IMAGE=$(2) RESOLUTION=$(3) \
 signoff_early = $(SIGNOFF) run $(1) --early $(2) --out $(3) > $(4) 2>&1
 
 # ------------------------------------------------------------------------------
-# Sign-off of the final layout: configuration, [groups,] output folder, log
+# Sign-off of the final layout: configuration, [groups,] output folder, log.
+# SIGNOFF_ARGS passes options to the full runs, such as --record or -j.
 # ------------------------------------------------------------------------------
 
-signoff_full   = $(SIGNOFF) run $(1) --out $(2) > $(3) 2>&1
+SIGNOFF_ARGS  ?=
+signoff_full   = $(SIGNOFF) run $(1) $(SIGNOFF_ARGS) --out $(2) > $(3) 2>&1
 signoff_groups = $(SIGNOFF) run $(1) --only $(2) --out $(3) > $(4) 2>&1
 
 # ------------------------------------------------------------------------------

@@ -753,3 +753,78 @@ The closure record of the 125 MHz grade gives the reports behind each.
        registers loaded from the same value on the same edge. The
        controller keeps one register for its own expected value.
      - ``test=bist``, ``test=directed``, ``make bist_netlist``
+
+6 Revision 2, a Metal-Only Change
+=================================
+
+Revision 2 changes STATUS.BUSY and the ID of the 125 MHz part on the routed
+layout of release 1.4 (run 42), with its spare cells and wiring alone. The
+plan of the change was read against the RTL, the layout of run 42 and the
+sign-off's frozen check, and four faults were shown (ECO-1 to ECO-4). The
+run record of the change gives the figures behind each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - BUSY as the engine's busy ORed with the look buffer's busy flags
+       has a gap. The engine's busy falls at the edge E0 at which the last
+       look pass of range bin 7 sets ``looks_valid``, and the look buffer's
+       busy flag rises only at E1, so a STATUS read taken at E1 returns 0
+       with 256 samples still in the banks.
+     - high
+     - BUSY also takes ``looks_valid``, a complete tile waiting in the
+       corner turn and ``out_valid``. Each term is a register, and each
+       hands over to the next at one edge (specification, section 8.4).
+     - ``test=smoke`` (a read at E1, and 0 at the edge after the last
+       transfer), ``test=workload`` (a read at the last transfer),
+       ``test=framing`` (a tile waiting in the second buffer)
+   * - ECO-2
+     - Four of the nets that the change must rewire (the ID decode, the
+       ``out_valid`` and ``looks_valid`` register outputs and the engine's
+       busy into the STATUS read) have wiring on Metal5 and Via4. Routed
+       again whole, they change Metal5 and Via4, and a net cut off its old
+       load keeps a Metal5 stub that the router marks as dead ends.
+     - medium
+     - The supply grid's four layers and Metal5 and Via4 are frozen in the
+       configuration. The changed nets are routed on Metal1 to Metal4
+       with every other net held as special wiring; a net with Metal5
+       wiring that gains a load keeps its wiring and gets a branch to a
+       point on it; no pin is moved off a net with Metal5 wiring, so the
+       STATUS edit is placed one gate earlier, ANDed with the complement of
+       the new terms; the guides are read for Metal5 before detailed
+       routing.
+     - The sign-off's frozen check (layers), ``make eco-masks`` on the two
+       GDS files
+   * - ECO-3
+     - The reset path to the AXI ready pins passes by 0.015 ns, about
+       11 fF of wire. A change that reroutes one of its nets, or the ready
+       flags' clock, can lose that margin, and no metal-only change can win
+       it back.
+     - high
+     - The change takes no spare from the AXI slave's clusters, which stand
+       beside the ready flags, and the change fails if a net of that path
+       or clock is among the changed nets. The reset path check on the
+       changed layout reads that layout's own sign-off parasitics and fails
+       when they are missing or older than the layout.
+     - ``make eco-layout`` (38 held nets), ``make reset_path`` with
+       ``RESET_PATH_SIGNOFF_ONLY=1``
+   * - ECO-4
+     - The spare check of the release requires every spare input on a tie
+       cell and every output open, so a changed layout fails it by
+       design, and a check that exempts the used spares by name alone
+       would pass a spare connected but left out of the list, or a tie
+       cell left without loads.
+     - medium
+     - The change writes the list of the spares that it took, tie cells
+       included. The check requires that list to equal the spares now
+       connected, counting a tie cell left without loads as used, and
+       applies every other rule to all spares.
+     - ``make spares_used``, ``make spares_used-bad`` (a used spare left
+       out of the list, an unused one added)

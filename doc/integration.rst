@@ -339,11 +339,12 @@ compared.
 11 Spare Cells and Metal-Only Fixes
 ===================================
 
-The layout carries 44 clusters of spare gates and 16 spare reset flip-flops
-(floorplan description, section 8), so that a later fix of the logic can be
-made on the metal and via masks alone. The final flow step writes the
-spare-cell list ``build/flow/reports/spare_cells.tsv``, one line a cell, with
-the columns given in the following table.
+The layout of release 1.4 carries 46 clusters of spare gates, 16 of them
+with a spare reset flip-flop (floorplan description, section 8), so that a
+later fix of the logic can be made on the metal and via masks alone. The
+final flow step writes the spare-cell list
+``build/flow/reports/spare_cells.tsv``, one line a cell, with the columns
+given in the following table.
 
 ================  ==========================================================
 Column            Content
@@ -356,33 +357,82 @@ Column            Content
 ================  ==========================================================
 
 Every spare input is tied low by a tie cell of its own cluster, the
-flip-flop's reset pin high, and every spare output is open. A fix takes the
-spares nearest to the logic it changes, as the list gives them, and is made
-on the routed database of the release.
+flip-flop's reset pin high, and every spare output is open.
 
-1. Take each spare input that the fix uses off its tie net and connect it
-   to the fix's net, and connect the spare's output to the net that it must
-   drive, after taking that net's old driver off. No cell is added, moved,
-   resized or removed, so a tie cell may be left with fewer loads or none.
-2. Run an incremental global route over the changed nets, destroy the wires
-   of every net whose pins changed, and route them again in detail. Place no
-   new fill.
-3. Synthesize the fixed RTL, which the equivalence check then takes as the
-   reference netlist, and sign the layout off again with a configuration
-   that adds a frozen table against the release's final DEF, as follows.
+11.1 Revision 2
+---------------
 
-::
+Revision 2 was made this way on the routed database of release 1.4, and its
+masks differ from those of release 1.4 as the following table gives. The
+two GDS files were compared layer by layer by ``make eco-masks``
+(``scripts/gds_diff.py``): the library cells of both files are the same,
+with the same names and places, and each layer is the XOR of the top's
+shapes and vias. Every other layer of the kit, from the front-end layers to
+TopMetal2, is the same in both.
 
-    [frozen]
-    start  = "build/flow/8_final.def"          # the release's final DEF
-    keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-    reason = "metal-only fix on the spare cells of the release"
+=================  ========  =======  ==============  ==============
+Mask               GDS       Changed  XOR polygons    XOR area, um2
+=================  ========  =======  ==============  ==============
+Metal1             8/0       yes      32              12.4
+Via1               19/0      yes      41              1.6
+Metal2             10/0      yes      92              81.7
+Via2               29/0      yes      103             3.5
+Metal3             30/0      yes      64              251.5
+Via3               49/0      yes      33              1.2
+Metal4             50/0      yes      16              62.9
+Via4               66/0      no       0               0
+Metal5             67/0      no       0               0
+TopVia1            125/0     no       0               0
+TopMetal1          126/0     no       0               0
+TopVia2            133/0     no       0               0
+TopMetal2          134/0     no       0               0
+=================  ========  =======  ==============  ==============
 
-``base_layers`` requires the same cells in the same places, fill included,
-so the sign-off fails on any change below the first metal. A spare
+The front-end layers (Activ, GatPoly, Cont, the wells and implants), the
+pin, text and boundary layers and the fill are the same in both files, as
+the same cells stand in the same places. A chip that takes revision 2 needs
+new Metal1 to Metal4 and Via1 to Via3 masks; the other masks of release 1.4
+serve both revisions.
+
+11.2 Procedure of a metal-only fix
+----------------------------------
+
+The fix of revision 2 ran as follows, each step a make target of
+``eco/eco.mk``; a later fix takes the same steps with its own patch.
+
+1. ``make eco-src`` copies the sources and applies the patch of the fix to
+   the copy; ``make eco-synth`` synthesizes the patched RTL with the
+   release's script. That netlist is the sign-off's reference.
+2. ``make eco-plan`` compares the next-state cones of the patched netlist
+   with the release's routed netlist on random values of their registers
+   and inputs (``scripts/eco_cones.py``), requires the differing registers
+   to be the expected ones, and finds for each a single pin edit that gives
+   the patched next state (``scripts/eco_plan.py``). No pin is moved off a
+   net that has wiring on Metal5 or above, since that wiring would change.
+3. ``make eco-layout`` joins the nearest free spares to the edits
+   (``eco/eco_connect.tcl``), outside the AXI slave's clusters, and stops
+   if a changed net lies on the reset path to the AXI ready pins or on the
+   ready flags' clock. Every other net is written as special wiring, which
+   the router keeps (``scripts/eco_hold.py hold``). A changed net with
+   wiring on Metal5 or above keeps it and gets a branch to a point on it.
+   The changed nets are routed on Metal1 to Metal4, the guides are read for
+   Metal5 before detailed routing, the routed nets are spliced into the
+   release's DEF (``scripts/eco_hold.py splice``), and the final database,
+   netlist and parasitics are written from it (``eco/eco_final.tcl``).
+4. ``make eco-cones`` requires every cone of the changed netlist to equal
+   the patched netlist's, ``make eco-masks`` gives the masks that changed,
+   and ``make signoff`` runs the full sign-off of both configurations
+   (``signoff/matadi_125_eco.toml``, ``signoff/matadi_eco.toml``), whose
+   frozen table holds the ports, pins, outline, clock tree, placement and
+   base layers, and the layers Metal5 to TopMetal2, against the release's
+   DEF, with no cell added, removed, moved or resized.
+5. The own checks run on the changed layout, among them the spare check
+   with the list of the spares that the fix took (``make spares_used``),
+   which must equal the spares now connected, tie cells left without loads
+   counted, and the reset path on the fix's own sign-off parasitics.
+
+Revision 2 took 8 of the 1,090 spares, which the run record of revision 2
+names in section 2, and left the others for a later fix. A spare
 flip-flop that joins a clock must have its clock pin wired to a leaf of the
-existing tree, which then changes the tree's sinks: list it under
-``except`` in the frozen table, with the reason. The CI floorplan check
-counts the clusters and their mix, and checks that every spare input is tied
-and every output open. On a fixed layout it reports each used spare as a
-fault, and that list must equal the spares that the fix names.
+existing tree, which changes the tree's sinks: the frozen table must then
+list it under ``except`` with the reason.

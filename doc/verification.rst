@@ -798,6 +798,56 @@ that never fell would pass the bench as long as the ready registers clear
 in time, so the flags' function is judged by the reset path check, not by
 the bench.
 
+6.4 Revision 2
+--------------
+
+Revision 2 of the 125 MHz part changes STATUS.BUSY and the ID (design
+review, section 6). Its RTL, model, vector generator and bench are a patch
+to a copy of the release's sources (``eco/revision2.patch``, applied by
+``make eco-src``), so that the locked bench stays unchanged at its path.
+The patch tests each change inside the twelve existing runs, with reads
+aimed at chosen edges of ``clk``. A read served at edge X returns the state
+that edge X - 1 left, and the bench checks that each aimed read was served
+at its edge. The following table gives the checks.
+
+==========================================  ==========================  ==================
+Check                                       Edge of the read            Run
+==========================================  ==========================  ==================
+BUSY held by ``looks_valid`` alone after    E1, the edge after E0       ``test=smoke``
+range bin 7's last look pass (E0), the
+engine idle
+BUSY held by an output macro's busy flag    E0 + 264                    ``test=smoke``
+alone
+BUSY held by ``out_valid`` alone, the last  T, the last transfer        ``test=workload``
+look held on ``out_ready`` low
+BUSY clear after the last transfer          T + 1                       ``test=smoke``
+BUSY with a complete tile waiting in the    C + 1, C the tile's         ``test=smoke``,
+first and in the second corner-turn buffer  completion                  ``test=framing``
+BUSY clear for a partly filled tile         C                           ``test=workload``
+ID 0x4D534102                               every ID read               every run
+==========================================  ==========================  ==================
+
+The twelve runs pass on the patched RTL with 1,972 cycles per range bin.
+On release 1.4's RTL every run fails at its first ID read (``read 14:
+4d534101 ... expected 4d534102``), and with only the ID of that RTL
+changed, ``test=smoke``, ``test=workload`` and ``test=framing`` fail on
+BUSY, for example ``STATUS read served at clk edge 2148, tile complete at
+2147, engine idle: BUSY 0, expected 1``. The model's BUSY at each drained
+checkpoint (section 2.2) did not change, so the regenerated vectors are the
+same files.
+
+The sign-off's mutant check on the patched RTL drew the same mutants as for
+release 1.4, none of them in the changed lines, and caught 28 of 30 over
+all modules and 19 of 20 of control logic, as for release 1.4, with the
+same three survivors. Thirteen edits of the new logic were run by hand on a
+copy of the patched RTL with the patched bench. Twelve were caught: each of
+the five terms removed, one corner-turn buffer left out (either one), BUSY
+or a term held at 1, and the old ID. The survivor takes the look buffer's
+flag of output macro 1 alone. The last range bin of a tile always fills
+macro 1, and while macro 0 holds a look with nothing else pending the
+engine is busy with the next range bin, so no run reaches a state in which
+that edit shows.
+
 7 Not Covered
 =============
 

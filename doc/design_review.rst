@@ -182,7 +182,7 @@ enabled, which the sign-off timing leaves disabled. The removal check of the
 AXI domain's synchronizer keeps +0.089 ns at the fast corner.
 
 4 Push and Release at One Edge on a Full Queue
-=============================================
+==============================================
 
 This review covers one change of the bookkeeping queue's rule, made after
 release 1.1. Release 1.2 carried it as an ECO of the routed layout, and from

@@ -149,6 +149,8 @@ Record                 Decision
 ``closure_4.rst``      125 MHz grade: failing groups at 8.0 ns, tree, changes, reset path (runs 33 to 42)
 ``signoff_6.rst``      full sign-off of run 42 with both configurations, figures recorded
 ``release_5.rst``      sign-off and release runs from clean checkouts of release 1.4
+``eco_2.rst``          revision 2: the change on run 42, its spares, routing, masks and sign-off
+``release_6.rst``      sign-off and release runs from clean checkouts of release 1.5
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 
@@ -158,8 +160,11 @@ passed in every mode and corner, and placement not applicable.
 
 The file ``signoff.csv`` holds the main figures of run 42 under the names
 ``matadi_125`` and ``matadi``, written by the two full sign-off runs of
-record ``signoff_6.rst`` with ``--record``, for the record check of later
-runs, and those of release 1.2's ECO under ``matadi_eco``. Run 32's figures
+record ``signoff_6.rst`` with ``--record``, and those of revision 2's
+layout under ``matadi_125_eco`` and ``matadi_eco``, written by the runs of
+record ``release_6.rst``, for the record check of later runs. The rows of
+release 1.2's ECO, which had the name ``matadi_eco``, stand in that
+release's commit. Run 32's figures
 are in record ``signoff_5.rst``. Those of runs 29 and 30 are in records
 ``signoff_3.rst`` and ``signoff_4.rst``. Runs 31 and 32 carry the spare
 cells; run 31 failed the own reset path check (record ``closure_3.rst``).

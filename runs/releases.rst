@@ -10,12 +10,15 @@ A release is a commit of this repository. Tags do not travel with a copy of
 the repository, so each release is named here by its commit. ``git checkout
 COMMIT`` and ``make signoff`` rebuild releases 1.0, 1.1 and 1.3 from their
 committed files, ``make eco-signoff`` release 1.2, whose patch, ECO script
-and configuration stand in its commit alone, and ``make -j2 signoff``
-release 1.4, the 125 MHz grade, with both configurations. Releases before
+and configuration stand in its commit alone, ``make -j2 signoff`` release
+1.4, the 125 MHz grade, with both configurations, and ``make -j2 signoff``
+release 1.5, revision 2 of the 125 MHz part, which rebuilds release 1.4's
+layout and makes the change on it. Releases before
 1.4 lack the 125 MHz limits that the locked files now hold, so they are
 rebuilt in a checkout away from the locked files, where the lock check
 does not apply. Release 1.3 is the 115 MHz part and release 1.4 the 125 MHz
-part of the same design.
+part of the same design; release 1.5 is revision 2 of that part, with
+release 1.4 its revision 1.
 
 =======  ========  ============================================  ==============================
 Release  Commit    What changed                                  Sign-off records
@@ -43,4 +46,9 @@ Release  Commit    What changed                                  Sign-off record
                    tree builder, spare places checked; the       configurations, on 51a5a63),
                    115 MHz limits met on the same layout         ``release_5.rst`` (clean
                                                                  checkouts and release run)
+1.5      a273e0c   Revision 2 of the 125 MHz part: STATUS.BUSY   ``eco_2.rst`` (the change, its
+                   over every tile and look held, ID             spares, routing and masks),
+                   0x4D534102; a metal-only change on run 42     ``release_6.rst`` (clean
+                   with 8 spare cells, Metal1 to Metal4 and      checkout with ``--record``
+                   Via1 to Via3 changed                          and release run)
 =======  ========  ============================================  ==============================

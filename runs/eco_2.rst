@@ -113,8 +113,10 @@ wiring, which they kept, with a branch routed from their new pins to a
 point on their own Metal3 or Metal4 wiring. The global route used Metal2 to
 Metal4 with no overflow, and its 314 guide boxes held none on Metal5 or
 above, read before detailed routing. The detailed route on Metal1 to Metal4
-left no marker on the changed nets, and the router's check of the spliced
-layout found 0 markers and 0 antenna nets. Two clean builds gave the same
+left no marker on the changed nets; it left 5 between held wires alone,
+from their copy as special wiring, whose patches are whole rectangles there
+(the spliced layout keeps the held nets' own wiring). The router's check of
+the spliced layout found 0 markers and 0 antenna nets. Two clean builds gave the same
 DEF.
 
 Four approaches were run before this one; each was judged on the router's

@@ -342,7 +342,7 @@ handoff-lef-bad:
 SIGNOFF_115_TOML ?= signoff/matadi.toml
 SIGNOFF_115_DIR  ?= build/signoff_full_115
 
-.PHONY: signoff-grade signoff-115 signoff-base
+.PHONY: signoff-grade signoff-115
 
 signoff-grade: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_TOML),$(SIGNOFF_DIR),$(LOGS)/signoff_full.log)
@@ -350,15 +350,12 @@ signoff-grade: $(FLOW_DIR)/8_final.gds
 signoff-115: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_115_TOML),$(SIGNOFF_115_DIR),$(LOGS)/signoff_full_115.log)
 
-# Release 1.4's layout (run 42), revision 1 of the part, by both
-# configurations and the own checks. The part's sign-off is revision 2's,
-# the change on that layout: make signoff (eco/eco.mk).
-signoff-base: signoff-grade signoff-115
+# Both configurations on the final layout, then the own checks, the tap
+# report and the capture path report.
+signoff: signoff-grade signoff-115
 	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 	$(MAKE) ir-report
 	$(MAKE) capture-paths
-
-signoff: eco-signoff
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)

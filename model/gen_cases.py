@@ -134,8 +134,9 @@ def evaluate(segment):
             new_tiles = block.done_tiles[tiles_seen:]
             exponent = any(block.tile_exponent_over(burst, tile) for burst, tile in new_tiles)
             framing = len(block.fault_samples) > faults_seen
-            rows.append([index, block.output_count(),
-                         (model.STATUS_FRAMING if framing else 0) | (model.STATUS_EXPONENT if exponent else 0),
+            flags = (model.STATUS_FRAMING if framing else 0) | (model.STATUS_EXPONENT if exponent else 0) | \
+                (model.STATUS_BUSY if block.busy() else 0)
+            rows.append([index, block.output_count(), flags,
                          block.released(), block.bursts_reg(), block.tiles_reg, 0, 0])
             faults_seen = len(block.fault_samples)
             tiles_seen = len(block.done_tiles)

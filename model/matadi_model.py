@@ -25,6 +25,7 @@ CTRL_STRESS     = 0x2
 STATUS_FRAMING  = 0x1
 STATUS_OVERFLOW = 0x2
 STATUS_EXPONENT = 0x4
+STATUS_BUSY     = 0x100
 QUEUE_DEPTH     = 4
 
 
@@ -402,6 +403,13 @@ class Matadi:
 
     def bursts_reg(self):
         return self.markers % 256
+
+    def busy(self):
+        """STATUS.BUSY in the drained state. Every look of a complete tile
+        has left by then unless the tile's burst has no queue entry, and such
+        a tile waits in the engine or in the corner turn. A partly filled
+        tile does not count."""
+        return any(self.entry_of(burst) is None for burst, _ in self.done_tiles)
 
 
 # ------------------------------------------------------------------------------

@@ -29,6 +29,7 @@ module corner_turn (
   output logic [7:0]    tile_burst,
   output logic [7:0]    tile_index,
   output logic          tile_last,
+  output logic          tile_waiting,
   input  logic          tile_take,
   input  logic          tile_release,
 
@@ -249,6 +250,8 @@ module corner_turn (
   end
 
   assign tile_valid  = waiting[take_pointer];
+  // either buffer holds a complete tile that the engine has not taken
+  assign tile_waiting = |waiting;
   assign tile_buffer = take_pointer;
   assign tile_burst  = info_burst[take_pointer];
   assign tile_index  = info_index[take_pointer];

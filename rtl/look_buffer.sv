@@ -28,6 +28,7 @@ module look_buffer (
   output logic [31:0]   out_tag,
   output logic          out_valid,
   input  logic          out_ready,
+  output logic          holding,
 
   // memory test
   input  logic          rst_core_n,
@@ -273,6 +274,10 @@ module look_buffer (
       end
     end
   end
+
+  // either output macro holds a look whose last sample has not reached the
+  // output register
+  assign holding = |busy;
 
   // ===========================================================================
   // Output macros

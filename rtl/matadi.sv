@@ -97,6 +97,9 @@ module matadi #(
   logic        framing_fault;
   logic        exponent_fault;
   logic        busy;
+  logic        engine_busy;
+  logic        tile_waiting;
+  logic        look_holding;
 
   // queue
   logic        push;
@@ -361,6 +364,7 @@ module matadi #(
     .tile_burst         (tile_burst),
     .tile_index         (tile_index),
     .tile_last          (tile_last),
+    .tile_waiting       (tile_waiting),
     .tile_take          (tile_take),
     .tile_release       (tile_release),
     .tile_rd_en         (tile_rd_en),
@@ -449,8 +453,16 @@ module matadi #(
     .drain_rd_addr   (drain_rd_addr),
     .drain_rd_data   (drain_rd_data),
     .drain_done      (drain_done),
-    .busy            (busy)
+    .busy            (engine_busy)
   );
+
+  // STATUS.BUSY: the block holds work that BIST entry would destroy. The
+  // engine runs a tile, a complete tile waits in the corner turn, looks are
+  // finished in the banks and not yet drained, an output macro holds a look
+  // not yet sent, or the output register holds a sample. Each term is a
+  // register, and each hands over to the next at one edge, so that BUSY has
+  // no low edge between a tile's end and the last transfer of its looks.
+  assign busy = engine_busy | tile_waiting | looks_valid | look_holding | out_valid;
 
   // ===========================================================================
   // Engine banks
@@ -648,6 +660,7 @@ module matadi #(
     .out_tag         (out_tag),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
+    .holding         (look_holding),
     .rst_core_n      (rst_core_n),
     .bist_en         (bist_en),
     .bist_men        (out_bist_men),

@@ -48,7 +48,7 @@ module register_file (
   localparam logic [5:0]  BURSTS = 6'h04;
   localparam logic [5:0]  ID     = 6'h05;
 
-  localparam logic [31:0] IDENTIFIER = 32'h4D53_4101;
+  localparam logic [31:0] IDENTIFIER = 32'h4D53_4102;
 
   logic        write_take;
   logic        read_take;

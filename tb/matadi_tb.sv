@@ -15,6 +15,7 @@ module matadi_tb;
   localparam int OUT_MAX     = 32768;
   localparam int RB_MAX      = 4096;
   localparam int BIN_SAMPLES = 256;
+  localparam int TILE_INPUTS = 2048;
   localparam int ERROR_LIMIT = 8;
 
   // mbist_done rises at the 5,130th edge from the first that sees mbist_en
@@ -35,6 +36,15 @@ module matadi_tb;
   localparam int BIN_PERIOD    = 1972;
   localparam int EXPONENT_LEAD = 264;
   localparam int RELEASE_LEAD  = 5;
+
+  // Edges of STATUS.BUSY's sources, with out_ready high. A tile is complete
+  // at the edge after the acceptance of its last sample. The last look pass
+  // of a range bin ends at edge E0, which sets looks_valid, and the output
+  // macro's busy flag rises at E0 + 1. looks_valid falls at E0 + 261, and the
+  // first sample reaches the output register at E0 + 265 and leaves at
+  // E0 + LOOK_LAG.
+  localparam int COMPLETE_LAG = 1;
+  localparam int LOOK_LAG     = 266;
 
   // A burst whose earlier burst had no tile releases that burst's entry at
   // the edge ENTRY_LOOK after the acceptance of its last sample, where it
@@ -59,7 +69,7 @@ module matadi_tb;
   localparam logic [7:0] REG_BURSTS = 8'h10;
   localparam logic [7:0] REG_ID     = 8'h14;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D53_4101;
+  localparam logic [31:0] BLOCK_ID = 32'h4D53_4102;
   localparam logic [31:0] ENABLE   = 32'h1;
   localparam logic [31:0] STRESS   = 32'h2;
   localparam logic [31:0] OVERFLOW = 32'h2;
@@ -686,6 +696,119 @@ module matadi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // STATUS.BUSY at its edges
+  // ---------------------------------------------------------------------------
+
+  // A STATUS read served at clk edge X returns BUSY as edge X - 1 left it.
+  // A read alone is served at a clk edge between two s_axi_aclk edges. A read
+  // taken together with a write to ID, which has no effect, is served at the
+  // edge after the write, on an s_axi_aclk edge.
+  task automatic aim_status(longint target, output logic [31:0] data);
+    logic [1:0] resp;
+    bit         lost;
+    if (target % 2 == 0) begin
+      aim_write_read(REG_ID, 32'h0, REG_STATUS, target - 1, resp, data);
+      if (resp !== OKAY) fail($sformatf("write to ID beside a STATUS read: response %b", resp));
+      return;
+    end
+    lock_read();
+    do @(posedge s_axi_aclk); while (cycle < target - 7);
+    if (cycle != target - 7) fail($sformatf("no read can be served at clk edge %0d", target));
+    read_address(REG_STATUS, lost);
+    read_response(data, resp, lost);
+    rd_lock = 1'b0;
+    if (read_edge + 1 != target)
+      fail($sformatf("STATUS read aimed at clk edge %0d served at %0d", target, read_edge + 1));
+    if (resp !== OKAY) fail($sformatf("STATUS read aimed at clk edge %0d: response %b", target, resp));
+  endtask
+
+  // The locks are taken only shortly before the edge, so that the pusher and
+  // the checkpoints can go on while the read waits.
+  task automatic busy_at(longint target, logic want, string place);
+    logic [31:0] status;
+    while (cycle + 100 < target) @(posedge clk);
+    race_busy = 1'b1;
+    aim_status(target, status);
+    race_busy = 1'b0;
+    $display("STATUS read served at clk edge %0d, %s: BUSY %b", target, place, status[8]);
+    if (status[8] !== want)
+      fail($sformatf("STATUS read served at clk edge %0d, %s: BUSY %b, expected %b",
+                     target, place, status[8], want));
+  endtask
+
+  // Input first (from 0) of the segment starts a tile that goes into the
+  // corner turn without a stall, with the engine idle and no look left. BUSY
+  // is read served at the edge C + offset, where the tile is complete at C.
+  task automatic tile_complete_busy(int first, int offset, logic want);
+    longint start;
+    longint last;
+    longint seen;
+    wait (in_idx >= first + 1);
+    start = accept_edge;
+    last  = start + TILE_INPUTS - 1;
+    fork
+      begin
+        wait (in_idx >= first + TILE_INPUTS);
+        seen = accept_edge;
+      end
+      busy_at(last + COMPLETE_LAG + offset, want,
+              $sformatf("tile complete at %0d, engine idle", last + COMPLETE_LAG));
+    join
+    if (seen != last)
+      fail($sformatf("last sample of the tile from input %0d taken at clk edge %0d, expected %0d", first, seen, last));
+  endtask
+
+  // Range bin 7 of the segment's last tile, with out_ready high: BUSY read
+  // served at E0 + 1, held by looks_valid alone, and served at
+  // E0 + LOOK_LAG - 2, held by the output macro's busy flag alone. E0 is
+  // expected from the first sample of range bin 6 and checked from that of
+  // range bin 7.
+  task automatic last_pass_busy(int tile);
+    longint previous;
+    longint pass_end;
+    longint first;
+    bin_start(8 * tile + 6, previous);
+    pass_end = previous + BIN_PERIOD - LOOK_LAG;
+    busy_at(pass_end + 1, 1'b1, $sformatf("last look pass ended at %0d, engine idle", pass_end));
+    busy_at(pass_end + LOOK_LAG - 2, 1'b1, "looks drained, none in the output register");
+    bin_start(8 * tile + 7, first);
+    if (first - LOOK_LAG != pass_end)
+      fail($sformatf("range bin %0d: last look pass expected to end at clk edge %0d, first sample at %0d",
+                     8 * tile + 7, pass_end, first));
+  endtask
+
+  // The last look of the segment is held on out_ready low once its first
+  // sample has left, so the engine is idle, and BUSY must read 1. out_ready
+  // is then raised so that the last transfer falls at edge T, with one
+  // sample per edge, and BUSY is read served at T + after.
+  task automatic hold_last_look(int cycles, int after, logic want);
+    longint      release_edge;
+    longint      last_edge;
+    logic [31:0] status;
+    logic [1:0]  resp;
+    wait_outputs(mon_count - BIN_SAMPLES + 1, cycle_limit);
+    out_ready_mode = READY_LOW;
+    repeat (cycles) @(posedge clk);
+    axi_read(REG_STATUS, status, resp);
+    if (resp !== OKAY || status[8] !== 1'b1)
+      fail($sformatf("STATUS %08h response %b with a look held on out_ready and the engine idle, expected BUSY 1",
+                     status, resp));
+    release_edge = cycle + 40;
+    last_edge    = release_edge + (mon_count - out_idx);
+    fork
+      busy_at(last_edge + after, want, $sformatf("last transfer at %0d", last_edge));
+      begin
+        do @(posedge clk); while (cycle < release_edge);
+        out_ready_mode = READY_FREE;
+      end
+    join
+    wait_outputs(mon_count, 1000);
+    if (out_time[mon_count - 1] != last_edge)
+      fail($sformatf("out_ready raised at clk edge %0d: last transfer at %0d, expected %0d",
+                     release_edge, out_time[mon_count - 1], last_edge));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Input driver
   // ---------------------------------------------------------------------------
 
@@ -873,10 +996,33 @@ module matadi_tb;
     run_segment(0);
   endtask
 
+  // BUSY at edges where one source holds it alone: a complete tile waiting,
+  // looks_valid and the output macro's busy flag. After a hold of the last
+  // look, BUSY must be clear at the edge after the last transfer.
+  task automatic test_smoke();
+    fork
+      run_segment(0);
+      begin
+        tile_complete_busy(0, 1, 1'b1);
+        last_pass_busy(0);
+        hold_last_look(300, 1, 1'b0);
+      end
+    join
+  endtask
+
+  // The edge at which the first tile is complete, where a partly filled tile
+  // does not hold BUSY, and the last transfer of the run after a hold, where
+  // the output register still does.
   task automatic test_workload();
     longint first;
     longint last;
-    run_segment(0);
+    fork
+      run_segment(0);
+      begin
+        tile_complete_busy(0, 0, 1'b0);
+        hold_last_look(600, 0, 1'b1);
+      end
+    join
     first = rb_count / 6;
     last  = rb_count - rb_count / 6 - 1;
     if (last <= first) fail("too few range bins for the cycles-per-bin figure");
@@ -1383,7 +1529,14 @@ module matadi_tb;
     wait (seg_running);
     wait_abort_point(0);
     plain_core_reset(1);
-    run_segment(1);
+    fork
+      run_segment(1);
+      begin
+        // burst 1's tile, in the second buffer, after checkpoint 0
+        wait (seg_running);
+        tile_complete_busy(2048, 1, 1'b1);
+      end
+    join
     wait_outputs(mon_count, 60000);
     framing_clear_race();
   endtask
@@ -2024,7 +2177,7 @@ module matadi_tb;
     check_reset_values();
 
     case (test_name)
-      "smoke":          test_plain();
+      "smoke":          test_smoke();
       "workload":       test_workload();
       "centroid_sweep": test_plain();
       "long_burst":     test_plain();

@@ -336,6 +336,19 @@ def test_burst_without_entry_has_no_output():
         block.outputs()
 
 
+def test_busy_in_drained_state():
+    block = model.Matadi()
+    block.push(0x8000, 0x1234)
+    feed(block, tile(True)[:2047])
+    assert not block.busy()
+    feed(block, tile(True)[2047:])
+    assert not block.busy()
+    feed(block, tile(True))
+    assert block.busy()
+    block.push(0x0100, 0x0042)
+    assert not block.busy()
+
+
 # ------------------------------------------------------------------------------
 # Committed vectors
 # ------------------------------------------------------------------------------

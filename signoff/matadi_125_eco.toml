@@ -1,158 +1,0 @@
-# ==============================================================================
-# matadi_125_eco.toml : revision 2 of the 125 MHz part, a metal-only change
-# ==============================================================================
-
-include = "signoff/matadi_125.limits.toml"
-design  = "build/eco/design.json"
-patience = 3
-
-related_clocks = [["clk", "s_axi_aclk"]]
-
-# ------------------------------------------------------------------------------
-# Files
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/eco/1_synth.v"
-def   = "build/eco/8_eco.def"
-gds   = "build/eco/8_eco.gds"
-
-# ------------------------------------------------------------------------------
-# Frozen from release 1.4
-# ------------------------------------------------------------------------------
-
-# Revision 2 is made on the final layout of release 1.4 (run 42) with its
-# spare cells and wiring alone. Ports, pin shapes and order, outline, clock
-# tree, the place of every cell and the base layers stay as they were, and
-# so do these masks:
-#   TopMetal2, TopVia2, TopMetal1, TopVia1  the supply grid, which the chip's
-#                                           grid and bumps meet
-#   Metal5, Via4                            the top routing layer and its
-#                                           via, kept so that only Metal1 to
-#                                           Metal4 and Via1 to Via3 are new
-[frozen]
-start  = "build/flow/8_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["Metal5", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change on the masks Metal1 to Metal4 and Via1 to Via3; the supply grid's layers and Metal5 with Via4 stay as in release 1.4"
-
-# The change's own targets: no cell added, removed, moved or resized, since
-# it takes spare cells, and few nets routed again.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 40
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-# The bench, gate-level and mutant checks simulate the kit's own models.
-# tb/macro_fault.sv binds the memory faults of test=directed into the kit's
-# single-port core. It is listed with the models and not with the bench,
-# because the design check refuses a bench that binds inside the design.
-[[macro]]
-name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-         "tb/macro_fault.sv"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-         "tb/macro_fault.sv"]
-
-[[macro]]
-name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-         "tb/macro_fault.sv"]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func_125.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist_125.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops and chains are added by the layout flow after synthesis"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "s_axi_aresetn"]
-modes  = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so the resets reach the clear pins directly in scan shift and capture"
-
-# mbist_en has no entry. Case analysis holds it in the functional and BIST
-# modes and the SDC times it against clk at its port budget, so no crossing
-# starts from it. Its two-stage synchronizer serves a chip test controller
-# on another clock.
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# The supply sources are the ten TopMetal2 taps of the locked limits, which
-# flow/taps.tcl repeats for the layout. The workload is named by its
-# plusargs, since the bench runs of the patched copy read their vectors from
-# the copy.
-[power]
-mode     = "func"
-workload = "+test=workload +cases=build/eco/src/tests/cases"
-
-# The locked limits set the corner, slow_1p08V_125C, at which the
-# specification states its targets. Each macro is taken at 1.25 times its
-# largest access energy in that corner's Liberty (the write-through state,
-# A_MEN & A_WEN & A_REN, on A_CLK), one access per 125 MHz cycle, on top of
-# the simulated activity: energy in pJ x 125 MHz x 1.25. The values are
-# printed by scripts/macro_power.py --clock-mhz 125 --toml.
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 11.16
-macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 7.35
-macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.74

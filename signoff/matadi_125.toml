@@ -113,3 +113,13 @@ workload = "test=workload"
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 11.16
 macro_mw.RM_IHPSG13_1P_64x64_c2_bm_bist  = 7.35
 macro_mw.RM_IHPSG13_1P_256x32_c2_bm_bist = 4.74
+
+# ------------------------------------------------------------------------------
+# Goals of the clock-gated layout
+# ------------------------------------------------------------------------------
+
+# The gates may not raise the IR load's power above that of the ungated
+# layout of revision 2 at the same corner and workload.
+[[goal]]
+figure = "power_mw"
+max    = 149.7

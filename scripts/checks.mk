@@ -21,12 +21,18 @@ BIST_FAULT_MACRO      ?= u_corner_turn.g_tile[2].u_tile.u_macro
 BIST_FAULT_WORD       ?= 300
 BIST_FAULT_BIT        ?= 40
 
+SCAN_CAPTURE_NETLIST     ?= $(FLOW_DIR)/8_final.v
+SCAN_CAPTURE_LIBERTY     ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SCAN_CAPTURE_SEED        ?= 1
+SCAN_CAPTURE_GATE        ?= u_queue.
+SCAN_CAPTURE_TEST_ENABLE ?=
+
 SKEW_LIMIT_NS         ?= 0.6
 HOLD_LIMIT            ?= 0.10
 UTILIZATION_TARGET    ?= 0.53
 UTILIZATION_TOLERANCE ?= 0.005
 
-OWN_CHECKS := scan_shift reset_x bist_netlist utilization clock_skew hold_buffers reset_path
+OWN_CHECKS := scan_shift scan_capture reset_x bist_netlist utilization clock_skew hold_buffers reset_path
 
 # The including Makefile keeps its own default goal.
 INCLUDER_GOAL := $(.DEFAULT_GOAL)
@@ -80,6 +86,54 @@ scan_shift-bad: check-inputs
 	    $(CHECKS_DIR)/scan_shift_bad/sim.log,$(SIM_TIMEOUT_S))
 	@$(call expect_fault,python3 scripts/scan_shift.py judge --log $(CHECKS_DIR)/scan_shift_bad/sim.log \
 	    --expected $(CHECKS_DIR)/scan_shift_bad/expected.json,$(CHECKS_DIR)/scan_shift_bad/judge.log,scan_shift,^ *5 .*FAIL)
+
+# ------------------------------------------------------------------------------
+# Scan capture against the netlist's predicted next state
+# ------------------------------------------------------------------------------
+
+# The routed netlist and the chain list are copied first, so that a flow
+# run beside the check cannot replace them halfway. The Liberty file gives
+# the cell functions only.
+SCAN_CAPTURE_DIR  = $(CHECKS_DIR)/scan_capture
+SCAN_CAPTURE_ARGS = --liberty $(SCAN_CAPTURE_LIBERTY) --design $(DESIGN_JSON) --seed $(SCAN_CAPTURE_SEED)
+
+scan_capture:
+	@rm -rf $(SCAN_CAPTURE_DIR)
+	@mkdir -p $(SCAN_CAPTURE_DIR)/in
+	cp $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_DIR)/in/netlist.v
+	cp $(SCAN_CHAIN_LIST) $(SCAN_CAPTURE_DIR)/in/scan_chains.tsv
+	python3 scripts/scan_capture.py prepare --netlist $(SCAN_CAPTURE_DIR)/in/netlist.v \
+	    --chains $(SCAN_CAPTURE_DIR)/in/scan_chains.tsv $(SCAN_CAPTURE_ARGS) --out $(SCAN_CAPTURE_DIR)
+	$(call simulate,$(SCAN_CAPTURE_DIR)/files.f,scan_capture_tb,$$(cat $(SCAN_CAPTURE_DIR)/plusargs), \
+	    $(SCAN_CAPTURE_DIR)/sim.log,$(SIM_TIMEOUT_S))
+	python3 scripts/scan_capture.py judge --log $(SCAN_CAPTURE_DIR)/sim.log \
+	    --expected $(SCAN_CAPTURE_DIR)/expected.json --summary $(SCAN_CAPTURE_DIR)/summary.txt
+
+# The GATE pin of the first clock gate under SCAN_CAPTURE_GATE is tied low
+# in a copy of the netlist, which is simulated against the prediction of
+# the unchanged netlist. The fault shows only where the gate's SCE is low in
+# capture. SCAN_CAPTURE_TEST_ENABLE=scan_en moves every gate's SCE to that
+# port in both netlists first, for a netlist whose gates take test_mode.
+SCAN_CAPTURE_BAD_DIR       = $(CHECKS_DIR)/scan_capture_bad
+SCAN_CAPTURE_BAD_REFERENCE = $(SCAN_CAPTURE_BAD_DIR)/$(if $(strip $(SCAN_CAPTURE_TEST_ENABLE)),reference.v,in/netlist.v)
+
+scan_capture-bad:
+	@rm -rf $(SCAN_CAPTURE_BAD_DIR)
+	@mkdir -p $(SCAN_CAPTURE_BAD_DIR)/in
+	cp $(SCAN_CAPTURE_NETLIST) $(SCAN_CAPTURE_BAD_DIR)/in/netlist.v
+	cp $(SCAN_CHAIN_LIST) $(SCAN_CAPTURE_BAD_DIR)/in/scan_chains.tsv
+	$(if $(strip $(SCAN_CAPTURE_TEST_ENABLE)),python3 scripts/scan_capture.py plant --netlist $(SCAN_CAPTURE_BAD_DIR)/in/netlist.v \
+	    --test-enable $(SCAN_CAPTURE_TEST_ENABLE) --out $(SCAN_CAPTURE_BAD_REFERENCE))
+	python3 scripts/scan_capture.py plant --netlist $(SCAN_CAPTURE_BAD_REFERENCE) --gate-scope '$(SCAN_CAPTURE_GATE)' \
+	    --out $(SCAN_CAPTURE_BAD_DIR)/planted.v
+	python3 scripts/scan_capture.py prepare --netlist $(SCAN_CAPTURE_BAD_DIR)/planted.v \
+	    --reference $(SCAN_CAPTURE_BAD_REFERENCE) --planted "$$(cat $(SCAN_CAPTURE_BAD_DIR)/planted.v.gate)" \
+	    --chains $(SCAN_CAPTURE_BAD_DIR)/in/scan_chains.tsv $(SCAN_CAPTURE_ARGS) --out $(SCAN_CAPTURE_BAD_DIR)
+	$(call simulate,$(SCAN_CAPTURE_BAD_DIR)/files.f,scan_capture_tb,$$(cat $(SCAN_CAPTURE_BAD_DIR)/plusargs), \
+	    $(SCAN_CAPTURE_BAD_DIR)/sim.log,$(SIM_TIMEOUT_S))
+	@$(call expect_fault,python3 scripts/scan_capture.py judge --log $(SCAN_CAPTURE_BAD_DIR)/sim.log \
+	    --expected $(SCAN_CAPTURE_BAD_DIR)/expected.json,$(SCAN_CAPTURE_BAD_DIR)/judge.log,scan_capture, \
+	    FAIL .* differ from the prediction. all behind the planted gate)
 
 # ------------------------------------------------------------------------------
 # Control outputs after reset, RTL and netlist

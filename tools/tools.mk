@@ -72,6 +72,14 @@ POPPY ?= poppy
 simulate = timeout $(5) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL \
            -f $(1) --top $(2) $(3) > $(4) 2>&1
 
+# The same with the activity of one scope written as SAIF, from a start time
+# in the simulator's ticks, the finest precision of the sources (1 ps here),
+# to the end of the run. The file holds the nets of that scope only.
+# File list, top, plusargs, log, time-out in seconds, SAIF file, scope, start
+simulate_activity = timeout $(5) $(POPPY) sim --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL \
+                    -f $(1) --top $(2) --activity $(6) --activity-scope $(7) --activity-from $(8) \
+                    $(3) > $(4) 2>&1
+
 # ------------------------------------------------------------------------------
 # Layout checks: a script on a given database
 # ------------------------------------------------------------------------------

@@ -389,6 +389,87 @@ capture-paths: $(FLOW_DIR)/8_final.odb
 	done; exit $$status
 
 # ------------------------------------------------------------------------------
+# Power of the final layout from simulated activity
+# ------------------------------------------------------------------------------
+
+# The mission, idle and IR load runs at the typical and slow corners, by
+# group and by unit, with the sign-off's parasitics. A report for the power
+# record; sign-off judges the static drop.
+include scripts/power.mk
+
+# ------------------------------------------------------------------------------
+# Clock gates: the placement's latencies and the enable paths
+# ------------------------------------------------------------------------------
+
+# The table of clock arrivals at the gates, which the placement's ideal
+# latencies read, written from a stage behind the tree. GATE_LATENCY_RUN
+# names the run in the table's banner.
+GATE_LATENCY_ODB   ?= $(FLOW_DIR)/5_cts.odb
+GATE_LATENCY_RUN   ?=
+GATE_LATENCY_TABLE ?= flow/gate_latency.tcl
+GATE_LATENCY_DIR   ?= build/gate_latency
+
+.PHONY: gate-latency gate-latency-bad enable-paths enable-paths-bad
+
+# Database, run, table, log
+gate_latency_session = $(call layout_check,scripts/gate_latency.tcl,$(4),$(LAYOUT_TIMEOUT_S), \
+                       DATABASE=$(1) CHECK_SDC=$(FLOW_SDC) RUN_NAME='$(2)' TABLE=$(3))
+
+gate-latency:
+	@test -n "$(GATE_LATENCY_RUN)" || { echo "gate_latency: FAIL GATE_LATENCY_RUN not given"; exit 1; }
+	@mkdir -p $(GATE_LATENCY_DIR)
+	@status=0; $(call gate_latency_session,$(GATE_LATENCY_ODB),$(GATE_LATENCY_RUN),$(GATE_LATENCY_TABLE), \
+	    $(GATE_LATENCY_DIR)/gate_latency.log) || status=1; \
+	grep -h "^gate_latency:" $(GATE_LATENCY_DIR)/gate_latency.log || echo "gate_latency: FAIL no report"; exit $$status
+
+# The placed database has no clock tree, which the table must not be read from.
+gate-latency-bad:
+	@mkdir -p $(GATE_LATENCY_DIR)/bad
+	@$(call expect_fault,$(call gate_latency_session,$(FLOW_DIR)/6_dpl.odb,placed,$(GATE_LATENCY_DIR)/bad/table.tcl, \
+	    $(GATE_LATENCY_DIR)/bad/session.log),$(GATE_LATENCY_DIR)/bad/session.log,gate-latency,FAIL no clock tree)
+
+# Worst setup slack into each clock gate's enable at the slow corner, in
+# func and capture, on the placed design with ideal clocks and the table's
+# latencies and behind the tree with propagated clocks, with the fanout of
+# the nets behind each gate. A report for the closure record; it fails on
+# an enable that is untimed, a gated net over the leaves' fanout, or a
+# session without its summary.
+ENABLE_PLACED_ODB ?= $(FLOW_DIR)/6_dpl.odb
+ENABLE_TREE_ODB   ?= $(FLOW_DIR)/5_cts.odb
+ENABLE_PATHS_DIR  ?= build/enable_paths
+ENABLE_MODES      ?= func capture
+
+# Database, mode file, stage, mode, folder, extra environment
+enable_session = $(call layout_check,scripts/enable_paths.tcl,$(strip $(5))/$(3)_$(4).log,$(LAYOUT_TIMEOUT_S), \
+                 DATABASE=$(1) CHECK_SDC=$(2) STAGE=$(3) MODE=$(4) ENABLE_REPORT=$(strip $(5))/$(3)_$(4).txt $(6))
+
+enable-paths:
+	@mkdir -p $(ENABLE_PATHS_DIR)
+	@status=0; for stage in placed tree; do for mode in $(ENABLE_MODES); do \
+	    case $$stage in placed) odb=$(ENABLE_PLACED_ODB);; *) odb=$(ENABLE_TREE_ODB);; esac; \
+	    case $$mode in func|bist) sdc=constraints/$${mode}$(GRADE_SUFFIX).sdc;; *) sdc=constraints/$$mode.sdc;; esac; \
+	    $(call enable_session,$$odb,$$sdc,$${stage},$${mode},$(ENABLE_PATHS_DIR)) || status=1; \
+	    grep -h "^enable_paths:" $(ENABLE_PATHS_DIR)/$${stage}_$$mode.log | grep -v "clock gate latencies"; \
+	    grep -q "^enable_paths: \(PASS\|FAIL\) $$stage $$mode:" $(ENABLE_PATHS_DIR)/$${stage}_$$mode.log || \
+	        { echo "enable_paths: FAIL no report for $$stage $$mode"; status=1; }; \
+	done; done; exit $$status
+
+# Three faults, each with its own message: a copy of the functional mode
+# file that cuts every path into a gate's enable, the tree stage with the
+# sinks of one gate's tree moved onto the gate's output net, and a tree
+# stage that is missing.
+enable-paths-bad:
+	@mkdir -p $(ENABLE_PATHS_DIR)/bad
+	cp $(call mode_sdc,func) $(ENABLE_PATHS_DIR)/bad/func.sdc
+	echo 'set_false_path -to [get_pins -hierarchical -filter "lib_pin_name == GATE" *]' >> $(ENABLE_PATHS_DIR)/bad/func.sdc
+	@$(call expect_fault,$(call enable_session,$(ENABLE_PLACED_ODB),$(ENABLE_PATHS_DIR)/bad/func.sdc,placed,func, \
+	    $(ENABLE_PATHS_DIR)/bad),$(ENABLE_PATHS_DIR)/bad/untimed.log,enable-paths,FAIL placed func: the enable of .* is untimed)
+	@$(call expect_fault,$(call enable_session,$(ENABLE_TREE_ODB),$(call mode_sdc,func),tree,func, \
+	    $(ENABLE_PATHS_DIR)/bad,PLANT=flat_gate),$(ENABLE_PATHS_DIR)/bad/flat.log,enable-paths,FAIL tree func: a net behind .* drives over)
+	@$(call expect_fault,$(call enable_session,$(ENABLE_PATHS_DIR)/bad/absent.odb,$(call mode_sdc,func),tree,absent, \
+	    $(ENABLE_PATHS_DIR)/bad),$(ENABLE_PATHS_DIR)/bad/absent.log,enable-paths,FAIL no database)
+
+# ------------------------------------------------------------------------------
 # Setup endpoints by group and clock-tree levels of a stage
 # ------------------------------------------------------------------------------
 

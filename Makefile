@@ -42,7 +42,7 @@ RTL_FILES    = $(filter-out -I%,$(RTL_SOURCES))
 
 SDC_FILES   := constraints/common.sdc constraints/func.sdc constraints/shift.sdc constraints/bist.sdc constraints/capture.sdc \
                constraints/func_125.sdc constraints/bist_125.sdc
-COMMON_TCL  := flow/settings.tcl flow/common.tcl $(FLOW_SDC) constraints/common.sdc constraints/capture.sdc
+COMMON_TCL  := flow/settings.tcl flow/common.tcl flow/clock_gates.tcl $(FLOW_SDC) constraints/common.sdc constraints/capture.sdc
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -74,7 +74,7 @@ $(STAMPS)/pdn: $(FLOW_DIR)/3_scan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl flow/taps.tcl $(COMMON_TCL))
 
 $(STAMPS)/gpl: $(FLOW_DIR)/4_pdn.odb FORCE
-	$(call stamp,$< flow/place.tcl $(COMMON_TCL))
+	$(call stamp,$< flow/place.tcl flow/gate_latency.tcl $(COMMON_TCL))
 
 $(STAMPS)/spares: $(FLOW_DIR)/5_gpl.odb FORCE
 	$(call stamp,$< flow/spares.tcl $(COMMON_TCL))
@@ -83,7 +83,7 @@ $(STAMPS)/stitch: $(FLOW_DIR)/5_spares.odb FORCE
 	$(call stamp,$< flow/stitch.tcl $(COMMON_TCL))
 
 $(STAMPS)/dpl: $(FLOW_DIR)/5_stitch.odb FORCE
-	$(call stamp,$< flow/detail.tcl $(COMMON_TCL))
+	$(call stamp,$< flow/detail.tcl flow/gate_latency.tcl $(COMMON_TCL))
 
 $(STAMPS)/groute: $(FLOW_DIR)/6_dpl.odb FORCE
 	$(call stamp,$< flow/groute.tcl $(COMMON_TCL))

@@ -3,12 +3,18 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/clock_gates.tcl
 source $::env(LAYOUT_HOOKS)
 
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 file mkdir $results $reports
 
+# THREADS given to make caps the setting, so that runs beside others can
+# keep to a share of the machine.
+if {[info exists ::env(THREADS)] && [string is integer -strict $::env(THREADS)]} {
+    set threads [expr {min($threads, $::env(THREADS))}]
+}
 set_thread_count $threads
 
 proc read_libraries {} {
@@ -188,7 +194,9 @@ proc unit_cells {pattern} {
 # The seeds and every cell whose outputs feed only the seeds and the cells
 # already taken, followed back through the fan-in. Macros among the seeds
 # count as loads but are not returned. Flip-flops join only with sequential
-# set, and their own scan loop does not count against them.
+# set, and their own scan loop does not count against them. Clock gates
+# join only as seeds, so that a region does not take in the gate of its
+# registers and the gate's enable logic.
 proc own_cells {seeds {sequential 0}} {
     set members [dict create]
     set queue {}
@@ -207,6 +215,7 @@ proc own_cells {seeds {sequential 0}} {
                 set master [$source getMaster]
                 if {[dict exists $members [$source getName]] || [$master isBlock]} continue
                 if {[$master isSequential] && !$sequential} continue
+                if {[is_clock_gate $source]} continue
                 set own 1
                 foreach output [$source getITerms] {
                     if {![$output isOutputSignal]} continue

@@ -39,6 +39,29 @@ clock_tree_synthesis \
     -max_skew             $cts_max_skew \
     -apply_ndr            $cts_ndr
 
+# The tree builder traces through the clock gates and builds below each. A
+# gate with more sinks than a leaf drives needs a tree of its own.
+set gated_sinks 0
+set own_trees 0
+set worst_gated 0
+set worst_gated_net ""
+set flat_gates {}
+foreach tree [gate_trees] {
+    lassign $tree gate sinks cells fanout net
+    incr gated_sinks $sinks
+    if {$cells} { incr own_trees }
+    if {$fanout > $worst_gated} {
+        set worst_gated $fanout
+        set worst_gated_net $net
+    }
+    if {$fanout > $cts_cluster_size} { lappend flat_gates $gate }
+}
+puts [format "cts: %d clock gates, %d with a tree of their own, %d sinks behind them, largest fanout %d on %s" \
+    [llength [clock_gates]] $own_trees $gated_sinks $worst_gated $worst_gated_net]
+if {[llength $flat_gates]} {
+    puts "cts: [llength $flat_gates] clock gates drive over $cts_cluster_size loads on a net: [lrange $flat_gates 0 9]"
+}
+
 # ------------------------------------------------------------------------------
 # Core clock port
 # ------------------------------------------------------------------------------

@@ -8,6 +8,7 @@ load_stage $results/5_stitch.odb
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_gate_latencies detail
 
 set padded {}
 foreach inst [$block getInsts] {
@@ -63,6 +64,9 @@ repair_timing -setup -setup_margin $repair_setup_margin
 # Detailed placement
 # ------------------------------------------------------------------------------
 
+# The repair moves gates along with other cells, by up to 20 um in the
+# store, so each legalization starts with the gates at their registers.
+place_clock_gates detail
 foreach region [$block getRegions] { adopt_region_cells [$region getName] }
 detailed_placement -report_file_name $reports/legalization.rpt
 estimate_parasitics -placement
@@ -71,9 +75,11 @@ estimate_parasitics -placement
 # lengthens their wires, so a second repair follows on the legal placement.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+place_clock_gates detail
 foreach region [$block getRegions] { adopt_region_cells [$region getName] }
 detailed_placement
 check_placement -verbose -report_file_name $reports/placement_faults.rpt
+place_clock_gates detail 0
 
 estimate_parasitics -placement
 
@@ -85,6 +91,16 @@ set timing [open $reports/place_timing.rpt w]
 puts $timing "worst_slack_max [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $timing "tns_max         [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $timing "worst_slack_min [sta::format_time [sta::worst_slack_cmd min] 3]"
+set enables [enable_slacks]
+set timed [lsearch -all -inline -index 2 $enables timed]
+set short [llength [lmap entry $timed { if {[lindex $entry 1] >= $enable_setup_target} continue; set entry }]]
+if {[llength $timed]} {
+    lassign [lindex $timed 0] worst_gate worst_enable
+    puts $timing [format "enable_slack    %.3f at %s, %d of %d gates under %.2f ns" \
+        $worst_enable $worst_gate $short [llength $enables] $enable_setup_target]
+} else {
+    puts $timing "enable_slack    none timed, [llength $enables] gates"
+}
 close $timing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/place_paths_max.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/place_paths_min.rpt

@@ -9,6 +9,10 @@ load_stage $results/4_pdn.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Clock gates: their clock pins run ahead of the registers by the last tree's
+# lead, which the timing-driven placement sees on their enables.
+set_gate_latencies place
+
 # ------------------------------------------------------------------------------
 # Multiplier padding
 # ------------------------------------------------------------------------------
@@ -66,7 +70,10 @@ proc capture_registers {macro} {
                 set inst [$load getInst]
                 set master [$inst getMaster]
                 if {[$master isBlock]} continue
-                if {[$master isSequential]} { lappend found $inst; continue }
+                if {[$master isSequential]} {
+                    if {![is_clock_gate $inst]} { lappend found $inst }
+                    continue
+                }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                 }
@@ -80,7 +87,8 @@ proc capture_registers {macro} {
 # A channel's region takes the cells that serve its pair of macros alone: the
 # wrappers, the registers that capture the read data with their read select,
 # and the registers and gates that drive only the pair's address and enables,
-# as traced back from the macros.
+# as traced back from the macros. Clock gates stay out, and are placed beside
+# the channel after global placement.
 foreach region [$block getRegions] {
     if {![string match *_channel_* [$region getName]]} continue
     set box [lindex [$region getBoundaries] 0]
@@ -102,7 +110,7 @@ foreach region [$block getRegions] {
     set cells [own_cells [lsort -unique $seeds] 1]
     set count 0
     foreach inst $cells {
-        if {[$inst getRegion] ne "NULL"} continue
+        if {[$inst getRegion] ne "NULL" || [is_clock_gate $inst]} continue
         $region addInst $inst
         incr count
     }
@@ -114,6 +122,14 @@ foreach region [$block getRegions] {
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+# Each gate goes to its registers, so that the tree below it starts at their
+# centre. Legalization follows in the detailed placement.
+place_clock_gates place
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -153,6 +153,25 @@ set place_seed             1
 # Gap in um between a tie cell and its one load.
 set tie_separation         1.0
 
+# Clock gates by master and pin. Each gate is placed at the centroid of the
+# clock pins that it drives, on a ring search of the step in um for the
+# nearest place clear of the macros, blockages, other regions and spare
+# clusters, which keep the margin in um.
+set clock_gate_cells       {sg13g2_*lgcp_*}
+set clock_gate_clock_pin   CLK
+set clock_gate_enable_pin  GATE
+set clock_gate_output_pin  GCLK
+set clock_gate_step        2.0
+set clock_gate_margin      2.0
+
+# Ideal latencies of the placement: each gate's arrival behind the last tree
+# and the mean register arrival of each clock, from the table written by
+# scripts/gate_latency.tcl. An enable wants this setup slack in ns at
+# placement, since ideal clocks have no slew at the gate and a gate's lead
+# in the next tree can differ from the table's.
+set gate_latency_table     flow/gate_latency.tcl
+set enable_setup_target    0.30
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------

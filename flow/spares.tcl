@@ -153,11 +153,12 @@ proc share_centres {points count} {
     return $centres
 }
 
+# Clock gates count as sequential cells, but are no control registers.
 set clusters {}
 foreach {unit patterns count} $spare_control_units {
     set points {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
+        if {![[$inst getMaster] isSequential] || [is_clock_gate $inst]} continue
         set name [$inst getName]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {

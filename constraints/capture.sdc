@@ -11,8 +11,9 @@ set port_share 0.25
 # shift. Both clocks are therefore created with the same period and the same
 # rising edge at time zero, so that every path between them is timed from
 # one pulse to the next, as on the tester. The reset synchronizers stay
-# bypassed, the clock gates stay open through their test enables, which
-# test_mode drives, and the functional data paths into every flop are live.
+# bypassed and the functional data paths into every flop are live. The test
+# enable of every clock gate is scan_en, which is low here, so each gate
+# follows its functional enable and the paths into those enables are timed.
 # The memory test stays off.
 set case_values {
     test_mode    1

@@ -828,3 +828,90 @@ run record of the change gives the figures behind each.
        applies every other rule to all spares.
      - ``make spares_used``, ``make spares_used-bad`` (a used spare left
        out of the list, an unused one added)
+
+7 Clock Gating of the 125 MHz Part
+==================================
+
+Release 1.6 is a new full layout of the 125 MHz part with revision 2's
+function and the registers clock-gated by design. The plan of the gating
+was read against the RTL, the documents and the run records before the
+RTL was changed, and five faults were shown (PWR-1 to PWR-5). The
+specification's section on clock gating gives the gates as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PWR-1
+     - A write-side gate of the corner turn that opens only on an offered
+       or accepted sample shuts two edges after the last sample of a
+       burst, with ``write_enable`` still set. The macro then keeps its
+       write enables at that address, and the engine reads that word for
+       every pulse of the tile. ``framing_fault`` sticks the same way, and
+       with CTRL.ENABLE cleared in an input gap ``in_ready`` is never
+       loaded again.
+     - high
+     - A gate replaces an existing load enable only, and its enable is the
+       OR of every load condition of the registers under it. Handshake,
+       state, pointer and one-cycle pulse registers stay on the free
+       clock. Only the input data and the write data and address are
+       gated.
+     - ``test=smoke`` and ``test=workload`` (last tile followed by no
+       input), ``test=ready_toggle`` (ENABLE cleared in a gap), on the RTL
+       and on both netlists (sign-off bench and gate-level checks)
+   * - PWR-2
+     - After a tile's last inverse pass the engine is idle. A gate open
+       only during passes would hold ``bank_capture``, and the look buffer
+       would write the last captured word 256 times. Under output
+       backpressure the drain runs between passes and the same happens to
+       earlier range bins.
+     - high
+     - ``bank_capture``, ``tile_capture``, the wrappers' ``bist_miss``
+       registers and the macros stay on the free clock. They are also the
+       ends of the 0.57 ns macro-read budget, which a gate would cut
+       through a shorter common clock path.
+     - ``test=smoke``, ``test=backpressure``
+   * - PWR-3
+     - Gates of the AXI slave, register file and memory-test controller
+       opened only by their own traffic lose the one-cycle fault pulses
+       that set sticky STATUS bits while the port is idle, leave
+       ``core_up`` stale so that a write offered during the BIST hold is
+       taken, and keep ``func_release`` from being set after a core reset.
+     - high
+     - The sticky STATUS bits, ``core_up``, the AXI pin and ready
+       registers, the memory-test controller's state and ``func_release``
+       and the ``mbist_en`` synchronizer stay on the free clock. Only wide
+       field and data registers with a load enable are gated.
+     - ``test=framing`` and ``test=exponent_queue`` (a fault with the port
+       idle, then a STATUS read), ``test=bist`` (an access during the
+       hold), ``test=core_reset``, and the first access after a reset in
+       every run
+   * - PWR-4
+     - The bench's workload run sets CTRL.STRESS. Gates that ignore it
+       leave the window unit and the engine shut for much of the run, so
+       the signed-off IR drop comes from a lighter load than the one the
+       specification defines, while gates forced open by it show no saving
+       in the same run.
+     - high
+     - CTRL.STRESS is ORed into the engine's and the window unit's gate
+       enables, and the IR load stays ``test=workload``. The mission
+       saving is measured on the same stream with CTRL.STRESS clear.
+     - The sign-off's power and IR checks; ``make power`` with the
+       per-unit comparison against release 1.5 in the power record
+   * - PWR-5
+     - With every gate's test enable on ``test_mode``, a stuck-at-0 on a
+       gate's enable passes every scan shift and capture pattern, and BIST
+       holds the processing in reset, so the part passes every production
+       test.
+     - high
+     - Every gate's test enable is ``scan_en``, the exponent store's 32
+       gates included: open in shift, functional in capture. The capture
+       mode times the enable paths.
+     - ``make scan_capture`` on the final netlist, and its bad input
+       ``make scan_capture-bad`` (one gate's enable tied low must change
+       ``scan_out``); the sign-off's capture mode

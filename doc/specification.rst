@@ -508,14 +508,15 @@ In shift and capture the tester drives both clocks with one period of 40 ns
 and pulses them from the same edge, so that a capture path between ``clk``
 and ``s_axi_aclk`` is launched by one pulse and captured by the next, and
 every port changes within 25% of the period after that edge. Capture is the
-cycle of a scan test in which the flip-flops take their functional data:
-the reset synchronizers stay bypassed and the clock gates stay open, since
-both follow ``test_mode``.
+cycle of a scan test in which the flip-flops take their functional data. The
+reset synchronizers stay bypassed, since they follow ``test_mode``, and every
+clock gate follows its functional enable.
 
 Scan is full, with 16 chains. Chain 15 holds the AXI domain's registers and
-chains 0 to 14 the core domain's. Every clock gate has a test enable driven
-by ``test_mode``, and the reset synchronizers are bypassed while
-``test_mode`` is set.
+chains 0 to 14 the core domain's. The reset synchronizers are bypassed while
+``test_mode`` is set. Every clock gate's test enable is ``scan_en``, so the
+gates are open in shift and functional in capture, where the capture mode
+times their enable paths and a stuck enable can be observed.
 
 10 Memory BIST
 ==============
@@ -604,7 +605,230 @@ show as single points, and the notch. The white squares are the taps.
 .. image:: ../runs/img/ir_vss_32.png
    :width: 300
 
-12 Targets
+12 Clock Gating
+===============
+
+The core domain gates the clocks of its wide data and field registers. Every
+gate is an instance of the wrapper ``clock_gate``, a latch-based gate cell
+(sg13g2_slgcp_1) with a test enable, and synthesis inserts no gate of its
+own. A gate takes the place of a load enable. Its enable is the OR of every
+load condition of every register under it, and those registers take their
+next value at every edge of the gated clock, so no hold multiplexer is left
+in front of them. Where a register loads under several conditions, its next
+value selects between their data. A group of fewer than eight flip-flops
+keeps the free clock and its multiplexer, since a gate would save nothing
+there. The AXI domain has no gate.
+
+A pipeline data register has no load enable. Its gate opens in the cycles in
+which the valid that travels with its data is set, which are the only cycles
+whose value a later stage reads. The input sample register loads with a
+transfer at the pins, each register of the engine's pipeline loads with the
+valid bit of the operation that its step holds, and the memory test
+controller's address, data and compare registers load in every state but
+OFF. The gating changes nothing that the ports show, and no register value
+that is read differs from that of the ungated design.
+
+A gate whose registers have an asynchronous reset is also open while that
+reset is asserted. This has no effect in the circuit. It lets the registers
+take their reset value in a simulation that holds the reset low from time
+zero, where no reset edge occurs.
+
+CTRL.STRESS also opens every gate of the engine's pipeline in every cycle,
+from the pulse shifts to the bank write data, including the gates of the
+butterflies and of the window unit. The IR-drop load of section 11 therefore
+keeps every butterfly and the window multiplier clocked and busy. Outside
+their own loads these registers are not read. The gates of field registers
+do not take STRESS, because those registers must hold their values.
+
+12.1 Gates
+----------
+
+The following table lists every gate of the core domain, the registers
+under it and its enable. Instance names are given from the top level, and
+``u_butterfly`` stands for ``u_engine.g_butterfly[l].u_butterfly`` of lane l.
+The flip-flop counts are those of the synthesis at one butterfly, which
+removes the seven low bits of the engine's ``centroid`` that the look start
+does not use, and multiplier bits that no result depends on (4 in the
+butterfly's products, 2 in its rounded sums and 18 in the window unit's
+partial products). Step k of the engine's pipeline is the step of
+``operation[k]``.
+
+==============================================  ==================================  =====  ======================================
+Gate                                            Registers                           FFs    Enable
+==============================================  ==================================  =====  ======================================
+``u_corner_turn.u_gate_data``                   ``data_q``                          40     ``in_valid`` and ``in_ready``, a
+                                                                                           transfer at the pins
+``u_corner_turn.u_gate_write``                  ``write_address``, ``write_data``,  58     ``store``, an accepted sample of a
+                                                ``write_upper``, the exponent              tile
+                                                store's write fields
+``u_corner_turn.u_gate_burst``                  ``last_index``, ``burst``,          24     ``marker``, an accepted marker
+                                                ``bursts``
+``u_corner_turn.g_info[b].u_gate_info``         Burst, index and last flag of the   17     ``complete`` and ``fill`` = b
+                                                tile in buffer b, for b = 0, 1
+``u_exponents.g_buffer[b].g_group[g].u_gate``   Exponents of pulse group g of       112    ``write_enable``, buffer b, pulse
+                                                buffer b, for b = 0, 1 and                 group g
+                                                g = 0 to 15
+``u_engine.u_gate_tile``                        ``tile_*_held``, the fields of the  25     IDLE and ``tile_valid``
+                                                tile taken
+``u_engine.u_gate_entry``                       ``entry_burst``, ``centroid``,      33     ``queue_granted``
+                                                ``azimuth``
+``u_engine.u_gate_tile_read``                   ``tile_rd_buffer``,                 17     ``read_issue`` in pass 0
+                                                ``tile_rd_addr``,
+                                                ``exp_rd_buffer``, ``exp_rd_word``
+``u_engine.u_gate_pulse_shift``                 ``pulse_shift``                     16     A valid operation at step 2 of
+                                                                                           pass 0, or STRESS
+``u_engine.u_gate_shift``                       ``shifted``, ``shifted_round``      66     A valid operation at step 3, or
+                                                                                           STRESS
+``u_engine.u_gate_round``                       ``aligned``,                        108    A valid operation at step 4, or
+                                                ``coefficient_real``,                      STRESS
+                                                ``coefficient_imag``,
+                                                ``coefficient_imag_negated``
+``u_butterfly.u_gate_product``                  ``partial_low``, ``partial_high``,  210    A valid operation at step 5, or
+                                                ``first_delayed``                          STRESS
+``u_butterfly.u_gate_rounded``                  ``rounded``, ``first_aligned``      62     A valid operation at step 6, or
+                                                                                           STRESS
+``u_butterfly.u_gate_result``                   ``sum``, ``difference``             64     A valid operation at step 7, or
+                                                                                           STRESS
+``u_engine.u_gate_write``                       ``write_even``, ``write_odd``       128    ``format_valid`` or STRESS
+``u_engine.g_one_lane.u_gate_held_result``      ``held_result``                     64     A valid operation of lane 0 at
+                                                                                           step 8, or STRESS
+``u_engine.u_gate_looks_first``                 ``exponent_first``, the exponents   16     ``pass_done`` in pass 13, first half
+                                                of looks 0 and 2
+``u_engine.u_gate_looks_second``                ``exponent_second``,                53     ``pass_done`` in pass 13, second half
+                                                ``looks_burst``,
+                                                ``looks_range_bin``,
+                                                ``looks_azimuth``, ``looks_last``
+``u_engine.u_block_scaler.u_gate_mask``         ``change_mask``                     30     ``update`` or ``count_enable``
+``u_engine.u_block_scaler.u_gate_exponent``     ``exponent``                        16     ``load`` or ``update``
+``u_engine.u_block_scaler.u_gate_shift``        ``shift``                           10     ``update`` and not ``load``
+``u_engine.u_block_scaler.u_gate_window``       ``window_shift``,                   13     ``update`` with ``update_save``, not
+                                                ``window_exponent``                        ``update_restore``, not ``load``
+``u_engine.u_window_unit.u_gate_operands``      ``operand_held``, ``weight_held``   45     ``operand_load``, a valid operation
+                                                                                           at step 4 of the window pass, or
+                                                                                           STRESS
+``u_engine.u_window_unit.u_gate_partial``       ``partial_low``, ``partial_high``   74     ``partial_load``, the same at step 5
+``u_engine.u_window_unit.u_gate_product``       ``product``                         32     ``product_load``, the same at step 6
+``u_look_buffer.u_gate_drain``                  ``drain_burst``, ``drain_last``     9      ``drain_start``
+``u_look_buffer.g_tags[m].u_gate_tags``         Exponents, sequence number, range   58     ``drain_start`` into macro m
+                                                bin and azimuth of macro m, for
+                                                m = 0, 1
+``u_look_buffer.g_skid[i].u_gate_skid``         Skid buffer entry i, for i = 0      37     ``push_arrival`` into entry i
+                                                to 3
+``u_look_buffer.u_gate_output``                 ``out_data``, ``out_tag``           72     ``load`` with ``have_item``
+``u_queue.g_entry[i].u_gate_entry``             Queue entry i, for i = 0 to 3       32     ``push`` into entry i
+``u_registers.u_gate_read_data``                ``read_data``                       32     ``read_take``
+``u_registers.u_gate_tiles``                    ``tiles``                           8      A write of TILES
+``u_mbist.u_gate_test``                         ``bist_addr``, ``background``,      30     ``state`` other than OFF
+                                                ``bist_value``, ``check``, the
+                                                three ``*_check``,
+                                                ``expect_value``, ``compared``
+==============================================  ==================================  =====  ======================================
+
+The counts of the indexed gates are those of each instance. The gates of the
+input sample, of the corner turn's and the engine's write data, of the
+engine's pipeline, of the butterflies, of the window unit, of the skid
+entries and of the exponent store have no reset term, because their
+registers have no reset.
+
+The registers under ``u_gate_shift`` are loaded together, so that the
+rounding flag in ``shifted_round`` always belongs to the word in
+``shifted``. With a single butterfly the two lanes of an operation pass each
+step in consecutive cycles, and ``held_result`` keeps lane 0's result for the
+write of lane 1. The memory test controller clears its address, data and
+compare registers in LEAVE and EXIT, so they enter OFF at 0, except
+``expect_value``, which may keep a 1 from the last read. The macro wrappers
+read it only with a compare strobe, which is 0 outside the test.
+
+12.2 Registers on the free clock
+--------------------------------
+
+Every handshake, state, pointer and one-cycle pulse register stays on the
+free clock. Among them are the corner turn's ``valid_q``, ``ready_q``,
+``in_ready``, buffer state, ``write_enable``, ``exp_write_enable`` and
+``framing_fault``, the engine's ``operation`` pipeline and bank enables, the
+AXI port's pin and ready registers and ``core_up``, the sticky STATUS bits,
+the memory test controller's state, counters, macro enables, ``func_release``,
+``mbist_done`` and ``mbist_fail``, the synchronizer of ``mbist_en``, and the
+ready flags.
+
+A one-cycle strobe such as ``write_enable`` must fall in the cycle after its
+event whether or not another event follows. Under a gate that only an offered
+sample opens, it would stay set after the last sample of a tile when no
+further input arrives. The sticky STATUS bits are set by one-cycle fault
+pulses while the AXI port may be idle. ``core_up`` and the AXI pin registers
+follow the core while the port is idle, and ``func_release`` is set only in
+state OFF after a core reset, when no load condition of the controller
+holds.
+
+The macros and the registers that capture their outputs also stay on the
+free clock: the engine's ``bank_capture`` and ``tile_capture``, the look
+buffer's ``capture`` and the ``bist_miss`` registers of the macro wrappers.
+Each capture register ends a macro read, which has 0.57 ns left for wire,
+logic and clock skew (the floorplan description, section 6.1). A gate in the
+register's clock branch would shorten the clock path that it shares with its
+macro, and the derates on the longer unshared part would take from that
+margin. The look drain reads through ``bank_capture`` in every cycle of a
+drain, also while the engine is idle.
+
+The exponent store's read registers (28 flip-flops) also stay on the free
+clock and load in every cycle. Their read address changes only with a tile
+read of pass 0.
+
+12.3 Synthesis figures
+----------------------
+
+The following tables compare the synthesis of the gated RTL by ``make
+synth`` with the synthesis of release 1.4 and with a synthesis of the
+revision 2 RTL without the new gates, all three at one butterfly with the
+functional constraints of the 125 MHz grade. A flip-flop with a hold
+multiplexer is one that synthesis maps with a load enable. The counts by
+unit follow the instance names, and the engine's include the block scaler,
+the butterfly and the window unit. Release 1.4 and the ungated revision 2
+have the same flip-flop counts.
+
+==========================  =====  =======  =======  =======================
+Unit                        Gates  Gated    Free     Flip-flops with a hold
+                                   FFs      FFs      multiplexer, before and
+                                                     after
+==========================  =====  =======  =======  =======================
+``u_corner_turn``           5      156      70       129, 13
+``u_exponents``             32     3,584    42       3,598, 3,598
+``u_engine``                20     1,082    825      519, 69
+``u_look_buffer``           8      345      239      376, 31
+``u_queue``                 4      128      16       140, 12
+``u_registers``             2      40       9        48, 8
+``u_axi``                   0      0        97       90, 90
+``u_mbist``                 1      30       25       19, 19
+Bank wrappers               0      0        64       0, 0
+Reset synchronizers, flags  0      0        16       0, 0
+Total                       72     5,365    1,403    4,919, 3,840
+==========================  =====  =======  =======  =======================
+
+Before gating, 3,184 flip-flops ran on the free clock. The 40 new gates took
+1,781 of them. The 1,079 that had a load enable each lost their hold
+multiplexer. The other 702 loaded in every cycle and now load only with
+their valid, or outside OFF in the memory test controller. Of the 825
+flip-flops that the engine keeps on the free clock, 640 are
+``bank_capture`` and ``tile_capture``. The synthesis maps hold multiplexers into AND-OR cells rather than multiplexer
+cells, and its count of sg13g2_mux2_1 cells fell from 5 to 4. The cell
+counts and areas are given in the following table.
+
+=======================  ===========  ==================  ===========
+Figure                   Release 1.4  Revision 2 without  Revision 2,
+                                      the new gates       gated
+=======================  ===========  ==================  ===========
+Cells                    31,811       31,857              29,636
+Flip-flops               6,768        6,768               6,768
+Clock gates              32           32                  72
+Cell area, um2           1,681,936    1,683,206           1,664,340
+Standard-cell area, um2  578,637      579,906             561,040
+=======================  ===========  ==================  ===========
+
+Against release 1.4 the gated RTL has 2,175 fewer cells and 17,596 um2 less
+cell area, 3.0% of the standard-cell area. Against the ungated revision 2 it
+saves 2,221 cells and 18,866 um2, 3.3%.
+
+13 Targets
 ==========
 
 The specification's targets are listed in the following table. Timing is
@@ -631,7 +855,7 @@ Size                                   about 31,000 cells and 14 macros
 Starting utilization                   53%
 =====================================  =======================================
 
-13 Freeze
+14 Freeze
 =========
 
 The RTL that implements this specification is frozen at commit 5e4947d,

@@ -5,6 +5,7 @@
 module block_scaler (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // words being written, lane 0 in the upper halves
   input  logic            count_enable,
@@ -51,6 +52,7 @@ module block_scaler (
 
   logic [1:0][14:0] change_mask;
   logic [1:0][14:0] written_changes;
+  logic             mask_clock;
 
   always_comb begin
     written_changes[0] = sign_changes(count_even[63:48]) | sign_changes(count_even[47:32])
@@ -59,12 +61,21 @@ module block_scaler (
                        | sign_changes(count_odd[31:16])  | sign_changes(count_odd[15:0]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+  clock_gate u_gate_mask (
+    .clk         (clk),
+    .enable      (update | count_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clock)
+  );
+
+  always_ff @(posedge mask_clock or negedge rst_n) begin
     if (!rst_n) begin
       change_mask <= '0;
     end else if (update) begin
       change_mask <= '0;
-    end else if (count_enable) begin
+    end else begin
       change_mask[0] <= change_mask[0] | written_changes[0];
       change_mask[1] <= change_mask[1] | written_changes[1];
     end
@@ -104,29 +115,70 @@ module block_scaler (
 
   logic [4:0] window_shift;
   logic [7:0] window_exponent;
+  logic       shift_update;
+  logic       window_update;
+  logic       exponent_clock;
+  logic       shift_clock;
+  logic       window_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A load takes priority over an update of the same cycle.
+  assign shift_update  = update & ~load;
+  assign window_update = shift_update & ~update_restore & update_save;
+
+  clock_gate u_gate_exponent (
+    .clk         (clk),
+    .enable      (load | update | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_clock)
+  );
+
+  always_ff @(posedge exponent_clock or negedge rst_n) begin
     if (!rst_n) begin
-      shift           <= '0;
-      exponent        <= '0;
-      window_shift    <= '0;
-      window_exponent <= '0;
+      exponent <= '0;
     end else if (load) begin
       exponent[0] <= load_exponent;
       exponent[1] <= load_exponent;
-    end else if (update && update_restore) begin
-      shift[0]    <= window_shift;
-      shift[1]    <= window_shift;
+    end else if (update_restore) begin
       exponent[0] <= window_exponent;
       exponent[1] <= window_exponent;
-    end else if (update) begin
-      shift    <= next_shift;
+    end else begin
       exponent <= next_exponent;
+    end
+  end
 
-      if (update_save) begin
-        window_shift    <= next_shift[0];
-        window_exponent <= next_exponent[0];
-      end
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (shift_update | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  always_ff @(posedge shift_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else if (update_restore) begin
+      shift[0] <= window_shift;
+      shift[1] <= window_shift;
+    end else begin
+      shift <= next_shift;
+    end
+  end
+
+  // shift and exponent saved for the second half's window pass
+  clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (window_update | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      window_shift    <= '0;
+      window_exponent <= '0;
+    end else begin
+      window_shift    <= next_shift[0];
+      window_exponent <= next_exponent[0];
     end
   end
 

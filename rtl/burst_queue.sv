@@ -5,6 +5,7 @@
 module burst_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // push from the registers
   input  logic        push,
@@ -87,14 +88,28 @@ module burst_queue (
   // Entries
   // ===========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 4; i++) begin
-        entry[i] <= '0;
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic        entry_clock;
+    logic [31:0] held;
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      ((push & (tail == 2'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held <= '0;
+      end else begin
+        held <= push_entry;
       end
-    end else if (push) begin
-      entry[tail] <= push_entry;
     end
+
+    assign entry[i] = held;
   end
 
   assign queue_centroid = entry[head][31:16];

@@ -5,6 +5,7 @@
 module corner_turn (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // control and status
   input  logic          enable,
@@ -66,6 +67,7 @@ module corner_turn (
   logic [39:0] data_q;
   logic        valid_q;
   logic        ready_q;
+  logic        data_clock;
 
   // framing state
   mode_t       mode;
@@ -78,6 +80,8 @@ module corner_turn (
   logic [7:0]  index_next;
   logic [7:0]  last_index;
   logic [7:0]  burst;
+  logic        marker;
+  logic        burst_clock;
 
   // buffer state
   logic [1:0]  full;
@@ -100,6 +104,7 @@ module corner_turn (
   logic        may_complete;
 
   // tile write registers
+  logic        write_clock;
   logic [3:0]  write_enable;
   logic [8:0]  write_address;
   logic [31:0] write_data;
@@ -113,7 +118,16 @@ module corner_turn (
   // Pin registers
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
+  // Every use of data_q is qualified by accepted, so the sample is taken
+  // only with the transfer that valid_q and ready_q record.
+  clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (in_valid & in_ready),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     data_q <= in_data;
   end
 
@@ -134,6 +148,7 @@ module corner_turn (
 
   assign accepted = valid_q & ready_q;
   assign mark     = data_q[39];
+  assign marker   = accepted & mark;
 
   // a marker is always the first sample of a tile
   assign slot = mark ? 11'd0 : position;
@@ -151,7 +166,7 @@ module corner_turn (
     if (late_sample) begin
       mode_next = IDLE;
     end
-    if (accepted && mark) begin
+    if (marker) begin
       mode_next  = FILL;
       index_next = 8'd0;
     end
@@ -169,23 +184,38 @@ module corner_turn (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode       <= IDLE;
-      position   <= 11'd0;
-      fill       <= 1'b0;
-      index      <= 8'd0;
-      last_index <= 8'd0;
-      burst      <= 8'd0;
-      bursts     <= 8'd0;
+      mode     <= IDLE;
+      position <= 11'd0;
+      fill     <= 1'b0;
+      index    <= 8'd0;
     end else begin
       mode     <= mode_next;
       position <= position_next;
       fill     <= fill_next;
       index    <= index_next;
-      if (accepted && mark) begin
-        last_index <= tiles - 8'd1;
-        burst      <= bursts;
-        bursts     <= bursts + 8'd1;
-      end
+    end
+  end
+
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+
+  // burst fields, loaded at a marker
+  clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (marker | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clock)
+  );
+
+  always_ff @(posedge burst_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      last_index <= 8'd0;
+      burst      <= 8'd0;
+      bursts     <= 8'd0;
+    end else begin
+      last_index <= tiles - 8'd1;
+      burst      <= bursts;
+      bursts     <= bursts + 8'd1;
     end
   end
 
@@ -234,19 +264,35 @@ module corner_turn (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      info_burst[0] <= 8'd0;
-      info_burst[1] <= 8'd0;
-      info_index[0] <= 8'd0;
-      info_index[1] <= 8'd0;
-      info_last[0]  <= 1'b0;
-      info_last[1]  <= 1'b0;
-    end else if (complete) begin
-      info_burst[fill] <= burst;
-      info_index[fill] <= index;
-      info_last[fill]  <= (index == last_index);
+  // tile fields, loaded when the buffer's tile completes
+  for (genvar b = 0; b < 2; b++) begin : g_info
+    logic       info_clock;
+    logic [7:0] held_burst;
+    logic [7:0] held_index;
+    logic       held_last;
+
+    clock_gate u_gate_info (
+      .clk         (clk),
+      .enable      ((complete & (fill == 1'(b))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (info_clock)
+    );
+
+    always_ff @(posedge info_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        held_burst <= 8'd0;
+        held_index <= 8'd0;
+        held_last  <= 1'b0;
+      end else begin
+        held_burst <= burst;
+        held_index <= index;
+        held_last  <= (index == last_index);
+      end
     end
+
+    assign info_burst[b] = held_burst;
+    assign info_index[b] = held_index;
+    assign info_last[b]  = held_last;
   end
 
   assign tile_valid  = waiting[take_pointer];
@@ -289,15 +335,22 @@ module corner_turn (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      write_address      <= {slot[2:0], slot[8:3]};
-      write_data         <= data_q[31:0];
-      write_upper        <= ~slot[10];
-      exp_write_buffer   <= fill;
-      exp_write_pulse    <= slot[10:3];
-      exp_write_exponent <= data_q[38:32];
-    end
+  // The write strobes above stay on the free clock, so that each falls in
+  // the cycle after its sample whether or not another sample follows.
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (store),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_address      <= {slot[2:0], slot[8:3]};
+    write_data         <= data_q[31:0];
+    write_upper        <= ~slot[10];
+    exp_write_buffer   <= fill;
+    exp_write_pulse    <= slot[10:3];
+    exp_write_exponent <= data_q[38:32];
   end
 
   // ===========================================================================

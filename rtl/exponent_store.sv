@@ -5,7 +5,7 @@
 module exponent_store (
   input  logic       clk,
   input  logic       rst_n,
-  input  logic       test_mode,
+  input  logic       scan_en,
 
   // writes from the corner turn, one per pulse
   input  logic       write_enable,
@@ -45,7 +45,7 @@ module exponent_store (
       clock_gate u_gate (
         .clk         (clk),
         .enable      (group_write),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (group_clock[b][g])
       );
 

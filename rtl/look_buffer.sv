@@ -5,6 +5,7 @@
 module look_buffer (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // finished looks from the engine
   input  logic          looks_valid,
@@ -79,6 +80,7 @@ module look_buffer (
   logic [7:0]  pipe_index [2];
   logic        write_go;
   logic [3:0]  exponent_over;
+  logic        drain_clock;
 
   // stream
   logic        streaming;
@@ -104,6 +106,8 @@ module look_buffer (
   logic        push_arrival;
   logic        leaving_last;
   item_t       next_item;
+  logic        output_load;
+  logic        output_clock;
 
   // macro ports
   logic [1:0]  macro_men;
@@ -127,15 +131,11 @@ module look_buffer (
       fill_pointer <= 1'b0;
       drain_count  <= 8'd0;
       drain_macro  <= 1'b0;
-      drain_last   <= 1'b0;
-      drain_burst  <= 8'd0;
     end else begin
       if (drain_start) begin
         draining     <= 1'b1;
         fill_pointer <= ~fill_pointer;
         drain_macro  <= fill_pointer;
-        drain_last   <= looks_last;
-        drain_burst  <= looks_burst;
       end else if (draining && drain_count == 8'd255) begin
         draining <= 1'b0;
       end
@@ -147,6 +147,27 @@ module look_buffer (
       end else if (!looks_valid) begin
         drained <= 1'b0;
       end
+    end
+  end
+
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+
+  // burst of the looks being drained
+  clock_gate u_gate_drain (
+    .clk         (clk),
+    .enable      (drain_start | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_last  <= 1'b0;
+      drain_burst <= 8'd0;
+    end else begin
+      drain_last  <= looks_last;
+      drain_burst <= looks_burst;
     end
   end
 
@@ -200,24 +221,46 @@ module look_buffer (
     assign exponent_over[k] = looks_exponent[8 * k + 7];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 2; m++) begin
+  // tags of the looks in each macro, loaded when the drain into it starts
+  for (genvar m = 0; m < 2; m++) begin : g_tags
+    logic        tags_clock;
+    logic [6:0]  held_exponent [4];
+    logic [1:0]  held_sequence_number;
+    logic [11:0] held_range_bin;
+    logic [15:0] held_azimuth;
+
+    clock_gate u_gate_tags (
+      .clk         (clk),
+      .enable      ((drain_start & (fill_pointer == 1'(m))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tags_clock)
+    );
+
+    always_ff @(posedge tags_clock or negedge rst_n) begin
+      if (!rst_n) begin
         for (int k = 0; k < 4; k++) begin
-          exponent[m][k] <= 7'd0;
+          held_exponent[k] <= 7'd0;
         end
-        sequence_number[m] <= 2'd0;
-        range_bin[m]       <= 12'd0;
-        azimuth[m]         <= 16'd0;
+        held_sequence_number <= 2'd0;
+        held_range_bin       <= 12'd0;
+        held_azimuth         <= 16'd0;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          held_exponent[k] <= exponent_over[k] ? 7'd127 : looks_exponent[8 * k +: 7];
+        end
+        held_sequence_number <= looks_burst[1:0];
+        held_range_bin       <= looks_range_bin;
+        held_azimuth         <= looks_azimuth;
       end
-    end else if (drain_start) begin
-      for (int k = 0; k < 4; k++) begin
-        exponent[fill_pointer][k] <= exponent_over[k] ? 7'd127 : looks_exponent[8 * k +: 7];
-      end
-      sequence_number[fill_pointer] <= looks_burst[1:0];
-      range_bin[fill_pointer]       <= looks_range_bin;
-      azimuth[fill_pointer]         <= looks_azimuth;
     end
+
+    for (genvar k = 0; k < 4; k++) begin : g_look
+      assign exponent[m][k] = held_exponent[k];
+    end
+
+    assign sequence_number[m] = held_sequence_number;
+    assign range_bin[m]       = held_range_bin;
+    assign azimuth[m]         = held_azimuth;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -398,26 +441,50 @@ module look_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_arrival) begin
-      skid[skid_tail] <= arrival;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_skid
+    logic  skid_clock;
+    item_t held;
+
+    clock_gate u_gate_skid (
+      .clk         (clk),
+      .enable      (push_arrival & (skid_tail == 2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clock)
+    );
+
+    always_ff @(posedge skid_clock) begin
+      held <= arrival;
     end
+
+    assign skid[i] = held;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data  <= '0;
-      out_tag   <= '0;
+    end else if (load) begin
+      out_valid <= have_item;
+    end
+  end
+
+  // output data and tag
+  assign output_load = load & have_item;
+
+  clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+      out_tag  <= '0;
     end else begin
-      if (load) begin
-        out_valid <= have_item;
-      end
-      if (load && have_item) begin
-        out_data <= {next_item.first, exponent[next_item.macro][next_item.look], next_item.sample};
-        out_tag  <= {sequence_number[next_item.macro], range_bin[next_item.macro], next_item.look,
-                     azimuth[next_item.macro]};
-      end
+      out_data <= {next_item.first, exponent[next_item.macro][next_item.look], next_item.sample};
+      out_tag  <= {sequence_number[next_item.macro], range_bin[next_item.macro], next_item.look,
+                   azimuth[next_item.macro]};
     end
   end
 

@@ -233,6 +233,7 @@ module matadi #(
   mbist_controller u_mbist (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .request      (mbist_request),
     .func_release (func_release),
     .bist_en      (bist_en),
@@ -299,6 +300,7 @@ module matadi #(
     .clk             (clk),
     .rst_n           (rst_func_n),
     .handshake_rst_n (handshake_rst_n),
+    .scan_en         (scan_en),
     .hold            (~func_release),
     .write_request   (write_request),
     .write_address   (write_address),
@@ -327,6 +329,7 @@ module matadi #(
   burst_queue u_queue (
     .clk            (clk),
     .rst_n          (rst_func_n),
+    .scan_en        (scan_en),
     .push           (push),
     .push_entry     (push_entry),
     .full           (queue_full),
@@ -348,6 +351,7 @@ module matadi #(
   corner_turn u_corner_turn (
     .clk                (clk),
     .rst_n              (rst_func_n),
+    .scan_en            (scan_en),
     .enable             (enable),
     .tiles              (tiles),
     .framing_fault      (framing_fault),
@@ -388,7 +392,7 @@ module matadi #(
   exponent_store u_exponents (
     .clk            (clk),
     .rst_n          (rst_func_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .write_enable   (exp_write_enable),
     .write_buffer   (exp_write_buffer),
     .write_pulse    (exp_write_pulse),
@@ -412,6 +416,7 @@ module matadi #(
   ) u_engine (
     .clk             (clk),
     .rst_n           (rst_func_n),
+    .scan_en         (scan_en),
     .stress          (stress),
     .tile_valid      (tile_valid),
     .tile_buffer     (tile_buffer),
@@ -643,6 +648,7 @@ module matadi #(
   look_buffer u_look_buffer (
     .clk             (clk),
     .rst_n           (rst_func_n),
+    .scan_en         (scan_en),
     .looks_valid     (looks_valid),
     .looks_exponent  (looks_exponent),
     .looks_burst     (looks_burst),

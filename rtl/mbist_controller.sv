@@ -5,6 +5,7 @@
 module mbist_controller (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // synchronized test request and the functional hold
   input  logic               request,
@@ -57,6 +58,7 @@ module mbist_controller (
   logic       check;
   logic       compared;
   logic       background;
+  logic       test_clock;
 
   // ===========================================================================
   // March C- sequence
@@ -157,19 +159,36 @@ module mbist_controller (
   // the small macros take part only at the addresses they have
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_men   <= 1'b0;
-      bank_men   <= 1'b0;
-      out_men    <= 1'b0;
-      bist_wen   <= 1'b0;
-      bist_ren   <= 1'b0;
+      tile_men <= 1'b0;
+      bank_men <= 1'b0;
+      out_men  <= 1'b0;
+      bist_wen <= 1'b0;
+      bist_ren <= 1'b0;
+    end else begin
+      tile_men <= (state == RUN) & request;
+      bank_men <= (state == RUN) & request & (address[8:6] == 3'd0);
+      out_men  <= (state == RUN) & request & ~address[8];
+      bist_wen <= (state == RUN) & request & ~read_op;
+      bist_ren <= (state == RUN) & request & read_op;
+    end
+  end
+
+  // Address, data and compare registers are clocked outside OFF. LEAVE and
+  // EXIT clear them, except expect_value, which is read only with a check.
+  // The gate also opens while the reset is asserted, so that a simulation
+  // that starts with the reset low sets them.
+  clock_gate u_gate_test (
+    .clk         (clk),
+    .enable      ((state != OFF) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (test_clock)
+  );
+
+  always_ff @(posedge test_clock or negedge rst_n) begin
+    if (!rst_n) begin
       bist_addr  <= 9'd0;
       background <= 1'b0;
     end else begin
-      tile_men   <= (state == RUN) & request;
-      bank_men   <= (state == RUN) & request & (address[8:6] == 3'd0);
-      out_men    <= (state == RUN) & request & ~address[8];
-      bist_wen   <= (state == RUN) & request & ~read_op;
-      bist_ren   <= (state == RUN) & request & read_op;
       bist_addr  <= address;
       background <= value;
     end
@@ -178,7 +197,7 @@ module mbist_controller (
   // Each macro takes its write data from a copy of its own, tiles 0 to 3,
   // banks S0 to L3, then the two look outputs. One register had 832 data
   // inputs across the block, and their hold delay sat on its shared trunk.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_value <= '0;
     end else begin
@@ -194,7 +213,7 @@ module mbist_controller (
   // wrapper registers its own group misses in the cycle after that. The enable
   // stays one per kind of macro, because a bank or output macro that is not read
   // at an address holds its last word, which need not match the background.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge test_clock or negedge rst_n) begin
     if (!rst_n) begin
       check        <= 1'b0;
       tile_check   <= 1'b0;

@@ -6,6 +6,7 @@ module register_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        handshake_rst_n,
+  input  logic        scan_en,
   input  logic        hold,
 
   // requests from the AXI domain
@@ -61,6 +62,9 @@ module register_file (
   logic        overflow;
   logic        exponent;
   logic [31:0] read_value;
+  logic        read_clock;
+  logic        tiles_write;
+  logic        tiles_clock;
 
   // ===========================================================================
   // Request decode
@@ -97,11 +101,28 @@ module register_file (
     if (!handshake_rst_n) begin
       read_seen  <= 1'b0;
       read_error <= 1'b0;
-      read_data  <= '0;
     end else if (read_take) begin
       read_seen  <= ~read_seen;
       read_error <= ~read_valid;
-      read_data  <= read_valid ? read_value : '0;
+    end
+  end
+
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+
+  // read data
+  clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_take | ~handshake_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_valid ? read_value : '0;
     end
   end
 
@@ -113,15 +134,27 @@ module register_file (
     if (!rst_n) begin
       enable <= 1'b0;
       stress <= 1'b0;
-      tiles  <= 8'd1;
-    end else if (write_take && write_valid) begin
-      if (write_register == CTRL) begin
-        enable <= write_data[0];
-        stress <= write_data[1];
-      end
-      if (write_register == TILES) begin
-        tiles <= write_data[7:0];
-      end
+    end else if (write_take && write_valid && write_register == CTRL) begin
+      enable <= write_data[0];
+      stress <= write_data[1];
+    end
+  end
+
+  // TILES
+  assign tiles_write = write_take & write_valid & (write_register == TILES);
+
+  clock_gate u_gate_tiles (
+    .clk         (clk),
+    .enable      (tiles_write | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tiles_clock)
+  );
+
+  always_ff @(posedge tiles_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tiles <= 8'd1;
+    end else begin
+      tiles <= write_data[7:0];
     end
   end
 

@@ -7,6 +7,7 @@ module transform_engine #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              stress,
 
   // tile hand-off
@@ -158,6 +159,8 @@ module transform_engine #(
   logic [7:0] tile_index_held;
   logic       tile_last_held;
   logic [6:0] tile_emax_held;
+  logic       tile_start;
+  logic       tile_clock;
 
   logic        entry_valid;
   logic        entry_first_tile;
@@ -165,6 +168,7 @@ module transform_engine #(
   logic [15:0] centroid;
   logic [15:0] azimuth;
   logic        entry_needed;
+  logic        entry_clock;
 
   logic       forward;
   logic [2:0] stage;
@@ -173,6 +177,8 @@ module transform_engine #(
   logic       operation_last;
   logic       gap_read;
   logic       read_issue;
+  logic       tile_read;
+  logic       tile_read_clock;
 
   assign forward      = pass <= PASS_SPECTRUM;
   assign stage        = pass[2:0];
@@ -187,6 +193,8 @@ module transform_engine #(
   assign gap_read = state == GAP && stress && !(pass == 4'd0 && range_bin == 3'd7);
 
   assign read_issue = (operation_issue || gap_read) && (LANES == 2 || !phase);
+  assign tile_read  = read_issue && pass == 4'd0;
+  assign tile_start = state == IDLE && tile_valid;
 
   // ===========================================================================
   // Sequencer
@@ -201,29 +209,19 @@ module transform_engine #(
       index            <= '0;
       phase            <= 1'b0;
       tile_take        <= 1'b0;
-      tile_buffer_held <= 1'b0;
-      tile_burst_held  <= '0;
-      tile_index_held  <= '0;
-      tile_last_held   <= 1'b0;
-      tile_emax_held   <= '0;
     end else begin
       tile_take <= 1'b0;
 
       case (state)
         IDLE: begin
           if (tile_valid) begin
-            tile_take        <= 1'b1;
-            tile_buffer_held <= tile_buffer;
-            tile_burst_held  <= tile_burst;
-            tile_index_held  <= tile_index;
-            tile_last_held   <= tile_last;
-            tile_emax_held   <= tile_emax;
-            pass             <= '0;
-            half             <= 1'b0;
-            range_bin        <= '0;
-            index            <= '0;
-            phase            <= 1'b0;
-            state            <= RUN;
+            tile_take <= 1'b1;
+            pass      <= '0;
+            half      <= 1'b0;
+            range_bin <= '0;
+            index     <= '0;
+            phase     <= 1'b0;
+            state     <= RUN;
           end
         end
 
@@ -284,6 +282,33 @@ module transform_engine #(
 
   assign busy = state != IDLE;
 
+  // The gates of registers with a reset also open while it is asserted, so
+  // that a simulation that starts with the reset low sets those registers.
+
+  // fields of the tile taken
+  clock_gate u_gate_tile (
+    .clk         (clk),
+    .enable      (tile_start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_buffer_held <= 1'b0;
+      tile_burst_held  <= '0;
+      tile_index_held  <= '0;
+      tile_last_held   <= 1'b0;
+      tile_emax_held   <= '0;
+    end else begin
+      tile_buffer_held <= tile_buffer;
+      tile_burst_held  <= tile_burst;
+      tile_index_held  <= tile_index;
+      tile_last_held   <= tile_last;
+      tile_emax_held   <= tile_emax;
+    end
+  end
+
   // ===========================================================================
   // Queue entry
   // ===========================================================================
@@ -296,16 +321,10 @@ module transform_engine #(
       queue_take       <= 1'b0;
       entry_valid      <= 1'b0;
       entry_first_tile <= 1'b0;
-      entry_burst      <= '0;
-      centroid         <= '0;
-      azimuth          <= '0;
     end else if (queue_granted) begin
       queue_take       <= 1'b0;
       entry_valid      <= 1'b1;
       entry_first_tile <= 1'b0;
-      entry_burst      <= tile_burst_held;
-      centroid         <= queue_centroid;
-      azimuth          <= queue_azimuth;
     end else begin
       if (state == IDLE && tile_valid && tile_index == 8'd0) begin
         entry_first_tile <= 1'b1;
@@ -314,6 +333,26 @@ module transform_engine #(
       if (state == WAIT_WINDOW && entry_needed && !looks_valid) begin
         queue_take <= 1'b1;
       end
+    end
+  end
+
+  // fields of the entry granted
+  clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (queue_granted || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_burst <= '0;
+      centroid    <= '0;
+      azimuth     <= '0;
+    end else begin
+      entry_burst <= tile_burst_held;
+      centroid    <= queue_centroid;
+      azimuth     <= queue_azimuth;
     end
   end
 
@@ -379,20 +418,31 @@ module transform_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tile_rd_en     <= 1'b0;
+      tile_rd_en <= 1'b0;
+    end else begin
+      tile_rd_en <= tile_read;
+    end
+  end
+
+  // tile and exponent read addresses
+  clock_gate u_gate_tile_read (
+    .clk         (clk),
+    .enable      (tile_read || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (tile_read_clock)
+  );
+
+  always_ff @(posedge tile_read_clock or negedge rst_n) begin
+    if (!rst_n) begin
       tile_rd_buffer <= 1'b0;
       tile_rd_addr   <= '0;
       exp_rd_buffer  <= 1'b0;
       exp_rd_word    <= '0;
     end else begin
-      tile_rd_en <= read_issue && pass == 4'd0;
-
-      if (read_issue && pass == 4'd0) begin
-        tile_rd_buffer <= tile_buffer_held;
-        tile_rd_addr   <= {range_bin, index};
-        exp_rd_buffer  <= tile_buffer_held;
-        exp_rd_word    <= index;
-      end
+      tile_rd_buffer <= tile_buffer_held;
+      tile_rd_addr   <= {range_bin, index};
+      exp_rd_buffer  <= tile_buffer_held;
+      exp_rd_word    <= index;
     end
   end
 
@@ -446,18 +496,29 @@ module transform_engine #(
   // step. A plain shift by 15 already leaves 0 or -1, which round to 0.
   logic [3:0][3:0] pulse_shift;
   logic [3:0][6:0] pulse_exponent;
+  logic            pulse_shift_clock;
 
   assign pulse_exponent[0] = exp_rd_pulse_0;
   assign pulse_exponent[1] = exp_rd_pulse_1;
   assign pulse_exponent[2] = exp_rd_pulse_2;
   assign pulse_exponent[3] = exp_rd_pulse_3;
 
+  // Stress keeps every pipeline register below loading in every cycle. Each
+  // is otherwise loaded only for a valid operation at its step, since no
+  // other value of it is read.
+  clock_gate u_gate_pulse_shift (
+    .clk         (clk),
+    .enable      (stress || (pass == 4'd0 && operation[2].valid)),
+    .test_enable (scan_en),
+    .gated_clk   (pulse_shift_clock)
+  );
+
   for (genvar pulse = 0; pulse < 4; pulse++) begin : g_pulse
     logic [7:0] distance;
 
     assign distance = {1'b0, tile_emax_held} - {1'b0, pulse_exponent[pulse]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pulse_shift_clock) begin
       if (distance[7]) begin
         pulse_shift[pulse] <= 4'd1;
       end else if (distance >= 8'd14) begin
@@ -504,6 +565,7 @@ module transform_engine #(
   block_scaler u_block_scaler (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .count_enable   (write_valid),
     .count_even     (write_even),
     .count_odd      (write_odd),
@@ -543,6 +605,24 @@ module transform_engine #(
   logic [LANES-1:0][1:0]            shifted_round;
   logic [LANES-1:0][1:0][1:0][14:0] aligned_next;
   logic [LANES-1:0][1:0][1:0][14:0] aligned;
+  logic                             shift_clock;
+  logic                             round_clock;
+
+  // shifted operands with their rounding flags
+  clock_gate u_gate_shift (
+    .clk         (clk),
+    .enable      (stress || operation[3].valid),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  // aligned operands and coefficients
+  clock_gate u_gate_round (
+    .clk         (clk),
+    .enable      (stress || operation[4].valid),
+    .test_enable (scan_en),
+    .gated_clk   (round_clock)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_align
     logic             logical_lane;
@@ -590,7 +670,7 @@ module transform_engine #(
 
         assign component = signed'(sample[operand][16*(1-part) +: 16]);
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge shift_clock) begin
           shifted[lane][operand][part] <= round[operand] ? component >>> right[operand] : component <<< left[operand];
         end
 
@@ -598,12 +678,12 @@ module transform_engine #(
         assign aligned_next[lane][operand][part] = shifted_round[lane][operand] ? 15'(incremented >>> 1) : shifted[lane][operand][part][14:0];
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge shift_clock) begin
         shifted_round[lane][operand] <= round[operand];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge round_clock) begin
       aligned[lane] <= aligned_next[lane];
     end
   end
@@ -651,7 +731,7 @@ module transform_engine #(
       .coefficient_imag_negated (rom_imag_negated)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge round_clock) begin
       if (pass == PASS_WINDOW) begin
         coefficient_real[lane]         <= signed'(weight_second);
         coefficient_imag[lane]         <= '0;
@@ -674,6 +754,7 @@ module transform_engine #(
     .LANES (LANES)
   ) u_window_unit (
     .clk              (clk),
+    .scan_en          (scan_en),
     .centroid         (centroid),
     .half             (half),
     .read_index       (index[4:0]),
@@ -684,6 +765,8 @@ module transform_engine #(
     .weight_index     (operation[4].index[4:0]),
     .weight_second    (weight_second),
     .operand_load     (stress || (pass == PASS_WINDOW && operation[4].valid)),
+    .partial_load     (stress || (pass == PASS_WINDOW && operation[5].valid)),
+    .product_load     (stress || (pass == PASS_WINDOW && operation[6].valid)),
     .operand          (window_operand),
     .product          (window_product)
   );
@@ -698,6 +781,10 @@ module transform_engine #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_butterfly
     butterfly u_butterfly (
       .clk                      (clk),
+      .scan_en                  (scan_en),
+      .product_load             (stress || operation[5].valid),
+      .rounded_load             (stress || operation[6].valid),
+      .result_load              (stress || operation[7].valid),
       .window                   (pass == PASS_WINDOW),
       .first                    (aligned[lane][0]),
       .second                   (aligned[lane][1]),
@@ -762,6 +849,7 @@ module transform_engine #(
   // The first and last forward passes write one lane per word, all others one lane per half.
   logic [1:0][1:0][31:0] lane_result;
   logic                  format_valid;
+  logic                  write_clock;
   logic                  transposed;
   logic [63:0]           format_first;
   logic [63:0]           format_second;
@@ -775,12 +863,20 @@ module transform_engine #(
     assign format_valid = operation[8].valid;
   end else begin : g_one_lane
     logic [1:0][31:0] held_result;
+    logic             held_clock;
 
-    always_ff @(posedge clk) begin
-      if (!operation[8].lane) begin
-        held_result[0] <= {result_sum[0][0], result_sum[0][1]};
-        held_result[1] <= {result_difference[0][0], result_difference[0][1]};
-      end
+    // Stress keeps the register loading in every cycle. Lane 0's result is
+    // still read at the edge at which lane 1's result would replace it.
+    clock_gate u_gate_held_result (
+      .clk         (clk),
+      .enable      ((operation[8].valid && !operation[8].lane) || stress),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held_result[0] <= {result_sum[0][0], result_sum[0][1]};
+      held_result[1] <= {result_difference[0][0], result_difference[0][1]};
     end
 
     assign lane_result[0]    = held_result;
@@ -801,11 +897,18 @@ module transform_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (format_valid) begin
-      write_even <= write_place.bank_first ? format_second : format_first;
-      write_odd  <= write_place.bank_first ? format_first : format_second;
-    end
+  // Stress keeps the write data loading in every cycle. Outside a write the
+  // banks and the headroom count ignore it.
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (format_valid || stress),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_even <= write_place.bank_first ? format_second : format_first;
+    write_odd  <= write_place.bank_first ? format_first : format_second;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -899,33 +1002,66 @@ module transform_engine #(
   // Looks
   // ===========================================================================
 
+  logic            looks_done;
+  logic [1:0][7:0] exponent_first;
+  logic [1:0][7:0] exponent_second;
+  logic            first_clock;
+  logic            second_clock;
+
+  assign looks_done = pass_done && pass == PASS_LOOKS;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      looks_valid     <= 1'b0;
-      looks_exponent  <= '0;
-      looks_burst     <= '0;
-      looks_range_bin <= '0;
-      looks_azimuth   <= '0;
-      looks_last      <= 1'b0;
-    end else if (pass_done && pass == PASS_LOOKS) begin
+      looks_valid <= 1'b0;
+    end else if (looks_done) begin
       if (half) begin
-        looks_exponent[15:8]  <= block_exponent[0];
-        looks_exponent[31:24] <= block_exponent[1];
-      end else begin
-        looks_exponent[7:0]   <= block_exponent[0];
-        looks_exponent[23:16] <= block_exponent[1];
-      end
-
-      if (half) begin
-        looks_valid     <= 1'b1;
-        looks_burst     <= tile_burst_held;
-        looks_range_bin <= {1'b0, tile_index_held, range_bin};
-        looks_azimuth   <= azimuth;
-        looks_last      <= tile_last_held && range_bin == 3'd7;
+        looks_valid <= 1'b1;
       end
     end else if (drain_done) begin
       looks_valid <= 1'b0;
     end
   end
+
+  // exponents of looks 0 and 2
+  clock_gate u_gate_looks_first (
+    .clk         (clk),
+    .enable      ((looks_done && !half) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent_first <= '0;
+    end else begin
+      exponent_first <= block_exponent;
+    end
+  end
+
+  // exponents of looks 1 and 3, and the tag
+  clock_gate u_gate_looks_second (
+    .clk         (clk),
+    .enable      ((looks_done && half) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
+  always_ff @(posedge second_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent_second <= '0;
+      looks_burst     <= '0;
+      looks_range_bin <= '0;
+      looks_azimuth   <= '0;
+      looks_last      <= 1'b0;
+    end else begin
+      exponent_second <= block_exponent;
+      looks_burst     <= tile_burst_held;
+      looks_range_bin <= {1'b0, tile_index_held, range_bin};
+      looks_azimuth   <= azimuth;
+      looks_last      <= tile_last_held && range_bin == 3'd7;
+    end
+  end
+
+  assign looks_exponent = {exponent_second[1], exponent_first[1], exponent_second[0], exponent_first[0]};
 
 endmodule

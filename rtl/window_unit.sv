@@ -6,6 +6,7 @@ module window_unit #(
   parameter int LANES = 2
 ) (
   input  logic                        clk,
+  input  logic                        scan_en,
 
   // look start
   input  logic [15:0]                 centroid,
@@ -22,6 +23,8 @@ module window_unit #(
 
   // window multiplier, [lane][0 = I, 1 = Q]
   input  logic                        operand_load,
+  input  logic                        partial_load,
+  input  logic                        product_load,
   input  logic [LANES-1:0][1:0][14:0] operand,
   output logic [LANES-1:0][1:0][15:0] product
 );
@@ -117,12 +120,18 @@ module window_unit #(
   // Held outside window passes unless stress is set, so the multiplier stays quiet.
   logic [LANES-1:0][1:0][14:0] operand_held;
   logic [14:0]                 weight_held;
+  logic                        operand_clock;
 
-  always_ff @(posedge clk) begin
-    if (operand_load) begin
-      operand_held <= operand;
-      weight_held  <= weight_first;
-    end
+  clock_gate u_gate_operands (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    operand_held <= operand;
+    weight_held  <= weight_first;
   end
 
   // ===========================================================================
@@ -131,6 +140,22 @@ module window_unit #(
 
   logic [LANES-1:0][1:0][22:0] partial_low;
   logic [LANES-1:0][1:0][22:0] partial_high;
+  logic                        partial_clock;
+  logic                        product_clock;
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (partial_load),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clock)
+  );
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     for (genvar part = 0; part < 2; part++) begin : g_part
@@ -142,7 +167,7 @@ module window_unit #(
       assign low  = signed'(operand_held[lane][part]) * signed'({1'b0, weight_held[7:0]});
       assign high = signed'(operand_held[lane][part]) * signed'({1'b0, weight_held[14:8]});
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge partial_clock) begin
         partial_low[lane][part]  <= low;
         partial_high[lane][part] <= high;
       end
@@ -150,7 +175,7 @@ module window_unit #(
       // second stage: sum and Q14 rounding
       assign sum = 30'(signed'(partial_low[lane][part])) + (30'(signed'(partial_high[lane][part])) <<< 8) + 30'sd8192;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge product_clock) begin
         product[lane][part] <= 16'(sum >>> 14);
       end
     end

@@ -660,5 +660,5 @@ comma := ,
 
 FORCE:
 
-# Revision 2: the metal-only change of the 125 MHz part
+# Metal-only changes of the routed layout
 include eco/eco.mk

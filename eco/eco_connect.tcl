@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_connect.tcl : revision 2's logic joined from spare cells
+# eco_connect.tcl : a metal-only change joined from spare cells
 # ==============================================================================
 
 source flow/common.tcl

@@ -56,8 +56,9 @@ detailed_route \
     -verbose              1
 
 # Markers between held wires alone come from their copy as special wiring,
-# whose patches are written as rectangles, and are not the change's. The
-# final layout keeps the held nets' own wiring.
+# whose patches are written as rectangles, and from the blockages that keep
+# the clock rule's spacing, which overlap the clock wires under them. They
+# are not the change's. The final layout keeps the held nets' own wiring.
 set free_nets {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} { lappend free_nets [string map {\\ {}} [$net getName]] }

@@ -18,6 +18,12 @@
 # A special wire ends flush at its points, an ordinary one half its width
 # beyond them, so each ordinary segment is written with its ends moved out
 # by half the width. A RECT patch stays a rectangle.
+#
+# A special net carries no non-default rule, and the DEF reader drops a
+# SPACING given on one. Each wire, via and patch of a held net under such a
+# rule, TAPER pieces aside, is therefore also written as a blockage of its
+# own shape with the rule's SPACING, which the router keeps clear, so that
+# new wiring stays as far from a clock wire as the clock tree's rule asks.
 
 
 import argparse
@@ -61,7 +67,8 @@ def split_sections(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] in ("VIAS", "PINS", "SPECIALNETS", "NETS") and len(words) >= 2 and words[-1] == ";":
+        if words[0] in ("VIAS", "NONDEFAULTRULES", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS") and len(words) >= 2 \
+                and words[-1] == ";":
             sections[words[0]] = [index, None]
         elif words[0] == "END" and len(words) == 2 and words[1] in sections:
             sections[words[1]][1] = index
@@ -93,8 +100,10 @@ def entries(lines, start, end):
     return result
 
 
-def special_entry(name, text, widths):
-    """An ordinary routed net written as a special net of the same shapes."""
+def special_entry(name, text, widths, rule=None):
+    """An ordinary routed net written as a special net of the same shapes.
+    A net under a non-default rule takes the rule's width and extension,
+    except on its TAPER pieces."""
     head, plus, wiring = text.partition("+ ROUTED")
     if not plus:
         return None
@@ -113,10 +122,18 @@ def special_entry(name, text, widths):
         if width is None:
             sys.exit(f"eco_hold: net {name} uses {layer}, which has no width")
         position = 1
+        taper = False
         while position < len(tokens) and tokens[position] in ("TAPER",):
+            taper = True
             position += 1
         if position < len(tokens) and tokens[position] == "TAPERRULE":
+            if rule:
+                sys.exit(f"eco_hold: net {name}: TAPERRULE under a non-default rule is not handled")
             position += 2
+        half = width // 2
+        if rule and not taper and layer in rule:
+            width = rule[layer]["width"]
+            half = rule[layer]["extension"]
         points = []
         last = None
         while position < len(tokens):
@@ -151,7 +168,6 @@ def special_entry(name, text, widths):
                 if last is None:
                     sys.exit(f"eco_hold: net {name}: via {token} without a point")
                 shapes.append(f"{layer} 0 ( {last[0]} {last[1]} ) {token}")
-        half = width // 2
         for (x1, y1), (x2, y2) in points:
             if y1 == y2:
                 low, high = sorted((x1, x2))
@@ -189,6 +205,157 @@ def read_via_layers(lef):
         elif name and len(words) == 2 and words[0] == "END" and words[1] == name:
             name = None
     return vias
+
+
+def read_rules(lines, sections):
+    """Width, spacing and wire extension on each layer of the DEF's
+    non-default rules."""
+    rules = {}
+    if "NONDEFAULTRULES" not in sections:
+        return rules
+    for name, text in entries(lines, *sections["NONDEFAULTRULES"]):
+        layers = {}
+        for part in text.rstrip().rstrip(";").split("+")[1:]:
+            words = part.split()
+            if words[0] == "LAYER":
+                values = dict(zip(words[2::2], words[3::2]))
+                if set(values) - {"WIDTH", "DIAGWIDTH", "SPACING", "WIREEXT"} or \
+                        not {"WIDTH", "SPACING"} <= set(values):
+                    sys.exit(f"eco_hold: rule {name}: unread layer line '{part.strip()}'")
+                width = int(values["WIDTH"])
+                layers[words[1]] = {"width": width, "spacing": int(values["SPACING"]),
+                                    "extension": int(values.get("WIREEXT", width // 2))}
+            elif words[0] not in ("HARDSPACING", "VIA", "VIARULE", "MINCUTS"):
+                sys.exit(f"eco_hold: rule {name}: {words[0]} is not handled")
+        rules[name] = layers
+    return rules
+
+
+def net_rule(name, text, rules):
+    """The non-default rule of an ordinary net, if it has one."""
+    match = re.search(r"\+\s*NONDEFAULTRULE\s+(\S+)", text.partition("+ ROUTED")[0])
+    if not match:
+        return None
+    if match.group(1) not in rules:
+        sys.exit(f"eco_hold: net {name}: rule {match.group(1)} is not in the DEF")
+    return rules[match.group(1)]
+
+
+def read_via_shapes(lef, lines, sections):
+    """Metal shapes of each via of the technology LEF and of the DEF."""
+    vias = {}
+    name = None
+    layer = None
+    for line in open(lef):
+        words = line.split()
+        if len(words) >= 2 and words[0].upper() == "VIA":
+            name = words[1]
+            vias[name] = []
+        elif name and len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif name and words and words[0] in ("RECT", "POLYGON") and layer.startswith(("Metal", "TopMetal")):
+            if words[0] == "POLYGON":
+                sys.exit(f"eco_hold: via {name}: a polygon is not handled")
+            x1, y1, x2, y2 = (round(float(value) * 1000) for value in words[1:5])
+            vias[name].append((layer, (x1, y1, x2, y2)))
+        elif name and len(words) == 2 and words[0] == "END" and words[1] == name:
+            name = None
+    if "VIAS" not in sections:
+        return vias
+    for name, text in entries(lines, *sections["VIAS"]):
+        parts = [part.split() for part in text.rstrip().rstrip(";").split("+")[1:]]
+        keys = {words[0]: words[1:] for words in parts}
+        shapes = []
+        if "VIARULE" in keys:
+            if set(keys) - {"VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL", "ORIGIN",
+                            "OFFSET", "PATTERN"}:
+                sys.exit(f"eco_hold: via {name}: unread definition")
+            cut_x, cut_y = map(int, keys["CUTSIZE"])
+            space_x, space_y = map(int, keys["CUTSPACING"])
+            enclosure = list(map(int, keys["ENCLOSURE"]))
+            rows, columns = map(int, keys.get("ROWCOL", ["1", "1"]))
+            origin_x, origin_y = map(int, keys.get("ORIGIN", ["0", "0"]))
+            offset = list(map(int, keys.get("OFFSET", ["0", "0", "0", "0"])))
+            span_x = columns * cut_x + (columns - 1) * space_x
+            span_y = rows * cut_y + (rows - 1) * space_y
+            bottom, _, top = keys["LAYERS"]
+            for metal, (enclosure_x, enclosure_y), (shift_x, shift_y) in (
+                    (bottom, enclosure[0:2], offset[0:2]), (top, enclosure[2:4], offset[2:4])):
+                centre_x = origin_x + shift_x
+                centre_y = origin_y + shift_y
+                half_x = span_x + 2 * enclosure_x
+                half_y = span_y + 2 * enclosure_y
+                # odd sizes rounded outwards
+                shapes.append((metal, (centre_x - (half_x + 1) // 2, centre_y - (half_y + 1) // 2,
+                                       centre_x + (half_x + 1) // 2, centre_y + (half_y + 1) // 2)))
+        else:
+            for words in parts:
+                if words[0] == "RECT":
+                    values = [int(value) for value in words[2:] if value not in ("(", ")")]
+                    if words[1].startswith(("Metal", "TopMetal")):
+                        shapes.append((words[1], tuple(values)))
+                elif words[0] != "MASK":
+                    sys.exit(f"eco_hold: via {name}: {words[0]} is not handled")
+        vias[name] = shapes
+    return vias
+
+
+def rule_blockages(name, text, rule, via_shapes):
+    """Blockages with the rule's spacing over the wires, vias and patches of
+    a net under a non-default rule, on the layers that the rule names, and
+    the count of TAPER pieces left at the default rule."""
+    _, elements = split_entry(text)
+    blockages = []
+    tapered = 0
+    for element in elements:
+        tokens = re.findall(r"\(\s*[^()]*\)|[^\s()]+", element)
+        layer = tokens[0]
+        if tokens[1:2] == ["TAPER"]:
+            tapered += 1
+            continue
+        shapes = []
+        points = []
+        last = None
+        position = 1
+        while position < len(tokens):
+            token = tokens[position]
+            position += 1
+            if token.startswith("("):
+                match = POINT.fullmatch(token)
+                if not match or match.group(3) is not None:
+                    sys.exit(f"eco_hold: net {name}: unread point {token}")
+                x = last[0] if match.group(1) == "*" else int(match.group(1))
+                y = last[1] if match.group(2) == "*" else int(match.group(2))
+                if last is not None:
+                    points.append((last, (x, y)))
+                last = (x, y)
+            elif token == "RECT":
+                values = [int(value) for value in tokens[position].strip("() ").split()]
+                position += 1
+                shapes.append((layer, (last[0] + values[0], last[1] + values[1],
+                                       last[0] + values[2], last[1] + values[3])))
+            elif token in via_shapes and last is not None:
+                shapes.extend((metal, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2))
+                              for metal, (x1, y1, x2, y2) in via_shapes[token])
+            else:
+                sys.exit(f"eco_hold: net {name}: {token} is not read under its rule")
+        if layer in rule:
+            width = rule[layer]["width"]
+            extension = rule[layer]["extension"]
+            for (x1, y1), (x2, y2) in points:
+                if y1 == y2:
+                    shapes.append((layer, (min(x1, x2) - extension, y1 - width // 2,
+                                           max(x1, x2) + extension, y1 + width - width // 2)))
+                elif x1 == x2:
+                    shapes.append((layer, (x1 - width // 2, min(y1, y2) - extension,
+                                           x1 + width - width // 2, max(y1, y2) + extension)))
+                else:
+                    sys.exit(f"eco_hold: net {name}: diagonal segment")
+        for metal, (x1, y1, x2, y2) in shapes:
+            if metal in rule:
+                blockages.append(f"    - LAYER {metal} + SPACING {rule[metal]['spacing']} "
+                                 f"RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n")
+    return blockages, tapered
 
 
 def read_changes(path):
@@ -421,28 +588,44 @@ def hold(arguments):
     unknown = sorted(set(changes) - names)
     if unknown:
         sys.exit(f"eco_hold: changed nets not in the DEF: {' '.join(unknown)}")
+    if not any(line.split() == ["UNITS", "DISTANCE", "MICRONS", "1000", ";"] for line in lines[:sections["PINS"][0]]):
+        sys.exit("eco_hold: the DEF is not in units of 1000 per micron")
+    rules = read_rules(lines, sections)
+    via_shapes = read_via_shapes(arguments.lef, lines, sections) if rules else {}
 
     held = []
     routed = []
     plan = {}
     anchor_pins = []
     unrouted = 0
+    blockages = []
+    ruled = 0
+    tapered = 0
     for name, text in nets:
+        rule = net_rule(name, text, rules)
         if name not in changes:
-            special = special_entry(name, text, widths)
+            special = special_entry(name, text, widths, rule)
             if special is None:
                 # a net without wires holds nothing and stays out
                 unrouted += 1
             else:
                 held.append(special)
+                if rule:
+                    spaced, skipped = rule_blockages(name, text, rule, via_shapes)
+                    blockages += spaced
+                    tapered += skipped
+                    ruled += 1
             continue
         head, elements = split_entry(text)
         pins = changes[name]
         if not any(frozen & element_layers(element, via_layers) for element in elements):
-            # routed again whole, on the layers that may change
+            # routed again whole, on the layers that may change, and under
+            # its own rule, which its head keeps
             routed.append(head + " ;\n")
             plan[name] = {"mode": "whole"}
             continue
+        if rule:
+            sys.exit(f"eco_hold: net {name}: a changed net under a non-default rule with frozen wiring is not handled")
 
         # kept wiring, less what served only the pins that the net lost
         removed = [pin for pin in pins if pin["kind"] == "removed"]
@@ -477,6 +660,16 @@ def hold(arguments):
     lines = (lines[:pin_start] + [f"PINS {pin_count + len(anchor_pins)} ;\n"] + lines[pin_start + 1:pin_end]
              + anchor_pins + lines[pin_end:])
     sections = split_sections(lines)
+    if blockages and "BLOCKAGES" in sections:
+        block_start, block_end = sections["BLOCKAGES"]
+        count = int(lines[block_start].split()[1])
+        lines = (lines[:block_start] + [f"BLOCKAGES {count + len(blockages)} ;\n"] + lines[block_start + 1:block_end]
+                 + blockages + lines[block_end:])
+    elif blockages:
+        # before the sections that follow BLOCKAGES in a DEF
+        after = next(index for index, line in enumerate(lines) if line.split()[:1] in (["SLOTS"], ["FILLS"], ["SPECIALNETS"]))
+        lines = lines[:after] + [f"BLOCKAGES {len(blockages)} ;\n"] + blockages + ["END BLOCKAGES\n"] + lines[after:]
+    sections = split_sections(lines)
     start, end = sections["SPECIALNETS"]
     net_start, net_end = sections["NETS"]
     output = lines[:start]
@@ -496,6 +689,8 @@ def hold(arguments):
     whole = sum(1 for item in plan.values() if item["mode"] == "whole")
     print(f"eco_hold: {len(held)} nets held as special wires, {whole} changed nets routed whole, "
           f"{len(plan) - whole} kept with branches, {unrouted} without wires left out")
+    print(f"eco_hold: {ruled} held nets under a non-default rule, {len(blockages)} of their shapes blocked "
+          f"with the rule's spacing, {tapered} TAPER pieces at the default rule")
 
 
 def splice(arguments):

@@ -398,10 +398,15 @@ serve both revisions.
 ----------------------------------
 
 The fix of revision 2 ran as follows, each step a make target of
-``eco/eco.mk``; a later fix takes the same steps with its own patch.
+``eco/eco.mk`` in release 1.5's commit, whose patch, configurations and
+steps 1 and 4 stand there only. The head keeps the same procedure for a
+later fix of its own layout: its reference design (``ECO_DESIGN_JSON``),
+the registers that must change (``ECO_EXPECT``) and the base layout
+(``ECO_BASE_DIR``) are make variables, and the fix brings its own
+sign-off configurations.
 
-1. ``make eco-src`` copies the sources and applies the patch of the fix to
-   the copy; ``make eco-synth`` synthesizes the patched RTL with the
+1. ``make eco-src`` copied the sources and applied the patch of the fix to
+   the copy; ``make eco-synth`` synthesizes the reference RTL with the
    release's script. That netlist is the sign-off's reference.
 2. ``make eco-plan`` compares the next-state cones of the patched netlist
    with the release's routed netlist on random values of their registers
@@ -421,15 +426,25 @@ The fix of revision 2 ran as follows, each step a make target of
    netlist and parasitics are written from it (``eco/eco_final.tcl``).
 4. ``make eco-cones`` requires every cone of the changed netlist to equal
    the patched netlist's, ``make eco-masks`` gives the masks that changed,
-   and ``make signoff`` runs the full sign-off of both configurations
-   (``signoff/matadi_125_eco.toml``, ``signoff/matadi_eco.toml``), whose
+   and ``make signoff`` ran the full sign-off of both configurations of
+   revision 2 (``signoff/matadi_125_eco.toml``, ``signoff/matadi_eco.toml``
+   in release 1.5's commit), whose
    frozen table holds the ports, pins, outline, clock tree, placement and
    base layers, and the layers Metal5 to TopMetal2, against the release's
    DEF, with no cell added, removed, moved or resized.
 5. The own checks run on the changed layout, among them the spare check
    with the list of the spares that the fix took (``make spares_used``),
    which must equal the spares now connected, tie cells left without loads
-   counted, and the reset path on the fix's own sign-off parasitics.
+   counted (``make eco-spares`` in the head), and the reset path on the
+   fix's own sign-off parasitics.
+
+The held copy of step 3 writes every held wire under a non-default rule,
+the clock nets' among them, also as a blockage of its own shape with the
+rule's spacing, so that new wiring keeps that spacing from the clock
+wires; ``make eco-layout`` checks it on its held copy, and ``make
+eco-held-ndr`` shows it on a given layout with a trial reroute beside the
+clock wires. Revision 2's held copy did not keep the spacing; its new
+wires came nowhere near a clock wire.
 
 Revision 2 took 8 of the 1,090 spares, which the run record of revision 2
 names in section 2, and left the others for a later fix. A spare

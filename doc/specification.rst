@@ -864,8 +864,9 @@ That commit holds one change against the first freeze at commit 55b70d3:
 the queue's fullness is judged after the release of the same edge (section
 7), for the design review's finding DR-16. The 125 MHz part of release 1.4
 changed the RTL for the findings DR-21 and DR-22 without a change at the
-ports. Revision 2 (section 8.4 and the design review, section 6) is a patch
-to that RTL, ``eco/revision2.patch``, made on the routed layout of release
-1.4 with spare cells; the RTL files of the repository stay those of
-revision 1. A later change of the RTL needs a reason from a report, a review
+ports. Revision 2 (section 8.4 and the design review, section 6) was made
+on the routed layout of release 1.4 with spare cells, from a patch to that
+RTL, and the repository's RTL holds it since release 1.6. Release 1.6 adds
+the clock gates of section 12 in a new layout, with the same function at
+the ports and registers. A later change of the RTL needs a reason from a report, a review
 or a failing test, and the same review as a change of the architecture.

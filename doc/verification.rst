@@ -802,9 +802,10 @@ the bench.
 --------------
 
 Revision 2 of the 125 MHz part changes STATUS.BUSY and the ID (design
-review, section 6). Its RTL, model, vector generator and bench are a patch
-to a copy of the release's sources (``eco/revision2.patch``, applied by
-``make eco-src``), so that the locked bench stays unchanged at its path.
+review, section 6). In release 1.5 its RTL, model, vector generator and
+bench were a patch to a copy of the release's sources, so that the locked
+bench stayed unchanged at its path. The head holds them in its own
+sources, and its bench is the locked one.
 The patch tests each change inside the twelve existing runs, with reads
 aimed at chosen edges of ``clk``. A read served at edge X returns the state
 that edge X - 1 left, and the bench checks that each aimed read was served

@@ -35,9 +35,11 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 
 clock_tree_synthesis \
-    -sink_clustering_size $cts_cluster_size \
-    -max_skew             $cts_max_skew \
-    -apply_ndr            $cts_ndr
+    -sink_clustering_size         $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -max_slew                     $cts_sink_slew \
+    -max_skew                     $cts_max_skew \
+    -apply_ndr                    $cts_ndr
 
 # The tree builder traces through the clock gates and builds below each. A
 # gate with more sinks than a leaf drives needs a tree of its own.

@@ -261,8 +261,16 @@ set route_adjustments {
 # ------------------------------------------------------------------------------
 
 # Leaves drive eight sinks at most, the fanout limit of the cells' Liberty.
+# The slew aim at the register clock pins is in ns, the largest span of a
+# leaf in um. With the tree builder's own aim, about 0.09 ns at the slow
+# corner, the tree was 13 levels deep and its free-running branches held
+# chains of single-fanout buffers. The clock pins' internal power changes
+# by under 3% between 0.1 and 0.3 ns. Without a span limit some leaves
+# reached 460 um and needed 8x or 16x drivers.
 set cts_cluster_size       8
+set cts_cluster_diameter   150
 set cts_max_skew           0.30
+set cts_sink_slew          0.15
 set cts_ndr                root_only
 set macro_clock_pin_names  {A_CLK A_BIST_CLK}
 

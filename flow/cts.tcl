@@ -270,19 +270,25 @@ proc ready_output_slack {} {
 }
 
 # The net that drives the AXI clock buffer ahead of a net, where it has room
-# for one more load under the fanout limit, or nothing
+# for one more load under the fanout limit, or nothing. A net already at the
+# limit is passed over for the net ahead of its own driver.
 proc earlier_clock_net {net} {
     global cts_cluster_size
-    foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set inst [$driver getInst]
-        set name [$inst getName]
-        if {![string match axi_clock_* $name] && ![string match clkbuf_*_s_axi_aclk $name]} { return "" }
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] || [set earlier [$iterm getNet]] eq "NULL"} continue
-            if {[llength [$earlier getITerms]] > $cts_cluster_size} { return "" }
-            return $earlier
+    while {$net ne ""} {
+        set next ""
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {![string match axi_clock_* $name] && ![string match clkbuf_*_s_axi_aclk $name]} { return "" }
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [set earlier [$iterm getNet]] eq "NULL"} continue
+                if {[llength [$earlier getITerms]] <= $cts_cluster_size} { return $earlier }
+                set next $earlier
+                break
+            }
         }
+        set net $next
     }
     return ""
 }

@@ -124,6 +124,29 @@ tap L2 carries the most, about 33 mA on VDD at slow. The IR-drop limit of
 chip's drop budget. The drop in the chip grid up to the taps
 adds to it and must be budgeted at the chip level.
 
+The block's power in its three reference runs is given in the following
+table for the chip's power budget, from the power record of release 1.6
+(``make power`` on run 45 with its sign-off parasitics, 125 MHz). The
+mission run is the sustained workload with CTRL.STRESS clear, idle is the
+enabled block with its queue loaded and no input, and the IR load is the
+workload with CTRL.STRESS set, which the sign-off's IR drop is judged
+under. The IR load's figure here counts the macros' simulated accesses;
+the sign-off's static drop takes each macro at 1.25 times its full-rate
+access energy instead.
+
+============  ==================  ==================  ==================
+Run           Typical, 1.20 V     Slow, 1.08 V        Of which macros,
+              25 C (mW)           125 C (mW)          typical (mW)
+============  ==================  ==================  ==================
+Mission       38.94               35.21               18.25
+Idle          7.71                6.27                0.002
+IR load       48.15               46.24               21.57
+============  ==================  ==================  ==================
+
+The idle figure holds the free-running registers and their clock tree,
+with every clock gate shut. Clearing CTRL.ENABLE does not stop the clock,
+so an idle block draws it until the chip stops ``clk``.
+
 6 Work Left to the Chip
 =======================
 
@@ -221,23 +244,28 @@ the input stream then stalls once both tile buffers are full.
 Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. A
 chain shifts while ``test_mode`` and ``scan_en`` are high, with both clocks
 at 40 ns and their rising edges aligned and both resets held high. Chain 15
-is clocked by ``s_axi_aclk`` and the others by ``clk``. The chains are given
-in the following table, from the run record Scan and Memory BIST on the
-Final Netlist, section 2, where every chain shifted its pattern at this
-length.
+is clocked by ``s_axi_aclk`` and the others by ``clk``. The chains of the
+layout of release 1.6 (run 43) are given in the following table, from its
+chain list, which the own scan shift check reads.
 
 =========  ==============  ============
 Chains     Clock           Scan flops
 =========  ==============  ============
-0 to 6     ``clk``         443
-7          ``clk``         444
-8 to 13    ``clk``         443
-14         ``clk``         444
-15         ``s_axi_aclk``  101
+0 to 13    ``clk``         444
+14         ``clk``         445
+15         ``s_axi_aclk``  107
 =========  ==============  ============
 
-The chains hold 6,748 scan flops. A load or unload takes 444 shift cycles,
-17.76 us at 40 ns. Scan observes none of the functional macro inputs, and
+Every clock gate of the block (72, specification section 12) takes
+``scan_en`` as its test enable. The gates are open while ``scan_en`` is
+high, so every chain shifts whatever the enables hold, and in a capture
+cycle, with ``scan_en`` low, each gate follows its own enable, so that a
+capture pattern observes the enable logic. The chip's test controller must
+therefore drive ``scan_en`` low for every capture clock, as for the scan
+multiplexers. With ``test_mode`` alone the gates are not forced open.
+
+The chains hold 6,768 scan flops. A load or unload takes 445 shift cycles,
+17.80 us at 40 ns. Scan observes none of the functional macro inputs, and
 BIST uses the macros' second port, so the logic that drives the functional
 macro inputs is tested by neither.
 

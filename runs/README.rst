@@ -70,6 +70,9 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 40   f132e7b      GDS               +0.091    0.000     +0.086    75          0      1,926,120
 41   f132e7b      GDS               +0.075    0.000     +0.041    71          0      1,925,303
 42   f132e7b      GDS               +0.080    0.000     +0.041    89          0      1,926,938
+43   9ee355d      GDS               +0.072    0.000     +0.030    75          0      1,912,477
+44   9ee355d      GDS               +0.125    0.000     +0.020    82          0      1,909,498
+45   9ee355d      GDS               +0.125    0.000     +0.068    59          0      1,909,817
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 Runs 33 to 42 were built at the 125 MHz grade's 8.0 ns. Those that stopped
@@ -78,7 +81,13 @@ estimated wires, setup at slow and hold at fast; the others give the final
 stage's figures on extracted parasitics, as runs 23 to 32. Run 37 stopped at
 the final stage's spare check. Runs 34 and 35 synthesized RTL of the working
 tree between 8d32318 and f132e7b. Record ``closure_4.rst`` gives what each
-changed.
+changed. Run 43 is the clock-gated RTL of release 1.6 with revision 2's
+function, built with the flow of commit 5bcb7a4, which places each clock
+gate at its registers. Run 44 is run 43 with the clock tree's slew aim
+relaxed and its leaves' span bounded (commit 51cf748), and run 45 adds the
+ready flags' clock lead of commit 51bb51e. Run 45 is the layout of release
+1.6 (record ``closure_5.rst``); a fresh clone rebuilt its netlist and final
+DEF byte for byte (MD5 of the DEF 71e20714e24f1caab5f3676332c3bfce).
 
 The RTL column names the last commit of the RTL that the run synthesized.
 Runs 1 and 2 read the RTL files of the working tree, some not yet committed,

@@ -351,11 +351,13 @@ signoff-115: $(FLOW_DIR)/8_final.gds
 	$(call signoff_full,$(SIGNOFF_115_TOML),$(SIGNOFF_115_DIR),$(LOGS)/signoff_full_115.log)
 
 # Both configurations on the final layout, then the own checks, the tap
-# report and the capture path report.
+# report, the capture path report and the power of the three runs on the
+# 125 MHz sign-off's parasitics.
 signoff: signoff-grade signoff-115
 	$(MAKE) own-checks PLACED_ODB=$(FLOW_DIR)/8_final.odb CHECK_DEF=$(FLOW_DIR)/8_final.def
 	$(MAKE) ir-report
 	$(MAKE) capture-paths
+	$(MAKE) power
 
 signoff-timing: $(FLOW_DIR)/8_final.odb
 	$(call signoff_groups,$(SIGNOFF_TOML),slack$(comma)electrical,$(TIMING_DIR),$(LOGS)/signoff_timing.log)

@@ -24,7 +24,7 @@ BIST_FAULT_BIT        ?= 40
 SCAN_CAPTURE_NETLIST     ?= $(FLOW_DIR)/8_final.v
 SCAN_CAPTURE_LIBERTY     ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SCAN_CAPTURE_SEED        ?= 1
-SCAN_CAPTURE_GATE        ?= u_queue.
+SCAN_CAPTURE_GATE        ?= u_engine.u_gate_round
 SCAN_CAPTURE_TEST_ENABLE ?=
 
 SKEW_LIMIT_NS         ?= 0.6

@@ -426,7 +426,7 @@ def prepare(arguments):
           f"{exposed[0]} of {len(design.gates)}, stuck at 1: {exposed[1]} of {len(design.gates)}")
     hidden = sorted(gate for (gate, kind), value in found.items() if kind == 0 and not value)
     if hidden:
-        print(f"{CHECK}: {len(hidden)} gates with GATE stuck at 0 seen in no candidate, such as {', '.join(hidden[:2])}")
+        print(f"{CHECK}: {len(hidden)} gates with GATE stuck at 0 seen in no candidate: {', '.join(hidden)}")
 
 
 def plant(arguments):

@@ -312,7 +312,11 @@ set ready_side_buffer      sg13g2_buf_1
 set reset_delay_cells      {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set reset_delay_margin     0.025
 set ready_clock_lead_max   4
-set ready_clock_buffer_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Sizes of the flags' clock buffer, which drives their six clock pins. A
+# sg13g2_buf_1 gave those pins 0.157 ns of slew at the typical corner, over
+# the sign-off's clock slew limit of 0.150 ns (run 45).
+set ready_clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Modes that the repair after the clock tree times besides the flow's own
 # mode file, each with its constraints. Scan capture holds test_mode high and

@@ -229,6 +229,13 @@ foreach {port prefix} $ready_flags {
         insert_buffer -buffer_cell $ready_side_buffer -load_pins $others -buffer_name ready_side_buffer \
             -net_name ready_side -location [list [um [expr {$x + $step}]] [um $y]]
     }
+
+    # The flag's output and its gate's output are closed to repair as well,
+    # since a hold buffer there adds to the reset path. The flags' clock
+    # lead below leaves the ready outputs their hold.
+    set_dont_touch [get_nets -of_objects $flag_q]
+    set gate_cell [get_cells [string map {\\ {}} [$gate getName]]]
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $gate_cell -filter "direction == output"]]
 }
 
 # ------------------------------------------------------------------------------
@@ -293,6 +300,25 @@ proc earlier_clock_net {net} {
     return ""
 }
 
+# The trim buffer ahead of the flags' clock buffer taken out again: the
+# clock buffer's input goes back to the trim buffer's input net.
+proc remove_clock_trim {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![string match ready_clock_trim* [$inst getName]]} continue
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+}
+
 # The flags' removal checks are met by clocking their flip-flops early
 # rather than by delay on rst_n, which the assertion would pay. A clock
 # buffer of their own takes their clock pins, and its input moves up the AXI
@@ -333,25 +359,46 @@ if {$slack < $reset_delay_margin} {
             break
         }
     }
-    # The size of the flags' clock buffer trims the lead: the size whose
-    # worse of removal and output hold is best is kept.
+    # The size of the flags' clock buffer trims the lead. Each size is tried
+    # alone and behind a trim buffer, which delays the flags' clock by one
+    # more stage while the size still drives their six clock pins. The
+    # choice whose worse of removal and output hold is best is kept.
     set clock_cell [get_cells ready_clock_buffer*]
+    set clock_name [get_full_name $clock_cell]
+    lassign [[sta::sta_to_db_inst $clock_cell] getLocation] clock_x clock_y
     set best_master ""
-    set best_worst ""
-    foreach master $ready_clock_buffer_cells {
-        replace_cell $clock_cell $master
-        estimate_parasitics -placement
-        set worst [expr {min([reset_branch_slack], [ready_output_slack])}]
-        puts [format "cts: ready flags' clock buffer %s, worse of removal and output hold %.3f ns" $master $worst]
-        if {$best_worst eq "" || $worst > $best_worst} {
-            set best_master $master
-            set best_worst $worst
+    set best_trim   0
+    set best_worst  ""
+    foreach trim {0 1} {
+        if {$trim} {
+            insert_buffer -buffer_cell $ready_clock_trim_cell -load_pins [get_pins $clock_name/A] \
+                -buffer_name ready_clock_trim -net_name ready_clock_trim \
+                -location [list [um $clock_x] [um $clock_y]]
         }
+        foreach master $ready_clock_buffer_cells {
+            replace_cell $clock_cell $master
+            estimate_parasitics -placement
+            set worst [expr {min([reset_branch_slack], [ready_output_slack])}]
+            puts [format "cts: ready flags' clock buffer %s%s, worse of removal and output hold %.3f ns" $master \
+                [expr {$trim ? " behind $ready_clock_trim_cell" : ""}] $worst]
+            if {$best_worst eq "" || $worst > $best_worst} {
+                set best_master $master
+                set best_trim   $trim
+                set best_worst  $worst
+            }
+        }
+    }
+    if {!$best_trim} {
+        remove_clock_trim
+    } else {
+        set_dont_touch [get_cells ready_clock_trim*]
     }
     replace_cell $clock_cell $best_master
     estimate_parasitics -placement
     set slack [reset_branch_slack]
     set_dont_touch $clock_cell
+    puts [format "cts: ready flags' clock buffer %s%s kept, worse of removal and output hold %.3f ns" $best_master \
+        [expr {$best_trim ? " behind $ready_clock_trim_cell" : ""}] $best_worst]
 }
 
 # What the lead leaves comes from one delay cell on the port's net ahead

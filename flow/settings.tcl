@@ -318,6 +318,12 @@ set ready_clock_lead_max   4
 # the sign-off's clock slew limit of 0.150 ns (run 45).
 set ready_clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# A buffer ahead of the flags' clock buffer trims a lead that leaves the
+# ready outputs too little hold. In run 46 the lead one AXI net up with a
+# sg13g2_buf_2 left them 0.040 ns in the flow, and the routed repair then
+# put a delay cell between a flag and its gate, on the reset path.
+set ready_clock_trim_cell  sg13g2_buf_1
+
 # Modes that the repair after the clock tree times besides the flow's own
 # mode file, each with its constraints. Scan capture holds test_mode high and
 # scan_en low, which the functional file does not reach.

@@ -913,5 +913,8 @@ specification's section on clock gating gives the gates as built.
        gates included: open in shift, functional in capture. The capture
        mode times the enable paths.
      - ``make scan_capture`` on the final netlist, and its bad input
-       ``make scan_capture-bad`` (one gate's enable tied low must change
-       ``scan_out``); the sign-off's capture mode
+       ``make scan_capture-bad`` (the engine's gate ``u_gate_round`` with
+       its enable tied low must change ``scan_out``); the sign-off's
+       capture mode. The check's patterns do not reach the enables of the
+       queue entries', tile fields' and TILES gates (verification plan,
+       section 6.5)

@@ -73,6 +73,9 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 43   9ee355d      GDS               +0.072    0.000     +0.030    75          0      1,912,477
 44   9ee355d      GDS               +0.125    0.000     +0.020    82          0      1,909,498
 45   9ee355d      GDS               +0.125    0.000     +0.068    59          0      1,909,817
+46   9ee355d      GDS               +0.127    0.000     +0.087    59          0      1,911,437
+47   9ee355d      GDS               +0.132    0.000     +0.072    82          0      1,909,598
+48   9ee355d      GDS               +0.134    0.000     +0.067    82          0      1,909,578
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 Runs 33 to 42 were built at the 125 MHz grade's 8.0 ns. Those that stopped
@@ -84,10 +87,10 @@ tree between 8d32318 and f132e7b. Record ``closure_4.rst`` gives what each
 changed. Run 43 is the clock-gated RTL of release 1.6 with revision 2's
 function, built with the flow of commit 5bcb7a4, which places each clock
 gate at its registers. Run 44 is run 43 with the clock tree's slew aim
-relaxed and its leaves' span bounded (commit 51cf748), and run 45 adds the
-ready flags' clock lead of commit 51bb51e. Run 45 is the layout of release
-1.6 (record ``closure_5.rst``); a fresh clone rebuilt its netlist and final
-DEF byte for byte (MD5 of the DEF 71e20714e24f1caab5f3676332c3bfce).
+relaxed and its leaves' span bounded (commit 51cf748), and runs 45 to 48
+mend the ready flags' clock lead and the reset path (commits 51bb51e,
+30898af and e86ad9f). Run 48 is the layout of release 1.6 (record
+``closure_5.rst``).
 
 The RTL column names the last commit of the RTL that the run synthesized.
 Runs 1 and 2 read the RTL files of the working tree, some not yet committed,

@@ -634,11 +634,17 @@ take their reset value in a simulation that holds the reset low from time
 zero, where no reset edge occurs.
 
 CTRL.STRESS also opens every gate of the engine's pipeline in every cycle,
-from the pulse shifts to the bank write data, including the gates of the
+from the pulse shifts to the held result, including the gates of the
 butterflies and of the window unit. The IR-drop load of section 11 therefore
 keeps every butterfly and the window multiplier clocked and busy. Outside
 their own loads these registers are not read. The gates of field registers
-do not take STRESS, because those registers must hold their values.
+do not take STRESS, because those registers must hold their values. The
+engine's bank write data do not take it either: they drive the data pins of
+all eight banks, and loaded in every cycle they raised the macros' power
+under the IR load by 13.7% at typical and 28.4% at slow over the ungated
+design (run record Power of Release 1.6 against Release 1.5, section 4), a
+load that the function never draws. They load with a write, as without
+gating.
 
 12.1 Gates
 ----------
@@ -689,7 +695,7 @@ Gate                                            Registers                       
                                                                                            STRESS
 ``u_butterfly.u_gate_result``                   ``sum``, ``difference``             64     A valid operation at step 7, or
                                                                                            STRESS
-``u_engine.u_gate_write``                       ``write_even``, ``write_odd``       128    ``format_valid`` or STRESS
+``u_engine.u_gate_write``                       ``write_even``, ``write_odd``       128    ``format_valid``, a write
 ``u_engine.g_one_lane.u_gate_held_result``      ``held_result``                     64     A valid operation of lane 0 at
                                                                                            step 8, or STRESS
 ``u_engine.u_gate_looks_first``                 ``exponent_first``, the exponents   16     ``pass_done`` in pass 13, first half

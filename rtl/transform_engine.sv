@@ -897,11 +897,12 @@ module transform_engine #(
     end
   end
 
-  // Stress keeps the write data loading in every cycle. Outside a write the
-  // banks and the headroom count ignore it.
+  // The write data load only with a write, STRESS or not. They drive the data
+  // pins of all eight banks, and a load in every cycle would raise the banks'
+  // power under the IR load above that of the ungated design.
   clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (format_valid || stress),
+    .enable      (format_valid),
     .test_enable (scan_en),
     .gated_clk   (write_clock)
   );

@@ -900,7 +900,10 @@ specification's section on clock gating gives the gates as built.
      - high
      - CTRL.STRESS is ORed into the engine's and the window unit's gate
        enables, and the IR load stays ``test=workload``. The mission
-       saving is measured on the same stream with CTRL.STRESS clear.
+       saving is measured on the same stream with CTRL.STRESS clear. The
+       engine's bank write data take no STRESS: loaded in every cycle they
+       drove the banks' data pins beyond the ungated load, and the
+       sign-off's power figure exceeded its goal (run 48).
      - The sign-off's power and IR checks; ``make power`` with the
        per-unit comparison against release 1.5 in the power record
    * - PWR-5

@@ -125,8 +125,9 @@ chip's drop budget. The drop in the chip grid up to the taps
 adds to it and must be budgeted at the chip level.
 
 The block's power in its three reference runs is given in the following
-table for the chip's power budget, from the power record of release 1.6
-(``make power`` on run 48 with its sign-off parasitics, 125 MHz). The
+table for the chip's power budget, from the power record of run 49, the
+layout of release 1.6 (``make power`` on run 49 with its sign-off
+parasitics, 125 MHz). The
 mission run is the sustained workload with CTRL.STRESS clear, idle is the
 enabled block with its queue loaded and no input, and the IR load is the
 workload with CTRL.STRESS set, which the sign-off's IR drop is judged
@@ -138,9 +139,9 @@ access energy instead.
 Run           Typical, 1.20 V     Slow, 1.08 V        Of which macros,
               25 C (mW)           125 C (mW)          typical (mW)
 ============  ==================  ==================  ==================
-Mission       38.91               35.19               18.25
-Idle          7.71                6.27                0.002
-IR load       48.12               46.20               21.57
+Mission       39.57               35.75               18.25
+Idle          7.97                6.47                0.002
+IR load       43.88               39.50               18.97
 ============  ==================  ==================  ==================
 
 The idle figure holds the free-running registers and their clock tree,
@@ -245,7 +246,7 @@ Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. A
 chain shifts while ``test_mode`` and ``scan_en`` are high, with both clocks
 at 40 ns and their rising edges aligned and both resets held high. Chain 15
 is clocked by ``s_axi_aclk`` and the others by ``clk``. The chains of the
-layout of release 1.6 (run 48) are given in the following table, from its
+layout of release 1.6 (run 49) are given in the following table, from its
 chain list, which the own scan shift check reads.
 
 =========  ==============  ============

@@ -849,6 +849,49 @@ macro 1, and while macro 0 holds a look with nothing else pending the
 engine is busy with the next range bin, so no run reaches a state in which
 that edit shows.
 
+6.5 Clock Gating
+----------------
+
+Release 1.6 gates the registers' clocks by design (specification, section
+12) without a change of the function at the ports and registers, so the
+locked bench and its vectors are unchanged. The bench's twelve runs pass on
+the gated RTL with 1,972 cycles per range bin, and the sign-off runs them
+on both netlists of the layout. The runs that show each fault of the
+gating plan are named in the design review, section 7.
+
+Three checks of the project cover what the bench cannot see. The scan
+capture check (``make scan_capture``) loads the chains of the final
+netlist with seeded patterns, applies one capture clock with ``scan_en``
+low and ``test_mode`` high, and compares every unloaded bit with the next
+state that the netlist's cell functions predict, a register behind a shut
+gate keeping its value. Its bad input ties the enable of one gate (the
+engine's ``u_gate_round``) low in a copy of the netlist, which must change
+``scan_out``. On run 49, the layout of release 1.6, the check chose 66
+patterns from 2,048 seeded candidates and compared 445,419 bits with none
+wrong; with the engine's gate ``u_gate_round`` tied low, 2,680 bits
+differed, all behind that gate. The patterns show a stuck-at-0 enable of
+65 of the 72 gates. Of the other seven, the corner turn's two tile field
+gates, the queue entries' gates 0, 1 and 3 and the TILES gate open in no
+candidate pattern, since they open only on a completed tile or a register
+write, which no random pattern reached; the seventh opens in a candidate
+that was not chosen. The check does not show those faults. The power measurement (``make power``) shows that the IR
+load keeps the butterflies and the window unit clocked in every cycle,
+by their clock pins' toggle counts. ``make enable-paths`` times every
+gate's enable in func and capture at placement and after the tree.
+
+The sign-off's mutants on the gated RTL of release 1.6 (commit c43d970)
+caught 28 of 30 over all modules and 19 of 20 of control logic, the
+specification's floors being 26 and 14 (record Sign-off and Release Runs
+of Release 1.6). The survivors over all modules are the lane test inverted
+in the engine's pass-0 exponent load (``u_engine.load_exponent``), and the
+queue's ``filled`` stuck at 1 in ``release_valid & filled``
+(``u_queue.drained``). The survivor of control logic is in gating logic:
+``pass == PASS_WINDOW`` stuck at 1 in the window unit's ``operand_load``,
+the enable of the gate ``u_gate_operands``, whose registers then load in
+the step-4 cycles of every pass. ``make mutant-ports`` was not run on these
+survivors, so which ports, if any, they reach is not known. The locked
+bench and the draw stay as they are.
+
 7 Not Covered
 =============
 

@@ -76,6 +76,7 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 46   9ee355d      GDS               +0.127    0.000     +0.087    59          0      1,911,437
 47   9ee355d      GDS               +0.132    0.000     +0.072    82          0      1,909,598
 48   9ee355d      GDS               +0.134    0.000     +0.067    82          0      1,909,578
+49   c43d970      GDS               +0.144    0.000     +0.063    94          0      1,911,651
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 Runs 33 to 42 were built at the 125 MHz grade's 8.0 ns. Those that stopped
@@ -89,8 +90,10 @@ function, built with the flow of commit 5bcb7a4, which places each clock
 gate at its registers. Run 44 is run 43 with the clock tree's slew aim
 relaxed and its leaves' span bounded (commit 51cf748), and runs 45 to 48
 mend the ready flags' clock lead and the reset path (commits 51bb51e,
-30898af and e86ad9f). Run 48 is the layout of release 1.6 (record
-``closure_5.rst``).
+30898af and e86ad9f). Run 48 missed the sign-off's power goal (record
+``power_3.rst``). Run 49 is the RTL of commit c43d970, whose bank write data
+load only with a write, with run 48's flow; it is the layout of release
+1.6 (record ``closure_6.rst``).
 
 The RTL column names the last commit of the RTL that the run synthesized.
 Runs 1 and 2 read the RTL files of the working tree, some not yet committed,
@@ -163,6 +166,12 @@ Record                 Decision
 ``release_5.rst``      sign-off and release runs from clean checkouts of release 1.4
 ``eco_2.rst``          revision 2: the change on run 42, its spares, routing, masks and sign-off
 ``release_6.rst``      sign-off and release runs from clean checkouts of release 1.5
+``power_1.rst``        power baseline: release 1.5's layout in the mission, idle and IR load runs
+``closure_5.rst``      the clock-gated part, runs 43 to 48: gates, tree, reset path
+``power_2.rst``        power of run 48 against release 1.5
+``closure_6.rst``      run 49, the layout of release 1.6: timing, gates, tree, reset path
+``power_3.rst``        power of run 49 against release 1.5, and the sign-off power goal
+``release_7.rst``      sign-off and release runs from clean checkouts of release 1.6
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 
@@ -170,11 +179,11 @@ The early sign-off was run on the placed DEF of run 16 and gave SIGNOFF
 PARTIAL, with lock (2 items), sdc (30), constrained (26) and exceptions (3)
 passed in every mode and corner, and placement not applicable.
 
-The file ``signoff.csv`` holds the main figures of run 42 under the names
+The file ``signoff.csv`` holds the main figures of run 49 under the names
 ``matadi_125`` and ``matadi``, written by the two full sign-off runs of
-record ``signoff_6.rst`` with ``--record``, and those of revision 2's
-layout under ``matadi_125_eco`` and ``matadi_eco``, written by the runs of
-record ``release_6.rst``, for the record check of later runs. The rows of
+record ``release_7.rst`` with ``--record``, for the record check of later
+runs. Run 42's rows stand in release 1.4's commit and those of revision
+2's layout, ``matadi_125_eco`` and ``matadi_eco``, in release 1.5's. The rows of
 release 1.2's ECO, which had the name ``matadi_eco``, stand in that
 release's commit. Run 32's figures
 are in record ``signoff_5.rst``. Those of runs 29 and 30 are in records

@@ -13,12 +13,15 @@ committed files, ``make eco-signoff`` release 1.2, whose patch, ECO script
 and configuration stand in its commit alone, ``make -j2 signoff`` release
 1.4, the 125 MHz grade, with both configurations, and ``make -j2 signoff``
 release 1.5, revision 2 of the 125 MHz part, which rebuilds release 1.4's
-layout and makes the change on it. Releases before
-1.4 lack the 125 MHz limits that the locked files now hold, so they are
+layout and makes the change on it, and ``make -j2 signoff`` release 1.6,
+revision 2 clock-gated by design in its own layout. Releases before 1.4
+lack the 125 MHz limits that the locked files now hold, and releases 1.4
+and 1.5 a bench equal to the locked one, so releases 1.0 to 1.5 are
 rebuilt in a checkout away from the locked files, where the lock check
 does not apply. Release 1.3 is the 115 MHz part and release 1.4 the 125 MHz
 part of the same design; release 1.5 is revision 2 of that part, with
-release 1.4 its revision 1.
+release 1.4 its revision 1, and release 1.6 is revision 2 in a new
+layout.
 
 =======  ========  ============================================  ==============================
 Release  Commit    What changed                                  Sign-off records
@@ -42,8 +45,8 @@ Release  Commit    What changed                                  Sign-off record
                    the kit's SRAM models in every simulation     checkouts and release run)
 1.4      c3394d3   125 MHz grade (run 42): ready flags at the    ``closure_4.rst``,
                    AXI ready pins, one memory-test write-data    ``signoff_6.rst`` (runs with
-                   register a macro, macros clocked ahead by the ``--record`` of both
-                   tree builder, spare places checked; the       configurations, on 51a5a63),
+                   register a macro, macros clocked ahead by     ``--record`` of both
+                   the tree builder, spare places checked; the   configurations, on 51a5a63),
                    115 MHz limits met on the same layout         ``release_5.rst`` (clean
                                                                  checkouts and release run)
 1.5      a273e0c   Revision 2 of the 125 MHz part: STATUS.BUSY   ``eco_2.rst`` (the change, its
@@ -51,4 +54,10 @@ Release  Commit    What changed                                  Sign-off record
                    0x4D534102; a metal-only change on run 42     ``release_6.rst`` (clean
                    with 8 spare cells, Metal1 to Metal4 and      checkout with ``--record``
                    Via1 to Via3 changed                          and release run)
+1.6      323bae7   Revision 2 in its own RTL, clock-gated by     ``closure_6.rst``,
+                   design with 72 gates, in a new layout (run    ``power_3.rst`` (against
+                   49): idle standard-cell power 50.2% and       ``power_1.rst``),
+                   mission 20.1% below release 1.5, IR-load      ``release_7.rst`` (clean
+                   power 145.03 mW at slow                       checkout with ``--record``
+                                                                 and release run)
 =======  ========  ============================================  ==============================

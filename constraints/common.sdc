@@ -108,25 +108,14 @@ budget_outputs s_axi_aclk $axi_ns [get_ports {s_axi_arready s_axi_rdata[*] s_axi
 
 # Both resets are asserted only just after a rising edge of s_axi_aclk and
 # released synchronously, so they are timed from that clock into the clear
-# pins of the reset synchronizers, the only registers that they reach at speed.
-# At speed, rst_n is asserted at most 5.5 ns after the AXI edge (specification,
-# section 9.2); that leaves its clear path to the AXI ready outputs the rest
-# of the AXI period. The AXI reset keeps the interface budget of 9.5 ns.
+# pins of the reset synchronizers and flags, the only registers that they
+# reach at speed. The AXI reset reaches the AXI domain alone and keeps the
+# interface budget of 9.5 ns. rst_n keeps 5.5 ns, the latest assertion of
+# the specification's limits, for every clear pin; the specification's
+# tighter bound for the stream ports is timed through the clear pins by make
+# reset_path, since sign-off timing stops at them.
 budget_inputs s_axi_aclk $axi_ns   [get_ports s_axi_aresetn]
 budget_inputs s_axi_aclk $reset_ns [get_ports rst_n]
-
-# At speed, the AXI reset's core-domain copy is a two-stage synchronizer. A
-# release up to 9.5 ns after the AXI edge can fall on either side of the core
-# edge at 8.695 ns, so these clear pins get a bound of one AXI period instead
-# of the next core edge, and no hold check. In scan shift and capture,
-# test_mode takes the reset past that synchronizer straight to the core
-# domain's clear pins, and the tester changes it within its share of the
-# test period like any other input, so there it keeps both checks against
-# the core clock's next edge.
-if {$port_share eq ""} {
-    set_max_delay -ignore_clock_latency $axi_period -from [get_ports s_axi_aresetn] -to [get_clocks clk]
-    set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_clocks clk]
-}
 
 # ------------------------------------------------------------------------------
 # Test and memory BIST pins (clk)

@@ -35,6 +35,7 @@ module axi_lite_slave (
 
   // answers from the core domain
   input  logic        core_available,
+  input  logic        core_open,
   input  logic        write_seen,
   input  logic        write_error,
   input  logic        read_seen,
@@ -82,21 +83,24 @@ module axi_lite_slave (
     end
   end
 
-  // address and data freeze from the transfer until the answer
-  always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  // The request toggles, address and data that the core reads take only the
+  // core reset. An AXI reset then changes nothing that a core edge samples,
+  // and a request accepted before it is taken once and whole. Address and
+  // data freeze from the transfer until the core has taken the request.
+  always_ff @(posedge s_axi_aclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       write_address <= '0;
       write_data    <= '0;
-    end else if (!write_pending) begin
+    end else if (!write_pending && write_request == write_seen) begin
       write_address <= s_axi_awaddr;
       write_data    <= s_axi_wdata;
     end
   end
 
-  always_ff @(posedge s_axi_aclk or negedge rst_axi_n) begin
-    if (!rst_axi_n) begin
+  always_ff @(posedge s_axi_aclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       read_address <= '0;
-    end else if (!read_pending) begin
+    end else if (!read_pending && read_request == read_seen) begin
       read_address <= s_axi_araddr;
     end
   end
@@ -116,20 +120,24 @@ module axi_lite_slave (
 
   // Ready rises only on a valid seen at the pin register, and the master keeps
   // valid high until the handshake, so a high ready always ends in a transfer.
-  assign write_open   = core_up & ~write_pending & ~s_axi_bvalid & ~awready_q;
+  assign write_open   = core_up & core_open & ~write_pending & ~s_axi_bvalid & ~awready_q;
   assign write_answer = write_pending & (write_request == write_seen);
 
   always_ff @(posedge s_axi_aclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
-      write_request <= 1'b0;
     end else begin
       awready_q <= write_open & awvalid_q & wvalid_q;
       wready_q  <= write_open & awvalid_q & wvalid_q;
-      if (awready_q) begin
-        write_request <= ~write_request;
-      end
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      write_request <= 1'b0;
+    end else if (awready_q) begin
+      write_request <= ~write_request;
     end
   end
 
@@ -173,18 +181,22 @@ module axi_lite_slave (
   // Read channel
   // ===========================================================================
 
-  assign read_open   = core_up & ~read_pending & ~s_axi_rvalid & ~arready_q;
+  assign read_open   = core_up & core_open & ~read_pending & ~s_axi_rvalid & ~arready_q;
   assign read_answer = read_pending & (read_request == read_seen);
 
   always_ff @(posedge s_axi_aclk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       arready_q <= 1'b0;
-      read_request  <= 1'b0;
     end else begin
       arready_q <= read_open & arvalid_q;
-      if (arready_q) begin
-        read_request <= ~read_request;
-      end
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_request <= 1'b0;
+    end else if (arready_q) begin
+      read_request <= ~read_request;
     end
   end
 

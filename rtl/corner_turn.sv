@@ -9,6 +9,7 @@ module corner_turn (
 
   // control and status
   input  logic          enable,
+  input  logic          release_next,
   input  logic [7:0]    tiles,
   output logic          framing_fault,
   output logic [7:0]    bursts,
@@ -307,16 +308,17 @@ module corner_turn (
   // Input ready
   // ===========================================================================
 
-  // The sample at the pin in this cycle is not known yet. If it could be the
-  // last of a tile, ready also needs the other buffer, so ready may fall for
-  // a cycle without a transfer.
-  assign may_complete = in_ready & (mode_next == FILL) & (position_next == LAST_POSITION);
+  // Ready also needs the other buffer when the sample offered at the pin now
+  // completes a tile. The decision takes that sample's valid and MARK from
+  // the pins, because a marker starts a tile and a cycle without a sample
+  // completes nothing, so ready stays high until the last sample comes.
+  assign may_complete = in_ready & in_valid & ~in_data[39] & (mode_next == FILL) & (position_next == LAST_POSITION);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= enable & ~full_next[fill_next] & ~(may_complete & full_next[~fill_next]);
+      in_ready <= enable & release_next & ~full_next[fill_next] & ~(may_complete & full_next[~fill_next]);
     end
   end
 

@@ -30,6 +30,7 @@ module look_buffer (
   output logic          out_valid,
   input  logic          out_ready,
   output logic          holding,
+  input  logic          release_next,
 
   // memory test
   input  logic          rst_core_n,
@@ -459,11 +460,13 @@ module look_buffer (
     assign skid[i] = held;
   end
 
+  // out_valid also falls at the edge at which the test hold begins, even
+  // while out_ready holds the sample.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (load) begin
-      out_valid <= have_item;
+    end else if (load || !release_next) begin
+      out_valid <= have_item & release_next;
     end
   end
 

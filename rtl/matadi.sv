@@ -54,13 +54,14 @@ module matadi #(
   logic rst_axi_n;
   logic rst_core_in_axi_n;
   logic [2:0] ready_enable;
-  logic rst_axi_in_core_n;
   logic rst_func_n;
-  logic handshake_rst_n;
+  logic [1:0] stream_enable;
 
   // memory test
   logic         mbist_request;
   logic         func_release;
+  logic         release_next;
+  logic         core_open;
   logic         bist_en;
   logic         tile_bist_men;
   logic         bank_bist_men;
@@ -88,6 +89,10 @@ module matadi #(
   logic        read_seen;
   logic        read_error;
   logic [31:0] read_data;
+
+  // stream port registers
+  logic        in_ready_q;
+  logic        out_valid_q;
 
   // control and status
   logic        enable;
@@ -164,12 +169,27 @@ module matadi #(
   // Resets
   // ===========================================================================
 
-  // each reset in its own domain and a copy in the other one
+  // each reset in its own domain, and the core reset in the AXI domain too
   reset_sync u_reset_core (
     .clk       (clk),
     .reset_n   (rst_n),
     .test_mode (test_mode),
     .synced_n  (rst_core_n)
+  );
+
+  // Two more copies of the core reset, one at each stream pin, drop in_ready
+  // and out_valid before the neighbours' next edge, which the clear of the
+  // port registers through rst_func_n does not reach in time.
+  reset_flag u_reset_in_ready (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .flag    (stream_enable[0])
+  );
+
+  reset_flag u_reset_out_valid (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .flag    (stream_enable[1])
   );
 
   reset_sync u_reset_axi (
@@ -207,17 +227,9 @@ module matadi #(
     .flag    (ready_enable[2])
   );
 
-  reset_sync u_reset_axi_in_core (
-    .clk       (clk),
-    .reset_n   (s_axi_aresetn),
-    .test_mode (test_mode),
-    .synced_n  (rst_axi_in_core_n)
-  );
-
   // The test hold resets the processing through a register of the controller,
   // which scan bypasses to leave the pin reset in control.
-  assign rst_func_n      = rst_core_n & (func_release | test_mode);
-  assign handshake_rst_n = rst_core_n & rst_axi_in_core_n;
+  assign rst_func_n = rst_core_n & (func_release | test_mode);
 
   // ===========================================================================
   // Memory test
@@ -231,28 +243,30 @@ module matadi #(
   );
 
   mbist_controller u_mbist (
-    .clk          (clk),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .request      (mbist_request),
-    .func_release (func_release),
-    .bist_en      (bist_en),
-    .tile_men     (tile_bist_men),
-    .bank_men     (bank_bist_men),
-    .out_men      (out_bist_men),
-    .bist_wen     (bist_wen),
-    .bist_ren     (bist_ren),
-    .bist_addr    (bist_addr),
-    .bist_value   (bist_value),
-    .tile_check   (tile_check),
-    .bank_check   (bank_check),
-    .out_check    (out_check),
-    .expect_value (expect_value),
-    .tile_miss    (tile_miss),
-    .bank_miss    (bank_miss),
-    .out_miss     (out_miss),
-    .mbist_done   (mbist_done),
-    .mbist_fail   (mbist_fail)
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .request_early (mbist_request),
+    .func_release  (func_release),
+    .release_next  (release_next),
+    .core_open     (core_open),
+    .bist_en       (bist_en),
+    .tile_men      (tile_bist_men),
+    .bank_men      (bank_bist_men),
+    .out_men       (out_bist_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .tile_check    (tile_check),
+    .bank_check    (bank_check),
+    .out_check     (out_check),
+    .expect_value  (expect_value),
+    .tile_miss     (tile_miss),
+    .bank_miss     (bank_miss),
+    .out_miss      (out_miss),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
   );
 
   // chains are stitched after placement
@@ -289,6 +303,7 @@ module matadi #(
     .read_request   (read_request),
     .read_address   (read_address),
     .core_available (func_release),
+    .core_open      (core_open),
     .write_seen     (write_seen),
     .write_error    (write_error),
     .read_seen      (read_seen),
@@ -299,7 +314,7 @@ module matadi #(
   register_file u_registers (
     .clk             (clk),
     .rst_n           (rst_func_n),
-    .handshake_rst_n (handshake_rst_n),
+    .handshake_rst_n (rst_core_n),
     .scan_en         (scan_en),
     .hold            (~func_release),
     .write_request   (write_request),
@@ -353,12 +368,13 @@ module matadi #(
     .rst_n              (rst_func_n),
     .scan_en            (scan_en),
     .enable             (enable),
+    .release_next       (release_next),
     .tiles              (tiles),
     .framing_fault      (framing_fault),
     .bursts             (bursts),
     .in_data            (in_data),
     .in_valid           (in_valid),
-    .in_ready           (in_ready),
+    .in_ready           (in_ready_q),
     .exp_write_enable   (exp_write_enable),
     .exp_write_buffer   (exp_write_buffer),
     .exp_write_pulse    (exp_write_pulse),
@@ -467,7 +483,7 @@ module matadi #(
   // not yet sent, or the output register holds a sample. Each term is a
   // register, and each hands over to the next at one edge, so that BUSY has
   // no low edge between a tile's end and the last transfer of its looks.
-  assign busy = engine_busy | tile_waiting | looks_valid | look_holding | out_valid;
+  assign busy = engine_busy | tile_waiting | looks_valid | look_holding | out_valid_q;
 
   // ===========================================================================
   // Engine banks
@@ -664,9 +680,10 @@ module matadi #(
     .exponent_fault  (exponent_fault),
     .out_data        (out_data),
     .out_tag         (out_tag),
-    .out_valid       (out_valid),
+    .out_valid       (out_valid_q),
     .out_ready       (out_ready),
     .holding         (look_holding),
+    .release_next    (release_next),
     .rst_core_n      (rst_core_n),
     .bist_en         (bist_en),
     .bist_men        (out_bist_men),
@@ -679,5 +696,12 @@ module matadi #(
     .bist_expect     (expect_value),
     .out_miss        (out_miss)
   );
+
+  // ===========================================================================
+  // Stream port gates
+  // ===========================================================================
+
+  assign in_ready  = in_ready_q & stream_enable[0];
+  assign out_valid = out_valid_q & stream_enable[1];
 
 endmodule

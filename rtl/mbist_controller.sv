@@ -7,9 +7,11 @@ module mbist_controller (
   input  logic               rst_n,
   input  logic               scan_en,
 
-  // synchronized test request and the functional hold
-  input  logic               request,
+  // synchronized test request, the functional hold and the AXI port's open
+  input  logic               request_early,
   output logic               func_release,
+  output logic               release_next,
+  output logic               core_open,
 
   // test port of every macro
   output logic               bist_en,
@@ -46,6 +48,7 @@ module mbist_controller (
   } state_t;
 
   state_t     state;
+  logic       request;
   logic [2:0] element;
   logic [8:0] count;
   logic       phase;
@@ -92,6 +95,28 @@ module mbist_controller (
   end
 
   // ===========================================================================
+  // Request and AXI port
+  // ===========================================================================
+
+  // The controller acts one edge after the synchronizer's output, and
+  // core_open clears from that output on. The AXI ready registers load at
+  // AXI edges only while core_open is set, so they are low at every AXI edge
+  // at which the hold is on, whatever the phase of mbist_en.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_early;
+    end
+  end
+
+  assign core_open = func_release & (state == OFF) & ~request & ~request_early;
+
+  // The stream ports' registers load the hold from this at the edge at which
+  // it begins, since their clear through rst_func_n is not timed to the pins.
+  assign release_next = (state == OFF) ? ~request : ((state == EXIT) | func_release);
+
+  // ===========================================================================
   // Mode sequence
   // ===========================================================================
 
@@ -104,9 +129,9 @@ module mbist_controller (
       func_release <= 1'b0;
       bist_en      <= 1'b0;
     end else begin
+      func_release <= release_next;
       case (state)
         OFF: begin
-          func_release <= ~request;
           if (request) begin
             state <= ENTER;
           end
@@ -142,8 +167,7 @@ module mbist_controller (
           state   <= EXIT;
         end
         EXIT: begin
-          func_release <= 1'b1;
-          state        <= OFF;
+          state <= OFF;
         end
         default: begin
           state <= OFF;

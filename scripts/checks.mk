@@ -32,7 +32,7 @@ HOLD_LIMIT            ?= 0.10
 UTILIZATION_TARGET    ?= 0.53
 UTILIZATION_TOLERANCE ?= 0.005
 
-OWN_CHECKS := scan_shift scan_capture reset_x bist_netlist utilization clock_skew hold_buffers reset_path
+OWN_CHECKS := scan_shift scan_capture reset_x bist_netlist utilization clock_skew hold_buffers reset_path reset_cross
 
 # The including Makefile keeps its own default goal.
 INCLUDER_GOAL := $(.DEFAULT_GOAL)
@@ -287,12 +287,36 @@ reset_path: reset_path-parasitics check-inputs
 	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) SPEF=$(RESET_PATH_PARASITICS)) || status=1; \
 	grep -h "^reset_path:" $(CHECKS_DIR)/reset_path/slow.log || echo "reset_path: FAIL no report"; exit $$status
 
-# A reset asserted 16 ns after the AXI edge must miss the AXI output budget.
+# A reset asserted 16 ns after the AXI edge must miss the AXI output budget,
+# and one asserted 5.5 ns after it the stream budgets.
 reset_path-bad: check-inputs
 	@mkdir -p $(CHECKS_DIR)/reset_path_bad
 	@$(call expect_fault,$(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
 	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) LATE_RESET_NS=16.0), \
-	    $(CHECKS_DIR)/reset_path_bad/slow.log,reset_path,FAIL rst_n)
+	    $(CHECKS_DIR)/reset_path_bad/slow.log,reset_path,FAIL rst_n to s_axi_awready)
+	@$(call expect_fault,$(call layout_check,scripts/reset_path.tcl,$(CHECKS_DIR)/reset_path_bad/stream.log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC) LATE_STREAM_RESET_NS=5.5), \
+	    $(CHECKS_DIR)/reset_path_bad/stream.log,reset_path,FAIL rst_n to out_valid)
+
+# ------------------------------------------------------------------------------
+# AXI reset kept out of the core domain
+# ------------------------------------------------------------------------------
+
+# The paths run through clear pins, which sign-off timing does not follow,
+# so the check opens those arcs in a session of its own. Its bad input is a
+# two-register netlist in which the AXI reset clears a register that a clk
+# register samples.
+reset_cross: check-inputs
+	@mkdir -p $(CHECKS_DIR)/reset_cross
+	@status=0; $(call layout_check,scripts/reset_cross.tcl,$(CHECKS_DIR)/reset_cross/slow.log,$(LAYOUT_TIMEOUT_S), \
+	    DATABASE=$(SKEW_DATABASE) CHECK_SDC=$(SKEW_SDC)) || status=1; \
+	grep -h "^reset_cross:" $(CHECKS_DIR)/reset_cross/slow.log || echo "reset_cross: FAIL no report"; exit $$status
+
+reset_cross-bad:
+	@mkdir -p $(CHECKS_DIR)/reset_cross_bad
+	@$(call expect_fault,$(call layout_check,scripts/reset_cross.tcl,$(CHECKS_DIR)/reset_cross_bad/slow.log,$(LAYOUT_TIMEOUT_S), \
+	    NETLIST=tests/cases/reset_cross_bad.v TOP=reset_cross_bad CHECK_SDC=tests/cases/reset_cross_bad.sdc), \
+	    $(CHECKS_DIR)/reset_cross_bad/slow.log,reset_cross,FAIL s_axi_aresetn reaches u_taken/D)
 
 # ------------------------------------------------------------------------------
 # Spares taken by a metal-only change

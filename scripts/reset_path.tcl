@@ -1,5 +1,5 @@
 # ==============================================================================
-# reset_path.tcl : reset assertion through clear pins to AXI outputs
+# reset_path.tcl : reset assertion through clear pins to the ports
 # ==============================================================================
 
 source flow/settings.tcl
@@ -113,4 +113,63 @@ set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
 if {$slack < 0.0} { set status 1 }
 puts [format "reset_path: %s rst_n through the cleared AXI registers to %s, slack %.3f ns" $verdict $end $slack]
 report_checks -from [get_ports rst_n] -through $clear_pins -to [all_registers -clock s_axi_aclk -data_pins] -path_delay max -format full
+
+# ------------------------------------------------------------------------------
+# Stream ports through the port flags
+# ------------------------------------------------------------------------------
+
+# The specification bounds the assertion at 1.5 ns for the stream ports, so
+# that in_ready and out_valid fall before the neighbours' next clk edge. A
+# planted late assertion is this section's bad input.
+set stream_ns 1.5
+if {[info exists ::env(LATE_STREAM_RESET_NS)]} {
+    set stream_ns $::env(LATE_STREAM_RESET_NS)
+}
+set_input_delay {*}[at_mean_arrival s_axi_aclk] -max $stream_ns [get_ports rst_n]
+puts "reset_path: rst_n asserted $stream_ns ns after the s_axi_aclk edge, for the stream ports"
+
+foreach {output prefix} $stream_flags {
+    set flag_pins [get_pins -quiet "${prefix}\\\[1\\\]*/Q"]
+    if {[llength $flag_pins] != 1} {
+        puts "reset_path: FAIL [llength $flag_pins] output pins of the last stage of $prefix, 1 expected"
+        exit 1
+    }
+    set paths [find_timing_paths -from [get_ports rst_n] -through $flag_pins -to [get_ports $output] -path_delay max]
+    if {![llength $paths]} {
+        puts "reset_path: FAIL no timed path from rst_n through its port flag to $output"
+        set status 1
+        continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+    if {$slack < 0.0} { set status 1 }
+    puts [format "reset_path: %s rst_n to %s through its port flag, slack %.3f ns" $verdict $output $slack]
+    report_checks -from [get_ports rst_n] -through $flag_pins -to [get_ports $output] -path_delay max -format full
+}
+
+# out_data and out_tag read 0 from the second clk edge after the assertion
+# of rst_n, and after the edge at which the test hold begins.
+set look_outputs [get_ports {out_data[*] out_tag[*]}]
+set hold_register [get_cells -quiet u_mbist.func_release*]
+if {[llength $hold_register] != 1} {
+    puts "reset_path: FAIL [llength $hold_register] registers u_mbist.func_release, 1 expected"
+    exit 1
+}
+set_multicycle_path -setup 2 -from [get_ports rst_n] -to $look_outputs
+set_multicycle_path -setup 2 -from $hold_register -to $look_outputs
+foreach {source name} [list [get_ports rst_n] rst_n $hold_register "the test hold"] {
+    set paths [find_timing_paths -from $source -to $look_outputs -path_delay max]
+    if {![llength $paths]} {
+        puts "reset_path: FAIL no timed path from $name to out_data and out_tag"
+        set status 1
+        continue
+    }
+    set path  [lindex $paths 0]
+    set slack [get_property $path slack]
+    set end   [get_full_name [get_property $path endpoint]]
+    set verdict [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+    if {$slack < 0.0} { set status 1 }
+    puts [format "reset_path: %s %s to %s by the second clk edge, slack %.3f ns" $verdict $name $end $slack]
+    report_checks -from $source -to $look_outputs -path_delay max -format full
+}
 exit $status

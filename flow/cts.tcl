@@ -174,6 +174,24 @@ foreach {port prefix} $ready_flags {
     insert_buffer -buffer_cell $ready_reset_buffer -load_pins [reset_sync_pins $prefix] \
         -buffer_name ready_reset_buffer -net_name ready_reset_branch
 }
+
+# The stream flags' clear pins move to the port net too, behind one small
+# root buffer beside the pin, so that no delay for the core synchronizer's
+# removal lies on their path and the AXI flags' branches keep their load.
+set stream_reset_names {}
+foreach {port prefix} $stream_flags {
+    lappend stream_reset_names {*}[reset_sync_names $prefix]
+}
+foreach pin [get_pins $stream_reset_names] {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $reset_port_net]
+}
+set reset_box [[[ord::get_db_block] findBTerm rst_n] getBBox]
+set stream_root_x [expr {[um [$reset_box xMax]] + 4.0}]
+set stream_root_y [um [expr {([$reset_box yMin] + [$reset_box yMax]) / 2}]]
+insert_buffer -buffer_cell $stream_root_buffer -load_pins [get_pins $stream_reset_names] \
+    -buffer_name stream_reset_root -net_name stream_reset_root -location [list $stream_root_x $stream_root_y]
 set ready_reset_cells [get_cells ready_reset_buffer*]
 set ready_reset_nets  [get_nets -of_objects [get_pins $ready_reset_names]]
 set_dont_touch $reset_port_net
@@ -200,17 +218,27 @@ proc ready_gate {port} {
     error "cts: no output buffer and gate at $port"
 }
 
-foreach {port prefix} $ready_flags {
+# The stream flags and their gates move beside their pins the same way,
+# while their reset buffers stay at the port and drive the long branches.
+foreach {port prefix} [concat $ready_flags $stream_flags] {
     lassign [ready_gate $port] buffer gate
     replace_cell [get_cells [$buffer getName]] $ready_output_buffer
     set_dont_touch [get_cells [$buffer getName]]
     lassign [$buffer getLocation] x y
     set cells [list $gate]
     foreach pin [reset_sync_pins $prefix] { lappend cells [[sta::sta_to_db_pin $pin] getInst] }
-    foreach driver [[[sta::sta_to_db_pin [lindex [reset_sync_pins $prefix] 0]] getNet] getITerms] {
-        if {[$driver isOutputSignal]} { lappend cells [$driver getInst] }
+    if {[lsearch -exact $stream_flags $prefix] < 0} {
+        foreach driver [[[sta::sta_to_db_pin [lindex [reset_sync_pins $prefix] 0]] getNet] getITerms] {
+            if {[$driver isOutputSignal]} { lappend cells [$driver getInst] }
+        }
     }
+    # Inward from the pin: rightward on the left and bottom edges, leftward
+    # on the notch's inner edge.
+    set die  [[ord::get_db_block] getDieArea]
     set step [dbu 6.0]
+    if {$x > [$die xMin] + [dbu 100.0] && $y > [$die yMin] + [dbu 100.0]} {
+        set step [dbu -6.0]
+    }
     foreach cell $cells {
         set x [expr {$x + $step}]
         $cell setLocation $x $y
@@ -237,6 +265,36 @@ foreach {port prefix} $ready_flags {
     set gate_cell [get_cells [string map {\\ {}} [$gate getName]]]
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $gate_cell -filter "direction == output"]]
 }
+
+# Each stream flag's branch is a chain of repeaters from the root to the
+# flag beside its pin, evenly spaced on the line between them, and closed
+# to repair. The repair's own buffering of such a branch took 2.3 ns over
+# the 3.3 mm to in_ready in twenty stages (run 50).
+foreach {port prefix} $stream_flags {
+    lassign [[sta::sta_to_db_pin [lindex [reset_sync_pins $prefix] 0]] getInst] flag
+    lassign [$flag getLocation] flag_x flag_y
+    set flag_x [um $flag_x]
+    set flag_y [um $flag_y]
+    set length [expr {abs($flag_x - $stream_root_x) + abs($flag_y - $stream_root_y)}]
+    set stages [expr {max(1, int(ceil($length / $stream_repeater_step)))}]
+    set loads [reset_sync_pins $prefix]
+    for {set stage $stages} {$stage >= 1} {incr stage -1} {
+        set fraction [expr {double($stage) / ($stages + 1)}]
+        set x [expr {$stream_root_x + ($flag_x - $stream_root_x) * $fraction}]
+        set y [expr {$stream_root_y + ($flag_y - $stream_root_y) * $fraction}]
+        insert_buffer -buffer_cell $stream_repeater -load_pins $loads -buffer_name stream_repeater \
+            -net_name stream_reset -location [list $x $y]
+        foreach driver [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getITerms] {
+            if {[$driver isOutputSignal]} { set repeater [$driver getInst] }
+        }
+        set loads [get_pins [$repeater getName]/A]
+    }
+    puts [format "cts: %s flag's branch of %d repeaters over %.0f um" $port $stages $length]
+}
+set stream_cells [get_cells {stream_reset_root* stream_repeater*}]
+set stream_nets  [get_nets -of_objects [get_pins -of_objects $stream_cells -filter "direction == output"]]
+set_dont_touch $stream_cells
+set_dont_touch $stream_nets
 
 # ------------------------------------------------------------------------------
 # Repair at both corners
@@ -321,9 +379,13 @@ proc remove_clock_trim {} {
 
 # The flags' removal checks are met by clocking their flip-flops early
 # rather than by delay on rst_n, which the assertion would pay. A clock
-# buffer of their own takes their clock pins, and its input moves up the AXI
-# clock tree one buffer at a time, up to ready_clock_lead_max, while the
-# removal slack lacks the margin. The ready outputs' hold bounds the lead.
+# buffer of their own takes their clock pins. Its input may move up the AXI
+# clock tree by up to ready_clock_lead_max buffers, its size trims the lead,
+# and a trim buffer ahead of it delays the flags' clock by one more stage
+# while the size still drives their six clock pins. The ready outputs' hold
+# bounds the lead. Every lead, size and trim is tried, and the one whose
+# worse of removal and output hold is best is kept, since the slacks do not
+# grow steadily with the lead.
 set slack [reset_branch_slack]
 puts [format "cts: ready flags min slack %.3f ns, ready outputs hold %.3f ns" $slack [ready_output_slack]]
 if {$slack < $reset_delay_margin} {
@@ -337,67 +399,63 @@ if {$slack < $reset_delay_margin} {
         -buffer_name ready_clock_buffer -net_name ready_clock
     set clock_buffer [$block findInst [get_full_name [get_cells ready_clock_buffer*]]]
     set clock_input  [$clock_buffer findITerm A]
-    estimate_parasitics -placement
-    set slack [reset_branch_slack]
-    for {set lead 1} {$lead <= $ready_clock_lead_max && $slack < $reset_delay_margin} {incr lead} {
-        set before  [$clock_input getNet]
-        set earlier [earlier_clock_net $before]
+    set clock_cell   [get_cells ready_clock_buffer*]
+    set clock_name   [get_full_name $clock_cell]
+    lassign [$clock_buffer getLocation] clock_x clock_y
+
+    set lead_nets [list [$clock_input getNet]]
+    while {[llength $lead_nets] <= $ready_clock_lead_max} {
+        set earlier [earlier_clock_net [lindex $lead_nets end]]
         if {$earlier eq ""} break
-        $clock_input disconnect
-        $clock_input connect $earlier
-        estimate_parasitics -placement
-        set slack [reset_branch_slack]
-        set hold  [ready_output_slack]
-        puts [format "cts: ready flags' clock buffer %d level(s) up on %s, min slack %.3f ns, ready outputs hold %.3f ns" \
-            $lead [$earlier getName] $slack $hold]
-        if {$hold < $reset_delay_margin} {
-            $clock_input disconnect
-            $clock_input connect $before
-            estimate_parasitics -placement
-            set slack [reset_branch_slack]
-            puts [format "cts: ready flags' clock buffer moved back, min slack %.3f ns" $slack]
-            break
-        }
+        lappend lead_nets $earlier
     }
-    # The size of the flags' clock buffer trims the lead. Each size is tried
-    # alone and behind a trim buffer, which delays the flags' clock by one
-    # more stage while the size still drives their six clock pins. The
-    # choice whose worse of removal and output hold is best is kept.
-    set clock_cell [get_cells ready_clock_buffer*]
-    set clock_name [get_full_name $clock_cell]
-    lassign [[sta::sta_to_db_inst $clock_cell] getLocation] clock_x clock_y
-    set best_master ""
-    set best_trim   0
-    set best_worst  ""
+
+    set best_worst ""
     foreach trim {0 1} {
+        set input $clock_input
         if {$trim} {
             insert_buffer -buffer_cell $ready_clock_trim_cell -load_pins [get_pins $clock_name/A] \
                 -buffer_name ready_clock_trim -net_name ready_clock_trim \
                 -location [list [um $clock_x] [um $clock_y]]
+            set input [[$block findInst [get_full_name [get_cells ready_clock_trim*]]] findITerm A]
         }
-        foreach master $ready_clock_buffer_cells {
-            replace_cell $clock_cell $master
-            estimate_parasitics -placement
-            set worst [expr {min([reset_branch_slack], [ready_output_slack])}]
-            puts [format "cts: ready flags' clock buffer %s%s, worse of removal and output hold %.3f ns" $master \
-                [expr {$trim ? " behind $ready_clock_trim_cell" : ""}] $worst]
-            if {$best_worst eq "" || $worst > $best_worst} {
-                set best_master $master
-                set best_trim   $trim
-                set best_worst  $worst
+        for {set lead 0} {$lead < [llength $lead_nets]} {incr lead} {
+            $input disconnect
+            $input connect [lindex $lead_nets $lead]
+            foreach master $ready_clock_buffer_cells {
+                replace_cell $clock_cell $master
+                estimate_parasitics -placement
+                set removal [reset_branch_slack]
+                set hold    [ready_output_slack]
+                set worst   [expr {min($removal, $hold)}]
+                puts [format "cts: ready flags' clock %d level(s) up, %s%s, removal %.3f ns, output hold %.3f ns" \
+                    $lead $master [expr {$trim ? " behind $ready_clock_trim_cell" : ""}] $removal $hold]
+                if {$best_worst eq "" || $worst > $best_worst} {
+                    set best [list $trim $lead $master]
+                    set best_worst $worst
+                }
             }
         }
+        if {$trim} { remove_clock_trim }
     }
-    if {!$best_trim} {
-        remove_clock_trim
-    } else {
-        set_dont_touch [get_cells ready_clock_trim*]
+
+    lassign $best best_trim best_lead best_master
+    set input $clock_input
+    if {$best_trim} {
+        insert_buffer -buffer_cell $ready_clock_trim_cell -load_pins [get_pins $clock_name/A] \
+            -buffer_name ready_clock_trim -net_name ready_clock_trim \
+            -location [list [um $clock_x] [um $clock_y]]
+        set input [[$block findInst [get_full_name [get_cells ready_clock_trim*]]] findITerm A]
     }
+    $input disconnect
+    $input connect [lindex $lead_nets $best_lead]
+    if {$best_trim} { set_dont_touch [get_cells ready_clock_trim*] }
     replace_cell $clock_cell $best_master
     estimate_parasitics -placement
     set slack [reset_branch_slack]
     set_dont_touch $clock_cell
-    puts [format "cts: ready flags' clock buffer %s%s kept, worse of removal and output hold %.3f ns" $best_master \
+    puts [format "cts: ready flags' clock %d level(s) up on %s, %s%s kept, worse of removal and output hold %.3f ns" \
+        $best_lead [[lindex $lead_nets $best_lead] getName] $best_master \
         [expr {$best_trim ? " behind $ready_clock_trim_cell" : ""}] $best_worst]
 }
 

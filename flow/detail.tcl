@@ -44,6 +44,46 @@ proc adopt_region_cells {name} {
 # Repair
 # ------------------------------------------------------------------------------
 
+# Stream flags
+# The flags of in_ready and out_valid and their gates move beside their pins
+# before the ports get their buffers, so that no repeater of the repair falls
+# between a gate and its output buffer. Each steps inward from its edge.
+set die [$block getDieArea]
+foreach {port prefix} $stream_flags {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMin] <= [$die yMin]} {
+        set step [list 0 [dbu 6.0]]
+    } elseif {[$box xMin] <= [$die xMin]} {
+        set step [list [dbu 6.0] 0]
+    } else {
+        set step [list [dbu -6.0] 0]
+    }
+    set flops [lmap inst [$block getInsts] {
+        if {[string first $prefix [$inst getName]] != 0 || ![[$inst getMaster] isSequential]} continue
+        set inst
+    }]
+    set gates {}
+    foreach flop $flops {
+        set q [$flop findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        foreach iterm [[$q getNet] getITerms] {
+            if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} continue
+            lappend gates [$iterm getInst]
+        }
+    }
+    if {[llength $flops] != 2 || [llength $gates] != 1} {
+        error "detail: [llength $flops] flops and [llength $gates] gates of the flag $prefix, 2 and 1 expected"
+    }
+    foreach cell [concat $gates $flops] {
+        set x [expr {$x + [lindex $step 0]}]
+        set y [expr {$y + [lindex $step 1]}]
+        $cell setLocation $x $y
+    }
+    puts [format "detail: %s flag and gate beside the pin at (%.1f, %.1f)" $port [um $x] [um $y]]
+}
+
 # The cells' own slew limit of 2.5 ns lets a weak gate drive a long wire for
 # most of a cycle, so the repair works to the flow's tighter limit.
 set_max_transition $repair_max_slew [current_design]

@@ -297,6 +297,20 @@ set ready_flags {
     s_axi_wready     u_reset_ready_w.stage
     s_axi_arready    u_reset_ready_ar.stage
 }
+
+# Flags of the stream ports, in the core clock's domain. Their branches from
+# the rst_n pin are chains of repeaters, one for each stream_repeater_step
+# um of distance. The constraints time rst_n at 5.5 ns into their clear
+# pins, so the 3.3 mm branch to in_ready must stay under about 1.5 ns for
+# recovery at the next clk edge: with a sg13g2_buf_1 root and a step of
+# 450 um it took 1.67 ns and missed by 0.120 ns (run 50).
+set stream_flags {
+    in_ready         u_reset_in_ready.stage
+    out_valid        u_reset_out_valid.stage
+}
+set stream_root_buffer     sg13g2_buf_2
+set stream_repeater        sg13g2_buf_8
+set stream_repeater_step   600.0
 set reset_branch_buffer    sg13g2_buf_2
 set ready_reset_buffer     sg13g2_buf_4
 set ready_output_buffer    sg13g2_buf_4

@@ -124,26 +124,29 @@ the verification plan.
        already cleared, accepts nothing, and the master waits forever.
      - medium
      - The chip asserts either reset alone only right after an
-       ``s_axi_aclk`` rising edge, and the reset inputs are timed against
-       ``s_axi_aclk``.
-     - ``test=core_reset``, and ``make reset_path`` on the final layout:
-       met by 0.321 ns at the 5.5 ns assertion time (section 3)
+       ``s_axi_aclk`` rising edge, ``rst_n`` within 1.5 ns (DR-26), and the
+       reset inputs are timed against ``s_axi_aclk``.
+     - ``test=core_reset``, and ``make reset_path`` on the final layout
+       at the 5.5 ns assertion time (section 3)
    * - DR-14
      - An AXI reset clears the core's handshake state asynchronously but the
        AXI request only at the next AXI edge, so the core edge between them
        pushes the same queue entry twice.
      - high
-     - Both the AXI request and the core's handshake state are cleared
-       asynchronously by the same reset, so no edge sees one without the
-       other.
-     - ``test=axi_reset``
+     - The AXI reset reaches no register of the core domain. The request
+       toggles, their address and data and the core's handshake take the
+       core reset alone, so an AXI reset changes nothing that a core edge
+       samples (DR-25).
+     - ``test=axi_reset``, ``make reset_cross``
    * - DR-15
      - During BIST the AXI port accepts a queue push and answers OKAY while
        the queue is held in reset, and the entry is lost.
      - medium
      - The AXI port treats BIST as a core reset, changing state on AXI clock
-       edges: readys low, SLVERR for an accepted transaction.
-     - ``test=bist``
+       edges: readys low, SLVERR for an accepted transaction. The readys
+       close from the ``mbist_en`` synchronizer's output, one edge before
+       the controller acts on it (DR-24).
+     - ``test=bist``, ``test=bist_port``
 
 2 Lesser Points
 ===============
@@ -162,9 +165,11 @@ load is somewhat harsher than the requirement.
 ======================
 
 The fix of DR-13 rests on the time at which the chip asserts ``rst_n``. The
-specification (section 9.2) requires the assertion within 5.5 ns of the
-``s_axi_aclk`` edge, and the constraints of the functional and BIST modes
-give ``rst_n`` that input delay. The AXI ready registers are cleared through
+specification (section 9.2) requires the assertion within 1.5 ns of the
+``s_axi_aclk`` edge for the stream ports (DR-26). The constraints of the
+functional and BIST modes give ``rst_n`` the input delay of 5.5 ns, the
+latest of the specification's limits, which is the stricter case for the
+AXI ready outputs and every recovery check. The AXI ready registers are cleared through
 the reset synchronizer of the AXI domain, and the clear must reach
 ``s_axi_awready`` by 7.63 ns, which the AXI output budget of 9.5 ns and the
 setup uncertainty leave.
@@ -196,7 +201,10 @@ ports (the specification, section 7, and the interface description,
 sections 3, 4, 5.2 and 6).
 
 The change was worked through on the RTL of release 1.1, case by case, on
-the real signals. The traces in section 4.5 come from a simulation made for
+the real signals. Two outcomes differ in the RTL since the fixes of
+section 8: the BIST hold of cases 7a and 7b begins one edge later (DR-24),
+and in case 9a the write whose handshake came before the AXI reset is taken
+at X (DR-25). The traces in section 4.5 come from a simulation made for
 the review. It wires the AXI slave, the register file, the queue, the four
 reset synchronizers, the ``mbist_en`` synchronizer and the BIST controller
 as the top level does, and drives the engine's take and the look buffer's
@@ -921,3 +929,81 @@ specification's section on clock gating gives the gates as built.
        capture mode. The check's patterns do not reach the enables of the
        queue entries', tile fields' and TILES gates (verification plan,
        section 6.5)
+
+8 Ports of Release 1.6
+======================
+
+Four faults at the ports of release 1.6 were shown against the requirements
+and the specification, each by a concrete case. The fixes are in the RTL,
+the constraints and the project's own checks, and the run records give the
+figures behind each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - TILES = 1, burst 0's tile held by the engine, 2,047 samples of burst
+       1 accepted at every edge, and the last sample then offered only at
+       every other edge. ``in_ready`` fell at each edge at which it was
+       high, whether or not a sample came, so the sample was refused until
+       the engine freed the first buffer (11,894 edges later). Software
+       that then cleared CTRL.ENABLE and waited for BUSY at 0 entered BIST
+       and lost the second tile.
+     - high
+     - ``in_ready`` needs the other buffer only when the sample offered at
+       the pin completes the tile, judged from ``in_valid`` and the MARK
+       bit at the pins (specification, section 3.2).
+     - ``test=last_sample``
+   * - DR-24
+     - A write of TILES and a read of ID kept offered while ``mbist_en``
+       rises. The AXI slave sampled ``func_release`` at AXI edges, and the
+       ready registers took it at the next one, so writes and reads were
+       accepted up to four edges after the hold began and answered SLVERR.
+       At the phase where the first edge that samples ``mbist_en`` lies
+       between AXI edges, no ready decided at an AXI edge can know of the
+       hold that begins two edges later.
+     - medium
+     - The controller acts on a register after the ``mbist_en``
+       synchronizer, so the hold begins one edge later, and the AXI ready
+       registers load only while the synchronizer's output is clear. No
+       AXI transfer is accepted at an edge of the hold (interface
+       description, section 6).
+     - ``test=bist_port``, ``test=bist``
+   * - DR-25
+     - An AXI reset asserted 6.3 ns after an AXI edge, after an odd number
+       of writes. The request toggle was cleared through the AXI domain's
+       synchronizer and the core's seen toggle through the core domain's,
+       with no bound between the two arrivals, so a core edge between them
+       took a write that was never sent, or pushed a QUEUE entry twice. A
+       write in flight could push with its count, tail and entry deciding
+       on a request that was being withdrawn.
+     - high
+     - The AXI reset clears only the AXI domain's pin, ready, pending and
+       response registers. The request toggles, address and data and the
+       core's handshake take the core reset alone, and the address and
+       data freeze until the core has taken the request. A request whose
+       handshake came before the AXI reset is taken once, whole.
+     - ``make reset_cross``: no path from ``s_axi_aresetn`` through clear
+       pins ends in the ``clk`` domain, with ``make reset_cross-bad``;
+       ``test=axi_reset``
+   * - DR-26
+     - ``rst_n`` asserted 5.5 ns after an AXI edge while a look leaves and
+       ``in_ready`` is high. The next ``clk`` edge follows 2.5 ns later, and
+       the stream budgets need the ports settled 4.3 ns and 3.5 ns before
+       it, so the detector and the source could take a transfer from logic
+       already in reset. The clear of ``in_ready`` ran 6.8 ns from the pin
+       through the reset tree in run 49.
+     - high
+     - ``rst_n`` must be asserted within 1.5 ns of the AXI edge. Port flags
+       in the ``clk`` domain, cleared straight from ``rst_n``, gate
+       ``in_ready`` and ``out_valid`` beside their pins, and both load the
+       BIST hold at the edge at which it begins. ``out_data`` and
+       ``out_tag`` read 0 from the second edge.
+     - ``make reset_path`` through the flags against the stream budgets,
+       and ``make reset_path-bad`` with the assertion at 5.5 ns

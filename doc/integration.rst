@@ -79,20 +79,23 @@ shift      40 ns                40 ns                  rising edges aligned
 
 ``rst_n`` and ``s_axi_aresetn`` are active low and may be asserted and
 released independently. Each is asserted asynchronously and released inside
-the block through a two-stage synchronizer in each clock domain. The chip
-must assert either reset alone only right after a rising edge of
-``s_axi_aclk``, and ``rst_n`` within 5.5 ns of that edge, as the
-specification's section 9.2 requires. The constraints set the input delay
-of ``rst_n`` to that figure against ``s_axi_aclk``, so that its path through
-the clear pins to the AXI ready outputs is timed within the AXI output budget
-of the same period. ``s_axi_aresetn`` is timed with the AXI input budget
-(section 7).
+the block through two-stage synchronizers, ``rst_n`` in both clock domains
+and ``s_axi_aresetn`` in the AXI domain alone. The chip must assert either
+reset alone only right after a rising edge of ``s_axi_aclk``, and ``rst_n``
+within 1.5 ns of that edge, as the specification's section 9.2 requires, so
+that ``in_ready`` and ``out_valid`` fall before the next rising edge of
+``clk``. The project's reset path check times that assertion through the
+port flags' clear pins against the stream output budgets. The constraints
+give ``rst_n`` an input delay of 5.5 ns against ``s_axi_aclk``, the later
+time, for the AXI ready outputs and every recovery check. ``s_axi_aresetn``
+is timed with the AXI input budget (section 7).
 
 In scan shift, ``test_mode`` bypasses the reset synchronizers and both reset
 pins reach the clear pins directly, so both resets must be held high while
-the chains shift. The three ready flags at the AXI ready pins have no
-bypass: in scan they shift like any other flip-flop, and the ready outputs
-then show their ready registers ANDed with the loaded flags.
+the chains shift. The five port flags at the AXI ready, ``in_ready`` and
+``out_valid`` pins have no bypass: in scan they shift like any other
+flip-flop, and those outputs then show their registers ANDed with the
+loaded flags.
 
 After a core reset, software must write TILES and push the queue entries
 before it sets CTRL.ENABLE. Input samples are refused until then.
@@ -187,36 +190,36 @@ of its clock, and the minimum external delay is 0 ns on every port. The
 budgets count from the mean arrival of that clock at the block's registers,
 so the block's own insertion delay is not part of them. In scan shift every
 port gets 25% of the 40 ns period, 10 ns. The budgets at speed are given in
-the following table.
+the following table for each grade. Each applies to input and output alike.
 
-===========================================  ==============  =========  =========
-Ports                                        Clock           Input      Output
-===========================================  ==============  =========  =========
-``in_data``, ``in_valid``, ``in_ready``      ``clk``         3.5 ns     3.5 ns
-``out_data``, ``out_tag``, ``out_valid``,    ``clk``         4.3 ns     4.3 ns
+===========================================  ==============  ==============  ==============
+Ports                                        Clock           125 MHz grade   115 MHz grade
+===========================================  ==============  ==============  ==============
+``in_data``, ``in_valid``, ``in_ready``      ``clk``         3.5 ns          3.5 ns
+``out_data``, ``out_tag``, ``out_valid``,    ``clk``         4.3 ns          4.3 ns
 ``out_ready``
-AXI4-Lite signals, ``s_axi_aresetn``         ``s_axi_aclk``  9.5 ns     9.5 ns
-``rst_n``                                    ``s_axi_aclk``  5.5 ns
-``test_mode``, ``scan_en``, ``mbist_en``,    ``clk``         3.478 ns   3.478 ns
+AXI4-Lite signals, ``s_axi_aresetn``         ``s_axi_aclk``  9.5 ns          9.5 ns
+``rst_n``, input                             ``s_axi_aclk``  5.5 ns          5.5 ns
+``test_mode``, ``scan_en``, ``mbist_en``,    ``clk``         3.2 ns          3.478 ns
 ``mbist_done``, ``mbist_fail``,
 ``scan_in`` and ``scan_out`` 0 to 14
-``scan_in[15]``, ``scan_out[15]``            ``s_axi_aclk``  5.5 ns     5.5 ns
-===========================================  ==============  =========  =========
+``scan_in[15]``, ``scan_out[15]``            ``s_axi_aclk``  6.4 ns          6.956 ns
+===========================================  ==============  ==============  ==============
 
-The budget of 3.478 ns is 40% of the core clock period. In func and bist the
-path from ``s_axi_aresetn`` to the core domain's synchronizer is bounded by
-one AXI period and has no hold check, because a release late in the AXI
-period can fall on either side of the core edge. The chip must repeat that
-exception. The mode pins are held by case analysis in each mode
-(``test_mode``, ``scan_en`` and ``mbist_en`` at 0 in func, ``mbist_en`` at 1
-in bist, ``test_mode`` and ``scan_en`` at 1 in shift, ``test_mode`` at 1 with
-``scan_en`` and ``mbist_en`` at 0 in capture).
+The budgets of the test pins and of the scan chains are 40% of the period of
+their clock in the grade. The input delay of ``rst_n`` is the latest
+assertion that the constraints time, while the chip must assert it within
+1.5 ns of the ``s_axi_aclk`` edge (section 4). The AXI reset reaches the AXI
+domain alone, so no path from ``s_axi_aresetn`` needs an exception. The mode
+pins are held by case analysis in each mode (``test_mode``, ``scan_en`` and
+``mbist_en`` at 0 in func, ``mbist_en`` at 1 in bist, ``test_mode`` and
+``scan_en`` at 1 in shift, ``test_mode`` at 1 with ``scan_en`` and
+``mbist_en`` at 0 in capture).
 
 In shift and capture both clocks have the tester's period of 40 ns from one
 edge, and every port has 25% of it, input and output. ``test_mode`` takes
-both resets past their synchronizers to the clear pins, so there the AXI
-reset has no exception: its recovery and removal are timed against the
-core clock's edges like those of ``rst_n``. Capture times the functional
+both resets past their synchronizers to the clear pins, where their
+recovery and removal are timed like those of any input. Capture times the functional
 paths at the tester's period, the paths between ``clk`` and ``s_axi_aclk``
 from one pulse to the next, and the chain of ``s_axi_aclk`` registers
 against the core chains' registers.
@@ -284,23 +287,25 @@ revision 1, the part of release 1.4, BUSY covers only a tile in the engine
 and can read 0 while the looks of the last range bin are still in the block.
 The sequence at the ports is as follows.
 
-1. Raise ``mbist_en``. It passes through a two-stage synchronizer, after
-   which the block holds its functional logic in reset, drops ``in_ready``
-   and ``out_valid`` and refuses AXI transfers.
-2. Wait for ``mbist_done``. It rises after the 5,130th rising edge of
-   ``clk`` that follows the rise of ``mbist_en`` (44.61 us), and stays high
-   while ``mbist_en`` is high.
+1. Raise ``mbist_en``. It passes through a two-stage synchronizer and one
+   more register, after which the block holds its functional logic in
+   reset, drops ``in_ready`` and ``out_valid`` and refuses AXI transfers
+   (interface description, section 6).
+2. Wait for ``mbist_done``. It rises after the 5,131st rising edge of
+   ``clk`` that follows the rise of ``mbist_en`` (41.05 us at 125 MHz,
+   44.61 us at 115 MHz), and stays high while ``mbist_en`` is high.
 3. Read ``mbist_fail`` while ``mbist_done`` is high. It is set at the first
    miscompare and held until ``mbist_en`` falls, and the test runs to its
    end after a miscompare.
 4. Lower ``mbist_en``. ``mbist_done`` and ``mbist_fail`` fall after the
-   third rising edge of ``clk`` that follows. Leaving BIST acts as a core reset, so the registers return
-   to their reset values and software must start again with the sequence
-   of section 8.
+   fourth rising edge of ``clk`` that follows. Leaving BIST acts as a core
+   reset, so the registers return to their reset values and software must
+   start again with the sequence of section 8.
 
-The 5,130 cycles are the 5,120 accesses of the March C- test, the two
-synchronizer stages, three cycles before the first access and five cycles of
-read, compare and result registers after the last. The cycle counts were
+The 5,131 cycles are the 5,120 accesses of the March C- test, the two
+synchronizer stages and the register after them, three cycles before the
+first access and five cycles of read, compare and result registers after
+the last. The cycle counts were
 read on the final netlist with the kit's functional SRAM models (run record
 Scan and Memory BIST on the Final Netlist, section 3). In the same record a
 read data bit held at 0 in one tile macro set ``mbist_fail`` after 1,545

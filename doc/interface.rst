@@ -11,11 +11,13 @@ Matadi-SAS Interface
 
 The block's ports are listed below, grouped by interface. Every output comes
 straight from a register next to its pin, apart from ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready``. Each of these is the AND of its ready
-register and a ready flag, a two-stage synchronizer of ``rst_n`` in the AXI
-domain without a test bypass, so that it falls at once on a core reset
-(specification, section 9.2, and the design review's finding DR-21). Every
-data and valid input is registered next to its pin. The ready inputs
+``s_axi_wready``, ``s_axi_arready``, ``in_ready`` and ``out_valid``. Each of
+these is the AND of its register and a port flag, a two-stage synchronizer
+of ``rst_n`` in the port's clock domain without a test bypass, so that it
+falls at once on a core reset (specification, section 9.2, and the design
+review's findings DR-21 and DR-26). Every data and valid input is registered
+next to its pin, and ``in_valid`` and the MARK bit of ``in_data`` also enter
+the decision of ``in_ready`` (specification, section 3.2). The ready inputs
 ``out_ready``, ``s_axi_bready`` and ``s_axi_rready`` drive the load enables of
 their interface's output registers directly, because a registered ready would
 repeat or withdraw a transfer.
@@ -104,7 +106,7 @@ The responses are given in the following table.
 Case                                      Response
 ========================================  ====================================
 Access to a register in section 4         OKAY
-Address bits 1:0 not zero                 SLVERR, no effect
+Address bits 1:0 not zero                 SLVERR, no effect, read data 0
 Address not in section 4                  SLVERR, no effect, read data 0
 Write to a read-only register             OKAY, no effect
 Write to QUEUE, queue full, no release    SLVERR, STATUS.OVERFLOW set
@@ -170,8 +172,10 @@ ID             0x4D534102                           0x4D534101
 
 A request is taken by the core at the rising edge of ``clk`` that follows the
 ``s_axi_aclk`` edge of its handshake, which is the ``clk`` edge between two
-``s_axi_aclk`` edges. A write and a read taken at the same edge are served
-one after the other, the write first. Events inside the block reach the
+``s_axi_aclk`` edges. A write and a read that reach the core at the same
+edge are served one after the other: the write is taken at that edge and
+the read at the next, so that the read returns the state that the write's
+edge left. Events inside the block reach the
 registers at the edges given in the following table, counted in rising edges
 of ``clk``.
 
@@ -179,8 +183,12 @@ of ``clk``.
 Event                       Edge at which it takes effect
 ==========================  ===================================================
 Register write              First edge after the handshake edge
+CTRL.ENABLE set             ``in_ready`` is high from the second edge after the
+                            write takes effect, while a tile buffer is free
 CTRL.ENABLE cleared         ``in_ready`` is low from the second edge after the
                             write takes effect
+Marker accepted             BURSTS counts it at the first edge after the
+                            acceptance
 Framing fault               Second edge after the faulting sample is accepted
 Look exponent over 127      With ``out_ready`` high, 264 edges before the
                             transfer of the first sample of its range bin
@@ -243,6 +251,8 @@ pass                                        with STATUS.BUSY set
 Push at the edge where a waiting burst      The burst takes the entry at the  ``test=directed``
 looks for its entry                         next edge
 TILES write during a burst                  Takes effect at the next marker   ``test=framing``
+TILES write taking effect at the edge at    Applies to that burst             not aimed
+which a marker is accepted
 TILES write taking effect at the edge       Applies to the next burst         ``test=directed``
 after a marker is accepted
 CTRL.ENABLE cleared during a burst          Samples taken while ``in_ready``  ``test=ready_toggle``
@@ -265,8 +275,15 @@ Access taken by the core at the edge        Answered as usual, and the hold   ``
 before the BIST hold begins                 then clears its effect with the
                                             registers
 Core reset with a transaction accepted      SLVERR, no effect                 ``test=core_reset``
-AXI reset with a transaction in progress    No response, and the core takes   ``test=axi_reset``
-                                            the request at most once
+AXI reset with a transaction in progress    No response. A request whose      ``test=axi_reset``
+                                            handshake came before the reset
+                                            is taken by the core exactly
+                                            once, whole, and takes effect
+Last sample of a tile offered with gaps in  ``in_ready`` stays high, and the   ``test=last_sample``
+``in_valid`` while the other buffer is      sample is accepted at the first
+full                                        edge with ``in_valid`` high.
+                                            ``in_ready`` falls at the edge
+                                            after that acceptance
 Corner turn writing one tile buffer while   No conflict, since a buffer is    ``test=workload``
 the engine reads the other                  refilled only after the first
                                             pass of range bin 7 has read it
@@ -281,12 +298,20 @@ BIST and functional access to one macro     Ruled out, since the processing   ``
 ==============================
 
 The behaviour of each reset alone and of memory BIST, as seen at the ports,
-is given in the following table.
+is given in the following table. For BIST, E is the first rising edge of
+``clk`` at which ``mbist_en`` is high, and the edges after it are E+1, E+2
+and so on.
 
 ======================  =====================================================
 Event                   Ports
 ======================  =====================================================
-Core reset              ``in_ready`` and ``out_valid`` fall at once.
+Core reset              ``in_ready`` and ``out_valid`` fall before the next
+                        rising edge of ``clk``, within their output budgets,
+                        when ``rst_n`` is asserted within the bound of the
+                        specification's section 9.2, so no stream transfer
+                        is taken at any edge after the assertion.
+                        ``out_data`` and ``out_tag`` read 0 from the second
+                        rising edge of ``clk`` after it.
                         ``s_axi_awready``, ``s_axi_wready`` and
                         ``s_axi_arready`` fall at once. An accepted
                         transaction is answered with SLVERR. After the
@@ -295,29 +320,33 @@ Core reset              ``in_ready`` and ``out_valid`` fall at once.
 AXI reset               ``s_axi_*`` outputs fall at once, and a transaction in
                         progress ends with no response. The streams go on,
                         and the registers keep their values.
-BIST entry              ``in_ready`` and ``out_valid`` fall within three cycles
-                        of ``mbist_en``, also while a sample is held by
-                        ``out_ready``. The AXI port refuses new transfers
-                        and answers accepted ones with SLVERR, except a
-                        transaction that the core takes before the hold
-                        begins, which is answered as usual, and whose effect
-                        the hold then clears with the registers.
-BIST end                ``mbist_done`` rises at the 5,130th rising edge of
-                        ``clk``, counting the first edge at which ``mbist_en``
-                        is high as the first, and ``mbist_fail`` stays low
-                        with good macros.
+BIST entry              The AXI ready outputs are low after the first
+                        ``s_axi_aclk`` edge from E+2 on, until the exit. A
+                        transfer accepted at E+2 is taken by the core at E+3
+                        and answered as usual, and the hold then clears its
+                        effect with the registers. A transfer accepted at
+                        E+3 is answered with SLVERR. ``in_ready`` and
+                        ``out_valid`` fall at E+3, also while a sample is
+                        held by ``out_ready``. The hold begins after E+3, so
+                        no port accepts a transfer at E+4 or later, and
+                        ``out_data`` and ``out_tag`` read 0 from E+5.
+BIST end                ``mbist_done`` rises at the 5,131st rising edge of
+                        ``clk``, counting E as the first, and ``mbist_fail``
+                        stays low with good macros.
 Core reset in BIST      ``mbist_done`` and ``mbist_fail`` fall at once. With
                         ``mbist_en`` still high the test starts again, and
-                        ``mbist_done`` rises at the 5,132nd edge counted from
+                        ``mbist_done`` rises at the 5,133rd edge counted from
                         the first edge at which ``rst_n`` is high. The two
                         extra edges are those of the core reset synchronizer.
 BIST exit               Acts as a core reset, also before ``mbist_done``
-                        has risen. The macros then hold part of a test
-                        background, which is never seen at the ports.
+                        has risen. ``mbist_done`` and ``mbist_fail`` fall
+                        after the fourth rising edge of ``clk`` at which
+                        ``mbist_en`` is low. The macros then hold part of a
+                        test background, which is never seen at the ports.
 ======================  =====================================================
 
 ``out_data`` and ``out_tag`` read 0 during a core reset and while BIST holds
-the processing.
+the processing, from the edges given in the table.
 
 The first transfer after a reset is allowed in the first cycle after the
 reset's release has passed its synchronizer, two rising edges of the

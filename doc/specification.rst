@@ -90,6 +90,12 @@ CTRL.ENABLE. Otherwise ``in_ready`` is high while a tile buffer is free to be
 filled. A sample is accepted in every cycle in which ``in_valid`` and
 ``in_ready`` are both high at the rising edge of ``clk``.
 
+A buffer that holds part of a tile stays free until the tile's last sample
+is accepted. When the other buffer is full, ``in_ready`` falls at the edge
+at which that sample is accepted, whatever ``in_valid`` did before it. The
+decision reads ``in_valid`` and the MARK bit at the pins, since a marker
+starts a new tile instead of completing one.
+
 The corner turn discards accepted samples until the first sample with MARK
 set, which starts a burst. Each accepted marker increments an 8-bit burst
 number, which starts at 0 after a core reset, so the first burst after a reset
@@ -104,7 +110,8 @@ Two framing faults are defined. Both set the sticky STATUS.FRAMING bit.
   burst at its last complete tile. The partly filled tile is discarded, and
   the marked sample is the first sample of the next burst.
 * A sample without a marker where the tile count has ended is discarded, as
-  are the samples after it up to the next marker. The burst itself is complete.
+  are the samples after it up to the next marker. The burst itself is
+  complete. Only the first such sample is a framing fault.
 
 A burst that is closed before its first tile is complete has no tiles. Its
 burst number is used up, and its queue entry is released unused (section 7).
@@ -343,7 +350,11 @@ Total                                           1,076            1,972
 ==============================================  ===============  ===============
 
 The specification's limit is 2,100 cycles per range bin. With one butterfly
-the lanes share it on alternate cycles, so the pass count stays 20.
+the lanes share it on alternate cycles, so the pass count stays 20. The
+totals hold between range bins of one tile, measured between the first
+samples of consecutive range bins with ``out_ready`` high throughout. The
+first range bin of a tile takes one cycle more, and the first range bin of
+a burst five more.
 
 8.2 Bank plan
 -------------
@@ -459,36 +470,45 @@ divider's phase. No synchronizer is used between them.
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
 ``s_axi_aresetn`` for ``s_axi_aclk``. Each is asserted asynchronously and
-released through a two-stage reset synchronizer in its own domain, and each
-also reaches the other domain through a synchronizer of its own.
+released through a two-stage reset synchronizer in its own domain. The core
+reset also reaches the AXI domain through synchronizers of its own, and the
+AXI reset reaches no register of the core domain.
 
 A core reset alone clears the corner turn, the exponent store's tile state,
 the engine, the queue, the look buffer and the registers, and drops
 ``in_ready`` and ``out_valid``. Its copy in the AXI domain clears the AXI
-ready registers, the request toggles and the core status. Three more copies
-in the AXI domain, the ready flags, stand one at each AXI ready pin, and
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are each the AND of
-their register and their flag, so they drop at once. All copies release on
-the same AXI edge, two edges after the release of ``rst_n``, and a ready
-register rises two edges after that at the earliest, so the flags change no
-cycle that the ports show. A transaction that was accepted before the reset and not yet answered is
-answered with SLVERR, and no new transaction is accepted until the core reset
-has been released in both domains.
+ready registers, the request toggles with their addresses and data, and the
+core status. Five more copies, the port flags, stand one at each of the
+pins ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``in_ready``
+and ``out_valid``, in the pin's clock domain. Each of these outputs is the
+AND of its register and its flag, so they drop at once. Every copy of a
+domain releases on the same edge, two edges after the release of ``rst_n``,
+and the registers behind the flags rise later, so the flags change no cycle
+that the ports show. A transaction that was accepted before the reset and
+not yet answered is answered with SLVERR, and no new transaction is
+accepted until the core reset has been released in both domains.
 
 An AXI reset alone ends any AXI transaction in progress without a response,
-and clears the AXI interface. Its copy in the core domain clears only the
-register file's request handshake. Processing, the queue and the register
-contents are untouched. A request that the core took before the reset has
-taken effect. Every AXI request is taken by the core exactly once.
+and clears the AXI interface's pin, ready, pending and response registers.
+The request toggles, addresses and data that the core reads take the core
+reset alone, so a core edge sees no change from an AXI reset. A request
+whose handshake came before the reset is taken by the core at the next
+``clk`` edge, whole, and takes effect. Processing, the queue and the
+register contents are otherwise untouched. Every AXI request is taken by
+the core exactly once.
 
 The chip must assert either reset alone only right after a rising edge of
 ``s_axi_aclk``, and the release of each is synchronized. ``rst_n`` must be
-asserted within 5.5 ns of that edge. Its path through the ready flags' clear
-pins to the AXI ready outputs is timed as an input of ``s_axi_aclk`` with that
-delay, so the ready outputs fall within the AXI output budget of the same
-period: 16.0 - 5.5 - 9.5 - 0.26 = 0.74 ns at 62.5 MHz. The clear of the AXI
-registers through the other copy must reach the AXI registers that they
-feed by the next AXI edge.
+asserted within 1.5 ns of that edge, so that the stream ports drop before the
+next rising edge of ``clk``. Its paths through the port flags' clear pins to
+``in_ready`` and ``out_valid`` are timed from that assertion against the
+stream output budgets at that edge, 8.0 - 1.5 - 3.5 - 0.26 = 2.74 ns and
+8.0 - 1.5 - 4.3 - 0.26 = 1.94 ns at 125 MHz, and its paths through the clear
+of the look output registers to ``out_data`` and ``out_tag`` against the edge
+after it. The AXI ready outputs fall within the AXI output budget of the same
+period from an assertion as late as 5.5 ns, 16.0 - 5.5 - 9.5 - 0.26 = 0.74 ns
+at 62.5 MHz. The clear of the AXI registers through the core reset's copy
+must reach the AXI registers that they feed by the next AXI edge.
 
 9.3 Modes
 ---------
@@ -521,14 +541,18 @@ times their enable paths and a stuck enable can be observed.
 10 Memory BIST
 ==============
 
-``mbist_en`` passes through a two-stage synchronizer. While its synchronized
-copy is set, the corner turn, engine, look buffer and queue are held in
-reset, with ``in_ready`` and ``out_valid`` low, every functional macro enable
-low and the AXI interface refusing transfers as in a core reset. The hold
-begins one cycle before A_BIST_EN rises and ends one cycle after it falls,
-and the controller makes no access in the cycle next to either change.
-Leaving BIST acts as a core reset, so the registers return to their reset
-values.
+``mbist_en`` passes through a two-stage synchronizer, and the controller
+acts on a register after it, one edge later. While that register is set,
+the corner turn, engine, look buffer and queue are held in reset, with
+``in_ready`` and ``out_valid`` low, every functional macro enable low and
+the AXI interface refusing transfers as in a core reset. The AXI ready
+registers load only while the synchronizer's output is clear, so the AXI
+ready outputs are low at every edge of the hold. ``in_ready`` and
+``out_valid`` load the hold at the edge at which it begins. The hold begins
+one cycle before A_BIST_EN rises and ends one cycle after it falls, and the
+controller makes no access in the cycle next to either change. Leaving BIST
+acts as a core reset, so the registers return to their reset values.
+Interface section 6 gives the edges at the ports.
 
 BIST entry discards every tile and look that the block holds, and a look
 that is leaving on the output stream is cut short. To keep that work,
@@ -754,8 +778,8 @@ free clock. Among them are the corner turn's ``valid_q``, ``ready_q``,
 ``framing_fault``, the engine's ``operation`` pipeline and bank enables, the
 AXI port's pin and ready registers and ``core_up``, the sticky STATUS bits,
 the memory test controller's state, counters, macro enables, ``func_release``,
-``mbist_done`` and ``mbist_fail``, the synchronizer of ``mbist_en``, and the
-ready flags.
+``mbist_done`` and ``mbist_fail``, the synchronizer of ``mbist_en`` and the
+register after it, and the port flags.
 
 A one-cycle strobe such as ``write_enable`` must fall in the cycle after its
 event whether or not another event follows. Under a gate that only an offered
@@ -810,6 +834,12 @@ Reset synchronizers, flags  0      0        16       0, 0
 Total                       72     5,365    1,403    4,919, 3,840
 ==========================  =====  =======  =======  =======================
 
+The table gives the synthesis of release 1.6. The RTL since release 1.6.1
+has three more flip-flops on the free clock, 18 in the reset synchronizers
+and flags and 26 in ``u_mbist``: the two port flags of ``in_ready`` and
+``out_valid`` and the memory test's request register, less the core-domain
+synchronizer of the AXI reset. The gates are unchanged.
+
 Before gating, 3,184 flip-flops ran on the free clock. The 40 new gates took
 1,781 of them. The 1,079 that had a load enable each lost their hold
 multiplexer. The other 702 loaded in every cycle and now load only with
@@ -856,7 +886,9 @@ Static IR drop, slow corner            21.6 mV (2% of 1.08 V) on VDD and on
 Core-clock skew                        0.6 ns at most
 Hold buffers                           under 10% of cell area
 Cycles per range bin                   2,100 at most; the design takes
-                                       1,972, 15.8 us at 125 MHz
+                                       1,972, 15.8 us at 125 MHz, one
+                                       more for a tile's first range bin
+                                       and five more for a burst's
 Size                                   about 31,000 cells and 14 macros
 Starting utilization                   53%
 =====================================  =======================================
@@ -874,5 +906,6 @@ ports. Revision 2 (section 8.4 and the design review, section 6) was made
 on the routed layout of release 1.4 with spare cells, from a patch to that
 RTL, and the repository's RTL holds it since release 1.6. Release 1.6 adds
 the clock gates of section 12 in a new layout, with the same function at
-the ports and registers. A later change of the RTL needs a reason from a report, a review
+the ports and registers. Release 1.6.1 changes the RTL for the design
+review's findings DR-23 to DR-26, four faults at the ports. A later change of the RTL needs a reason from a report, a review
 or a failing test, and the same review as a change of the architecture.

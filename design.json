@@ -44,11 +44,11 @@
       "+test=ready_toggle",
       "+test=backpressure",
       "+test=centroid_sweep",
-      "+test=long_burst",
+      "+test=long_burst +then=last_sample",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=framing",
-      "+test=bist",
+      "+test=bist +then=bist_port",
       "+test=exponent_queue",
       "+test=directed +macro_fault1=u_bank_s1,sa,45,5,0 +macro_fault2=u_bank_l2,cfid,40,9,fall,12,50,0"
     ]

@@ -23,11 +23,12 @@ model's stream and the pushes with the model's judgement.
 
 The model is ``model/matadi_model.py`` and follows the specification's
 sections 3 to 7 equation by equation. The vector generator
-``model/gen_cases.py`` builds each run's scenario from fixed seeds, runs the
-model over it and writes the vectors into ``tests/cases``. The bench is
+``model/gen_cases.py`` builds each test's scenario from fixed seeds, runs
+the model over it and writes the vectors into ``tests/cases``. The bench is
 ``tb/matadi_tb.sv``, with the top ``matadi_tb`` and the block instantiated
-once as ``dut``. It reads the vectors with ``$readmemh`` and selects its run
-with ``+test=NAME``.
+once as ``dut``. It reads the vectors with ``$readmemh``, selects the first
+test of a run with ``+test=NAME`` and a second test with ``+then=NAME``
+(section 5).
 
 2 Reference Model
 =================
@@ -109,11 +110,12 @@ Access offered during BIST             Either OKAY after the exit, with the
 3 Vectors
 =========
 
-Each run has three files in ``tests/cases``, named after the run. Every file
-begins with a comment line saying that ``python3 model/gen_cases.py`` wrote
-it. The generator rewrites all of them with fixed seeds, and
-``tests/test_model.py`` regenerates four runs and compares them with the
-committed files byte for byte.
+Each test that sends samples has three files in ``tests/cases``, named
+after the test. ``bist_port`` sends none and has no files. Every file begins
+with a comment line saying that ``python3 model/gen_cases.py`` wrote it. The
+generator rewrites all of them with fixed seeds, and ``tests/test_model.py``
+regenerates the files of four tests and compares them with the committed
+files byte for byte.
 
 The files are described in the following table.
 
@@ -147,23 +149,33 @@ CTRL against the model, and clears the sticky bits by writing ones.
 The centroid sweep sends one tile 64 times and compares each look's tag on
 every sample and a CRC-32 of its samples, which keeps its vectors to 40 kB.
 All other runs compare every sample and tag in full. The folder holds about
-2.7 MB.
+3.5 MB.
 
 4 Bench
 =======
 
 The bench drives ``clk`` from ``+period_ns`` and ``s_axi_aclk`` at twice
 that period, toggled on every rising edge of ``clk`` so that the rising edges
-coincide. Every drive lands 1 ns after the edge that decides it. Both resets
-are asserted 1 to 2 ns after a rising edge of ``s_axi_aclk``, as the
-specification's section 9.2 requires of the chip, and released either right
-after an ``s_axi_aclk`` edge or right after the ``clk`` edge between two of
-them. The resets that cut a push at a queue release in ``test=core_reset``
-and ``test=axi_reset`` are asserted 5.5 ns after the edge, the latest time
-that section 9.2 allows.
+coincide. Every drive lands 1 ns after the edge that decides it. After the
+reset at the start of a run, each reset is asserted alone right after a
+rising edge of ``s_axi_aclk``, as the specification's section 9.2 requires
+of the chip, and released either right after an ``s_axi_aclk`` edge or right
+after the ``clk`` edge between two of them.
+
+The specification's section 9.2 requires ``rst_n`` to be asserted within
+1.5 ns of the edge. The bench asserts it 1.0 ns after the edge, and 1.5 ns
+after it where it aims at the latest assertion: the six resets of
+``test=core_reset`` with an access open and the two that cut a push at a
+queue release. A core reset that the bench would place later than 1.5 ns
+fails the run. The AXI reset is asserted 1.0 to 2.0 ns after the edge, and
+5.5 ns after it where it cuts a push at a queue release in
+``test=axi_reset``. Both times lie within the AXI input budget of 9.5 ns
+(the integration description, section 7) and before the next ``clk`` edge.
 
 The bench stops after eight failed checks. ``+error_limit=N`` raises that
-number, for a run whose failures are all to be listed.
+number, for a run whose failures are all to be listed. The simulator's own
+limit on ``$error`` must then be raised too, since it otherwise ends the run
+at the first failed check.
 
 The following checks are active in every run. Each prints ``BENCH FAIL``
 with the time, cycle and values, raises ``$error`` and ends the run.
@@ -172,30 +184,50 @@ with the time, cycle and values, raises ``$error`` and ends the run.
   sample beyond it.
 * ``out_data`` and ``out_tag`` held and ``out_valid`` kept while
   ``out_ready`` is low, except at a core reset or BIST entry.
-* ``in_ready`` and ``out_valid`` low in core reset and BIST, ``out_data``
-  and ``out_tag`` at 0 there, and ``in_ready`` low while CTRL.ENABLE is
+* ``in_ready`` and ``out_valid`` low in core reset and in BIST from E + 4,
+  and ``out_data`` and ``out_tag`` at 0 in core reset and in BIST from
+  E + 5, where E is the first edge at which ``mbist_en`` is high (the
+  interface description, section 6). ``in_ready`` low while CTRL.ENABLE is
   clear.
-* No address or data handshake on the AXI port in core reset or BIST, every
-  response matched to one open transaction, and a response neither
-  withdrawn nor changed before its ready.
+* No address or data handshake on the AXI port in core reset or in BIST
+  from E + 4, every response matched to one open transaction, and a
+  response neither withdrawn nor changed before its ready.
 * Every ``s_axi_*`` output low in AXI reset.
 * ``mbist_fail`` low throughout, except in the BIST entries of
   ``test=directed`` that plant a macro fault, and ``mbist_done`` low
   outside BIST.
-* A watchdog on the run's cycle count and on every wait for outputs.
+* A watchdog on each test's cycle count and on every wait for outputs.
 
 5 Runs
 ======
 
-The twelve runs are listed in the bench entry of ``design.json``. The following
-table gives what each checks, the specification's sections and the
-findings of the Matadi-SAS Design Review that it covers.
+The bench entry of ``design.json`` lists twelve runs, which hold fourteen
+tests. The plusarg ``+test=NAME`` selects a run's first test, and two runs
+select a second test with ``+then=NAME``. The second test starts once the
+first has ended, from a core reset asserted 1 ns after an ``s_axi_aclk``
+edge and released six edges later. The registers must then read their reset
+values. The test loads its own vectors and starts from the bench state of a
+new run, with its own watchdog, and its failures carry its name. The
+sign-off names each run after its plusargs, as the following table gives
+for the two runs with two tests.
+
+====================================  ====================================
+Run                                   Tests
+====================================  ====================================
+``test=long_burst,then=last_sample``  ``long_burst``, then ``last_sample``
+``test=bist,then=bist_port``          ``bist``, then ``bist_port``
+====================================  ====================================
+
+The other ten runs are named ``test=NAME`` after their one test. In this
+document ``test=NAME`` names the test NAME. The following table gives what
+each test checks, the specification's sections and the findings of the
+Matadi-SAS Design Review that it covers.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 50 16 10
 
-   * - Run
+   * - Test
      - Checks
      - Sections
      - Finding
@@ -246,36 +278,39 @@ findings of the Matadi-SAS Design Review that it covers.
      - 3.1, 6
      -
    * - ``test=core_reset``
-     - Six core resets in mid-traffic, with a write or a read offered and
-       not taken, taken and not answered (SLVERR required), or answered and
-       held, released at both clock phases. An access is offered in the
-       first cycle after each release, the registers are read at their
-       reset values. Two segments then aim a fifth push at the release of
-       burst 0 on a full queue, with the core reset asserted 5.5 ns after
+     - Six core resets in mid-traffic, asserted 1.5 ns after an
+       ``s_axi_aclk`` edge, with a write or a read offered and not taken,
+       taken and not answered (SLVERR required), or answered and held,
+       released at both clock phases. An access is offered in the first
+       cycle after each release, the registers are read at their reset
+       values. Two segments then aim a fifth push at the release of
+       burst 0 on a full queue, with the core reset asserted 1.5 ns after
        the ``s_axi_aclk`` edge before the push edge (SLVERR required) or
        after the one that follows it (OKAY required, kept while
        ``s_axi_bready`` is held low across the reset), and the registers
        must read their reset values after the release. A final segment of
        two bursts is compared with the model.
      - 7, 9.2, 6 of the interface description
-     - DR-4, DR-6, DR-13, DR-16
+     - DR-4, DR-6, DR-13, DR-16, DR-26
    * - ``test=axi_reset``
      - Four AXI resets during a stream of four bursts, each with a write and
        a read in two different phases, released at both clock phases. A
        write and a read are offered in the first cycle after each release.
-       Queue pushes across the reset are counted exactly once by
-       QUEUE_COUNT and the QUEUE read-back, CTRL and TILES keep their
-       values, and the stream is compared throughout. Then entry 4 is aimed
-       at the release of burst 0 on the full queue, with the AXI reset
-       asserted 5.5 ns after the ``s_axi_aclk`` edge that follows the push
-       edge: no response may come, and QUEUE_COUNT must read 4, OVERFLOW
-       clear and QUEUE entry 4. After the release of burst 1 entry 5 fills
-       the queue again, and a push aimed at the release of burst 2, with the
-       AXI reset after the edge before the push edge, must give no response,
-       QUEUE_COUNT 3, OVERFLOW clear and QUEUE unchanged. Both releases are
-       checked at the push edge from the stream.
+       A push whose handshake came before the reset must be taken by the
+       core, every push is counted exactly once by QUEUE_COUNT and the
+       QUEUE read-back, CTRL and TILES keep their values, and the stream is
+       compared throughout. Then entry 4 is aimed at the release of burst 0
+       on the full queue, with the AXI reset asserted 5.5 ns after the
+       ``s_axi_aclk`` edge that follows the push edge. No response may
+       come, and QUEUE_COUNT must read 4, OVERFLOW clear and QUEUE entry 4.
+       After the release of burst 1 entry 5 fills the queue again, and a
+       push is aimed at the release of burst 2 with the AXI reset after the
+       edge before the push edge, which is the edge of its handshake. No
+       response may come, and the push must take effect with the release,
+       so QUEUE_COUNT must read 4, OVERFLOW clear and QUEUE the pushed
+       entry. Both releases are checked at the push edge from the stream.
      - 7, 9.2
-     - DR-5, DR-14, DR-16
+     - DR-5, DR-14, DR-16, DR-25
    * - ``test=framing``
      - A core reset in mid-burst after junk samples before the marker, then
        a TILES write in mid-burst, an early marker inside a tile, a long
@@ -289,24 +324,26 @@ findings of the Matadi-SAS Design Review that it covers.
      - 3.1, 3.2, 3.3, 7
      - DR-6, DR-11
    * - ``test=bist``
-     - Three BIST entries. The first comes in mid-traffic with input
+     - Five BIST entries. The first comes in mid-traffic with input
        offered and output ready. ``in_ready`` and ``out_valid`` stay low
-       from the fourth cycle, a write and a read offered during BIST are not
-       taken, ``mbist_done`` rises exactly at the 5,130th edge with
-       ``mbist_fail`` low, and after the exit the registers hold their reset
-       values and a new burst matches the model. The second comes while a
-       look is held by ``out_ready`` and the engine works on the burst's
-       last tile. A core reset strikes 2,000 cycles into the test, and
-       ``mbist_done`` must rise exactly two edges later than from
-       ``mbist_en``. The third is left in the middle of march element 4,
-       after which the burst runs again in full and matches the model. The
-       fourth and fifth come at a fifth push aimed at the release of burst 0
-       on a full queue: ``mbist_en`` raised after the ``s_axi_aclk`` edge
-       three edges before the push edge must give OKAY, and five edges
-       before, SLVERR. In both the registers must hold their reset values
-       after the exit.
+       from E + 4, ``out_data`` and ``out_tag`` read 0 from E + 5, a write
+       and a read offered during BIST are not taken, ``mbist_done`` rises
+       exactly at the 5,131st edge with ``mbist_fail`` low, and after the
+       exit the registers hold their reset values and a new burst matches
+       the model. The second comes while a look is held by ``out_ready``
+       and the engine works on the burst's last tile, and ``out_valid``
+       must still be high at E + 3. A core reset strikes 2,000 cycles into
+       the test, and ``mbist_done`` must rise exactly two edges later than
+       from ``mbist_en``. The third is left in the middle of march element
+       4, after which the burst runs again in full and matches the model.
+       The fourth and fifth come at a fifth push aimed at the release of
+       burst 0 on a full queue. ``mbist_en`` raised after the ``clk`` edge
+       four edges before the push edge puts the push's handshake at E + 2,
+       which must give OKAY, and raised after the ``s_axi_aclk`` edge five
+       edges before, at E + 3, which must give SLVERR. In both the
+       registers must hold their reset values after the exit.
      - 7, 10, 6 of the interface description
-     - DR-7, DR-15, DR-20
+     - DR-7, DR-15, DR-20, DR-24
    * - ``test=exponent_queue``
      - Four pushes fill the queue, the last with a read of QUEUE taken at
        the same edge. A fifth gets SLVERR and sets STATUS.OVERFLOW without
@@ -335,15 +372,58 @@ findings of the Matadi-SAS Design Review that it covers.
        ``+macro_fault2``): a cell of bank S1 stuck at 0, then an idempotent
        coupling fault in bank L2 that only march element 4 in its stated
        direction finds. ``mbist_fail`` must be seen first exactly at the
-       edge of section 5.2, 1,636 and 4,592 edges after the rise of
-       ``mbist_en``, stay high, and fall with ``mbist_done`` four edges after
-       ``mbist_en``; ``mbist_done`` must still be seen at edge 5,131. Then
-       four segments place a push at the edge where a burst looks for its
-       entry, a fifth aims a TILES write at the edge after a marker, and
-       three more aim a fifth push on a full queue one edge before, at and
-       one edge after the edge where a burst takes its entry (section 5.3).
+       edge of section 5.2, 1,637 and 4,593 edges after the rise of
+       ``mbist_en``, and stay high. ``mbist_done`` must still be seen at
+       edge 5,132, and both must be seen low at the fifth edge after the
+       fall of ``mbist_en``. Then four segments place a push at the edge
+       where a burst looks for its entry, a fifth aims a TILES write at the
+       edge after a marker, and three more aim a fifth push on a full queue
+       one edge before, at and one edge after the edge where a burst takes
+       its entry (section 5.3).
      - 3.1, 7, 10, 5 of the interface description
      - DR-16, DR-17
+   * - ``test=last_sample``
+     - Two segments with TILES at 1 and their entries queued, whose inputs
+       go in at every edge. In the first, once 2,047 samples of burst 1
+       have been accepted at edge X while the engine holds burst 0's tile,
+       the last sample of burst 1 is offered only at X + 2, X + 4 and so on.
+       ``in_ready`` must be high at X + 1, the sample must be accepted at
+       X + 2, and ``in_ready`` must be low at X + 3 and stay low until it
+       rises between the last look passes of burst 0's range bins 6 and 7,
+       within the first pass of range bin 7. Software then clears
+       CTRL.ENABLE and reads STATUS until BUSY is 0. All 4,096 outputs of
+       both bursts must have left before the edge of that read, and no
+       output may come after ``mbist_en`` is raised. In the second segment
+       the marker of burst 2 stands in the place of burst 1's last sample,
+       with the same gaps. It must be accepted at X + 2 and the next sample
+       at X + 3, and ``in_ready`` must be low at the edge after burst 2's
+       tile is complete. Both segments are compared with the model,
+       including FRAMING and BURSTS at a checkpoint.
+     - 3.2, 3.3, 3.4, 8.4, 10
+     - DR-23
+   * - ``test=bist_port``
+     - 24 BIST entries with CTRL.ENABLE set, both tile buffers free and no
+       samples, while a write of TILES and a read of ID are kept offered,
+       each valid held high until its handshake and the next request offered
+       right after it. E is an ``s_axi_aclk`` edge in twelve entries and the
+       ``clk`` edge between two in the others. The requests start after
+       either kind of edge, and ``mbist_en`` rises 8 + 2n edges later, or
+       one edge more for the phase of E, for n from 0 to 5, which places E
+       at every phase of the request cycle. ``in_ready`` must be high up to
+       E + 3 and low from E + 4, the AXI ready outputs must be low at every
+       edge after the first ``s_axi_aclk`` edge from E + 2 on up to the edge
+       at which ``mbist_en`` is first seen low, and no handshake may come
+       in between. A handshake up to E + 2 must be answered as usual and
+       one at E + 3 with SLVERR, and the run fails unless a write and a read
+       meet each of the two cases. One entry of each phase of E runs until
+       ``mbist_done`` is seen at edge 5,132 and requires ``mbist_done`` low
+       at the fifth edge after the fall of ``mbist_en``, and the others
+       leave after 40 edges. After each exit the requests offered during
+       the hold must be answered OKAY with their effect or SLVERR without,
+       the registers must hold their reset values apart from the effect of
+       such a write, and a new write and read of TILES must succeed.
+     - 10, 5.2 and 6 of the interface description
+     - DR-15, DR-24
 
 5.1 Macro faults
 ----------------
@@ -401,21 +481,24 @@ visits address i at step i, a down element address 511 - i. A macro with
 fewer words takes part only at the addresses it has.
 
 The cycle of an access follows from the integration description, section
-9.2: the 5,130 edges to ``mbist_done`` are two synchronizer stages, three
-cycles before the first access, the 5,120 accesses and five cycles of read,
-compare and result registers. Access k thus falls in the cycle after edge
-k + 5, and a miscompare in its read data passes the read data, the compare
-register of its macro wrapper and the result register, so ``mbist_fail``
-rises at edge k + 8 and the bench, which counts the edge at which it sees
-an output (as for ``mbist_done`` at 5,131), sees it at edge k + 9. The
-same description gives 1,545 edges for a read data bit of a tile macro held
-at 0, whose first read of a 1 is access 1,537 (element 2, address 0), which
-agrees with k + 8.
+9.2, with the specification's section 10 and the interface description,
+section 6. The 5,131 edges to ``mbist_done`` are two synchronizer stages,
+the register after them on which the controller acts, three cycles before
+the first access, the 5,120 accesses and five cycles of read, compare and
+result registers. Access k thus falls in the cycle after edge k + 6, and a
+miscompare in its read data passes the read data, the compare register of
+its macro wrapper and the result register, so ``mbist_fail`` rises at edge
+k + 9. The bench counts the edge at which it sees an output, as for
+``mbist_done`` at 5,132, and so sees it at edge k + 10. Before the register
+was added, the run record Scan and Memory BIST on the Final Netlist gave
+1,545 edges for a read data bit of a tile macro held at 0, whose first read
+of a 1 is access 1,537 (element 2, address 0), which agrees with the k + 8
+of that design.
 
 Stuck cell. Word 45, bit 5 of bank S1 stuck at 0 reads 0 in element 1 as
 expected, keeps 0 against the write of 1, and fails the read of 1 in element
-2 at access 1,537 + 2 x 45 = 1,627. ``mbist_fail`` rises at edge 1,635 and
-is seen at 1,636. Bit 5 lies in the group of bits 7:0, the only group whose
+2 at access 1,537 + 2 x 45 = 1,627. ``mbist_fail`` rises at edge 1,636 and
+is seen at 1,637. Bit 5 lies in the group of bits 7:0, the only group whose
 compare the mutant of the bank S1 comparator changes (the run record Macro
 Faults in BIST, section 1).
 
@@ -456,8 +539,8 @@ so its edge depends on the order of element 4's reads: an idempotent
 coupling fault in bank L2 where a fall of bit 9 of word 40 (the aggressor,
 above) forces bit 50 of word 12 (the victim, below) to 0. Element 4 writes
 word 40 at step 471 (access 4,528), and reads word 12 at step 499, access
-3,585 + 2 x 499 = 4,583. ``mbist_fail`` rises at edge 4,591 and is seen at
-4,592. The bench repeats this derivation for each fault from its plusarg,
+3,585 + 2 x 499 = 4,583. ``mbist_fail`` rises at edge 4,592 and is seen at
+4,593. The bench repeats this derivation for each fault from its plusarg,
 with a March C- of its own over the fault's cells, prints the access, the
 element and the edge, requires the same access from an all-0 and an all-1
 start, and for the second fault requires that the same test with element 4
@@ -546,8 +629,10 @@ specification's figure for one butterfly, which is the RTL's default. An
 earlier state of the RTL with two butterflies gave 1,076 in the same run.
 In ``test=directed`` the two faults were planted in ``u_bank_s1`` and
 ``u_bank_l2`` alone, and ``mbist_fail`` was seen at edges 1,636 and 4,592
-with ``mbist_done`` at 5,131, as section 5.2 derives. ``tests/test_model.py``
-passed its 40 tests at commit e6c3249, the regenerated vectors among them.
+with ``mbist_done`` at 5,131. Section 5.2 derived these edges for that RTL,
+whose memory test controller acted on the synchronizer's output, one edge
+earlier than now. ``tests/test_model.py`` passed its 40 tests at commit
+e6c3249, the regenerated vectors among them.
 
 The following table gives the figures of the coverage and mutant checks
 against their bars.
@@ -892,6 +977,229 @@ the step-4 cycles of every pass. ``make mutant-ports`` was not run on these
 survivors, so which ports, if any, they reach is not known. The locked
 bench and the draw stay as they are.
 
+6.6 Input Ready, BIST Entry and AXI Reset
+-----------------------------------------
+
+The findings DR-23 to DR-26 of the Matadi-SAS Design Review change
+``in_ready`` at the last sample of a tile, the edges of BIST entry and exit,
+the outcome of an AXI reset after a request's handshake and the latest
+assertion of ``rst_n`` (the specification, sections 3.2, 9.2 and 10, and the
+interface description, sections 5.2 and 6). The bench adds the tests
+``last_sample`` and ``bist_port``, with the vectors of the first written by
+the generator. The sign-off's design check allows at most twelve runs, so
+each new test runs after the test of an existing run in the same
+simulation (section 5). The expectations of the following table follow the
+documents. No check or run was removed.
+
+==========================================  ==============  ==============  ====================================
+Check                                       Before          Now             Source
+==========================================  ==============  ==============  ====================================
+Edge at which the bench sees                5,131           5,132           Interface description, section 6,
+``mbist_done``, counted from E as the                                       row BIST end
+first (``BIST_DONE_CYCLES``)
+Edge at which the bench sees                5,133           5,134           Interface description, section 6,
+``mbist_done`` after a core reset in BIST                                   row Core reset in BIST
+(``test=bist``)
+Edges at which the bench first sees         1,636 and       1,637 and       Specification, section 10, the
+``mbist_fail`` (``test=directed``)          4,592           4,593           register after the synchronizer
+                                                                            (section 5.2)
+Edge with ``mbist_en`` low at which         Fourth          Fifth           Interface description, section 6,
+``mbist_done`` and ``mbist_fail`` are seen                                  row BIST exit
+low (``test=directed``)
+``in_ready`` and ``out_valid`` low, no AXI  From E + 3      From E + 4      Interface description, section 6,
+handshake, in BIST (every run)                                              row BIST entry
+``out_data`` and ``out_tag`` at 0 in BIST   From E + 3      From E + 5      Interface description, section 6,
+(every run)                                                                 row BIST entry
+``out_valid`` held by ``out_ready`` at      Not checked     High            Interface description, section 6,
+E + 3 (``test=bist``, second entry)                                         row BIST entry
+Push answered OKAY at a queue release       Raised after    Raised after    Interface description, section 6,
+before the BIST hold (``test=bist``,        the edge        the edge        row BIST entry
+fourth entry)                               X - 3,          X - 4,
+                                            handshake at    handshake at
+                                            E + 1           E + 2
+Push answered SLVERR at a queue release     Raised after    Unchanged       Interface description, section 6,
+(``test=bist``, fifth entry)                the edge                        row BIST entry
+                                            X - 5,
+                                            handshake at
+                                            E + 3
+BIST checks of the fourth and fifth         From X + 2      From E + 4      Interface description, section 6,
+entries of ``test=bist``                                                    row BIST entry
+Push taken and not answered before an AXI   Taken once or   Taken once      Specification, section 9.2, the AXI
+reset (``test=axi_reset``)                  not taken                       reset alone
+Push at the release of burst 2 with the     Not taken,      Taken,          Specification, sections 7 and 9.2
+AXI reset after its handshake               QUEUE_COUNT 3,  QUEUE_COUNT 4,
+(``test=axi_reset``)                        QUEUE entry 5   QUEUE the
+                                                            pushed entry
+Core reset at a queue release               5.5 ns after    1.5 ns after    Specification, section 9.2 (DR-26)
+(``test=core_reset``, segments 6 and 7)     the edge        the edge
+Core resets with an access open             1.0 or 2.0 ns   1.5 ns after    Specification, section 9.2 (DR-26)
+(``test=core_reset``, segments 0 to 5)      after the edge  the edge
+Tests ``last_sample`` and ``bist_port``     None            In the runs of  Sign-off design check, at most
+                                                            ``long_burst``  twelve runs
+                                                            and ``bist``
+==========================================  ==============  ==============  ====================================
+
+Before the change, the bench set the hold of its checks in the time step
+of E + 3, and the simulator ran that process before the checks of the same
+edge. The fifth entry of ``test=bist`` keeps its lead, since its handshake
+at E + 3 is still answered SLVERR, and a handshake one edge later would not
+come at all. ``out_data`` and ``out_tag`` are checked two edges later than
+before, one edge for the later hold and one since the interface description
+now states their clear from E + 5.
+
+The design and bench checks were run on the RTL of commit 87d7a6e,
+unchanged since, with ``signoff run signoff/matadi_125.toml --only
+design,bench,coverage -j 4`` (``build/tb_cov``), the last run of the bench
+as it stands. The design check passed its 14 items with twelve runs. All
+twelve runs printed ``BENCH PASS`` at 8.0 and 16.0 ns with 1,972 cycles per
+range bin. The following table gives each run's cycles and the processor
+seconds that the simulator printed, 14.2 seconds in all. The bench check of
+``build/tb_mut2`` and that of ``build/tb_merge``, whose bench differed only
+in a comment, gave the same results and cycles.
+
+======================================  ==========  ========
+Run                                     Cycles      Seconds
+======================================  ==========  ========
+``test=smoke``                          19,060      0.12
+``test=workload``                       98,262      0.62
+``test=ready_toggle``                   67,374      0.42
+``test=backpressure``                   108,546     0.79
+``test=centroid_sweep``                 1,012,912   6.02
+``test=long_burst,then=last_sample``    345,416     2.05
+``test=core_reset``                     108,962     0.65
+``test=axi_reset``                      66,052      0.43
+``test=framing``                        101,706     0.60
+``test=bist,then=bist_port``            111,352     0.66
+``test=exponent_queue``                 113,640     0.78
+``test=directed``                       179,022     1.04
+======================================  ==========  ========
+
+In the two runs with two tests, ``long_burst`` took 271,064 cycles and
+``last_sample`` 74,184, and ``bist`` took 97,008 and ``bist_port`` 14,176,
+each counted from the end of the reads after its reset. Each second test
+took 88 cycles less than as a run of its own, the reset at the start of a
+run, and printed the same lines, apart from edge numbers counted from the
+start of the run. Every other test printed the same lines as in the
+fourteen runs before the move (``build/tb_new``), and the core resets at
+1.5 ns left the responses and cycles of ``test=core_reset`` unchanged.
+
+In ``last_sample`` the offered input, the last sample of burst 1 or the
+marker of burst 2, was accepted at X + 2, and ``in_ready`` rose again 131
+edges after the last look pass of burst 0's range bin 6, in both segments.
+The read of STATUS that returned BUSY at 0 was served one edge after the
+last transfer. In ``bist_port`` four writes and two reads were taken at
+E + 2 and answered as usual, and four writes and three reads were taken at
+E + 3 and answered SLVERR.
+
+The same bench, vectors and plusargs were run with the RTL of commit
+323bae7, that of release 1.6, in a scratch build with the bench check's
+simulator. Four runs failed and the other eight passed. The first failing
+line of each is given in the following table.
+
+======================================  =======================================
+Run                                     First failing line
+======================================  =======================================
+``test=long_burst,then=last_sample``    ``test last_sample: last sample of a
+                                        tile offered from clk edge 275369
+                                        (X + 2) accepted at 287261``, that is
+                                        at X + 11,894
+``test=bist,then=bist_port``            ``test bist: mbist_done seen 5131
+                                        cycles after the rise of mbist_en,
+                                        expected 5132``
+``test=axi_reset``                      ``push taken before an AXI reset:
+                                        queue count 2, last entry 36320201,
+                                        expected 3 and 688f0302``
+``test=directed``                       ``macro fault 1: mbist_fail seen 1636
+                                        cycles after the rise of mbist_en,
+                                        expected 1637``
+======================================  =======================================
+
+``long_burst`` passed in its run. The simulator ends a run at its first
+failed check, so the failures of ``bist_port`` were seen in a second pass
+of the four runs with ``+error_limit`` and the simulator's own limit on
+errors raised. In that pass ``last_sample`` failed 6 checks, ``bist_port``
+119 and ``bist`` 6, the same checks with the same values, relative to their
+edges, as when each test was a run of its own. In both segments of
+``last_sample`` the offered input was accepted only at X + 11,894, once the
+engine had freed burst 0's buffer, and ``in_ready`` was still high at the
+edge after the tile's last sample. In the second segment the check of the
+rise of ``in_ready`` failed for that reason, and in the BIST entry between
+the segments ``mbist_done`` came one edge early. The first failure of
+``bist_port`` is ``in_ready 0 at clk edge E + 3 with both tile buffers
+free, expected 1``. Among the others are writes and reads taken at E + 4
+and E + 6 with the hold on, ready outputs high after the first
+``s_axi_aclk`` edge from E + 2 on, and handshakes at E + 2 answered SLVERR.
+``bist`` failed among others on ``out_valid`` low at E + 3 in the second
+entry and on the push of the fourth entry answered SLVERR.
+
+The mutant check was run with the twelve runs on the same RTL (``signoff
+run signoff/matadi_125.toml --only design,bench,mutants -j 4``,
+``build/tb_mut2``). It caught 27 of 30 over all modules and 19 of 20 of
+control logic, the floors being 26 and 14. The draw follows the RTL, which
+has changed since section 6.5. Mutant 92 of control logic, the case match
+of ``if (tile_valid)`` in the engine's IDLE state stuck at 0 in the logic of
+``pass``, was proved equivalent and replaced by mutant 110, which
+``test=smoke`` caught. The same mutant had survived the check's earlier run
+with fourteen runs (``build/tb_mut``), whose proof log ends at the limit of
+eight time frames. The survivors are listed in the following table.
+
+======  =======================================  ==============================
+Mutant  Change                                   Finding
+======  =======================================  ==============================
+1       Lane test inverted in the engine's       Survivor of section 6.5, not
+        pass-0 exponent load                     examined further
+8       ``filled`` stuck at 1 in the queue's     Survivor of section 6.5, not
+        ``release_valid & filled``               examined further
+12      The two-stage synchronizer of the port   No test at the ports can
+        flag of ``out_valid``                    catch it in a zero-delay
+        (``u_reset_out_valid.stage``) never      simulation, as given below
+        reset
+102     ``pass == PASS_WINDOW`` stuck at 1 in    The edit of mutant 99 of
+        the window unit's operand load           section 6, switching activity
+        (control logic)                          alone
+======  =======================================  ==============================
+
+Mutant 12 changes no port in any zero-delay simulation of the RTL. The
+port's ``out_valid`` is the AND of the look buffer's ``out_valid`` register
+and the flag. Without its reset the flag is 1 from the second ``clk`` edge
+of the simulation on, so the mutant differs only while ``rst_n`` is low and
+in the two edges after its release. The look buffer's register is then
+already 0. It is cleared through ``rst_core_n`` and ``rst_func_n``, which
+follow the fall of ``rst_n`` in the same time step, through the core reset
+synchronizer's clear or, in scan, its bypass. In functional mode that
+synchronizer releases at the same edge as the flag. With ``test_mode`` set
+the register may load from the first edge after the release, but it rises
+only with an item of the read pipeline, whose registers the same reset
+clears and which fills only after a look pass, thousands of edges later.
+The flag drops ``out_valid`` before the next ``clk`` edge in the chip,
+where the clear through ``rst_func_n`` is slower (the specification,
+section 9.2). That is a matter of delay, which the simulation does not
+model and the bench may not read inside the block. ``make reset_path``
+times it.
+
+The RTL shows why mutant 92 is equivalent. The engine enters IDLE only from the reset, which clears ``pass``, and from
+the end of range bin 7, where the same branch sets ``pass`` to 0. The
+default branch of the state is not reachable, since the four codes of the
+2-bit state are all named. So ``pass`` is 0 in IDLE in every state that the
+engine reaches, and the assignment that the mutant removes writes the value
+that ``pass`` already holds.
+
+``make mutant-ports`` was run on the survivors of ``build/tb_mut2``
+(``build/tb_mutports``). Each of the four gave the same port digests as the
+block without a mutant in all twelve runs, and the caught mutant 5 changed
+the digests of ``test=directed``. That covers the bench's runs, not all
+inputs.
+
+The coverage check of ``build/tb_cov`` passed. The twelve runs reached 1,160 of 1,164 lines (99.7%) and 522 of 527 branches
+(99.1%), the bars being 90%. The points not reached are those of section 6:
+the exits of the memory test controller's entry, settle and finish states
+when ``mbist_en`` falls in them, and the default items of the twiddle and
+window tables.
+
+``tests/test_model.py`` passed its 41 tests, and the generator, run into a
+scratch folder, wrote every case file byte for byte as committed. The
+gate-level and four-state runs were not repeated.
+
 7 Not Covered
 =============
 
@@ -907,10 +1215,24 @@ The following points are not checked by any run.
   sample of their range bin with ``out_ready`` high. Neither is placed
   under backpressure.
 * The wrap of the 8-bit burst number, which needs 256 bursts.
-* A write taken by the core at the edge where the BIST hold begins is
-  checked only for a push at a queue release (``test=bist``, fourth and
-  fifth entries). The accesses of the first entry are offered after the hold
-  has begun, and either outcome is accepted for them after the exit.
+* A write taken by the core at E + 3, the last edge before the BIST hold,
+  is checked for a push at a queue release (``test=bist``, fourth entry)
+  and for writes of TILES (``test=bist_port``). The hold's clear of its
+  effect is seen only through the queue in ``test=bist``, since in
+  ``test=bist_port`` a write after the exit sets TILES again. The accesses
+  offered during the hold are taken after the exit, and either outcome is
+  accepted for them.
+* ``test=bist_port`` checks the AXI ready outputs from the first
+  ``s_axi_aclk`` edge from E + 2 on up to the edge at which ``mbist_en`` is
+  first seen low. The documents give no edge at which the port opens again
+  after the exit, and the bench checks only that the requests held over
+  the hold are then taken and answered.
+* In ``test=last_sample`` the other tile buffer is held by the engine. The
+  last sample is not offered while the other buffer holds a complete tile
+  that waits for the engine, and ``in_data`` keeps the offered sample
+  while ``in_valid`` is low. The edge at which ``in_ready`` rises once the
+  engine frees the buffer is checked only within the first pass of range
+  bin 7, since no document gives it.
 * In ``test=core_reset`` and ``test=bist`` the reset or the BIST hold cuts
   the burst before the first sample of its range bin 7, so the release edge
   at which the push is aimed is taken from range bin 6 and the bin period,
@@ -946,6 +1268,14 @@ The following points are not checked by any run.
   faults of ``test=directed`` and the moved stuck cell of the run record Kit
   Macro Models in BIST.
 * The four-state simulator ran only ``test=directed`` on the netlists. The
-  other eleven runs reach the netlists through the gate-level check alone,
+  other runs reach the netlists through the gate-level check alone,
   which starts from three random states and from all ones.
 * Scan shift and ``test_mode``.
+* ``last_sample`` and ``bist_port`` start from a core reset after the test
+  before them in their runs, with the AXI domain out of reset throughout,
+  and not from the reset of both domains at the start of a simulation.
+* The time of a reset's assertion within its cycle changes nothing in the
+  zero-delay simulation once the cycle's drives have landed. That
+  ``in_ready`` and ``out_valid`` fall before the next ``clk`` edge after
+  ``rst_n`` is asserted 1.5 ns after the ``s_axi_aclk`` edge is judged by
+  ``make reset_path``, and not by the bench.

@@ -415,19 +415,43 @@ def case_bist():
 
     # Segments 2 and 3: one burst of one tile with four entries queued. The
     # bench aims a fifth push at the release of burst 0 and raises mbist_en
-    # three (2) or five (3) s_axi_aclk edges before the push edge.
+    # after the clk edge four (2) or five (3) edges before the push edge.
     tile = tile_words(rng, random_exponents(rng, 60, 63), True)
     entries = [(centroid_for_bin(rng, 37 * n + 90), 0x7700 + n) for n in range(5)]
     segments = [first, second]
-    for lead in (3, 5):
+    for lead in (4, 5):
         segment = Segment(abort_out=7 * 256)
         for centroid, azimuth in entries:
             segment.push(centroid, azimuth)
         segment.send(tile)
-        if lead == 3:
+        if lead == 4:
             segment.judged_push(4, 1)
         segments.append(segment)
     write_case("bist", segments, "BIST entry in mid-traffic, then one burst, then BIST entries at a push")
+
+
+def case_last_sample():
+    rng = np.random.default_rng(1313)
+
+    # Segment 0: two bursts of one tile with their entries queued. The bench
+    # offers the last sample of burst 1 only at every other edge while the
+    # engine still holds the tile of burst 0.
+    first = Segment()
+    for burst in range(2):
+        first.push(centroid_for_bin(rng, 83 * burst + 40), 0x4400 + burst)
+        first.send(tile_words(rng, random_exponents(rng, 36, 39), True))
+
+    # Segment 1: the marker of burst 2 comes where the last sample of burst
+    # 1's tile was expected. It closes burst 1 without a tile, and burst 2 has
+    # one tile.
+    second = Segment()
+    for burst in range(3):
+        second.push(centroid_for_bin(rng, 61 * burst + 20), 0x4500 + burst)
+    second.send(tile_words(rng, random_exponents(rng, 44, 47), True))
+    second.send(tile_words(rng, random_exponents(rng, 44, 47), True)[:-1])
+    second.send(tile_words(rng, random_exponents(rng, 44, 47), True))
+    write_case("last_sample", [first, second],
+               "last sample of a tile with the other buffer full, then a marker in its place")
 
 
 def case_exponent_queue():
@@ -530,6 +554,7 @@ CASES = {
     "axi_reset":      case_axi_reset,
     "framing":        case_framing,
     "bist":           case_bist,
+    "last_sample":    case_last_sample,
     "exponent_queue": case_exponent_queue,
     "directed":       case_directed,
 }

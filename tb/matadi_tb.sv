@@ -18,17 +18,24 @@ module matadi_tb;
   localparam int TILE_INPUTS = 2048;
   localparam int ERROR_LIMIT = 8;
 
-  // mbist_done rises at the 5,130th edge from the first that sees mbist_en
-  // high, and the bench sees it at the next one.
-  localparam int BIST_DONE_CYCLES = 5131;
+  // mbist_done rises at the 5,131st edge counting E, the first edge that
+  // sees mbist_en high, as the first, and the bench sees it at the next one.
+  localparam int BIST_DONE_CYCLES = 5132;
 
   // Access k of the March C- test (from 1) falls in the cycle after edge
-  // k + 5: two synchronizer stages and three cycles before the first access.
-  // A miscompare in its read data passes the read, compare and result
-  // registers, so mbist_fail rises at edge k + 8 and the bench sees it at the
-  // next one (the integration description, section 9.2).
-  localparam int BIST_FAIL_LATENCY = 9;
+  // k + 6: two synchronizer stages, the register after them and three cycles
+  // before the first access. A miscompare in its read data passes the read,
+  // compare and result registers, so mbist_fail rises at edge k + 9 and the
+  // bench sees it at the next one (the integration description, section 9.2).
+  localparam int BIST_FAIL_LATENCY = 10;
   localparam int MARCH_WORDS       = 512;
+
+  // BIST at the ports, in edges after E (the interface description, section
+  // 6): in_ready, out_valid and the AXI handshakes held from E + 4,
+  // out_data and out_tag at 0 from E + 5, and mbist_done and mbist_fail seen
+  // low at the fifth edge with mbist_en low.
+  localparam int BIST_HOLD_EDGE  = 4;
+  localparam int BIST_FALL_EDGES = 5;
 
   // Range-bin period with one butterfly, and the leads of an exponent fault
   // and a queue release over the first sample of their range bin, in clk
@@ -52,10 +59,12 @@ module matadi_tb;
   // full queue in test=directed.
   localparam int ENTRY_LOOK = 1100;
 
-  // Pushes at a queue release cut by a reset: the reset is asserted this
-  // long after an s_axi_aclk edge, the latest that the specification's
-  // section 9.2 allows.
-  localparam real RESET_LATE = 5.5;
+  // Either reset is asserted only after an s_axi_aclk edge, rst_n within
+  // 1.5 ns of it (the specification, section 9.2). The AXI resets at a queue
+  // release come 5.5 ns after the edge, inside the AXI input budget of 9.5 ns
+  // (the integration description, section 7) and before the next clk edge.
+  localparam real RESET_LATEST   = 1.5;
+  localparam real AXI_RESET_LATE = 5.5;
 
   localparam logic [31:0] PAR_MAGIC = 32'h4D53_4331;
   localparam int SEGMENT_BASE  = 16;
@@ -245,6 +254,9 @@ module matadi_tb;
   bit          seg_running        = 1'b0;
   bit          enable_expected    = 1'b0;
   bit          bist_hold          = 1'b0;
+  bit          bist_clear         = 1'b0;
+  logic        entry_in_ready     = 1'b0;
+  logic        entry_out_valid    = 1'b0;
   bit          in_gaps            = 1'b0;
   int          in_shift_at        = -1;
   bit          race_busy          = 1'b0;
@@ -368,12 +380,16 @@ module matadi_tb;
 
   always @(posedge clk) if (mbist_en === 1'b1) bist_request_cycle <= cycle;
 
+  // bist_hold is on from edge E + 4, and out_data and out_tag read 0 one
+  // edge later.
+  always @(posedge clk) bist_clear <= bist_hold;
+
   always @(posedge clk) if (checks_on) begin
     if (rst_n !== 1'b1 && (in_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("core reset: in_ready %b out_valid %b", in_ready, out_valid));
     if (bist_hold && (in_ready !== 1'b0 || out_valid !== 1'b0))
       fail($sformatf("BIST: in_ready %b out_valid %b", in_ready, out_valid));
-    if ((rst_n !== 1'b1 || bist_hold) && {out_data, out_tag} !== '0)
+    if ((rst_n !== 1'b1 || bist_clear) && {out_data, out_tag} !== '0)
       fail($sformatf("out_data %h out_tag %h not cleared in core reset or BIST", out_data, out_tag));
     if (!enable_expected && in_ready !== 1'b0)
       fail("in_ready high with CTRL.ENABLE clear");
@@ -895,6 +911,14 @@ module matadi_tb;
   // ---------------------------------------------------------------------------
 
   task automatic start_segment(int segment, bit with_pusher = 1'b1);
+    watch_segment(segment);
+    write_expect(REG_CTRL, seg_word(segment, 12), OKAY);
+    pusher_on = with_pusher;
+    if (with_pusher) fork pusher(segment); join_none
+  endtask
+
+  // Monitor and driver state for a segment, before its CTRL write
+  task automatic watch_segment(int segment);
     mon_segment    = segment;
     mon_base       = seg_word(segment, 3);
     mon_count      = seg_word(segment, 4) * ((seg_word(segment, 5) == OUT_SIGNATURE) ? 64 : 1);
@@ -908,9 +932,6 @@ module matadi_tb;
     pusher_pause   = 1'b0;
     tiles_expected = 32'd1;
     mon_active     = 1'b1;
-    write_expect(REG_CTRL, seg_word(segment, 12), OKAY);
-    pusher_on = with_pusher;
-    if (with_pusher) fork pusher(segment); join_none
   endtask
 
   task automatic run_segment(int segment, bit with_pusher = 1'b1);
@@ -943,8 +964,15 @@ module matadi_tb;
     #1;
   endtask
 
-  task automatic assert_core_reset(real after = 1.0);
-    #(after);
+  // Asserts rst_n at a time after the s_axi_aclk edge of the current cycle,
+  // within RESET_LATEST and not yet passed. Times are compared to 1 ps.
+  task automatic assert_core_reset(real at = 1.0);
+    realtime since = $realtime - edge_time;
+    if (s_axi_aclk !== 1'b1 || since > at + 0.001 || at > RESET_LATEST)
+      fail($sformatf("core reset aimed at %0.3f ns after an s_axi_aclk edge, placed %0.3f ns after a clk edge with s_axi_aclk %b",
+                     at, since, s_axi_aclk));
+    else if (at - since >= 0.001)
+      #(at - since);
     rst_n           = 1'b0;
     abort           = 1'b1;
     mon_active      = 1'b0;
@@ -1260,7 +1288,7 @@ module matadi_tb;
   endtask
 
   // A fifth push aimed at the release of burst 0 on the full queue (edge X),
-  // with the core reset asserted RESET_LATE after the s_axi_aclk edge
+  // with the core reset asserted RESET_LATEST after the s_axi_aclk edge
   // X + offset. s_axi_bready is held low until three edges after the
   // assertion, so that the response is seen to be kept. After the release
   // the registers hold their reset values.
@@ -1274,7 +1302,7 @@ module matadi_tb;
       aim_write(REG_QUEUE, entry_word(segment, 4), target, resp);
       begin
         do @(posedge s_axi_aclk); while (cycle < target + offset);
-        assert_core_reset(RESET_LATE);
+        assert_core_reset(RESET_LATEST);
         repeat (3) @(posedge s_axi_aclk);
         bready_mode = READY_FREE;
       end
@@ -1308,7 +1336,7 @@ module matadi_tb;
       @(posedge s_axi_aclk);
       if (is_read) offer_read(REG_ID, phase);
       else offer_write(REG_CTRL, ENABLE | STRESS, phase);
-      assert_core_reset();
+      assert_core_reset(RESET_LATEST);
       if (!is_read && phase == 1) enable_expected = 1'b1;
       wait (!seg_running);
       repeat (6) @(posedge s_axi_aclk);
@@ -1397,21 +1425,19 @@ module matadi_tb;
         push_next = 2;
         read_expect(REG_QUEUE, entry_word(0, 1));
 
-        // write taken and not answered, read answered and held
+        // Write taken and not answered, read answered and held. The push's
+        // handshake came before the AXI reset, so the core takes it once and
+        // it takes effect (the specification, section 9.2).
         axi_reset_event(REG_QUEUE, entry_word(0, 2), 2, REG_ID, 3, 1);
         fork
           write_expect(REG_CTRL, ENABLE | STRESS, OKAY);
           queue_state(count, last);
         join
-        if (last === entry_word(0, 2) && count == 3) begin
-          $display("push taken and not answered before the AXI reset: taken once");
-          push_next = 3;
-        end else if (last === entry_word(0, 1) && count == 2) begin
-          $display("push taken and not answered before the AXI reset: not taken, pushed again");
-          write_expect(REG_QUEUE, entry_word(0, 2), OKAY);
-          push_next = 3;
-        end else
-          fail($sformatf("push open across an AXI reset: queue count %0d, last entry %08h", count, last));
+        $display("push taken and not answered before the AXI reset: queue count %0d, last entry %08h", count, last);
+        if (last !== entry_word(0, 2) || count != 3)
+          fail($sformatf("push taken before an AXI reset: queue count %0d, last entry %08h, expected 3 and %08h",
+                         count, last, entry_word(0, 2)));
+        push_next = 3;
         read_expect(REG_QUEUE, entry_word(0, 2));
         read_expect(REG_STATUS, 32'h30, 32'h77);
 
@@ -1441,25 +1467,28 @@ module matadi_tb;
         push_next = 5;
 
         // Entry 5 fills the queue again after the release of burst 1. A push
-        // aimed at the release of burst 2 on the full queue, with the AXI
-        // reset after the edge before the push edge, is not taken, and the
-        // release alone takes effect. (The release of burst 1 falls on an
-        // s_axi_aclk edge, where no write takes effect.)
+        // aimed at the release of burst 2 on the full queue has its handshake
+        // at the edge before the push edge, and the AXI reset comes after
+        // that edge. The core still takes the push at the push edge, so push
+        // and release both take effect as for entry 4. No burst uses the
+        // entry. (The release of burst 1 falls on an s_axi_aclk edge, where
+        // no write takes effect.)
         bin_start(15, last_bin);
         write_expect(REG_QUEUE, entry_word(0, 5), OKAY);
         push_next = 6;
         read_expect(REG_STATUS, 32'h40, 32'h72);
         axi_reset_at_release_push(2, 32'hDEAD_BEEF, -1);
-        read_expect(REG_STATUS, 32'h30, 32'h72);
-        read_expect(REG_QUEUE, entry_word(0, 5));
+        push_next = 7;
+        read_expect(REG_STATUS, judged_status(0, 0), 32'h72);
+        read_expect(REG_QUEUE, 32'hDEAD_BEEF);
       end
     join
   endtask
 
   // A push aimed at the release of a burst on the full queue (edge X), with
-  // the AXI reset asserted RESET_LATE after the s_axi_aclk edge X + offset.
-  // No response may come, and the core goes on, so the release is checked at
-  // its edge.
+  // the AXI reset asserted AXI_RESET_LATE after the s_axi_aclk edge
+  // X + offset. No response may come, and the core goes on, so the release
+  // is checked at its edge.
   task automatic axi_reset_at_release_push(int burst, logic [31:0] entry, int offset);
     longint     target;
     logic [1:0] resp;
@@ -1469,7 +1498,7 @@ module matadi_tb;
       aim_write_lost(REG_QUEUE, entry, target, resp, lost);
       begin
         do @(posedge s_axi_aclk); while (cycle < target + offset);
-        assert_axi_reset(RESET_LATE);
+        assert_axi_reset(AXI_RESET_LATE);
         repeat (5) @(posedge s_axi_aclk);
         release_point(burst % 2);
         s_axi_aresetn = 1'b1;
@@ -1552,6 +1581,18 @@ module matadi_tb;
     if (edges != want) fail($sformatf("mbist_done seen %0d cycles after %s, expected %0d", edges, start, want));
   endtask
 
+  // Called at the drive point where mbist_en has just risen, so that the next
+  // edge is E. Keeps in_ready and out_valid as seen at E + 3, the edge of
+  // their fall, and turns the hold's port checks on from E + 4.
+  task automatic hold_from_entry();
+    longint entry = cycle;
+    do @(posedge clk); while (cycle < entry + BIST_HOLD_EDGE - 1);
+    entry_in_ready  = in_ready;
+    entry_out_valid = out_valid;
+    settle();
+    bist_hold = 1'b1;
+  endtask
+
   task automatic leave_bist();
     if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
       fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));
@@ -1579,8 +1620,7 @@ module matadi_tb;
     mbist_en = 1'b1;
     fork
       begin
-        repeat (4) @(posedge clk);
-        bist_hold = 1'b1;
+        hold_from_entry();
         fork
           axi_write(REG_CTRL, STRESS, wresp);
           axi_read(REG_ID, data, rresp);
@@ -1614,8 +1654,8 @@ module matadi_tb;
     @(posedge s_axi_aclk);
     settle();
     mbist_en = 1'b1;
-    repeat (4) @(posedge clk);
-    bist_hold      = 1'b1;
+    hold_from_entry();
+    if (entry_out_valid !== 1'b1) fail("out_valid fell before E + 3 with a look held by out_ready");
     abort          = 1'b1;
     mon_active     = 1'b0;
     out_ready_mode = READY_FREE;
@@ -1641,8 +1681,7 @@ module matadi_tb;
     @(posedge s_axi_aclk);
     settle();
     mbist_en = 1'b1;
-    repeat (4) @(posedge clk);
-    bist_hold = 1'b1;
+    hold_from_entry();
     repeat (4100) @(posedge clk);
     if (mbist_done !== 1'b0) fail("mbist_done high before the test has ended");
     @(posedge s_axi_aclk);
@@ -1654,18 +1693,20 @@ module matadi_tb;
     run_segment(1);
 
     // Fourth and fifth entries, at a push aimed at the release of burst 0 on
-    // a full queue: mbist_en raised after the s_axi_aclk edge three edges
-    // before the push edge lets the push take effect before the hold, and
-    // five edges before, the hold refuses it.
+    // a full queue: mbist_en raised after the clk edge four edges before the
+    // push edge lets the push take effect before the hold, and five edges
+    // before, the hold refuses it.
     plain_core_reset(0);
-    bist_at_release_push(2, 3, judged_response(2, 0));
+    bist_at_release_push(2, 4, judged_response(2, 0));
     bist_at_release_push(3, 5, SLVERR);
   endtask
 
   // A fifth push aimed at the release of burst 0 on the full queue (edge X),
-  // with mbist_en raised after the s_axi_aclk edge X - lead. The bench's
-  // BIST checks start after edge X + 1. After the exit the registers hold
-  // their reset values.
+  // with mbist_en raised after the clk edge X - lead, so that E is
+  // X - lead + 1. The push's handshake is at X - 1, which is E + 2 for a lead
+  // of 4, taken by the core at E + 3 and answered as usual, and E + 3 for a
+  // lead of 5, answered SLVERR (the interface description, section 6).
+  // After the exit the registers hold their reset values.
   task automatic bist_at_release_push(int segment, int lead, logic [1:0] want);
     longint     target;
     logic [1:0] resp;
@@ -1674,15 +1715,11 @@ module matadi_tb;
     fork
       aim_write(REG_QUEUE, entry_word(segment, 4), target, resp);
       begin
-        do @(posedge s_axi_aclk); while (cycle < target - lead);
+        do @(posedge clk); while (cycle < target - lead);
         settle();
         mbist_en = 1'b1;
         fork
-          begin
-            do @(posedge clk); while (cycle < target + 1);
-            settle();
-            bist_hold = 1'b1;
-          end
+          hold_from_entry();
           begin
             wait_bist_done(BIST_DONE_CYCLES, "the rise of mbist_en");
             repeat (100) @(posedge clk);
@@ -1691,10 +1728,10 @@ module matadi_tb;
         join
       end
     join
-    $display("push at the release of burst 0 (clk edge %0d), mbist_en raised after clk edge %0d: answered %b",
-             target, target - lead, resp);
+    $display("push at the release of burst 0 (clk edge %0d), mbist_en raised after clk edge %0d, handshake at E + %0d: answered %b",
+             target, target - lead, lead - 2, resp);
     if (resp !== want)
-      fail($sformatf("push at the release of a full queue, mbist_en raised %0d edges before: response %b, expected %b",
+      fail($sformatf("push at the release of a full queue, mbist_en raised after clk edge X - %0d: response %b, expected %b",
                      lead, resp, want));
     repeat (4) @(posedge s_axi_aclk);
     read_expect(REG_CTRL, 32'h0);
@@ -1973,7 +2010,7 @@ module matadi_tb;
   // BIST entry n of the run, with the fault of +macro_fault<n> planted in the
   // kit's macro model. mbist_fail must be seen first exactly at the edge that
   // the March C- order gives for the fault, stay high, and mbist_done must
-  // still be seen at edge 5,131.
+  // still be seen at edge 5,132.
   task automatic fault_bist(int n, bit element4_only);
     string  spec;
     int     first, first_ones, upward, element, address, up_element, up_address;
@@ -2006,10 +2043,12 @@ module matadi_tb;
     settle();
     mbist_en      = 1'b1;
     fail_expected = 1'b1;
+    fork
+      hold_from_entry();
+    join_none
     do begin
       @(posedge clk);
       edges++;
-      if (edges == 4) bist_hold = 1'b1;
       if (mbist_fail === 1'b1 && fail_seen < 0) fail_seen = edges;
       if (mbist_fail !== 1'b1 && fail_seen >= 0)
         fail($sformatf("mbist_fail fell at edge %0d of BIST entry %0d", edges, n));
@@ -2031,10 +2070,11 @@ module matadi_tb;
       edges++;
     end while ((mbist_fail !== 1'b0 || mbist_done !== 1'b0) && edges < 100);
     $display("macro fault %0d: mbist_fail and mbist_done seen low %0d cycles after the fall of mbist_en", n, edges);
-    // both fall after the third edge that follows (the integration
-    // description, section 9.2), so the bench sees them low at the fourth
-    if (edges != 4)
-      fail($sformatf("macro fault %0d: mbist_fail and mbist_done seen low %0d cycles after mbist_en fell, expected 4", n, edges));
+    // Both fall after the fourth edge at which mbist_en is low (the interface
+    // description, section 6), so the bench sees them low at the fifth.
+    if (edges != BIST_FALL_EDGES)
+      fail($sformatf("macro fault %0d: mbist_fail and mbist_done seen low %0d cycles after mbist_en fell, expected %0d",
+                     n, edges, BIST_FALL_EDGES));
     fail_expected = 1'b0;
     repeat (4) @(posedge s_axi_aclk);
     check_reset_values();
@@ -2133,11 +2173,443 @@ module matadi_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Last sample of a tile
+  // ---------------------------------------------------------------------------
+
+  // Offers inputs first to first + count - 1 of the segment with in_valid
+  // high at every edge. Each after the first must be accepted at the edge
+  // after the one before. Returns the edges of the first and last acceptance,
+  // and leaves in_valid high.
+  task automatic stream_inputs(int segment, int first, int count, output longint start, output longint last);
+    int offset = seg_word(segment, 0);
+    int taken  = 0;
+    start = -1;
+    last  = -1;
+    settle();
+    in_data  = in_mem[offset + first][39:0];
+    in_valid = 1'b1;
+    while (taken < count) begin
+      @(posedge clk);
+      if (in_ready === 1'b1) begin
+        if (start < 0) start = cycle;
+        last = cycle;
+        taken++;
+        in_idx = first + taken;
+        settle();
+        if (taken < count) in_data = in_mem[offset + first + taken][39:0];
+      end else if (start >= 0) begin
+        fail($sformatf("in_ready low at clk edge %0d with input %0d offered at every edge", cycle, first + taken));
+        return;
+      end
+    end
+  endtask
+
+  // Offers input index of the segment at the edges X + 2, X + 4 and so on,
+  // with in_valid low at the edges between, until it is accepted. X is the
+  // edge of the acceptance before, and the call comes at its drive point.
+  // in_ready must be high at X + 1 and the input accepted at X + 2. A marker
+  // completes no tile, so the rest of the segment follows from X + 3 at
+  // every edge. With the other buffer full, in_ready must be low at the edge
+  // after the acceptance of a tile's last sample (the specification, section
+  // 3.2). Returns the edge of the last acceptance.
+  task automatic offer_with_gaps(int segment, int index, longint edge_x, output longint last);
+    longint      taken  = -1;
+    longint      start;
+    logic        ready_first;
+    logic        ready_after;
+    logic [39:0] word   = in_mem[seg_word(segment, 0) + index][39:0];
+    bit          marker = word[39];
+    string       what   = marker ? "marker" : "last sample of a tile";
+    settle();
+    in_data  = word;
+    in_valid = 1'b0;
+    @(posedge clk);
+    ready_first = in_ready;
+    while (taken < 0 && cycle < edge_x + 20000) begin
+      settle();
+      in_valid = 1'b1;
+      @(posedge clk);
+      if (in_ready === 1'b1) taken = cycle;
+      settle();
+      in_valid = 1'b0;
+      if (taken < 0) @(posedge clk);
+    end
+    in_idx = index + 1;
+    $display("%s offered at every other edge after clk edge X = %0d: in_ready %b at X + 1, accepted at X + %0d",
+             what, edge_x, ready_first, taken - edge_x);
+    if (ready_first !== 1'b1)
+      fail($sformatf("in_ready %b at clk edge %0d (X + 1) with a tile's last sample to come, expected 1",
+                     ready_first, edge_x + 1));
+    if (taken != edge_x + 2)
+      fail($sformatf("%s offered from clk edge %0d (X + 2) accepted at %0d", what, edge_x + 2, taken));
+    if (marker) begin
+      stream_inputs(segment, index + 1, seg_word(segment, 1) - index - 1, start, last);
+      if (start != taken + 1)
+        fail($sformatf("sample after a marker accepted at clk edge %0d, expected %0d", start, taken + 1));
+      in_valid = 1'b0;
+    end else begin
+      last = taken;
+    end
+    @(posedge clk);
+    ready_after = in_ready;
+    if (ready_after !== 1'b0)
+      fail($sformatf("in_ready %b at clk edge %0d after the last sample of a tile, expected 0", ready_after, last + 1));
+  endtask
+
+  // Waits until in_ready rises once a tile buffer is free, and gives the edge.
+  task automatic wait_buffer_free(longint from, output longint free_edge);
+    while (in_ready !== 1'b1 && cycle < from + 20000) @(posedge clk);
+    free_edge = cycle;
+  endtask
+
+  // The engine frees burst 0's buffer once the first pass of range bin 7 has
+  // read it (the specification, section 3.4). That pass follows the last look
+  // pass of range bin 6 (E0 of range bin 6) and ends before the last look pass
+  // of range bin 7, so in_ready may rise only between the two.
+  task automatic check_buffer_free(longint free_edge);
+    longint bin6;
+    longint bin7;
+    bin_start(6, bin6);
+    bin_start(7, bin7);
+    $display("in_ready rose at clk edge %0d, %0d edges after the last look pass of range bin 6", free_edge,
+             free_edge - (bin6 - LOOK_LAG));
+    if (free_edge <= bin6 - LOOK_LAG || free_edge > bin7 - LOOK_LAG)
+      fail($sformatf("in_ready rose at clk edge %0d, outside the first pass of range bin 7 (after %0d, up to %0d)",
+                     free_edge, bin6 - LOOK_LAG, bin7 - LOOK_LAG));
+  endtask
+
+  // A segment of test=last_sample. TILES is 1, the entries are queued and
+  // CTRL.ENABLE is set. The inputs up to index 4,094 go in at every edge, and
+  // input 4,095, the last sample of burst 1 or the marker of burst 2, is
+  // offered only at every other edge while the engine holds burst 0's tile.
+  task automatic last_sample_segment(int segment);
+    longint      start;
+    longint      edge_x;
+    longint      last;
+    longint      free_edge;
+    logic [1:0]  resp;
+    bit          lost;
+    seg_running = 1'b1;
+    watch_segment(segment);
+    write_expect(REG_TILES, 32'h1, OKAY);
+    for (int entry = 0; entry < seg_word(segment, 7); entry++)
+      write_expect(REG_QUEUE, entry_word(segment, entry), OKAY);
+    push_next = seg_word(segment, 7);
+    write_expect(REG_CTRL, seg_word(segment, 12), OKAY);
+    stream_inputs(segment, 0, 2 * TILE_INPUTS - 1, start, edge_x);
+    if (edge_x != start + 2 * TILE_INPUTS - 2)
+      fail($sformatf("inputs 0 to %0d taken from clk edge %0d to %0d", 2 * TILE_INPUTS - 2, start, edge_x));
+    offer_with_gaps(segment, 2 * TILE_INPUTS - 1, edge_x, last);
+    wait_buffer_free(last, free_edge);
+    check_buffer_free(free_edge);
+
+    // The software's sequence before BIST (the specification, section 10)
+    lock_write();
+    ctrl_expected = 32'h0;
+    write_address(REG_CTRL, 32'h0, lost);
+    write_response(resp, lost);
+    wr_lock = 1'b0;
+    enable_expected = 1'b0;
+    if (resp !== OKAY) fail($sformatf("CTRL write clearing ENABLE: response %b", resp));
+    seg_running = 1'b0;
+  endtask
+
+  // Reads STATUS until BUSY is 0, which may come only once every output has
+  // left, the last one before the edge at which the read is served.
+  task automatic read_until_idle();
+    logic [31:0] status;
+    logic [1:0]  resp;
+    longint      start = cycle;
+    do begin
+      axi_read(REG_STATUS, status, resp);
+      if (resp !== OKAY) fail($sformatf("STATUS read: response %b", resp));
+    end while (status[8] !== 1'b0 && cycle < start + 100000);
+    $display("STATUS BUSY 0 read served at clk edge %0d, %0d of %0d outputs, the last at %0d",
+             read_edge + 1, out_idx, mon_count, (out_idx > 0) ? out_time[out_idx - 1] : -1);
+    if (out_idx != mon_count || out_time[mon_count - 1] >= read_edge + 1)
+      fail($sformatf("STATUS BUSY 0 served at clk edge %0d with %0d of %0d outputs sent", read_edge + 1,
+                     out_idx, mon_count));
+  endtask
+
+  task automatic test_last_sample();
+    last_sample_segment(0);
+    read_until_idle();
+    checkpoint(0, 0);
+
+    // BIST entry after BUSY has read 0 discards nothing. The stream is
+    // complete, and any further output fails the monitor.
+    @(posedge s_axi_aclk);
+    settle();
+    mbist_en = 1'b1;
+    fork
+      hold_from_entry();
+      wait_bist_done(BIST_DONE_CYCLES, "the rise of mbist_en");
+    join
+    repeat (100) @(posedge clk);
+    if (out_idx != mon_count) fail($sformatf("%0d of %0d outputs at the end of BIST", out_idx, mon_count));
+    leave_bist();
+    repeat (4) @(posedge s_axi_aclk);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+
+    // A marker where the last sample of burst 1 was expected
+    last_sample_segment(1);
+    checkpoint(1, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // AXI port at BIST entry
+  // ---------------------------------------------------------------------------
+
+  // Expected answers of a handshake, from its edge and the entry's E (the
+  // interface description, section 6): as usual up to E + 2, SLVERR at
+  // E + 3, none from E + 4 to the exit, and after the exit either OKAY with
+  // its effect or SLVERR without.
+  localparam int PORT_USUAL  = 0;
+  localparam int PORT_ERROR  = 1;
+  localparam int PORT_EITHER = 2;
+  localparam int PORT_HELD   = 3;
+
+  // Steps of one s_axi_aclk period in the delay from the start of the
+  // requests to the raise of mbist_en. The request cycle takes four periods
+  // at free ready inputs, and six steps place E at each of its phases.
+  localparam int PORT_STEPS = 6;
+
+  bit          port_on       = 1'b0;
+  bit          port_writing  = 1'b0;
+  bit          port_reading  = 1'b0;
+  longint      port_entry    = -1;
+  longint      port_exit     = -1;
+  logic [31:0] port_tiles    = 32'd1;
+  int          port_value    = 0;
+  int          usual_writes  = 0;
+  int          usual_reads   = 0;
+  int          error_writes  = 0;
+  int          error_reads   = 0;
+  longint      write_last    = -1;
+  longint      read_last     = -1;
+
+  function automatic int port_class(longint handshake);
+    if (port_entry < 0 || handshake <= port_entry + 2) return PORT_USUAL;
+    if (handshake == port_entry + 3) return PORT_ERROR;
+    if (port_exit >= 0 && handshake >= port_exit) return PORT_EITHER;
+    return PORT_HELD;
+  endfunction
+
+  function automatic string class_name(int kind);
+    case (kind)
+      PORT_USUAL: return "as usual";
+      PORT_ERROR: return "SLVERR";
+      default:    return "OKAY or SLVERR";
+    endcase
+  endfunction
+
+  // Writes of TILES, each valid held high until its handshake and the next
+  // write offered right after it, with a new value each time. Each answer is
+  // matched to the oldest open write. The offers stop at the first handshake
+  // after port_on falls.
+  task automatic port_write_traffic();
+    longint      handshake [$];
+    int          kind [$];
+    logic [31:0] value [$];
+    bit          offered = 1'b1;
+    port_writing = 1'b1;
+    settle();
+    s_axi_awaddr  = REG_TILES;
+    s_axi_wdata   = 32'(2 + port_value % 250);
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    while (offered || handshake.size() > 0) begin
+      @(posedge s_axi_aclk);
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && handshake.size() > 0) begin
+        longint      edge_taken = handshake.pop_front();
+        int          expected   = kind.pop_front();
+        logic [31:0] data       = value.pop_front();
+        if (expected == PORT_USUAL && edge_taken == port_entry + 2 && s_axi_bresp === OKAY) usual_writes++;
+        if (expected == PORT_ERROR && s_axi_bresp === SLVERR) error_writes++;
+        if (expected == PORT_EITHER && s_axi_bresp === OKAY) port_tiles = {24'b0, data[7:0]};
+        if ((expected == PORT_USUAL && s_axi_bresp !== OKAY) || (expected == PORT_ERROR && s_axi_bresp !== SLVERR) ||
+            (expected == PORT_EITHER && s_axi_bresp !== OKAY && s_axi_bresp !== SLVERR))
+          fail($sformatf("write taken at clk edge %0d (E = %0d): response %b, expected %s",
+                         edge_taken, port_entry, s_axi_bresp, class_name(expected)));
+      end
+      if (offered && s_axi_awvalid && s_axi_awready === 1'b1) begin
+        if (s_axi_wready !== 1'b1) fail($sformatf("write address taken without its data at clk edge %0d", cycle));
+        handshake.push_back(cycle);
+        kind.push_back(port_class(cycle));
+        value.push_back(s_axi_wdata);
+        write_last = cycle;
+        if (kind[$] == PORT_HELD)
+          fail($sformatf("write taken at clk edge %0d with the BIST hold on (E = %0d)", cycle, port_entry));
+        settle();
+        port_value++;
+        if (port_on) begin
+          s_axi_wdata = 32'(2 + port_value % 250);
+        end else begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid  = 1'b0;
+          offered       = 1'b0;
+        end
+      end
+    end
+    port_writing = 1'b0;
+  endtask
+
+  // Reads of ID, offered as the writes are
+  task automatic port_read_traffic();
+    longint handshake [$];
+    int     kind [$];
+    bit     offered = 1'b1;
+    port_reading = 1'b1;
+    settle();
+    s_axi_araddr  = REG_ID;
+    s_axi_arvalid = 1'b1;
+    while (offered || handshake.size() > 0) begin
+      @(posedge s_axi_aclk);
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && handshake.size() > 0) begin
+        longint edge_taken = handshake.pop_front();
+        int     expected   = kind.pop_front();
+        bit     usual      = s_axi_rresp === OKAY && s_axi_rdata === BLOCK_ID;
+        if (expected == PORT_USUAL && edge_taken == port_entry + 2 && usual) usual_reads++;
+        if (expected == PORT_ERROR && s_axi_rresp === SLVERR) error_reads++;
+        if ((expected == PORT_USUAL && !usual) || (expected == PORT_ERROR && s_axi_rresp !== SLVERR) ||
+            (expected == PORT_EITHER && !usual && s_axi_rresp !== SLVERR))
+          fail($sformatf("read taken at clk edge %0d (E = %0d): %08h response %b, expected %s",
+                         edge_taken, port_entry, s_axi_rdata, s_axi_rresp, class_name(expected)));
+      end
+      if (offered && s_axi_arvalid && s_axi_arready === 1'b1) begin
+        handshake.push_back(cycle);
+        kind.push_back(port_class(cycle));
+        read_last = cycle;
+        if (kind[$] == PORT_HELD)
+          fail($sformatf("read taken at clk edge %0d with the BIST hold on (E = %0d)", cycle, port_entry));
+        if (!port_on) begin
+          settle();
+          s_axi_arvalid = 1'b0;
+          offered       = 1'b0;
+        end
+      end
+    end
+    port_reading = 1'b0;
+  endtask
+
+  // in_ready high up to E + 3 and the AXI ready outputs low at every edge
+  // after the first s_axi_aclk edge from E + 2 on, up to the exit
+  task automatic port_edges(longint closed);
+    do begin
+      @(posedge clk);
+      if (cycle <= port_entry + 3 && in_ready !== 1'b1)
+        fail($sformatf("in_ready %b at clk edge E + %0d with both tile buffers free, expected 1", in_ready,
+                       cycle - port_entry));
+      if (cycle > closed && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("awready %b wready %b arready %b at clk edge E + %0d, after the s_axi_aclk edge E + %0d",
+                       s_axi_awready, s_axi_wready, s_axi_arready, cycle - port_entry, closed - port_entry));
+    end while (port_exit < 0 || cycle < port_exit);
+  endtask
+
+  // One BIST entry with the requests running. They start after an s_axi_aclk
+  // edge or after the clk edge between two, and mbist_en rises 8 + 2 x steps
+  // edges later, or one edge more, so that E is an s_axi_aclk edge or the
+  // clk edge between two. A full entry runs the test to mbist_done, and the others
+  // leave after 40 cycles. After the exit the requests stop, the registers
+  // must hold their reset values, TILES that of a write answered OKAY after
+  // the exit, and a new write and read of TILES must work.
+  task automatic port_bist_entry(bit entry_at_aclk, bit start_mid, int steps, bit full);
+    longint closed;
+    longint write_held;
+    longint read_held;
+    int     edges = 0;
+    string  entry_place = entry_at_aclk ? "an s_axi_aclk edge" : "the clk edge between two";
+    string  start_place = start_mid ? "the clk edge between two" : "an s_axi_aclk edge";
+    write_expect(REG_CTRL, ENABLE, OKAY);
+    while (in_ready !== 1'b1) @(posedge clk);
+    @(posedge s_axi_aclk);
+    if (start_mid) @(posedge clk);
+    port_entry = -1;
+    port_exit  = -1;
+    port_on    = 1'b1;
+    fork
+      port_write_traffic();
+      port_read_traffic();
+    join_none
+    repeat (8 + 2 * steps) @(posedge clk);
+    settle();
+    if ((s_axi_aclk === 1'b0) != entry_at_aclk) begin
+      @(posedge clk);
+      settle();
+    end
+    mbist_en   = 1'b1;
+    port_entry = cycle;
+    closed     = port_entry + (entry_at_aclk ? 2 : 3);
+    fork
+      hold_from_entry();
+      port_edges(closed);
+    join_none
+    if (full) wait_bist_done(BIST_DONE_CYCLES, "the rise of mbist_en");
+    else repeat (40) @(posedge clk);
+    if (full && (mbist_done !== 1'b1 || mbist_fail !== 1'b0))
+      fail($sformatf("BIST ended with done %b fail %b", mbist_done, mbist_fail));
+    @(posedge s_axi_aclk);
+    settle();
+    write_held      = write_last - port_entry;
+    read_held       = read_last - port_entry;
+    mbist_en        = 1'b0;
+    bist_hold       = 1'b0;
+    enable_expected = 1'b0;
+    port_exit       = cycle;
+    port_tiles      = 32'd1;
+    port_on         = 1'b0;
+    if (full) begin
+      do begin
+        @(posedge clk);
+        edges++;
+      end while ((mbist_fail !== 1'b0 || mbist_done !== 1'b0) && edges < 100);
+      if (edges != BIST_FALL_EDGES)
+        fail($sformatf("mbist_done seen low %0d cycles after mbist_en fell, expected %0d", edges, BIST_FALL_EDGES));
+    end
+    wait (!port_writing && !port_reading);
+    $display("BIST entry with E at %s, requests from %s, %0d periods: E at clk edge %0d, last write taken at E %s %0d, last read at E %s %0d, exit at E + %0d",
+             entry_place, start_place, steps, port_entry, (write_held < 0) ? "-" : "+", (write_held < 0) ? -write_held : write_held,
+             (read_held < 0) ? "-" : "+", (read_held < 0) ? -read_held : read_held, port_exit - port_entry);
+    read_expect(REG_CTRL, 32'h0);
+    read_expect(REG_STATUS, 32'h0);
+    read_expect(REG_TILES, port_tiles);
+    read_expect(REG_QUEUE, 32'h0);
+    read_expect(REG_BURSTS, 32'h0);
+    read_expect(REG_ID, BLOCK_ID);
+    write_expect(REG_TILES, 32'h3C, OKAY);
+    read_expect(REG_TILES, 32'h3C);
+  endtask
+
+  task automatic test_bist_port();
+    for (int phase = 0; phase < 2; phase++)
+      for (int start = 0; start < 2; start++)
+        for (int steps = 0; steps < PORT_STEPS; steps++)
+          port_bist_entry(phase == 0, start == 1, steps, start == 0 && steps == 0);
+    $display("handshakes at E + 2 answered as usual: %0d writes, %0d reads; at E + 3 answered SLVERR: %0d writes, %0d reads",
+             usual_writes, usual_reads, error_writes, error_reads);
+    if (usual_writes == 0 || usual_reads == 0 || error_writes == 0 || error_reads == 0)
+      fail("no write or no read taken at E + 2 or at E + 3 in any entry");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
+  // +test=NAME selects the first test of the run and +then=NAME a second one,
+  // which follows a core reset and loads its own vectors.
+  string then_name = "";
+
+  // test bist_port sends no samples and has no vectors
+  function automatic bit has_vectors(string name);
+    return name != "bist_port";
+  endfunction
+
   task automatic load_case();
     string base = {cases_dir, "/", test_name};
+    for (int i = 0; i < PAR_MAX; i++) par[i] = '0;
+    for (int i = 0; i < IN_MAX; i++) in_mem[i] = '0;
+    for (int i = 0; i < OUT_MAX; i++) out_mem[i] = '0;
     $readmemh({base, ".par.hex"}, par);
     $readmemh({base, ".in.hex"}, in_mem);
     $readmemh({base, ".out.hex"}, out_mem);
@@ -2147,35 +2619,56 @@ module matadi_tb;
     end
   endtask
 
-  int seed = 1;
+  // Scenario state as at the start of a run
+  task automatic clear_scenario();
+    mon_active      = 1'b0;
+    mon_segment     = 0;
+    mon_base        = 0;
+    mon_count       = 0;
+    mon_kind        = 0;
+    out_idx         = 0;
+    look_crc        = '1;
+    rb_count        = 0;
+    in_idx          = 0;
+    abort           = 1'b0;
+    stop_axi        = 1'b0;
+    enable_expected = 1'b0;
+    in_gaps         = 1'b0;
+    in_shift_at     = -1;
+    ctrl_expected   = '0;
+    tiles_expected  = 32'd1;
+    push_next       = 0;
+    push_hold       = -1;
+    pusher_pause    = 1'b0;
+    out_ready_mode  = READY_FREE;
+    bready_mode     = READY_FREE;
+    rready_mode     = READY_FREE;
+    fail_expected   = 1'b0;
+    traffic_on      = 1'b0;
+    port_entry      = -1;
+    port_exit       = -1;
+    port_tiles      = 32'd1;
+    port_value      = 0;
+    usual_writes    = 0;
+    usual_reads     = 0;
+    error_writes    = 0;
+    error_reads     = 0;
+    write_last      = -1;
+    read_last       = -1;
+  endtask
 
-  initial begin
-    $timeformat(-9, 3, " ns", 12);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("cases=%s", cases_dir));
-    trace_axi = $test$plusargs("trace_axi");
-    void'($value$plusargs("error_limit=%d", error_limit));
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    load_case();
-    case (test_name)
-      "centroid_sweep": cycle_limit = 1600000;
-      "long_burst":     cycle_limit = 500000;
-      "backpressure":   cycle_limit = 400000;
-      default:          cycle_limit = 300000;
+  // watchdog of each test, in cycles from its start
+  function automatic longint test_cycles(string name);
+    case (name)
+      "centroid_sweep": return 1600000;
+      "long_burst":     return 500000;
+      "backpressure":   return 400000;
+      default:          return 300000;
     endcase
+  endfunction
 
-    rst_n         = 1'b0;
-    s_axi_aresetn = 1'b0;
-    repeat (8) @(posedge s_axi_aclk);
-    #1;
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
-    checks_on     = 1'b1;
-    repeat (2) @(posedge s_axi_aclk);
-    read_expect(REG_ID, BLOCK_ID);
-    read_expect(REG_CTRL, 32'h0);
-    check_reset_values();
-
+  task automatic run_test();
+    longint start = cycle;
     case (test_name)
       "smoke":          test_smoke();
       "workload":       test_workload();
@@ -2189,13 +2682,58 @@ module matadi_tb;
       "bist":           test_bist();
       "exponent_queue": test_exponent_queue();
       "directed":       test_directed();
+      "last_sample":    test_last_sample();
+      "bist_port":      test_bist_port();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
-
     repeat (20) @(posedge clk);
     if (mon_active && out_idx != mon_count)
       fail($sformatf("segment %0d ended with %0d of %0d outputs", mon_segment, out_idx, mon_count));
-    $display("test %s: %0d cycles", test_name, cycle);
+    $display("test %s: %0d cycles, from clk edge %0d to %0d", test_name, cycle - start, start, cycle);
+  endtask
+
+  // The second test starts from a core reset, with the registers read at
+  // their reset values, and from the bench's state at the start of a run.
+  task automatic next_test(string name);
+    wait_axi_idle();
+    plain_core_reset(0);
+    clear_scenario();
+    test_name   = name;
+    cycle_limit = cycle + test_cycles(name);
+    if (has_vectors(test_name)) load_case();
+  endtask
+
+  int seed = 1;
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    trace_axi = $test$plusargs("trace_axi");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (has_vectors(test_name)) load_case();
+    cycle_limit = test_cycles(test_name);
+
+    rst_n         = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (8) @(posedge s_axi_aclk);
+    #1;
+    rst_n         = 1'b1;
+    s_axi_aresetn = 1'b1;
+    checks_on     = 1'b1;
+    repeat (2) @(posedge s_axi_aclk);
+    read_expect(REG_ID, BLOCK_ID);
+    read_expect(REG_CTRL, 32'h0);
+    check_reset_values();
+
+    run_test();
+    if (then_name != "") begin
+      next_test(then_name);
+      run_test();
+    end
+    $display("run: %0d cycles", cycle);
     finish_run();
   end
 

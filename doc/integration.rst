@@ -291,9 +291,10 @@ The sequence at the ports is as follows.
    more register, after which the block holds its functional logic in
    reset, drops ``in_ready`` and ``out_valid`` and refuses AXI transfers
    (interface description, section 6).
-2. Wait for ``mbist_done``. It rises after the 5,131st rising edge of
-   ``clk`` that follows the rise of ``mbist_en`` (41.05 us at 125 MHz,
-   44.61 us at 115 MHz), and stays high while ``mbist_en`` is high.
+2. Wait for ``mbist_done``. It rises at the 5,131st rising edge of ``clk``,
+   counting the first edge at which ``mbist_en`` is high as the first
+   (41.05 us at 125 MHz, 44.61 us at 115 MHz), and stays high while
+   ``mbist_en`` is high.
 3. Read ``mbist_fail`` while ``mbist_done`` is high. It is set at the first
    miscompare and held until ``mbist_en`` falls, and the test runs to its
    end after a miscompare.

@@ -282,8 +282,8 @@ AXI reset with a transaction in progress    No response. A request whose      ``
 Last sample of a tile offered with gaps in  ``in_ready`` stays high, and the   ``test=last_sample``
 ``in_valid`` while the other buffer is      sample is accepted at the first
 full                                        edge with ``in_valid`` high.
-                                            ``in_ready`` falls at the edge
-                                            after that acceptance
+                                            ``in_ready`` falls at that edge
+                                            and is low at the next
 Corner turn writing one tile buffer while   No conflict, since a buffer is    ``test=workload``
 the engine reads the other                  refilled only after the first
                                             pass of range bin 7 has read it

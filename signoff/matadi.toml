@@ -81,7 +81,7 @@ reason = "scan flip-flops and chains are added by the layout flow after synthesi
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func", "bist"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in each domain"
+reason = "each reset is asserted asynchronously and released through two-stage synchronizers, rst_n in both domains and s_axi_aresetn in its own alone; no register that the AXI reset clears feeds the core domain (make reset_cross)"
 
 [[crossing]]
 scheme = "other"

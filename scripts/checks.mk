@@ -387,7 +387,9 @@ ir-typical:
 	python3 scripts/macro_power.py --toml --corner $(IR_TYPICAL_CORNER) --clock-mhz $(IR_CLOCK_MHZ) \
 	    > $(IR_TYPICAL_DIR)/macro_mw.toml
 	sed -e 's|^include *= *"$(IR_LIMITS_TOML)"|include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"|' \
-	    -e '/^macro_mw\./d' $(SIGNOFF_TOML) | cat - $(IR_TYPICAL_DIR)/macro_mw.toml > $(IR_TYPICAL_DIR)/matadi.toml
+	    -e '/^macro_mw\./d' -e '/^workload *=/r $(IR_TYPICAL_DIR)/macro_mw.toml' $(SIGNOFF_TOML) \
+	    > $(IR_TYPICAL_DIR)/matadi.toml
+	grep -A1 '^workload *=' $(IR_TYPICAL_DIR)/matadi.toml | grep -q '^macro_mw\.'
 	grep -q '^include = "$(IR_TYPICAL_DIR)/matadi.limits.toml"' $(IR_TYPICAL_DIR)/matadi.toml
 	@status=0; $(SIGNOFF) run $(IR_TYPICAL_DIR)/matadi.toml --only power,ir -j $(IR_THREADS) --out $(IR_TYPICAL_DIR)/run \
 	    > $(IR_TYPICAL_DIR)/signoff.log 2>&1 || status=1; tail -n 1 $(IR_TYPICAL_DIR)/signoff.log; \

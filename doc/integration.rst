@@ -119,18 +119,19 @@ L2      3.00, 1,766.34        3.00, 1,796.34
 ======  ====================  ====================
 
 The current that each tap carries at the IR load, and the worst drop on each
-rail, are given in the specification (section 11.1) and in the run record
-Tap Currents and Drop Maps of Release 1.3. Each rail carries about 127 mA at
-the slow corner, the sign-off corner, and 138 mA at the typical corner, and
-tap L2 carries the most, about 33 mA on VDD at slow. The IR-drop limit of
+rail, are given in the specification (section 11.1) for the layout of
+release 1.6.1, run 54, under a load of 144.51 mW at slow. Each rail carries
+about 134 mA at the slow corner, the sign-off corner, and 145 mA at the
+typical corner, and tap L2 carries the most, about 36 mA on VDD at slow.
+The worst drop at slow is 10.34 mV, on VSS. The IR-drop limit of
 2% on each rail (21.6 mV at the slow corner) is the block's own share of the
 chip's drop budget. The drop in the chip grid up to the taps
 adds to it and must be budgeted at the chip level.
 
 The block's power in its three reference runs is given in the following
-table for the chip's power budget, from the power record of run 49, the
-layout of release 1.6 (``make power`` on run 49 with its sign-off
-parasitics, 125 MHz). The
+table for the chip's power budget, from ``make power`` on run 54, the
+layout of release 1.6.1, with its sign-off parasitics, at 125 MHz (run
+record Sign-off and Release Runs of Release 1.6.1). The
 mission run is the sustained workload with CTRL.STRESS clear, idle is the
 enabled block with its queue loaded and no input, and the IR load is the
 workload with CTRL.STRESS set, which the sign-off's IR drop is judged
@@ -142,9 +143,9 @@ access energy instead.
 Run           Typical, 1.20 V     Slow, 1.08 V        Of which macros,
               25 C (mW)           125 C (mW)          typical (mW)
 ============  ==================  ==================  ==================
-Mission       39.57               35.75               18.25
-Idle          7.97                6.47                0.002
-IR load       43.88               39.50               18.97
+Mission       39.04               35.30               18.25
+Idle          7.89                6.41                0.002
+IR load       43.28               38.99               18.97
 ============  ==================  ==================  ==================
 
 The idle figure holds the free-running registers and their clock tree,
@@ -249,16 +250,16 @@ Scan is full, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. A
 chain shifts while ``test_mode`` and ``scan_en`` are high, with both clocks
 at 40 ns and their rising edges aligned and both resets held high. Chain 15
 is clocked by ``s_axi_aclk`` and the others by ``clk``. The chains of the
-layout of release 1.6 (run 49) are given in the following table, from its
+layout of release 1.6.1 (run 54) are given in the following table, from its
 chain list, which the own scan shift check reads.
 
-=========  ==============  ============
-Chains     Clock           Scan flops
-=========  ==============  ============
-0 to 13    ``clk``         444
-14         ``clk``         445
-15         ``s_axi_aclk``  107
-=========  ==============  ============
+=====================  ==============  ============
+Chains                 Clock           Scan flops
+=====================  ==============  ============
+3, 7, 11 and 14        ``clk``         445
+the other eleven       ``clk``         444
+15                     ``s_axi_aclk``  107
+=====================  ==============  ============
 
 Every clock gate of the block (72, specification section 12) takes
 ``scan_en`` as its test enable. The gates are open while ``scan_en`` is
@@ -268,7 +269,7 @@ capture pattern observes the enable logic. The chip's test controller must
 therefore drive ``scan_en`` low for every capture clock, as for the scan
 multiplexers. With ``test_mode`` alone the gates are not forced open.
 
-The chains hold 6,768 scan flops. A load or unload takes 445 shift cycles,
+The chains hold 6,771 scan flops. A load or unload takes 445 shift cycles,
 17.80 us at 40 ns. Scan observes none of the functional macro inputs, and
 BIST uses the macros' second port, so the logic that drives the functional
 macro inputs is tested by neither.
@@ -306,11 +307,12 @@ The sequence at the ports is as follows.
 The 5,131 cycles are the 5,120 accesses of the March C- test, the two
 synchronizer stages and the register after them, three cycles before the
 first access and five cycles of read, compare and result registers after
-the last. The cycle counts were
-read on the final netlist with the kit's functional SRAM models (run record
-Scan and Memory BIST on the Final Netlist, section 3). In the same record a
-read data bit held at 0 in one tile macro set ``mbist_fail`` after 1,545
-cycles, and ``mbist_done`` still rose after 5,130.
+the last. The cycle counts were read on the final netlist of run 54 with
+the kit's functional SRAM models by the own BIST netlist check (run record
+Closure of Runs 50 to 54, section 3). In the same check a read data bit
+held at 0 in one tile macro (word 300, bit 40 of the third) set
+``mbist_fail`` after 2,146 cycles, ``mbist_done`` still rose after 5,131,
+and both fell 4 cycles after ``mbist_en``.
 
 10 Hand-off Views
 =================

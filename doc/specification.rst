@@ -590,32 +590,34 @@ corner (typ_1p20V_25C), with the macro loads of the typical Liberty, is
 given beside it for comparison only.
 
 The following table gives the current through each tap and the worst drop on
-each rail. The slow figures come from the full sign-off run of run 32 with
-``--record``, and the typical figures from a run of the power and ir checks
-alone on the same layout, read by ``make ir-report`` and ``make
-ir-typical``.
+each rail for the layout of release 1.6.1, run 54. The slow figures come
+from the full sign-off run of run 54 with ``--record``, and the typical
+figures from a run of the power and ir checks alone on the same layout,
+read by ``make ir-report`` and ``make ir-typical``.
 
 ====================  ==================  ==================  ==========  ==========
 Tap or figure         VDD, slow           VSS, slow           VDD, typ    VSS, typ
                       (sign-off)          (sign-off)
 ====================  ==================  ==================  ==========  ==========
-B1                    18.67 mA            20.35 mA            20.23 mA    22.07 mA
-B2                    26.14 mA            27.97 mA            28.19 mA    30.19 mA
-B3                    29.53 mA            32.00 mA            31.79 mA    34.49 mA
-L1                    19.39 mA            17.48 mA            21.10 mA    19.05 mA
-L2                    33.48 mA            29.40 mA            37.16 mA    32.65 mA
-All five taps         127.21 mA           127.20 mA           138.47 mA   138.45 mA
-Load                  137.38 mW           137.38 mW           166.15 mW   166.15 mW
-Worst drop            9.44 mV             9.67 mV             10.13 mV    10.68 mV
-Share of the supply   0.874%              0.896%              0.844%      0.890%
+B1                    19.01 mA            20.78 mA            20.52 mA    22.45 mA
+B2                    27.23 mA            29.13 mA            29.26 mA    31.35 mA
+B3                    31.39 mA            34.02 mA            33.73 mA    36.61 mA
+L1                    20.46 mA            18.50 mA            22.23 mA    20.13 mA
+L2                    35.71 mA            31.37 mA            39.61 mA    34.80 mA
+All five taps         133.80 mA           133.80 mA           145.35 mA   145.34 mA
+Load                  144.51 mW           144.51 mW           174.42 mW   174.42 mW
+Worst drop            10.09 mV            10.34 mV            10.82 mV    11.38 mV
+Share of the supply   0.934%              0.957%              0.901%      0.949%
 ====================  ==================  ==================  ==========  ==========
 
 The macros draw about a fifth less energy an access at 1.08 V, so the slow
 load is the smaller. At slow the worst drop on both rails lies at the bank
 macro ``u_bank_s3`` at the top of the bank column, the macro furthest from
-the bottom taps. Tap L2 carries the largest current on VDD, about 26% of it,
-because it is the nearest tap to the arm and its four corner-turn macros.
-The sign-off drop leaves 11.9 mV of the limit on VSS, the worse rail.
+the bottom taps, and at typical on VSS at the corner-turn macro
+``u_corner_turn.g_tile[3]`` at the top of the left edge. Tap L2 carries the
+largest current on VDD, about 27% of it, because it is the nearest tap to
+the arm and its four corner-turn macros. The sign-off drop leaves 11.3 mV
+of the limit on VSS, the worse rail.
 
 The drop maps below give the worst drop in each 8 um square of the die, on VDD
 and then on VSS at the sign-off corner. The colour runs from dark blue at 0 to
@@ -623,10 +625,10 @@ yellow at 24 mV, as the bar at the right shows with a mark every 4 mV. Grey
 squares hold no cell pin of the rail. They are the macros, whose supply pins
 show as single points, and the notch. The white squares are the taps.
 
-.. image:: ../runs/img/ir_vdd_32.png
+.. image:: ../runs/img/ir_vdd_54.png
    :width: 300
 
-.. image:: ../runs/img/ir_vss_32.png
+.. image:: ../runs/img/ir_vss_54.png
    :width: 300
 
 12 Clock Gating

@@ -77,6 +77,11 @@ Run  RTL          Stage reached     WNS (ns)  TNS (ns)  Hold      Overflow    DR
 47   9ee355d      GDS               +0.132    0.000     +0.072    82          0      1,909,598
 48   9ee355d      GDS               +0.134    0.000     +0.067    82          0      1,909,578
 49   c43d970      GDS               +0.144    0.000     +0.063    94          0      1,911,651
+50   87d7a6e      GDS               +0.176    0.000     +0.044    not read    0      not recorded
+51   87d7a6e      GDS               -0.011    -0.011    not read  not read    0      not recorded
+52   87d7a6e      GDS               not read  not read  not read  not read    0      not recorded
+53   87d7a6e      GDS               -0.120    -0.237    +0.044    not read    0      not recorded
+54   87d7a6e      GDS               +0.073    0.000     +0.046    60          0      1,915,449
 ===  ===========  ================  ========  ========  ========  ==========  =====  ==============
 
 Runs 33 to 42 were built at the 125 MHz grade's 8.0 ns. Those that stopped
@@ -93,7 +98,10 @@ mend the ready flags' clock lead and the reset path (commits 51bb51e,
 30898af and e86ad9f). Run 48 missed the sign-off's power goal (record
 ``power_3.rst``). Run 49 is the RTL of commit c43d970, whose bank write data
 load only with a write, with run 48's flow; it is the layout of release
-1.6 (record ``closure_6.rst``).
+1.6 (record ``closure_6.rst``). Runs 50 to 54 synthesized the RTL of commit
+87d7a6e, with the port flags of ``in_ready`` and ``out_valid``, and mend
+the flow for their reset branches and the ready flags' clock lead (record
+``closure_7.rst``). Run 54 is the layout of release 1.6.1.
 
 The RTL column names the last commit of the RTL that the run synthesized.
 Runs 1 and 2 read the RTL files of the working tree, some not yet committed,
@@ -172,6 +180,8 @@ Record                 Decision
 ``closure_6.rst``      run 49, the layout of release 1.6: timing, gates, tree, reset path
 ``power_3.rst``        power of run 49 against release 1.5, and the sign-off power goal
 ``release_7.rst``      sign-off and release runs from clean checkouts of release 1.6
+``closure_7.rst``      runs 50 to 54, the port flags' reset branches and the ready flags' lead
+``release_8.rst``      sign-off and release runs from clean checkouts of release 1.6.1
 ``releases.rst``       the releases, their commits and the records that passed them
 =====================  ===========================================================================
 

@@ -13,8 +13,10 @@ committed files, ``make eco-signoff`` release 1.2, whose patch, ECO script
 and configuration stand in its commit alone, ``make -j2 signoff`` release
 1.4, the 125 MHz grade, with both configurations, and ``make -j2 signoff``
 release 1.5, revision 2 of the 125 MHz part, which rebuilds release 1.4's
-layout and makes the change on it, and ``make -j2 signoff`` release 1.6,
-revision 2 clock-gated by design in its own layout. Releases before 1.4
+layout and makes the change on it, ``make -j2 signoff`` release 1.6,
+revision 2 clock-gated by design in its own layout, and ``make -j2
+signoff`` release 1.6.1, release 1.6 with four faults at its ports mended
+in a new layout. Releases before 1.4
 lack the 125 MHz limits that the locked files now hold, and releases 1.4
 and 1.5 a bench equal to the locked one, so releases 1.0 to 1.5 are
 rebuilt in a checkout away from the locked files, where the lock check
@@ -60,4 +62,11 @@ Release  Commit    What changed                                  Sign-off record
                    mission 20.1% below release 1.5, IR-load      ``release_7.rst`` (clean
                    power 145.03 mW at slow                       checkout with ``--record``
                                                                  and release run)
+1.6.1    f495272   Four faults at the ports of release 1.6       ``closure_7.rst``,
+                   mended (DR-23 to DR-26): in_ready judged      ``release_8.rst`` (clean
+                   from the sample at the pins, the AXI port     checkout with ``--record``
+                   closed before the BIST hold, the AXI reset    and release run)
+                   kept out of the core domain, port flags at
+                   in_ready and out_valid with rst_n asserted
+                   within 1.5 ns. New layout, run 54
 =======  ========  ============================================  ==============================

@@ -1141,7 +1141,11 @@ of ``if (tile_valid)`` in the engine's IDLE state stuck at 0 in the logic of
 ``pass``, was proved equivalent and replaced by mutant 110, which
 ``test=smoke`` caught. The same mutant had survived the check's earlier run
 with fourteen runs (``build/tb_mut``), whose proof log ends at the limit of
-eight time frames. The survivors are listed in the following table.
+eight time frames. In the full sign-off of run 54 (run record Sign-off and
+Release Runs of Release 1.6.1) its proof was again undecided, mutant 92
+counted as a survivor of control logic, and the tallies were 27 of 30 and
+18 of 20. The survivors of the twelve-run check are listed in the following
+table.
 
 ======  =======================================  ==============================
 Mutant  Change                                   Finding
